@@ -1,0 +1,507 @@
+..  ==========================================================================
+..  specification.rst  Stilbite-DET node functional specification
+..  ==========================================================================
+
+==========================================
+Stilbite-DET node: functional specification
+==========================================
+
+1 Design
+========
+
+Stilbite-DET is one node of a chained uplink MMSE turbo detector for a
+128-antenna, 16-user radio. Sixteen nodes form a daisy chain, and each node
+owns eight antennas. On every outer iteration the node adds two local results
+to the words that arrive from upstream: the matched filter of the
+interference-cancelled residual and the variance-weighted Gram row of every
+user, both summed over its own eight antennas.
+
+The node contains 16 copies of one hardened tile (``stilbite_tile``, one tile
+for each user, instances ``u_tile_00`` to ``u_tile_15`` in ring order) and a
+top level (``stilbite_node``) with 10 SRAMs. The sizing parameter is
+``MAC_UNITS`` (M) in ``stilbite_pkg``, the number of complex MAC units in each
+tile. It may be 2, 3 or 4, and the block period is then
+P = 16 + 336 / M cycles (184, 128 or 100).
+
+Every number below is exact. The reference model in ``model/`` computes the
+same integers, so the RTL is compared with it bit for bit.
+
+2 Arithmetic
+============
+
+2.1 Rounding and saturation
+---------------------------
+
+Two operators are used throughout. ``rnd(x, s)`` divides the integer x by
+2^s and rounds to nearest, ties away from zero:
+
+=========  ==========================================
+Case       ``rnd(x, s)``
+=========  ==========================================
+s = 0      x
+x >= 0     (x + 2^(s-1)) >> s
+x < 0      -((-x + 2^(s-1)) >> s)
+=========  ==========================================
+
+``sat(x, w)`` clamps x to the signed w-bit range
+[-2^(w-1), 2^(w-1) - 1]. Both act on the real and imaginary parts
+separately. Complex products are exact:
+x * y = (xr yr - xi yi) + j (xr yi + xi yr), and
+conj(x) * y = (xr yr + xi yi) + j (xr yi - xi yr).
+
+2.2 Formats
+-----------
+
+The formats of the stored and transported values are listed below.
+
+===================  ==============================  ==================
+Value                Format                          Symbol
+===================  ==============================  ==================
+Channel estimate     12-bit signed I and Q           h(a, k)
+Sample               12-bit signed I and Q           y(a, n)
+Prior LLR            5-bit signed, six per user/RE   L0 .. L5
+Soft symbol          12-bit signed I and Q, 1.0=1024 xs(n)
+Symbol variance      unsigned, 1.0 = 65536           v(n)
+Average variance     unsigned 11-bit, 1.0 = 2048     vbar
+Residual             15-bit signed I and Q           r(a, n)
+Interference share   15-bit signed I and Q           s(a, n)
+Chain value          20-bit signed I and Q
+===================  ==============================  ==================
+
+Here a is the antenna (0 to 7), k the user (0 to 15), u the tile's own user
+and n the resource element (RE) of the block (0 to 11).
+
+3 Soft-symbol mapper
+====================
+
+3.1 LLR table
+-------------
+
+A positive LLR favours bit value 0, which maps to the positive level. Each
+LLR L is first turned into t = TANH[L], which is round(256 tanh(L / 4))
+clamped to +-255. The table is symmetric, TANH[-L] = -TANH[L], and
+TANH[-16] = -255.
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+L     0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15
+TANH  0     63    118   163   195   217   232   241   247   250   253   254   255   255   255   255
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+3.2 Levels of one dimension
+---------------------------
+
+The in-phase dimension uses (L0, L2, L4) and the quadrature dimension
+(L1, L3, L5), with t0, t1, t2 the table values of these three LLRs. The
+modulation code of the user (section 6.2) selects the formulas below, which
+give the mean level a (1.0 = 256) and the mean square level e
+(1.0 = 65536) of one dimension before normalization.
+
+==========  ====  ===============================================  ============================================
+Modulation  Code  Mean level a                                     Mean square e
+==========  ====  ===============================================  ============================================
+QPSK        0     t0                                               65536
+16-QAM      1     rnd(t0 (512 - t1), 8)                            327680 - 1024 t1
+64-QAM      2     rnd(t0 (1024 - m), 8), m = rnd(t1 (512 - t2), 8)  1376256 - 2048 m - 1024 t2
+==========  ====  ===============================================  ============================================
+
+The variance of the dimension is var = max(e - a * a, 0).
+
+3.3 Soft symbol and variance
+----------------------------
+
+With N = 11585, 5181 or 2528 and D = 32768, 6554 or 1560 for codes 0, 1
+and 2, the soft symbol of RE n and its variance are
+
+* xs(n) = rnd(aI N, 12) + j rnd(aQ N, 12)
+* v(n) = min(rnd((varI + varQ) D, 16), 65535)
+
+The average variance of the block is
+vbar = min(rnd(S * 2731, 20), 2047), with S the sum of v(n) over the 12 REs.
+
+4 Tile results
+==============
+
+4.1 Weighted Gram row
+---------------------
+
+For each user k the Gram value is the exact sum
+G(k) = sum over a of conj(h(a, u)) * h(a, k). It is rounded to
+G20(k) = sat(rnd(G(k), 8), 20), and weighted to
+W(k) = sat(rnd(G20(k) * vbar, 11), 20), with vbar real.
+
+4.2 Interference shares and the residual
+----------------------------------------
+
+The share of antenna a in RE n is
+s(a, n) = sat(rnd(h(a, u) * xs(n), 10), 15). The top starts each RE's
+residual as the samples, sign-extended to 15 bits: r(a, n) = y(a, n). The
+residual then passes the tiles in ring order (tile 0 first), and each tile
+replaces every antenna's value by sat(r(a, n) - s(a, n), 15). Because of the
+saturation at every step, the order is part of the result.
+
+4.3 Matched filter
+------------------
+
+After tile 15 the residual r(a, n) is final. Each tile forms
+Z(n) = sat(rnd(sum over a of conj(h(a, u)) * r(a, n), 10), 20).
+
+4.4 Chain contribution
+----------------------
+
+A tile contributes 28 complex values a block: W(0) .. W(15) and Z(0) ..
+Z(11). Each is added to the arriving chain value as sat(in + local, 20).
+
+5 Word formats
+==============
+
+5.1 Ring words
+--------------
+
+Ring and chain words are 256 bits with a separate valid bit. Bits [15:0]
+are the header and bits [255:16] the payload. The ring header is laid out as
+follows.
+
+========  ========  ==================================================
+Bits      Field     Meaning
+========  ========  ==================================================
+[15:13]   kind      1 CONFIG, 2 CHAN, 3 PRIOR, 4 RESID1, 5 RESID2, 6 END
+[12:8]    block     block number in the frame (0 to 31)
+[7:4]     index     CHAN: antenna a; PRIOR, RESID1, RESID2: RE n
+[3]       half      CHAN and PRIOR: 0 users 0-7, 1 users 8-15
+[2:0]     slot      CONFIG: result-store slot of the block (0 to 2)
+========  ========  ==================================================
+
+Unused header bits are zero. Payload bit p below is word bit 16 + p.
+
+======  ==========================================================================
+Kind    Payload
+======  ==========================================================================
+CONFIG  [31:0] modulation codes, user k at [2k+1:2k]; the rest zero
+CHAN    user 8*half + j at [24j+23:24j], I at [11:0] and Q at [23:12] of the field
+PRIOR   user 8*half + j at [30j+29:30j], LLR i at [5i+4:5i] of the field
+RESID1  antenna a at [30a+29:30a], I at [14:0] and Q at [29:15] of the field
+RESID2  the same as RESID1
+END     zero
+======  ==========================================================================
+
+5.2 Chain words
+---------------
+
+A chain word carries six complex values and a tag.
+
+========  ========  ==================================================
+Bits      Field     Meaning
+========  ========  ==================================================
+[15]      mark      set by the issue stage on a word whose tag was wrong
+[14:12]   reserved  zero
+[11:7]    block     block number in the frame
+[6:3]     user      user k
+[2:0]     segment   0 to 4
+========  ========  ==================================================
+
+Value j (0 to 5) lies at payload [40j+39:40j], with I at [19:0] and Q at
+[39:20] of the field. Each user has five words a block. Segments 0, 1 and 2
+carry W(0..5), W(6..11) and W(12..15) followed by two zero values, and
+segments 3 and 4 carry Z(0..5) and Z(6..11). The 80 words of a block come in
+the order user 0 segments 0 to 4, user 1 segments 0 to 4, and so on, so word
+position p (0 to 79) has user p / 5 and segment p mod 5.
+
+6 Tile
+======
+
+6.1 Pipeline
+------------
+
+The ring passes each tile through an entry register and an exit register,
+and so does the chain. The exit register of one tile drives the entry
+register of the next directly, so every tile adds two cycles to each path.
+In the ring stage, between the two registers, a RESID1 word has the tile's
+shares of its RE subtracted from all eight antennas (section 4.2). Every other
+ring word passes unchanged. The ring never stalls.
+
+6.2 Capture
+-----------
+
+The tile captures, from words in its ring entry register:
+
+* CONFIG: its own user's modulation code, the block number and the slot.
+* CHAN: both halves of antenna row a (384 bits), which always come back to
+  back, half 0 first. The own entry h(a, u) is kept in the channel column of
+  the block. The tile holds two rows and two columns.
+* PRIOR with half = u / 8: the own user's six LLRs for RE n, which go to the
+  mapper. Soft symbols are held for two blocks.
+* RESID2: the final residual of RE n, held for the matched filter (two
+  entries).
+
+6.3 MAC jobs
+------------
+
+The M complex MAC units work through the jobs of one block in a fixed order,
+and each job takes all M units. A job starts when its data is captured and
+the previous job has issued its last operation, with no idle cycle between
+jobs that are ready. With g = ceil(16 / M) and c = ceil(8 / M), the jobs of a
+block are:
+
+=======  =============  =======  ===========================================  =================================
+Order    Job            Cycles   Unit m works on                              Ready when
+=======  =============  =======  ===========================================  =================================
+1        G(a), a=0..7   g each   users k = m + M i, adds conj(h(a,u)) h(a,k)  row a captured
+2        S(n), n=0..11  c each   antennas a = m + M i, forms s(a, n)          xs(n) ready
+3        W              g        users k = m + M i, weights its own G(k)      vbar ready
+4        F(n), n=0..11  c each   antennas a = m + M i, adds conj(h(a,u)) r    RESID2 of RE n captured
+=======  =============  =======  ===========================================  =================================
+
+The partial sums of F(n) from the M units are added, rounded and stored as
+Z(n). The tile starts the G jobs of the next block only after the F jobs of
+the current one.
+
+6.4 Timing rules
+----------------
+
+The ring injector's schedule (section 7) relies on these bounds, counted in
+the tile's own cycles from the cycle in which a word is in the ring entry
+register. The RTL may be faster, never slower.
+
+===============================================================  ======
+Rule                                                             Cycles
+===============================================================  ======
+CHAN half 1 in the entry register to the first G issue of row    1
+RESID2 in the entry register to the first F issue of its RE      1
+PRIOR in the entry register to xs(n) ready                       8
+last PRIOR of the block to vbar ready                            10
+last S(n) issue to s(., n) usable by a RESID1 in the entry       4
+last F(n) or W issue to the result written in the result store   6
+===============================================================  ======
+
+6.5 Result store
+----------------
+
+The result store holds the 28 rounded values of three blocks, one slot each.
+A block's results go to the slot that its CONFIG word names, and the slot
+becomes readable when the block's END word has passed the tile.
+
+6.6 Chain stage
+---------------
+
+The chain stage counts word positions from reset, 80 to a block, and reads
+the oldest slot. A word at position p with user = u, block equal to the
+slot's block, segment = p mod 5 and mark clear gets the slot's six values of
+that segment added (section 4.4). Every other word passes unchanged. After
+position 79 the slot is released and the next slot becomes the oldest.
+
+The chain is elastic. A transfer takes place at a clock edge where valid is
+high and the receiver's stop is low. Stop is driven from a register, so each
+chain stage holds one skid word. Without a stall the chain adds two cycles a
+tile.
+
+7 Ring injector
+===============
+
+7.1 Block template
+------------------
+
+The injector in the top sends each block as a fixed template of ring words.
+Times are in cycles from the block's CONFIG word and are the same at every
+tile, because every tile sees the ring words one after the other. The
+injector output register feeds tile 0, and a ring word returns to the
+injector output 35 cycles after it left it (two registers in each tile, two
+return registers and the injector register).
+
+===========  ========================================================
+Word         Cycle
+===========  ========================================================
+CONFIG       0
+CHAN(a, h)   1 + g a + h
+PRIOR        the first 24 free cycles from 3 on, in the order RE 0
+             half 0, RE 0 half 1, RE 1 half 0 and so on
+RESID1(n)    T1 + c n
+RESID2(n)    T1 + 35 + c n (the returning RESID1 word, relabelled)
+END          TE
+===========  ========================================================
+
+with T1 = 3 + 8 g + max(3 + c, 12 c + g - 36). A cycle is free when no
+other word of this block or of the previous block's tail takes it. TE is the
+first free cycle at or after T1 + 35 + 12 c + 6. The resulting values for
+the three unit counts are listed below.
+
+=====  ====  ===  ===  ====  ==============  ===========  ====
+M      P     g    c    T1    RESID2          TE           Busy
+=====  ====  ===  ===  ====  ==============  ===========  ====
+2      184   8    4    87    122 to 166      176          168
+3      128   6    3    57    92 to 125       134          126
+4      100   4    2    40    75 to 97        107          97
+=====  ====  ===  ===  ====  ==============  ===========  ====
+
+For M = 3 and 4 the END word falls after P, in the head of the next block,
+whose PRIOR words then skip that cycle.
+
+7.2 Start of a block
+--------------------
+
+The next block starts either exactly P cycles after the previous one, when
+it is ready by then, or at any later cycle after the previous block's END
+word has been sent. A block is ready when:
+
+* a frame is active and the block belongs to it (section 8.4),
+* its channel slot and its 12 sample REs are written (its ready bit),
+* its 12 REs of priors for the current iteration are written, and
+* the chain words of the block three blocks earlier have left tile 15.
+
+The block's CONFIG word names slot s mod 3, where s counts the blocks sent
+since reset. The SRAMs are read ahead of the template, and the injector's
+reads have priority over writes (section 8.3).
+
+8 Node
+======
+
+8.1 Load packets
+----------------
+
+The load port carries packets on ``fabric_clk``. The first beat of each packet
+is a header, whose bits [3:0] give the type. ``load_tlast`` marks the last
+beat. The header fields are listed below.
+
+======  =======  =======  ===================================================
+Type    Name     Beats    Header fields
+======  =======  =======  ===================================================
+1       CONFIG   1        [8:4] frame blocks N (1 to 21), [12:9] iterations I
+                          (1 to 15), [13] chain head, [47:16] modulation codes
+                          (user k at [2k+17:2k+16])
+2       CHANNEL  25       [8:4] block b (0 to 31)
+3       SAMPLES  19       [8:4] block b (0 to 20)
+======  =======  =======  ===================================================
+
+A CHANNEL packet carries the eight antenna rows of block b after its header.
+Beat 3a + 1 + m (m = 0 to 2) holds bits [128m+127:128m] of row a, whose user
+k lies at [24k+23:24k] with I at [11:0] and Q at [23:12]. A SAMPLES packet
+carries 12 REs of 192 bits, packed without gaps from beat 1 on, RE n at
+stream bits [192n+191:192n], where beat i holds stream bits
+[128(i-1)+127:128(i-1)]. Antenna a of an RE lies at [24a+23:24a].
+
+A packet with an unknown type, a field out of range or a wrong length sets
+``status_error``. Its beats are discarded through ``load_tlast``, and nothing
+that it carried is marked as written.
+
+8.2 Priors
+----------
+
+The priors port delivers 48 beats a block on ``core_clk``: 12 REs of four
+beats, with ``prior_tlast`` on the 48th. Beat 4n + q holds users 4q to
+4q + 3 of RE n, user 4q + i at [32i+29:32i] (bits 31 and 30 of each field
+are ignored). The blocks arrive in processing order, iteration after
+iteration. A ``prior_tlast`` on any other beat, or missing on the 48th, sets
+``status_error``, and the count of 48 beats still decides the block.
+
+8.3 Memories
+------------
+
+The memories are single-port SRAMs behind wrappers, with one cycle of read
+latency and the read data registered next to each column.
+
+=========  ==================  ==========  ==================================
+Group      Macros              Address     Word
+=========  ==================  ==========  ==================================
+Channel    3 x fakeram_256x128 8 b + a     row a of block b, macro m bits
+                                           [128m+127:128m]
+Samples    3 x fakeram_256x64  12 b + n    RE n of block b, macro m bits
+                                           [64m+63:64m]
+Priors     4 x fakeram_256x128 12 b + n    RE n of block b, macro q holds the
+                                           four users of beat q
+=========  ==================  ==========  ==================================
+
+A read has priority over a write on the same macro in the same cycle. The
+writer then waits, and the port behind it (``load_tready`` or
+``prior_tready``) is held low until the write has been made.
+
+8.4 Frames and iterations
+-------------------------
+
+A CONFIG packet opens a frame of N blocks and I iterations. The blocks are
+processed in the order iteration 0 blocks 0 to N - 1, iteration 1 blocks 0
+to N - 1, and so on. A block is processed once its ready bit is set (its
+channel slot and its 12 sample REs written since the frame's CONFIG) and
+its priors for the iteration are written.
+
+The priors of block b for the next iteration are accepted only after the
+current iteration has read block b. After the priors of the frame's last
+iteration, ``prior_tready`` stays low until the next CONFIG packet is applied.
+
+A CONFIG packet is held at the parser, with ``load_tready`` low once the
+FIFO is full, until the current frame has finished, that is until the chain
+words of its last block of its last iteration have left tile 15. It then
+clears every ready bit, sets N, I, the chain-head flag and the modulation
+codes, and restarts the block and iteration counts. After reset no frame is
+open, and the first CONFIG packet applies at once.
+
+8.5 Chain input and issue
+-------------------------
+
+Words on ``chain_in`` enter a FIFO of eight entries. The issue stage sends the
+80 words of a block into tile 0 once that block's END word has returned from
+tile 15. It compares each word's tag with the expected block, user and
+segment of its position. A word that differs gets its mark bit set, still
+takes its position, and sets ``status_error``. A chain-head node ignores
+``chain_in`` and issues 80 words a block itself, with the expected tags and
+zero values.
+
+8.6 Credits and link levels
+---------------------------
+
+Each chain link carries credits and two levels. The sender drives
+``sender_up`` and the receiver ``receiver_up`` while their core logic is out
+of reset. A credit is a one-cycle pulse on ``credit``, and a word is a
+one-cycle pulse on ``valid``.
+
+The node as a receiver grants credits only while both levels are high. When
+both become high after either was low, it loads its pending credits with the
+free entries of its FIFO. After that, each word that leaves the FIFO adds one
+pending credit, and pending credits are sent one a cycle. Words that leave
+the FIFO while either level is low add nothing, because they are counted at
+the restart. A word that arrives at a full FIFO is lost and sets
+``status_error``.
+
+The node as a sender holds its credit count at zero while
+``chain_out_receiver_up`` is low, adds one for each credit pulse, and
+saturates at eight. A credit that arrives at a count of eight sets
+``status_error``. A word is sent only with a count above zero.
+
+8.7 Status
+----------
+
+``status_error`` is sticky and is cleared only by ``core_rst_n``. It is set by
+a bad load packet, a bad ``prior_tlast``, a chain word with a wrong tag, a
+chain word at a full FIFO, and a ninth credit.
+
+9 Resets and test
+=================
+
+Each reset is synchronized into its own domain and into the other one. The
+synchronizer clears its first two stages asynchronously and follows them
+with two plain stages, so that every register sees the assertion
+synchronously. Either reset clears both pointers of the load FIFO, their
+synchronized copies and the parser's packet state. ``load_tready`` stays low
+until both domains are out of reset. A core reset also clears the
+configuration, the ready bits, the sequencer, the chain FIFO, the credits,
+every tile (through a register tree) and ``status_error``. Each reset must
+be held for at least 16 ns, which covers eight cycles of ``fabric_clk`` and
+the other domain's synchronizer. In ``test_mode`` the synchronizers pass the
+port level straight through.
+
+When ``core_rst_n`` alone is pulsed in mid-packet, the fabric side keeps a
+packet-open bit and discards the rest of the interrupted packet through
+``load_tlast`` once the core is up again.
+
+The design has full scan. Each tile has four chains and the node sixteen,
+and clock gates take ``scan_en`` as their test enable.
+
+10 Figures
+==========
+
+The latency from ``chain_in`` to ``chain_out`` without a stall is 35 cycles:
+a word on ``chain_in`` in cycle 0 is on ``chain_out`` in cycle 35. The stages
+are the input port register, the issue register, the entry and exit
+registers of 16 tiles and the output port register.
+
+The node testbench prints ``FIGURE block_cycles N`` (steady-state cycles a
+block in its sustained workload), ``FIGURE mac_units N`` and
+``FIGURE chain_latency_cycles N``.

@@ -1,0 +1,27 @@
+# Stilbite-DET tile: limits of the specification
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling of twice the planned 26,000 cells
+cells = 52000
+
+[limits]
+size_ratio = 1.0
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
