@@ -357,8 +357,11 @@ reads have priority over writes (section 8.3).
 8.1 Load packets
 ----------------
 
-The load port carries packets on ``fabric_clk``. The first beat of each packet
-is a header, whose bits [3:0] give the type. ``load_tlast`` marks the last
+The load port carries packets on ``fabric_clk``. The beats pass an
+asynchronous FIFO of eight entries into ``core_clk``, where the parser reads
+them. The first beat of each packet is a header, whose bits [3:0] give the
+type. Header bits that no field uses are ignored, and a modulation code of 3
+is a field out of range. ``load_tlast`` marks the last
 beat. The header fields are listed below.
 
 ======  =======  =======  ===================================================
@@ -380,7 +383,8 @@ stream bits [192n+191:192n], where beat i holds stream bits
 
 A packet with an unknown type, a field out of range or a wrong length sets
 ``status_error``. Its beats are discarded through ``load_tlast``, and nothing
-that it carried is marked as written.
+that it carried is marked as written. Rows and REs written before the fault
+stay in memory, and a ready bit set before stays set.
 
 8.2 Priors
 ----------
@@ -409,9 +413,10 @@ Priors     4 x fakeram_256x128 12 b + n    RE n of block b, macro q holds the
                                            four users of beat q
 =========  ==================  ==========  ==================================
 
-A read has priority over a write on the same macro in the same cycle. The
-writer then waits, and the port behind it (``load_tready`` or
-``prior_tready``) is held low until the write has been made.
+A read has priority over a write on the same macro in the same cycle, and
+the writer then waits. A priors write holds ``prior_tready`` low until it is
+made. A channel or sample write stops the parser, and ``load_tready`` falls
+once the load FIFO is full.
 
 8.4 Frames and iterations
 -------------------------
@@ -431,7 +436,8 @@ FIFO is full, until the current frame has finished, that is until the chain
 words of its last block of its last iteration have left tile 15. It then
 clears every ready bit, sets N, I, the chain-head flag and the modulation
 codes, and restarts the block and iteration counts. After reset no frame is
-open, and the first CONFIG packet applies at once.
+open, ``prior_tready`` stays low, and the first CONFIG packet applies at
+once.
 
 8.5 Chain input and issue
 -------------------------
@@ -440,9 +446,10 @@ Words on ``chain_in`` enter a FIFO of eight entries. The issue stage sends the
 80 words of a block into tile 0 once that block's END word has returned from
 tile 15. It compares each word's tag with the expected block, user and
 segment of its position. A word that differs gets its mark bit set, still
-takes its position, and sets ``status_error``. A chain-head node ignores
-``chain_in`` and issues 80 words a block itself, with the expected tags and
-zero values.
+takes its position, and sets ``status_error``. A chain-head node issues 80
+words a block itself, with the expected tags and zero values. Its receiver
+works as on any node, and the issue stage takes words from its FIFO and
+drops them.
 
 8.6 Credits and link levels
 ---------------------------
@@ -454,23 +461,27 @@ one-cycle pulse on ``valid``.
 
 The node as a receiver grants credits only while both levels are high. When
 both become high after either was low, it loads its pending credits with the
-free entries of its FIFO. After that, each word that leaves the FIFO adds one
-pending credit, and pending credits are sent one a cycle. Words that leave
-the FIFO while either level is low add nothing, because they are counted at
-the restart. A word that arrives at a full FIFO is lost and sets
-``status_error``.
+free entries left after that cycle's arrivals and departures, and a word
+leaving in that cycle adds nothing more. After that, each word that leaves
+the FIFO adds one pending credit, and pending credits are sent one a cycle.
+Words that leave the FIFO while either level is low add nothing, because
+they are counted at the restart. A word is lost, and sets ``status_error``,
+when the FIFO holds eight words at the start of the cycle in which it
+arrives.
 
 The node as a sender holds its credit count at zero while
 ``chain_out_receiver_up`` is low, adds one for each credit pulse, and
-saturates at eight. A credit that arrives at a count of eight sets
-``status_error``. A word is sent only with a count above zero.
+saturates at eight. A credit that arrives while the count is eight sets
+``status_error`` and is dropped, and a word sent in that cycle still takes
+one credit. A word is sent only with a count above zero.
 
 8.7 Status
 ----------
 
-``status_error`` is sticky and is cleared only by ``core_rst_n``. It is set by
-a bad load packet, a bad ``prior_tlast``, a chain word with a wrong tag, a
-chain word at a full FIFO, and a ninth credit.
+``status_error`` is sticky and is cleared only by ``core_rst_n``. It is set,
+within eight cycles of ``core_clk``, by a bad load packet, a bad
+``prior_tlast``, a chain word with a wrong tag, a chain word at a full FIFO,
+and a ninth credit.
 
 9 Resets and test
 =================
@@ -489,7 +500,10 @@ port level straight through.
 
 When ``core_rst_n`` alone is pulsed in mid-packet, the fabric side keeps a
 packet-open bit and discards the rest of the interrupted packet through
-``load_tlast`` once the core is up again.
+``load_tlast`` once the core is up again. The load source is taken to be
+reset with ``fabric_rst_n``, so the first beat after a fabric reset is a
+header. The tile reset tree has the same depth to every tile, and each
+tile holds ``chain_in_stop`` high while it is in reset.
 
 The design has full scan. Each tile has four chains and the node sixteen,
 and clock gates take ``scan_en`` as their test enable.
@@ -497,7 +511,8 @@ and clock gates take ``scan_en`` as their test enable.
 10 Figures
 ==========
 
-The latency from ``chain_in`` to ``chain_out`` without a stall is 35 cycles:
+The latency from ``chain_in`` to ``chain_out``, for a word whose block's END
+word has returned and with no stage stalled, is 35 cycles:
 a word on ``chain_in`` in cycle 0 is on ``chain_out`` in cycle 35. The stages
 are the input port register, the issue register, the entry and exit
 registers of 16 tiles and the output port register.

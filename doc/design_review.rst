@@ -1,0 +1,213 @@
+..  ==========================================================================
+..  design_review.rst  Faults found in the plan and their fixes
+..  ==========================================================================
+
+==================================
+Stilbite-DET node: design review
+==================================
+
+1 Review
+========
+
+The plan of the node, that is its specification with the floorplan and the
+clocking, was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it in four
+areas: ordinary operation, limits, errors and mode changes, and the budgets.
+Only faults that a case could show were kept. The plan was corrected, and a
+second reading of the corrected plan found five more cases.
+
+2 Findings
+==========
+
+The findings are listed below. Rows 1 to 9 come from the first reading and
+rows 10 to 14 from the second. A fixed case is one for which the plan and the
+specification were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - With three MAC units and two result slots, block b + 2 could start
+       only after block b had returned its END word (about 150 cycles) and
+       passed its 80 chain words out of tile 15 (about 112 more). That is
+       131 cycles a block against 128, and about 117 against 100 with four
+       units.
+     - Serious
+     - Each tile holds three result slots, and block b + 3 starts once the
+       chain words of block b have left tile 15 (specification, sections
+       6.5 and 7.2). The bound falls to about 88 cycles. The tile gains
+       about 1,120 flops and its outline was derived again.
+     - The sustained workload run of the node testbench
+       (``FIGURE block_cycles``, held by the specification's goal), and
+       the schedule table of the specification, section 7.1.
+     - Fixed, not run
+   * - 2
+     - A core reset alone cleared the read pointer of the load FIFO while
+       three beats were queued. The fabric side then saw a false fill
+       level, kept ``load_tready`` high and overwrote unread beats. A fabric
+       reset alone let the parser read stale beats in mid-packet.
+     - Serious
+     - Each reset is synchronized into both domains. Either one clears both
+       FIFO pointers, their synchronized copies and the parser's packet
+       state, and ``load_tready`` stays low until both domains are out of
+       reset. The minimum reset length covers the other domain's
+       synchronizer (specification, section 9).
+     - Node testbench, run ``resets``.
+     - Fixed, not run
+   * - 3
+     - A node was reset while its upstream neighbour held two of its eight
+       credits. Granting none after the reset leaves the link dead once
+       those two are spent, and granting eight lets the neighbour hold ten
+       and overrun the FIFO. The node's own count toward downstream is lost
+       in the same way.
+     - Serious
+     - Each link carries ``sender_up`` and ``receiver_up``. The sender holds
+       its count at zero while the receiver is down, and the receiver
+       grants its free entries when both levels are up again. The count
+       saturates at eight, and a ninth credit sets ``status_error``
+       (specification, section 8.6).
+     - Node testbench, run ``credits``.
+     - Fixed, not run
+   * - 4
+     - Tiles 1 and 2 split at the root of the H-tree and share almost none
+       of their 300 ps or so of clock path at the fast corner. OCV of 5%
+       early and late on that path, with 20 ps of skew inside each tile,
+       already exceeded the 40 ps hold allowance first planned, before any
+       H-tree skew or the 10 ps hold uncertainty.
+     - Serious
+     - The H-tree is held to 15 ps of skew from pin to pin and the
+       allowance is 70 ps. Every tile pads its exit-to-pin and
+       pin-to-entry paths with about 35 ps of minimum delay at the fast
+       corner (architecture, section 10).
+     - The tile constraints (150 ps budgets with about 35 ps of minimum
+       delay at the fast corner), and flat timing of the node at the slow
+       and fast corners, hold included.
+     - Fixed, not yet run
+   * - 5
+     - Zero priors for a first iteration arrive in about 48 core cycles,
+       while the channel slots of 21 blocks take about 1,000 ns to load on
+       the fabric clock, so block 0 ran on stale samples. A CONFIG for the
+       next frame could also change a user's modulation while the current
+       frame was still iterating.
+     - Serious
+     - One ready bit for each block, set once its channel slot and its 12
+       sample REs are written. A CONFIG for a new frame clears the bits and
+       waits until the current frame is over (specification, sections 7.2
+       and 8.4).
+     - Node testbench, runs ``late_load`` and ``next_frame``.
+     - Fixed, not run
+   * - 6
+     - The strip had only M5 and M6 straps and the M7 straps covered only
+       the tiles, while the M8 and M9 mesh comes down only through M7. The
+       ten SRAMs (15 mW at the assumed 1.5 mW each), the top logic and the
+       H-tree buffers in the channels had no path to the supply.
+     - Serious
+     - M7 straps over the whole die join the strip, the gap and the
+       channels to the mesh, at a pitch that leaves the port tracks over
+       the priors column free (architecture, section 9).
+     - The power-grid and IR checks of the node's sign-off run, and the CI
+       check for unconnected supplies.
+     - Fixed, not yet run
+   * - 7
+     - Word 40 of block 5 arrives tagged as block 13. Block 5 never sees
+       its 80th matching word, every later word mismatches, block 8 never
+       starts and ``prior_tready`` stays low.
+     - Moderate
+     - The issue stage counts word positions. A word whose tag differs is
+       marked so that no tile adds to it, keeps its position and sets
+       ``status_error``, so every block closes after 80 words
+       (specification, section 8.5).
+     - Node testbench, run ``bad_tag``, with one bad tag at word 1, 40 or
+       80.
+     - Fixed, not run
+   * - 8
+     - Antenna row 0 came as users 0 to 7 and then as users 8 to 15 three
+       cycles later. Tile 9 needs its own entry h(0, 9) before any product
+       with h(0, 0..7), which had already passed it.
+     - Moderate
+     - The injector sends both halves of a row back to back, and every tile
+       captures the whole 384-bit row before its Gram MACs (specification,
+       sections 6.2 and 7.1).
+     - The comparison of every Gram row with the model in the tile and
+       node testbenches.
+     - Fixed, not run
+   * - 9
+     - The requirements ask for an outline of about 1.2 : 1, and the
+       planned tile is 1.03 : 1.
+     - Moderate
+     - Not adopted. The ratio is that of the node, the macro that is handed
+       to chip integration. A 1.2 : 1 tile in the 4 x 4 array with the top
+       strip on the west would make the node about 1.4 : 1, so the node is
+       planned at about 1.2 : 1 and the tile follows from it.
+     - The project's outline check on the node.
+     - Not adopted, not run
+   * - 10
+     - Frames could mix. The CONFIG packet carried no iteration count, so
+       the node could not tell when the last iteration of a frame was over,
+       and a CONFIG for the next frame could apply between two iterations
+       of the current one.
+     - Serious
+     - The CONFIG packet carries the iteration count I. The next CONFIG is
+       held until the I x N blocks of the frame have drained, and
+       ``prior_tready`` stays low after the priors of the last iteration
+       until the next CONFIG applies (specification, sections 8.1 and 8.4).
+     - Node testbench, run ``next_frame``.
+     - Fixed, not run
+   * - 11
+     - A reset of one node in mid-block leaves it and its neighbour out of
+       step in the chain position for good. The restart recovers the
+       credits but not the word position, so every later word on that link
+       is marked.
+     - Serious
+     - None yet. The specification restarts the credits only. A
+       frame-abandon rule, in which both ends drop the frame when a link
+       level falls and start again at block 0, word 0 after a new CONFIG,
+       is proposed but not built.
+     - No test yet.
+     - Open
+   * - 12
+     - The assertion of an asynchronous reset reached registers with a
+       synchronous reset as unsynchronized data.
+     - Serious
+     - The reset synchronizer clears its first two stages asynchronously
+       and follows them with two plain stages, so every other register sees
+       the assertion synchronously (specification, section 9). The minimum
+       reset length of 16 ns covers it.
+     - Node testbench, run ``resets``, and the clock-domain crossing check
+       of sign-off.
+     - Fixed, not run
+   * - 13
+     - After a core reset alone, the rest of an interrupted load packet was
+       parsed as a new packet.
+     - Serious
+     - A packet-open bit on the fabric side discards the rest of the
+       interrupted packet up to ``load_tlast`` (specification, section 9).
+     - Node testbench, run ``resets``, in which the source continues the
+       interrupted packet.
+     - Fixed, not run
+   * - 14
+     - A reset of the sender alone could count one free FIFO entry as two
+       credits, once for a word that left the FIFO while the sender was
+       down and again among the free entries granted at the restart.
+     - Serious
+     - Words that leave the FIFO while either level is low return no
+       credit, and the restart loads the pending credits with the free
+       entries only (specification, section 8.6).
+     - Node testbench, run ``credits``.
+     - Fixed, not run
+
+3 Runs
+======
+
+None of the runs named above has been made yet. The node and tile
+testbenches, flat timing of the node at the slow and fast corners, the node's
+sign-off run and the CI flow are still to be written or run, so no row is
+closed by a passing run. Row 11 is open and has no test. Row 9 was not
+adopted, and its check has not been run either.
