@@ -2,9 +2,9 @@
 ..  specification.rst  Stilbite-DET node functional specification
 ..  ==========================================================================
 
-==========================================
+===========================================
 Stilbite-DET node: functional specification
-==========================================
+===========================================
 
 1 Design
 ========
@@ -54,19 +54,19 @@ conj(x) * y = (xr yr + xi yi) + j (xr yi - xi yr).
 
 The formats of the stored and transported values are listed below.
 
-===================  ==============================  ==================
-Value                Format                          Symbol
-===================  ==============================  ==================
-Channel estimate     12-bit signed I and Q           h(a, k)
-Sample               12-bit signed I and Q           y(a, n)
-Prior LLR            5-bit signed, six per user/RE   L0 .. L5
-Soft symbol          12-bit signed I and Q, 1.0=1024 xs(n)
-Symbol variance      unsigned, 1.0 = 65536           v(n)
-Average variance     unsigned 11-bit, 1.0 = 2048     vbar
-Residual             15-bit signed I and Q           r(a, n)
-Interference share   15-bit signed I and Q           s(a, n)
+===================  ================================  ==================
+Value                Format                            Symbol
+===================  ================================  ==================
+Channel estimate     12-bit signed I and Q             h(a, k)
+Sample               12-bit signed I and Q             y(a, n)
+Prior LLR            5-bit signed, six per user/RE     L0 .. L5
+Soft symbol          12-bit signed I and Q, 1.0=1024   xs(n)
+Symbol variance      unsigned, 1.0 = 65536             v(n)
+Average variance     unsigned 11-bit, 1.0 = 2048       vbar
+Residual             15-bit signed I and Q             r(a, n)
+Interference share   15-bit signed I and Q             s(a, n)
 Chain value          20-bit signed I and Q
-===================  ==============================  ==================
+===================  ================================  ==================
 
 Here a is the antenna (0 to 7), k the user (0 to 15), u the tile's own user
 and n the resource element (RE) of the block (0 to 11).
@@ -96,13 +96,13 @@ modulation code of the user (section 6.2) selects the formulas below, which
 give the mean level a (1.0 = 256) and the mean square level e
 (1.0 = 65536) of one dimension before normalization.
 
-==========  ====  ===============================================  ============================================
-Modulation  Code  Mean level a                                     Mean square e
-==========  ====  ===============================================  ============================================
-QPSK        0     t0                                               65536
-16-QAM      1     rnd(t0 (512 - t1), 8)                            327680 - 1024 t1
-64-QAM      2     rnd(t0 (1024 - m), 8), m = rnd(t1 (512 - t2), 8)  1376256 - 2048 m - 1024 t2
-==========  ====  ===============================================  ============================================
+==========  ====  ==================================================  ============================================
+Modulation  Code  Mean level a                                        Mean square e
+==========  ====  ==================================================  ============================================
+QPSK        0     t0                                                  65536
+16-QAM      1     rnd(t0 (512 - t1), 8)                               327680 - 1024 t1
+64-QAM      2     rnd(t0 (1024 - m), 8), m = rnd(t1 (512 - t2), 8)    1376256 - 2048 m - 1024 t2
+==========  ====  ==================================================  ============================================
 
 The variance of the dimension is var = max(e - a * a, 0).
 
@@ -171,7 +171,9 @@ Bits      Field     Meaning
 [2:0]     slot      CONFIG: result-store slot of the block (0 to 2)
 ========  ========  ==================================================
 
-Unused header bits are zero. Payload bit p below is word bit 16 + p.
+Every kind carries its block number. Unused header bits are zero, and the
+data of a cycle without valid is undefined. Payload bit p below is word bit
+16 + p.
 
 ======  ==========================================================================
 Kind    Payload
@@ -324,13 +326,16 @@ other word of this block or of the previous block's tail takes it. TE is the
 first free cycle at or after T1 + 35 + 12 c + 6. The resulting values for
 the three unit counts are listed below.
 
-=====  ====  ===  ===  ====  ==============  ===========  ====
-M      P     g    c    T1    RESID2          TE           Busy
-=====  ====  ===  ===  ====  ==============  ===========  ====
-2      184   8    4    87    122 to 166      176          168
-3      128   6    3    57    92 to 125       134          126
-4      100   4    2    40    75 to 97        107          97
-=====  ====  ===  ===  ====  ==============  ===========  ====
+=====  ====  ===  ===  ====  ==============  ====
+M      P     g    c    T1    RESID2          TE
+=====  ====  ===  ===  ====  ==============  ====
+2      184   8    4    87    122 to 166      176
+3      128   6    3    57    92 to 125       134
+4      100   4    2    40    75 to 97        107
+=====  ====  ===  ===  ====  ==============  ====
+
+TE is fixed by this table, with the next block taken to start at P, and
+stays at that cycle when the next block starts later.
 
 For M = 3 and 4 the END word falls after P, in the head of the next block,
 whose PRIOR words then skip that cycle.
@@ -379,7 +384,8 @@ Beat 3a + 1 + m (m = 0 to 2) holds bits [128m+127:128m] of row a, whose user
 k lies at [24k+23:24k] with I at [11:0] and Q at [23:12]. A SAMPLES packet
 carries 12 REs of 192 bits, packed without gaps from beat 1 on, RE n at
 stream bits [192n+191:192n], where beat i holds stream bits
-[128(i-1)+127:128(i-1)]. Antenna a of an RE lies at [24a+23:24a].
+[128(i-1)+127:128(i-1)]. Antenna a of an RE lies at [24a+23:24a], with I at
+[11:0] and Q at [23:12] of the field.
 
 A packet with an unknown type, a field out of range or a wrong length sets
 ``status_error``. Its beats are discarded through ``load_tlast``, and nothing
@@ -393,7 +399,8 @@ The priors port delivers 48 beats a block on ``core_clk``: 12 REs of four
 beats, with ``prior_tlast`` on the 48th. Beat 4n + q holds users 4q to
 4q + 3 of RE n, user 4q + i at [32i+29:32i] (bits 31 and 30 of each field
 are ignored). The blocks arrive in processing order, iteration after
-iteration. A ``prior_tlast`` on any other beat, or missing on the 48th, sets
+iteration. LLR i of a user lies at [5i+4:5i] of its field. A
+``prior_tlast`` on any other beat, or missing on the 48th, sets
 ``status_error``, and the count of 48 beats still decides the block.
 
 8.3 Memories
@@ -402,16 +409,16 @@ iteration. A ``prior_tlast`` on any other beat, or missing on the 48th, sets
 The memories are single-port SRAMs behind wrappers, with one cycle of read
 latency and the read data registered next to each column.
 
-=========  ==================  ==========  ==================================
-Group      Macros              Address     Word
-=========  ==================  ==========  ==================================
-Channel    3 x fakeram_256x128 8 b + a     row a of block b, macro m bits
-                                           [128m+127:128m]
-Samples    3 x fakeram_256x64  12 b + n    RE n of block b, macro m bits
-                                           [64m+63:64m]
-Priors     4 x fakeram_256x128 12 b + n    RE n of block b, macro q holds the
-                                           four users of beat q
-=========  ==================  ==========  ==================================
+=========  ====================  ==========  ====================================
+Group      Macros                Address     Word
+=========  ====================  ==========  ====================================
+Channel    3 x fakeram_256x128   8 b + a     row a of block b, macro m bits
+                                             [128m+127:128m]
+Samples    3 x fakeram_256x64    12 b + n    RE n of block b, macro m bits
+                                             [64m+63:64m]
+Priors     4 x fakeram_256x128   12 b + n    RE n of block b, macro q holds the
+                                             four users of beat q
+=========  ====================  ==========  ====================================
 
 A read has priority over a write on the same macro in the same cycle, and
 the writer then waits. A priors write holds ``prior_tready`` low until it is
