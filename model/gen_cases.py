@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import os
 import random
 import sys
@@ -467,16 +468,24 @@ def node_cases(mac_units):
 # Main
 # ============================================================================
 
+def package_mac_units():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    with open(os.path.join(root, "rtl", "common", "stilbite_pkg.sv")) as package:
+        found = re.search(r"parameter\s+int\s+MAC_UNITS\s*=\s*(\d+)", package.read())
+    return int(found.group(1))
+
+
 def main():
+    design_units = package_mac_units()
     parser = argparse.ArgumentParser(description="Write the Stilbite-DET test vectors")
-    parser.add_argument("--mac-units", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--mac-units", type=int, default=design_units, choices=(2, 3, 4))
     parser.add_argument("--tile-only", action="store_true")
     parser.add_argument("--node-only", action="store_true")
     parser.add_argument("--cases", default="", help="comma-separated tile cases (default all)")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
 
-    suffix = "" if args.mac_units == 3 else "_m%d" % args.mac_units
+    suffix = "" if args.mac_units == design_units else "_m%d" % args.mac_units
     if not args.node_only:
         for name, (cycles, changed, events) in tile_cases(args.mac_units, suffix, [name for name in args.cases.split(",") if name]).items():
             if args.quiet:
@@ -486,7 +495,7 @@ def main():
                 missing = [key for key in REACHABLE if key not in events]
                 print("    events: %s" % " ".join("%s=%d" % item for item in sorted(events.items())))
                 print("    not hit: %s" % (" ".join(missing) if missing else "none"))
-    if not args.node_only and args.mac_units == 3 or args.node_only:
+    if not args.node_only and args.mac_units == design_units or args.node_only:
         for name, (load, prior, chain_in, chain_out, marked) in node_cases(args.mac_units).items():
             if not args.quiet:
                 print("node_%-16s load %4d, prior %4d, chain_in %4d, chain_out %4d, marked %s"

@@ -7,7 +7,7 @@ package stilbite_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  parameter int MAC_UNITS = 3;
+  parameter int MAC_UNITS = 2;
 
   localparam int USERS        = 16;
   localparam int ANTENNAS     = 8;
