@@ -1,0 +1,141 @@
+// ============================================================================
+// chain_sender.sv  Chain output port with credits and skid
+// ============================================================================
+
+module chain_sender
+  import stilbite_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 core_up,
+
+  input  logic                 tile_valid,
+  input  logic [WORD_BITS-1:0] tile_data,
+  output logic                 tile_stop,
+
+  output logic                 chain_out_valid,
+  output logic [WORD_BITS-1:0] chain_out_data,
+  input  logic                 chain_out_credit,
+  output logic                 chain_out_sender_up,
+  input  logic                 chain_out_receiver_up,
+
+  output logic                 block_drained,
+  output logic                 credit_error
+);
+
+  localparam int CREDITS = 8;
+
+  logic                 credit;
+  logic                 credit_kept;
+  logic                 receiver_up;
+  logic [3:0]           credit_count;
+  logic                 accept;
+  logic                 send;
+  logic                 send_clk;
+  logic                 skid_valid;
+  logic [WORD_BITS-1:0] skid_data;
+  logic                 skid_load;
+  logic                 skid_clk;
+  logic [WORD_BITS-1:0] send_word;
+  logic [6:0]           position;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit              <= 1'b0;
+      receiver_up         <= 1'b0;
+      chain_out_sender_up <= 1'b0;
+      chain_out_valid     <= 1'b0;
+    end else begin
+      credit              <= chain_out_credit;
+      receiver_up         <= chain_out_receiver_up;
+      chain_out_sender_up <= core_up;
+      chain_out_valid     <= send;
+    end
+  end
+
+  clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    chain_out_data <= send_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfer from tile 15
+  // --------------------------------------------------------------------------
+  // The stop to tile 15 is the skid's valid bit. A word that finds no credit
+  // waits in the skid, and tile 15 holds the next one.
+  assign tile_stop = skid_valid;
+  assign accept    = tile_valid & ~skid_valid;
+  assign send      = (skid_valid | accept) & (credit_count != 4'd0);
+  assign send_word = skid_valid ? skid_data : tile_data;
+  assign skid_load = accept & ~send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_load) begin
+      skid_valid <= 1'b1;
+    end else if (send) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= tile_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit count
+  // --------------------------------------------------------------------------
+  assign credit_error = receiver_up & credit & (credit_count == 4'(CREDITS));
+
+  // A ninth credit is dropped, and a word sent in the same cycle still
+  // takes one.
+  assign credit_kept = credit & (credit_count != 4'(CREDITS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_count <= 4'd0;
+    end else if (!receiver_up) begin
+      credit_count <= 4'd0;
+    end else if (credit_kept & ~send) begin
+      credit_count <= credit_count + 4'd1;
+    end else if (~credit_kept & send) begin
+      credit_count <= credit_count - 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drained blocks
+  // --------------------------------------------------------------------------
+  assign block_drained = accept & (position == 7'(CHAIN_WORDS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 7'd0;
+    end else if (accept) begin
+      if (position == 7'(CHAIN_WORDS - 1)) begin
+        position <= 7'd0;
+      end else begin
+        position <= position + 7'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,415 @@
+// ============================================================================
+// complex_mac.sv  Four-stage complex multiply-accumulate unit
+// ============================================================================
+
+module complex_mac
+  import stilbite_pkg::*;
+#(
+  parameter int UNIT = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Issue
+  input  logic        issue_valid,
+  input  logic [3:0]  issue_job,
+  input  logic [2:0]  issue_step,
+  input  logic        issue_first,
+  input  logic        issue_last,
+  input  logic [3:0]  issue_item,
+  input  logic        issue_parity,
+  input  logic        issue_conj,
+  input  logic [23:0] issue_a,
+  input  logic [39:0] issue_b,
+
+  // Stage 4 results
+  output logic        result_valid,
+  output logic [3:0]  result_job,
+  output logic [2:0]  result_step,
+  output logic        result_last,
+  output logic [3:0]  result_item,
+  output logic        result_parity,
+  output logic [29:0] share_value,
+  output logic [39:0] weight_value,
+  output logic [61:0] filter_partial
+);
+
+  // Job one-hot positions
+  localparam int JOB_GRAM   = 0;
+  localparam int JOB_SHARE  = 1;
+  localparam int JOB_WEIGHT = 2;
+  localparam int JOB_FILTER = 3;
+
+  localparam int ACC_BITS = 31;
+  localparam int PRODUCT_BITS = 33;
+  localparam int PARTIAL_BITS = 27;
+  // One accumulator for each user of the unit, k = UNIT + M i
+  localparam int ENTRIES = (USERS - UNIT + MAC_UNITS - 1) / MAC_UNITS;
+
+  // --------------------------------------------------------------------------
+  // Saturation helpers
+  // --------------------------------------------------------------------------
+  function automatic logic [14:0] saturate15(input logic signed [PRODUCT_BITS-1:0] value);
+    logic upper_ones;
+    logic upper_zeros;
+    upper_ones = &value[PRODUCT_BITS-1:14];
+    upper_zeros = ~|value[PRODUCT_BITS-1:14];
+    if (upper_ones || upper_zeros) begin
+      return value[14:0];
+    end
+    return value[PRODUCT_BITS-1] ? 15'h4000 : 15'h3fff;
+  endfunction
+
+  function automatic logic [19:0] saturate20(input logic signed [PRODUCT_BITS-1:0] value);
+    logic upper_ones;
+    logic upper_zeros;
+    upper_ones = &value[PRODUCT_BITS-1:19];
+    upper_zeros = ~|value[PRODUCT_BITS-1:19];
+    if (upper_ones || upper_zeros) begin
+      return value[19:0];
+    end
+    return value[PRODUCT_BITS-1] ? 20'h80000 : 20'h7ffff;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Accumulator ring
+  // --------------------------------------------------------------------------
+  // The Gram and weighting jobs visit the users of the unit in order, so the
+  // accumulators rotate by one entry for each of their operations and entry
+  // 0 is always the one in use. A Gram accumulation rotates in stage 4, a
+  // weighting read at issue. After a full row or the whole weighting job the
+  // ring is back in place, and the filter job uses entry 0 without rotation.
+  logic signed [ACC_BITS-1:0] acc_real [ENTRIES];
+  logic signed [ACC_BITS-1:0] acc_imag [ENTRIES];
+
+  // --------------------------------------------------------------------------
+  // Stage 1: operand registers
+  // --------------------------------------------------------------------------
+  logic        op_valid;
+  logic [3:0]  op_job;
+  logic [2:0]  op_step;
+  logic        op_first;
+  logic        op_last;
+  logic [3:0]  op_item;
+  logic        op_parity;
+  logic        op_conj;
+  logic [23:0] op_a;
+  logic [39:0] op_b;
+  logic [1:0]  op_borrow;
+  logic [39:0] operand_b;
+  logic        op_clock;
+
+  // The weighting job multiplies the unit's own rounded Gram value
+  logic signed [ACC_BITS-1:0] weight_real;
+  logic signed [ACC_BITS-1:0] weight_imag;
+  logic        [19:0]         gram_real;
+  logic        [19:0]         gram_imag;
+  logic                       borrow_real;
+  logic                       borrow_imag;
+
+  assign weight_real = acc_real[0];
+  assign weight_imag = acc_imag[0];
+
+  gram_round u_gram_round_real (
+    .value    (weight_real),
+    .quotient (gram_real),
+    .borrow   (borrow_real)
+  );
+
+  gram_round u_gram_round_imag (
+    .value    (weight_imag),
+    .quotient (gram_imag),
+    .borrow   (borrow_imag)
+  );
+
+  assign operand_b = issue_job[JOB_WEIGHT] ? {gram_imag, gram_real} : issue_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue_valid;
+    end
+  end
+
+  clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (op_clock)
+  );
+
+  always_ff @(posedge op_clock) begin
+    op_job <= issue_job;
+    op_step <= issue_step;
+    op_first <= issue_first;
+    op_last <= issue_last;
+    op_item <= issue_item;
+    op_parity <= issue_parity;
+    op_conj <= issue_conj;
+    op_a <= issue_a;
+    op_b <= operand_b;
+    op_borrow <= issue_job[JOB_WEIGHT] ? {borrow_imag, borrow_real} : 2'b00;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: partial products
+  // --------------------------------------------------------------------------
+  // Each real product is split at bit 6 of the 12-bit operand, so that one
+  // cycle holds a 7 x 20 and a 6 x 20 multiply and the sum waits for stage 3.
+  logic signed [19:0] b_real;
+  logic signed [19:0] b_imag;
+  logic signed [6:0]  a_real_low;
+  logic signed [6:0]  a_imag_low;
+  logic signed [5:0]  a_real_high;
+  logic signed [5:0]  a_imag_high;
+
+  assign b_real = op_b[19:0];
+  assign b_imag = op_b[39:20];
+  assign a_real_low = {1'b0, op_a[5:0]};
+  assign a_imag_low = {1'b0, op_a[17:12]};
+  assign a_real_high = op_a[11:6];
+  assign a_imag_high = op_a[23:18];
+
+  logic                           partial_valid;
+  logic [3:0]                     partial_job;
+  logic [2:0]                     partial_step;
+  logic                           partial_first;
+  logic                           partial_last;
+  logic [3:0]                     partial_item;
+  logic                           partial_parity;
+  logic                           partial_conj;
+  logic signed [12:0]             correction_real;
+  logic signed [12:0]             correction_imag;
+  logic signed [PARTIAL_BITS-1:0] rr_low;
+  logic signed [PARTIAL_BITS-1:0] rr_high;
+  logic signed [PARTIAL_BITS-1:0] ii_low;
+  logic signed [PARTIAL_BITS-1:0] ii_high;
+  logic signed [PARTIAL_BITS-1:0] ri_low;
+  logic signed [PARTIAL_BITS-1:0] ri_high;
+  logic signed [PARTIAL_BITS-1:0] ir_low;
+  logic signed [PARTIAL_BITS-1:0] ir_high;
+  logic                           partial_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= op_valid;
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    partial_job <= op_job;
+    partial_step <= op_step;
+    partial_first <= op_first;
+    partial_last <= op_last;
+    partial_item <= op_item;
+    partial_parity <= op_parity;
+    partial_conj <= op_conj;
+    correction_real <= (op_conj ? 13'sd0 : 13'sd65) - (op_borrow[0] ? signed'({2'b00, op_a[10:0]}) : 13'sd0);
+    correction_imag <= (op_conj ? 13'sd65 : 13'sd0) - (op_borrow[1] ? signed'({2'b00, op_a[10:0]}) : 13'sd0);
+    rr_low <= a_real_low * b_real;
+    rr_high <= a_real_high * b_real;
+    ii_low <= a_imag_low * b_imag;
+    ii_high <= a_imag_high * b_imag;
+    ri_low <= a_real_low * b_imag;
+    ri_high <= a_real_high * b_imag;
+    ir_low <= a_imag_low * b_real;
+    ir_high <= a_imag_high * b_real;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: complex product
+  // --------------------------------------------------------------------------
+  // A negated term is added as its complement, with 64 + 1 for the two
+  // carries, so that the sign choice stays in one adder tree. The weighting
+  // job also takes borrow * vbar off here. Both sit in the correction term,
+  // which stage 2 forms beside the multiplies.
+  logic                           negate_ii;
+  logic                           negate_ir;
+  logic [PRODUCT_BITS-1:0]        ii_mask;
+  logic [PRODUCT_BITS-1:0]        ir_mask;
+  logic signed [PRODUCT_BITS-1:0] product_real_next;
+  logic signed [PRODUCT_BITS-1:0] product_imag_next;
+
+  assign negate_ii = !partial_conj;
+  assign negate_ir = partial_conj;
+  assign ii_mask = {PRODUCT_BITS{negate_ii}};
+  assign ir_mask = {PRODUCT_BITS{negate_ir}};
+
+  assign product_real_next = (PRODUCT_BITS'(rr_high) <<< 6)
+                           + PRODUCT_BITS'(rr_low)
+                           + ((PRODUCT_BITS'(ii_high) ^ ii_mask) <<< 6)
+                           + (PRODUCT_BITS'(ii_low) ^ ii_mask)
+                           + PRODUCT_BITS'(correction_real);
+
+  assign product_imag_next = (PRODUCT_BITS'(ri_high) <<< 6)
+                           + PRODUCT_BITS'(ri_low)
+                           + ((PRODUCT_BITS'(ir_high) ^ ir_mask) <<< 6)
+                           + (PRODUCT_BITS'(ir_low) ^ ir_mask)
+                           + PRODUCT_BITS'(correction_imag);
+
+  logic                           product_valid;
+  logic [3:0]                     product_job;
+  logic [2:0]                     product_step;
+  logic                           product_first;
+  logic                           product_last;
+  logic [3:0]                     product_item;
+  logic                           product_parity;
+  logic signed [PRODUCT_BITS-1:0] product_real;
+  logic signed [PRODUCT_BITS-1:0] product_imag;
+  logic                           product_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    product_job <= partial_job;
+    product_step <= partial_step;
+    product_first <= partial_first;
+    product_last <= partial_last;
+    product_item <= partial_item;
+    product_parity <= partial_parity;
+    product_real <= product_real_next;
+    product_imag <= product_imag_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: accumulate or round
+  // --------------------------------------------------------------------------
+  logic                           accumulate;
+  logic signed [PRODUCT_BITS-1:0] addend_real;
+  logic signed [PRODUCT_BITS-1:0] addend_imag;
+  logic signed [PRODUCT_BITS-1:0] sum_real;
+  logic signed [PRODUCT_BITS-1:0] sum_imag;
+  logic signed [PRODUCT_BITS-1:0] shifted_real;
+  logic signed [PRODUCT_BITS-1:0] shifted_imag;
+
+  assign accumulate = product_job[JOB_GRAM] || product_job[JOB_FILTER];
+
+  // Gram sums start at 128, the rounding half of G20. Rounding of a share
+  // or weight is floor((x + 2^(s-1) - sign) / 2^s).
+  always_comb begin
+    if (accumulate && product_first) begin
+      addend_real = product_job[JOB_GRAM] ? PRODUCT_BITS'(128) : '0;
+      addend_imag = product_job[JOB_GRAM] ? PRODUCT_BITS'(128) : '0;
+    end else if (accumulate) begin
+      addend_real = PRODUCT_BITS'(acc_real[0]);
+      addend_imag = PRODUCT_BITS'(acc_imag[0]);
+    end else if (product_job[JOB_SHARE]) begin
+      addend_real = PRODUCT_BITS'(512) - PRODUCT_BITS'(product_real[PRODUCT_BITS-1]);
+      addend_imag = PRODUCT_BITS'(512) - PRODUCT_BITS'(product_imag[PRODUCT_BITS-1]);
+    end else begin
+      addend_real = PRODUCT_BITS'(1024) - PRODUCT_BITS'(product_real[PRODUCT_BITS-1]);
+      addend_imag = PRODUCT_BITS'(1024) - PRODUCT_BITS'(product_imag[PRODUCT_BITS-1]);
+    end
+  end
+
+  assign sum_real = addend_real + product_real;
+  assign sum_imag = addend_imag + product_imag;
+
+  always_comb begin
+    if (product_job[JOB_SHARE]) begin
+      shifted_real = sum_real >>> 10;
+      shifted_imag = sum_imag >>> 10;
+    end else begin
+      shifted_real = sum_real >>> 11;
+      shifted_imag = sum_imag >>> 11;
+    end
+  end
+
+  assign share_value = {saturate15(shifted_imag), saturate15(shifted_real)};
+  assign weight_value = {saturate20(shifted_imag), saturate20(shifted_real)};
+
+  assign result_valid = product_valid;
+  assign result_job = product_job;
+  assign result_step = product_step;
+  assign result_last = product_last;
+  assign result_item = product_item;
+  assign result_parity = product_parity;
+
+  // --------------------------------------------------------------------------
+  // Accumulator write
+  // --------------------------------------------------------------------------
+  logic gram_rotate;
+  logic weight_rotate;
+  logic filter_write;
+
+  assign gram_rotate = product_valid && product_job[JOB_GRAM];
+  assign weight_rotate = issue_valid && issue_job[JOB_WEIGHT];
+  assign filter_write = product_valid && product_job[JOB_FILTER];
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                       entry_load;
+    logic                       entry_clock;
+    logic signed [ACC_BITS-1:0] entry_real;
+    logic signed [ACC_BITS-1:0] entry_imag;
+    logic signed [ACC_BITS-1:0] next_real;
+    logic signed [ACC_BITS-1:0] next_imag;
+
+    // The last entry takes the new Gram sum, or entry 0 when the weighting
+    // job reads it, and entry 0 also takes the filter sum
+    if (entry == ENTRIES - 1) begin : g_tail
+      assign next_real = gram_rotate ? sum_real[ACC_BITS-1:0] : acc_real[0];
+      assign next_imag = gram_rotate ? sum_imag[ACC_BITS-1:0] : acc_imag[0];
+    end else if (entry == 0) begin : g_head
+      assign next_real = filter_write ? sum_real[ACC_BITS-1:0] : acc_real[1];
+      assign next_imag = filter_write ? sum_imag[ACC_BITS-1:0] : acc_imag[1];
+    end else begin : g_middle
+      assign next_real = acc_real[entry + 1];
+      assign next_imag = acc_imag[entry + 1];
+    end
+
+    if (entry == 0) begin : g_head_load
+      assign entry_load = gram_rotate || weight_rotate || filter_write;
+    end else begin : g_other_load
+      assign entry_load = gram_rotate || weight_rotate;
+    end
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_real <= next_real;
+      entry_imag <= next_imag;
+    end
+
+    assign acc_real[entry] = entry_real;
+    assign acc_imag[entry] = entry_imag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(weight_rotate && (product_valid && (product_job[JOB_GRAM] || product_job[JOB_FILTER]))))
+        else $error("complex_mac: weighting read while an accumulation is in stage 4");
+    end
+  end
+
+  assign filter_partial = {acc_imag[0], acc_real[0]};
+
+endmodule
