@@ -344,11 +344,12 @@ either was low, the first rise after a reset included.
 
 The node follows these rules as a receiver:
 
-* On a node that is not the chain head, every word that arrives while the
-  core is out of reset enters the FIFO, whatever the levels, unless the FIFO
-  is full. A word at a full FIFO is lost and sets ``status_error``.
+* Every word that arrives while the core is out of reset enters the FIFO,
+  whatever the levels, unless the FIFO held eight words at the start of that
+  cycle. Such a word is lost and sets ``status_error``.
 * At a restart the pending credits are loaded with the number of free FIFO
-  entries.
+  entries left after that cycle's arrivals and departures, and a word that
+  leaves in that cycle adds nothing more.
 * While the link is up, each word that leaves the FIFO adds one pending
   credit, and one pending credit is sent a cycle on ``chain_in_credit``.
 * While either level is low, no credit is sent and words that leave the FIFO
@@ -361,15 +362,18 @@ The node follows these rules as a sender:
   pulses are then not counted.
 * While ``chain_out_receiver_up`` is high, each credit pulse adds one and each
   word sent takes one. A word is sent only when the count is above zero.
-* The count saturates at eight. A credit that arrives at a count of eight sets
-  ``status_error``.
+* The count saturates at eight. A credit that arrives while the count is
+  eight sets ``status_error`` and is dropped, and a word sent in that cycle
+  still takes one credit.
 
 The issue stage keeps the words of a block in the FIFO until that block's END
 ring word has returned from tile 15. It then sends the block's 80 words into
 tile 0 in the order of the specification, section 5.2 (Chain words), and
-checks each tag against its position (section 6.2). A chain-head node ignores
-``chain_in`` and issues 80 words a block itself, with the expected tags, the
-mark bit clear and zero values.
+checks each tag against its position (section 6.2). A chain-head node issues
+80 words a block itself, with the expected tags, the mark bit clear and zero
+values. Its receiver works as on any node, and its issue stage takes the
+words that arrive on ``chain_in`` from the FIFO and drops them, with no tag
+check and no error.
 
 A word on ``chain_in`` in cycle 0 is on ``chain_out`` in cycle 35 when the END
 word of its block has already returned and no stage stalls. The stages are the
@@ -499,7 +503,8 @@ the tags and the credits.
      - The word is lost and sets ``status_error``. It takes no position, so
        every later word of the link lands one position early and is marked.
    * - A credit at a count of eight
-     - It sets ``status_error`` and the count stays at eight.
+     - It sets ``status_error``, is dropped, and the count stays at eight.
+       A word sent in the same cycle still takes one credit.
    * - A credit while ``chain_out_receiver_up`` is low
      - It is not counted and sets no error.
    * - A word that leaves the chain FIFO while either level is low
