@@ -1,0 +1,38 @@
+# ============================================================================
+# tile_shift.sdc  Tile scan shift mode at 100 MHz
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set period 10000
+create_clock -name core_clk -period $period [get_ports core_clk]
+
+source [file join [file dirname [info script]] tile_common.tcl]
+
+# ----------------------------------------------------------------------------
+# Test enable
+# ----------------------------------------------------------------------------
+# Every register shifts in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay  {*}$outside -max 850 $link_inputs
+set_input_delay  {*}$outside -min -25 $link_inputs
+set_output_delay {*}$outside -max 850 $link_outputs
+set_output_delay {*}$outside -min -25 $link_outputs
+
+set_input_delay {*}$outside -max 400 [get_ports {core_rst_n tile_user[*]}]
+set_input_delay {*}$outside -min 0   [get_ports {core_rst_n tile_user[*]}]
+
+# A chain runs through the four tiles of one array row, and the top has half
+# a shift cycle between one tile's scan output and the next tile's input.
+set_input_delay  {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]

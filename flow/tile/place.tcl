@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl  Tile placement with scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] ../common/load.tcl]
+source $root/flow/common/scan.tcl
+
+load_technology
+read_db $build/floorplan.odb
+load_constraints
+load_layers
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# Every port that switches gets its own buffer, which placement keeps
+# next to the pin.
+buffer_ports -inputs -outputs
+
+global_placement -density 0.62 -skip_routability
+scan_stitch 4 {scan_in[%d]} {scan_out[%d]}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -incremental -density 0.62
+estimate_parasitics -placement
+write_db  $build/global_place.odb
+write_def $build/global_place.def
+
+# Unconstrained ends and inputs, once the chains exist
+check_setup -verbose > $build/global_place_check_setup.rpt
+
+# ----------------------------------------------------------------------------
+# Repair and legal placement
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/place_hold.rpt
+set report [open $build/place.rpt w]
+puts $report [format "wns_ps           %.1f" [worst_slack -max]]
+puts $report [format "tns_ps           %.1f" [total_negative_slack -max]]
+puts $report [format "hold_wns_ps      %.1f" [worst_slack -min]]
+close $report
+report_design_area
+
+write_db  $build/place.odb
+write_def $build/place.def
+write_verilog -remove_cells [list $::asap7_tap_cell] $build/place.v

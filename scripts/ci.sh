@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Landing checks, one line a step
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  $((SECONDS - started)) s"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
+# Sign-off verdicts must be PARTIAL or OPEN with --only, never FAIL
+verdict() {
+  "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+}
+
+step model        python3 model/test_model.py
+step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
+step node-bench   verdict signoff run signoff/node.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-node
+step tile-place   make ci-tile-place
+step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile
+step node-place   make ci-node-place
+step node-early   verdict signoff run signoff/node.toml --early build/node/place.def --out build/ci/early-node
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
