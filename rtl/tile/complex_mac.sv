@@ -48,31 +48,6 @@ module complex_mac
   localparam int ENTRIES = (USERS - UNIT + MAC_UNITS - 1) / MAC_UNITS;
 
   // --------------------------------------------------------------------------
-  // Saturation helpers
-  // --------------------------------------------------------------------------
-  function automatic logic [14:0] saturate15(input logic signed [PRODUCT_BITS-1:0] value);
-    logic upper_ones;
-    logic upper_zeros;
-    upper_ones = &value[PRODUCT_BITS-1:14];
-    upper_zeros = ~|value[PRODUCT_BITS-1:14];
-    if (upper_ones || upper_zeros) begin
-      return value[14:0];
-    end
-    return value[PRODUCT_BITS-1] ? 15'h4000 : 15'h3fff;
-  endfunction
-
-  function automatic logic [19:0] saturate20(input logic signed [PRODUCT_BITS-1:0] value);
-    logic upper_ones;
-    logic upper_zeros;
-    upper_ones = &value[PRODUCT_BITS-1:19];
-    upper_zeros = ~|value[PRODUCT_BITS-1:19];
-    if (upper_ones || upper_zeros) begin
-      return value[19:0];
-    end
-    return value[PRODUCT_BITS-1] ? 20'h80000 : 20'h7ffff;
-  endfunction
-
-  // --------------------------------------------------------------------------
   // Accumulator ring
   // --------------------------------------------------------------------------
   // The Gram and weighting jobs visit the users of the unit in order, so the
@@ -339,8 +314,11 @@ module complex_mac
     end
   end
 
-  assign share_value = {saturate15(shifted_imag), saturate15(shifted_real)};
-  assign weight_value = {saturate20(shifted_imag), saturate20(shifted_real)};
+  // Neither rounded value can reach its saturation bound, so none is built.
+  // |xs| <= 1099 gives |s| < 2^13 against 15 bits, and |G20| <= 2^18 with
+  // vbar <= 2047 gives |W| < 2^18 against 20 bits.
+  assign share_value = {shifted_imag[14:0], shifted_real[14:0]};
+  assign weight_value = {shifted_imag[19:0], shifted_real[19:0]};
 
   assign result_valid = product_valid;
   assign result_job = product_job;

@@ -32,31 +32,23 @@ module tile_chain_stage
   // --------------------------------------------------------------------------
   // A word is added to while it leaves the entry register, towards the exit
   // register or, when the exit is held, into the skid register. The skid
-  // word is older than the entry word, and stop is high while it is full.
-  // Every decision is formed from registers for both levels of
-  // chain_out_stop, which then only selects, so that the port reaches the
-  // clock-gate enables and the three valid bits through one mux.
+  // register follows the processed entry word while it is empty, and a full
+  // skid register drains to the exit before the entry word moves again, so
+  // stop is high while it is full. chain_out_stop meets one gate before the
+  // exit clock-gate enable and the two valid bits that depend on it, because
+  // only about one gate fits between that port and a clock-gate enable.
   logic entry_valid;
   logic skid_valid;
   logic exit_valid;
   logic accept;
   logic held;
   logic exit_load;
-  logic skid_load;
-  logic entry_valid_next;
-  logic skid_valid_next;
-  logic exit_valid_next;
 
   assign accept = chain_in_valid && !skid_valid;
   assign held = skid_valid || entry_valid;
 
-  assign exit_load = chain_out_stop ? held && !exit_valid : held;
-  assign skid_load = chain_out_stop ? entry_valid && (skid_valid ^ exit_valid) : entry_valid && skid_valid;
-
-  assign entry_valid_next = skid_valid ? entry_valid && chain_out_stop && exit_valid : chain_in_valid;
-  assign skid_valid_next = chain_out_stop ? (entry_valid && (skid_valid ^ exit_valid)) || (skid_valid && exit_valid)
-                                          : entry_valid && skid_valid;
-  assign exit_valid_next = chain_out_stop ? held || exit_valid : held;
+  // The exit register loads whenever it is free, with or without a word
+  assign exit_load = !(exit_valid && chain_out_stop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -64,9 +56,9 @@ module tile_chain_stage
       skid_valid <= 1'b0;
       exit_valid <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
-      skid_valid <= skid_valid_next;
-      exit_valid <= exit_valid_next;
+      entry_valid <= skid_valid ? entry_valid : chain_in_valid;
+      skid_valid <= exit_valid && held && chain_out_stop;
+      exit_valid <= held || (exit_valid && chain_out_stop);
     end
   end
 
@@ -185,7 +177,7 @@ module tile_chain_stage
 
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (!skid_valid),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
