@@ -58,14 +58,16 @@ module load_parser (
   logic         beat_last;
   logic         consume;
 
-  logic [3:0]   header_type;
-  logic [4:0]   header_block;
-  logic [3:0]   header_iterations;
-  logic         codes_valid;
+  logic [3:0]   next_type;
+  logic [4:0]   next_block;
+  logic [3:0]   next_iterations;
+  logic [4:0]   packet_block;
+  logic [7:0]   sample_base;
   logic         config_good;
   logic         channel_good;
   logic         samples_good;
   logic         header_bad;
+  logic         next_modulation_good;
 
   logic [4:0]   remaining;
   logic [4:0]   block;
@@ -106,36 +108,42 @@ module load_parser (
     .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    beat_data <= fifo_data[127:0];
-    beat_last <= fifo_data[128];
-  end
-
   // --------------------------------------------------------------------------
   // Header checks
   // --------------------------------------------------------------------------
-  assign header_type       = beat_data[3:0];
-  assign header_block      = beat_data[8:4];
-  assign header_iterations = beat_data[12:9];
+  // Every beat is checked as a header on its way into the beat register, so
+  // the decision to apply a CONFIG starts from registers.
+  assign next_type       = fifo_data[3:0];
+  assign next_block      = fifo_data[8:4];
+  assign next_iterations = fifo_data[12:9];
 
+  // Code 3 names no modulation
   always_comb begin
-    codes_valid = 1'b1;
-    for (int k = 0; k < 16; k++) begin
-      if (beat_data[2*k+17] && beat_data[2*k+16]) begin
-        codes_valid = 1'b0;
+    next_modulation_good = 1'b1;
+    for (int user = 0; user < 16; user++) begin
+      if (fifo_data[16 + 2 * user +: 2] == 2'd3) begin
+        next_modulation_good = 1'b0;
       end
     end
   end
 
-  assign config_good  = header_type == TYPE_CONFIG
-                        && header_block != 5'd0
-                        && header_block <= 5'd21
-                        && header_iterations != 4'd0
-                        && codes_valid
-                        && beat_last;
-  assign channel_good = header_type == TYPE_CHANNEL && !beat_last;
-  assign samples_good = header_type == TYPE_SAMPLES && header_block < 5'(SAMPLE_BLOCKS) && !beat_last;
-  assign header_bad   = !config_good && !channel_good && !samples_good;
+  always_ff @(posedge beat_clk) begin
+    beat_data    <= fifo_data[127:0];
+    beat_last    <= fifo_data[128];
+    config_good  <= next_type == TYPE_CONFIG
+                    && next_block != 5'd0
+                    && next_block <= 5'd21
+                    && next_iterations != 4'd0
+                    && next_modulation_good
+                    && fifo_data[128];
+    channel_good <= next_type == TYPE_CHANNEL && !fifo_data[128];
+    samples_good <= next_type == TYPE_SAMPLES && next_block < 5'(SAMPLE_BLOCKS) && !fifo_data[128];
+  end
+
+  assign header_bad = !config_good && !channel_good && !samples_good;
+
+  assign packet_block = beat_data[8:4];
+  assign sample_base  = {packet_block, 3'd0} + {1'b0, packet_block, 2'd0};
 
   // --------------------------------------------------------------------------
   // Data beats
@@ -203,11 +211,11 @@ module load_parser (
   // SAMPLES beat within its group of three beats (two REs).
   always_ff @(posedge clk) begin
     if (consume && state == EXPECT_HEADER) begin
-      block       <= header_block;
+      block       <= packet_block;
       lane        <= 3'b001;
       remaining   <= channel_good ? 5'(CHANNEL_BEATS) : 5'(SAMPLE_BEATS);
-      address     <= channel_good ? {header_block, 3'd0} : {header_block, 3'd0} + {1'b0, header_block, 2'd0};
-      odd_address <= {header_block, 3'd0} + {1'b0, header_block, 2'd0} + 8'd1;
+      address     <= channel_good ? {packet_block, 3'd0} : sample_base;
+      odd_address <= sample_base + 8'd1;
     end else if (write_made) begin
       remaining <= remaining - 5'd1;
       lane      <= {lane[1:0], lane[2]};
@@ -266,8 +274,8 @@ module load_parser (
       frame_head       <= 1'b0;
       frame_modulation <= 32'd0;
     end else begin
-      frame_blocks     <= header_block;
-      frame_iterations <= header_iterations;
+      frame_blocks     <= packet_block;
+      frame_iterations <= beat_data[12:9];
       frame_head       <= beat_data[13];
       frame_modulation <= beat_data[47:16];
     end
@@ -276,23 +284,16 @@ module load_parser (
   // --------------------------------------------------------------------------
   // Written bits
   // --------------------------------------------------------------------------
-  // A block loses its bit when a packet for it starts, so a bad packet that
-  // overwrote part of the block never leaves it marked as written.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_apply) begin
       channel_written <= '0;
       sample_written  <= '0;
     end else begin
       for (int b = 0; b < SAMPLE_BLOCKS; b++) begin
-        if (consume && state == EXPECT_HEADER && channel_good && header_block == 5'(b)) begin
-          channel_written[b] <= 1'b0;
-        end else if (channel_beat && write_made && final_beat && block == 5'(b)) begin
+        if (channel_beat && write_made && final_beat && block == 5'(b)) begin
           channel_written[b] <= 1'b1;
         end
-
-        if (consume && state == EXPECT_HEADER && samples_good && header_block == 5'(b)) begin
-          sample_written[b] <= 1'b0;
-        end else if (sample_beat && write_made && final_beat && block == 5'(b)) begin
+        if (sample_beat && write_made && final_beat && block == 5'(b)) begin
           sample_written[b] <= 1'b1;
         end
       end

@@ -224,8 +224,9 @@ module prior_writer (
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
-  // The cycle after the last beat of a block is accepted the port stays low,
-  // so the held bit of the next block is read from registers.
+  // Ready drops in the cycle after a write waits for a read and rises again
+  // once it is made. It also drops for one cycle after the last beat of a
+  // block, so that the held bit of the next block comes from registers.
   assign occupancy         = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
   assign occupancy_drained = occupancy - {1'b0, write_done};
   assign held_any          = {{(32 - BLOCKS){1'b0}}, held};
@@ -240,7 +241,7 @@ module prior_writer (
     end else if (transfer) begin
       ready <= accept_open && next_block_free && !block_end_beat && occupancy_drained == 2'd0;
     end else begin
-      ready <= accept_open && next_block_free && occupancy_drained != 2'd2;
+      ready <= accept_open && next_block_free && occupancy_drained == 2'd0;
     end
   end
 
