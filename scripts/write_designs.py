@@ -57,11 +57,18 @@ tile = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-node_runs_file = root / "tb" / "node_runs.txt"
-node_runs = []
-if node_runs_file.exists():
-    node_runs = [line.strip() for line in node_runs_file.read_text().splitlines()
-                 if line.strip() and not line.startswith("#")]
+node_runs = [
+    "+test=workload",
+    "+test=resets +seed=1",
+    "+test=resets +seed=2",
+    "+test=credits +seed=1",
+    "+test=late_load +seed=4",
+    "+test=next_frame +seed=5",
+    "+test=bad_tag +seed=6",
+    "+test=saturation +seed=7",
+    "+test=head +seed=8",
+    "+test=stalls +seed=3",
+]
 
 node = {
     "top": "stilbite_node",
@@ -76,7 +83,7 @@ node = {
     "bench": {
         "top": "node_tb",
         "files": ["tb/node_tb.sv"],
-        "inc": ["tb"],
+        "inc": [],
         "data": ["tests/cases"],
         "seconds": 40,
         "plusargs": node_runs,

@@ -1,0 +1,81 @@
+# ============================================================================
+# node.toml  Sign-off configuration of the node
+# ============================================================================
+include = "signoff/node.limits.toml"
+design  = "designs/node.json"
+
+[files]
+synth = "build/node/synth.v"
+def   = "build/node/final.def"
+gds   = "build/node/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/node_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/node_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "stilbite_tile"
+lef  = "build/tile/stilbite_tile.lef"
+gds  = "build/tile/final.gds"
+lib  = { slow = "build/tile/stilbite_tile_slow.lib", fast = "build/tile/stilbite_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# The status flag is polled by the chip's controller, and the scan and test
+# ports carry data only in shift, so each gets half a core cycle outside.
+[[timing.port]]
+name      = ["status_error", "scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# The tester gets half a shift cycle on each side.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously at the pins and released through the reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops are swapped and stitched into the tiles' row chains after the floorplan, and the chains are flushed by the project's own shift simulation"

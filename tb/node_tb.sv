@@ -1,0 +1,1416 @@
+// ============================================================================
+// node_tb.sv  Self-checking testbench of the Stilbite-DET node
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module node_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int     LOAD_DEPTH    = 4096;
+  localparam int     PRIOR_DEPTH   = 16384;
+  localparam int     CHAIN_DEPTH   = 16384;
+  localparam int     MAX_FRAMES    = 8;
+  localparam int     BLOCK_WORDS   = 80;
+  localparam int     BLOCK_BEATS   = 48;
+  localparam int     LINK_CREDITS  = 8;
+  localparam int     RESET_SETTLE  = 8;
+  localparam int     FABRIC_SETTLE = 6;
+  localparam int     CREDIT_WINDOW = 4;
+  localparam int     STALL_LIMIT   = 6000;
+  localparam int     ERROR_LINES   = 12;
+  localparam longint RUN_CYCLES    = 30000;
+
+  localparam int     POP_FREE      = 0;
+  localparam int     POP_RANDOM    = 1;
+  localparam int     POP_FROZEN    = 2;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  test_name;
+  string  case_root;
+  int     seed;
+  real    period_ns;
+  real    fabric_offset_ns;
+  real    reset_ns;
+
+  bit     clocks_on        = 1'b0;
+  bit     checks_on        = 1'b0;
+  longint cycle            = 0;
+
+  bit     finished         = 1'b0;
+  int     error_count      = 0;
+  int     fail_countdown   = 0;
+  bit     status_allowed   = 1'b0;
+  bit     status_loose     = 1'b0;
+  bit     status_reported  = 1'b0;
+  bit     unknown_reported = 1'b0;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic core_clk     = 1'b0;
+  logic fabric_clk   = 1'b0;
+  logic core_rst_n   = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  initial begin
+    wait (clocks_on);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock runs at twice the core period with a phase that is a
+  // non-integer fraction of a core period, so no rising edges coincide.
+  initial begin
+    wait (clocks_on);
+    #(fabric_offset_ns);
+    forever #(period_ns) fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         chain_in_valid        = 1'b0;
+  logic [255:0] chain_in_data         = '0;
+  wire          chain_in_credit;
+  logic         chain_in_sender_up    = 1'b0;
+  wire          chain_in_receiver_up;
+
+  logic         load_tvalid           = 1'b0;
+  wire          load_tready;
+  logic [127:0] load_tdata            = '0;
+  logic         load_tlast            = 1'b0;
+
+  logic         prior_tvalid          = 1'b0;
+  wire          prior_tready;
+  logic [127:0] prior_tdata           = '0;
+  logic         prior_tlast           = 1'b0;
+
+  wire          chain_out_valid;
+  wire  [255:0] chain_out_data;
+  logic         chain_out_credit      = 1'b0;
+  wire          chain_out_sender_up;
+  logic         chain_out_receiver_up = 1'b0;
+
+  wire          status_error;
+  wire  [15:0]  scan_out;
+
+  stilbite_node dut (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .fabric_clk            (fabric_clk),
+    .fabric_rst_n          (fabric_rst_n),
+    .scan_en               (1'b0),
+    .test_mode             (1'b0),
+    .scan_in               (16'h0000),
+    .scan_out              (scan_out),
+    .chain_in_valid        (chain_in_valid),
+    .chain_in_data         (chain_in_data),
+    .chain_in_credit       (chain_in_credit),
+    .chain_in_sender_up    (chain_in_sender_up),
+    .chain_in_receiver_up  (chain_in_receiver_up),
+    .load_tvalid           (load_tvalid),
+    .load_tready           (load_tready),
+    .load_tdata            (load_tdata),
+    .load_tlast            (load_tlast),
+    .prior_tvalid          (prior_tvalid),
+    .prior_tready          (prior_tready),
+    .prior_tdata           (prior_tdata),
+    .prior_tlast           (prior_tlast),
+    .chain_out_valid       (chain_out_valid),
+    .chain_out_data        (chain_out_data),
+    .chain_out_credit      (chain_out_credit),
+    .chain_out_sender_up   (chain_out_sender_up),
+    .chain_out_receiver_up (chain_out_receiver_up),
+    .status_error          (status_error)
+  );
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return (limit == 0) ? 0 : $urandom % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random_below(1000)) / 1000.0;
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++) word[32*i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic void finish_fail();
+    if (!finished) $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    if (finished) return;
+    error_count++;
+    if (error_count <= ERROR_LINES)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (fail_countdown == 0)
+      fail_countdown = 200;
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // Let a few more errors show after the first one, then stop
+  always @(posedge core_clk) begin
+    if (fail_countdown > 0) begin
+      fail_countdown--;
+      if (fail_countdown == 0) finish_fail();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Case vectors
+  // ==========================================================================
+
+  logic [31:0]  params          [0:7];
+  logic [128:0] load_beats      [0:LOAD_DEPTH-1];
+  logic [128:0] prior_beats     [0:PRIOR_DEPTH-1];
+  logic [255:0] chain_in_words  [0:CHAIN_DEPTH-1];
+  logic [255:0] chain_out_words [0:CHAIN_DEPTH-1];
+  longint       in_cycle        [0:CHAIN_DEPTH-1];
+  longint       out_cycle       [0:CHAIN_DEPTH-1];
+
+  string case_name;
+  int    mac_units;
+  int    load_count;
+  int    prior_count;
+  int    chain_in_count;
+  int    chain_out_count;
+
+  int    frame_count;
+  int    frame_blocks      [MAX_FRAMES];
+  int    frame_iterations  [MAX_FRAMES];
+  int    frame_head        [MAX_FRAMES];
+  int    frame_load_start  [MAX_FRAMES];
+  int    frame_prior_start [MAX_FRAMES];
+  int    frame_in_start    [MAX_FRAMES];
+  int    frame_out_start   [MAX_FRAMES];
+
+  int    first_bad_load;
+  int    first_bad_prior;
+  int    first_bad_chain;
+
+  function automatic bit packet_good(logic [127:0] header, int length, bit closed);
+    case (header[3:0])
+      4'd1:    return closed && length == 1 && header[8:4] >= 1 && header[8:4] <= 21 && header[12:9] >= 1;
+      4'd2:    return closed && length == 25;
+      4'd3:    return closed && length == 19 && header[8:4] <= 20;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic int packet_end(int index);
+    int last = index;
+    while (last < load_count - 1 && !load_beats[last][128]) last++;
+    return last;
+  endfunction
+
+  function automatic int first_packet_of_type(int kind, int from);
+    int position = 0;
+    for (int i = 0; i < load_count; i++) begin
+      if (position == 0 && i >= from && load_beats[i][3:0] == kind[3:0]) return i;
+      position = load_beats[i][128] ? 0 : position + 1;
+    end
+    return -1;
+  endfunction
+
+  // Frames, packet checks and expected errors from the load stream
+  function automatic void parse_case();
+    int           position = 0;
+    int           header_index = 0;
+    logic [127:0] header = '0;
+    int           prior_total = 0;
+    int           in_total = 0;
+    int           out_total = 0;
+
+    frame_count = 0;
+    first_bad_load = -1;
+    for (int i = 0; i < load_count; i++) begin
+      if (position == 0) begin
+        header = load_beats[i][127:0];
+        header_index = i;
+      end
+      position++;
+      if (load_beats[i][128] || i == load_count - 1) begin
+        if (!packet_good(header, position, load_beats[i][128])) begin
+          if (first_bad_load < 0) first_bad_load = header_index;
+        end else if (header[3:0] == 4'd1 && frame_count < MAX_FRAMES) begin
+          frame_blocks[frame_count]     = int'(header[8:4]);
+          frame_iterations[frame_count] = int'(header[12:9]);
+          frame_head[frame_count]       = int'(header[13]);
+          frame_load_start[frame_count] = header_index;
+          frame_count++;
+        end
+        position = 0;
+      end
+    end
+
+    for (int f = 0; f < frame_count; f++) begin
+      frame_prior_start[f] = prior_total;
+      frame_in_start[f]    = in_total;
+      frame_out_start[f]   = out_total;
+      prior_total += frame_blocks[f] * frame_iterations[f] * BLOCK_BEATS;
+      out_total   += frame_blocks[f] * frame_iterations[f] * BLOCK_WORDS;
+      if (frame_head[f] == 0)
+        in_total += frame_blocks[f] * frame_iterations[f] * BLOCK_WORDS;
+    end
+    if (frame_count == 0 || prior_total != prior_count || in_total != chain_in_count || out_total != chain_out_count) begin
+      error($sformatf("case %s holds %0d frames whose counts (%0d priors, %0d in, %0d out) disagree with params.hex",
+                      case_name, frame_count, prior_total, in_total, out_total));
+      finish_fail();
+    end
+
+    first_bad_prior = -1;
+    for (int i = 0; i < prior_count; i++) begin
+      if (prior_beats[i][128] != (i % BLOCK_BEATS == BLOCK_BEATS - 1) && first_bad_prior < 0)
+        first_bad_prior = i;
+    end
+
+    first_bad_chain = -1;
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_head[f] == 0) begin
+        for (int w = 0; w < frame_blocks[f] * frame_iterations[f] * BLOCK_WORDS; w++) begin
+          int         block    = (w / BLOCK_WORDS) % frame_blocks[f];
+          int         position_in_block = w % BLOCK_WORDS;
+          logic [4:0] tag_block   = block[4:0];
+          logic [3:0] tag_user    = 4'(position_in_block / 5);
+          logic [2:0] tag_segment = 3'(position_in_block % 5);
+          if (chain_in_words[frame_in_start[f] + w][11:0] != {tag_block, tag_user, tag_segment} && first_bad_chain < 0)
+            first_bad_chain = frame_in_start[f] + w;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit case_expects_error();
+    return first_bad_load >= 0 || first_bad_prior >= 0 || first_bad_chain >= 0;
+  endfunction
+
+  task automatic read_case(string name);
+    string dir;
+
+    dir = {case_root, "/node_", name};
+    case_name = name;
+    for (int i = 0; i < 8; i++) params[i] = '0;
+    $readmemh({dir, "/params.hex"}, params);
+    if (params[3] == 0) begin
+      error($sformatf("case %s cannot be read", dir));
+      finish_fail();
+      return;
+    end
+    mac_units       = int'(params[3]);
+    load_count      = int'(params[4]);
+    prior_count     = int'(params[5]);
+    chain_in_count  = int'(params[6]);
+    chain_out_count = int'(params[7]);
+    if (load_count > LOAD_DEPTH || prior_count > PRIOR_DEPTH || chain_in_count > CHAIN_DEPTH || chain_out_count > CHAIN_DEPTH) begin
+      error($sformatf("case %s is larger than the testbench storage", dir));
+      finish_fail();
+      return;
+    end
+
+    $readmemh({dir, "/load.hex"}, load_beats);
+    $readmemh({dir, "/prior.hex"}, prior_beats);
+    $readmemh({dir, "/chain_in.hex"}, chain_in_words);
+    $readmemh({dir, "/chain_out.hex"}, chain_out_words);
+    parse_case();
+  endtask
+
+  // Frame, iteration, block and position of an output word
+  function automatic string describe_word(int index);
+    int f = 0;
+    int local_index;
+    int sequence_number;
+    int position_in_block;
+    while (f + 1 < frame_count && index >= frame_out_start[f + 1]) f++;
+    local_index = index - frame_out_start[f];
+    sequence_number = local_index / BLOCK_WORDS;
+    position_in_block = local_index % BLOCK_WORDS;
+    return $sformatf("frame %0d iteration %0d block %0d position %0d user %0d segment %0d",
+                     f, sequence_number / frame_blocks[f], sequence_number % frame_blocks[f],
+                     position_in_block, position_in_block / 5, position_in_block % 5);
+  endfunction
+
+  function automatic void report_mismatch(int index, logic [255:0] actual);
+    logic [255:0] expected = chain_out_words[index];
+    string        fields = "";
+    if (expected[15:0] !== actual[15:0])
+      fields = {fields, $sformatf(" header %h/%h", expected[15:0], actual[15:0])};
+    for (int j = 0; j < 6; j++) begin
+      if (expected[16 + 40*j +: 40] !== actual[16 + 40*j +: 40])
+        fields = {fields, $sformatf(" value%0d I %h/%h Q %h/%h", j,
+                                    expected[16 + 40*j +: 20], actual[16 + 40*j +: 20],
+                                    expected[36 + 40*j +: 20], actual[36 + 40*j +: 20])};
+    end
+    error($sformatf("chain_out word %0d of case %s (%s) differs:%s\n  expected %h\n  actual   %h",
+                    index, case_name, describe_word(index), fields, expected, actual));
+  endfunction
+
+  // ==========================================================================
+  // Load master (fabric_clk)
+  // ==========================================================================
+
+  // Every master computes at the rising edge and drives at the falling edge,
+  // so no input of the node changes at an edge of its own clock, gated or not.
+
+  int           load_next        = 0;
+  int           load_limit       = 0;
+  int           load_gap_percent = 0;
+  int           load_gap_max     = 1;
+  int           load_gap_left    = 0;
+  bit           load_closed      = 1'b1;
+  logic         load_valid_next  = 1'b0;
+  logic [127:0] load_data_next   = '0;
+  logic         load_last_next   = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      load_valid_next = 1'b0;
+      load_gap_left   = 0;
+      load_closed     = 1'b1;
+    end else begin
+      if (load_tvalid && load_tready) begin
+        if (load_next == first_bad_load) status_allowed = 1'b1;
+        load_closed = load_tlast;
+        load_next++;
+      end
+      if (!load_tvalid || load_tready) begin
+        if (load_gap_left > 0) begin
+          load_gap_left--;
+          load_valid_next = 1'b0;
+          load_data_next  = {$urandom, $urandom, $urandom, $urandom};
+        end else if (load_next < load_limit) begin
+          load_valid_next = 1'b1;
+          load_data_next  = load_beats[load_next][127:0];
+          load_last_next  = load_beats[load_next][128];
+          if (chance(load_gap_percent)) load_gap_left = 1 + random_below(load_gap_max);
+        end else begin
+          load_valid_next = 1'b0;
+          load_data_next  = {$urandom, $urandom, $urandom, $urandom};
+        end
+      end
+    end
+  end
+
+  always @(negedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      load_tvalid <= 1'b0;
+      load_tlast  <= 1'b0;
+    end else begin
+      load_tvalid <= load_valid_next;
+      load_tdata  <= load_data_next;
+      load_tlast  <= load_last_next;
+    end
+  end
+
+  // ==========================================================================
+  // Prior master (core_clk)
+  // ==========================================================================
+
+  int           prior_next        = 0;
+  int           prior_limit       = 0;
+  int           prior_gap_percent = 0;
+  int           prior_gap_max     = 1;
+  int           prior_gap_left    = 0;
+  int           prior_watch       = -1;
+  longint       prior_watch_cycle = 0;
+  logic         prior_valid_next  = 1'b0;
+  logic [127:0] prior_data_next   = '0;
+  logic         prior_last_next   = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      prior_valid_next = 1'b0;
+      prior_gap_left   = 0;
+    end else begin
+      if (prior_tvalid && prior_tready) begin
+        if (prior_next == first_bad_prior) status_allowed = 1'b1;
+        if (prior_next == prior_watch) prior_watch_cycle = cycle;
+        prior_next++;
+      end
+      if (!prior_tvalid || prior_tready) begin
+        if (prior_gap_left > 0) begin
+          prior_gap_left--;
+          prior_valid_next = 1'b0;
+          prior_data_next  = {$urandom, $urandom, $urandom, $urandom};
+        end else if (prior_next < prior_limit) begin
+          prior_valid_next = 1'b1;
+          prior_data_next  = prior_beats[prior_next][127:0];
+          prior_last_next  = prior_beats[prior_next][128];
+          if (chance(prior_gap_percent)) prior_gap_left = 1 + random_below(prior_gap_max);
+        end else begin
+          prior_valid_next = 1'b0;
+          prior_data_next  = {$urandom, $urandom, $urandom, $urandom};
+        end
+      end
+    end
+  end
+
+  always @(negedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      prior_tvalid <= 1'b0;
+      prior_tlast  <= 1'b0;
+    end else begin
+      prior_tvalid <= prior_valid_next;
+      prior_tdata  <= prior_data_next;
+      prior_tlast  <= prior_last_next;
+    end
+  end
+
+  // ==========================================================================
+  // Upstream sender (core_clk)
+  // ==========================================================================
+
+  bit           us_up          = 1'b0;
+  int           us_count       = 0;
+  int           us_next        = 0;
+  int           us_limit       = 0;
+  int           us_gap_percent = 0;
+  int           us_gap_max     = 1;
+  int           us_gap_left    = 0;
+  int           us_down_cycles = 0;
+  bit           us_force_word  = 1'b0;
+  logic         us_valid_next  = 1'b0;
+  logic [255:0] us_data_next   = '0;
+  logic         us_up_next     = 1'b0;
+
+  always @(posedge core_clk) begin
+    us_down_cycles = chain_in_sender_up ? 0 : us_down_cycles + 1;
+    if (checks_on && chain_in_credit === 1'b1 && (chain_in_receiver_up !== 1'b1 || us_down_cycles > CREDIT_WINDOW))
+      error($sformatf("chain_in_credit pulse with chain_in_receiver_up %b and chain_in_sender_up low for %0d cycles",
+                      chain_in_receiver_up, us_down_cycles));
+
+    if (chain_in_sender_up !== 1'b1 || chain_in_receiver_up !== 1'b1)
+      us_count = 0;
+    else if (chain_in_credit === 1'b1)
+      us_count++;
+    if (checks_on && us_count > LINK_CREDITS)
+      error($sformatf("upstream credit count is %0d, above eight", us_count));
+
+    us_valid_next = 1'b0;
+    us_data_next  = random_word();
+    if (us_force_word && us_next < us_limit) begin
+      us_valid_next = 1'b1;
+      us_data_next  = chain_in_words[us_next];
+      us_next++;
+      us_force_word = 1'b0;
+    end else if (us_gap_left > 0) begin
+      us_gap_left--;
+    end else if (us_up && chain_in_sender_up && chain_in_receiver_up === 1'b1 && us_count > 0 && us_next < us_limit) begin
+      us_valid_next = 1'b1;
+      us_data_next  = chain_in_words[us_next];
+      in_cycle[us_next] = cycle + 1;
+      if (us_next == first_bad_chain) status_allowed = 1'b1;
+      us_next++;
+      us_count--;
+      if (chance(us_gap_percent)) us_gap_left = 1 + random_below(us_gap_max);
+    end
+    us_up_next = us_up;
+  end
+
+  always @(negedge core_clk) begin
+    chain_in_valid     <= us_valid_next;
+    chain_in_data      <= us_data_next;
+    chain_in_sender_up <= us_up_next;
+  end
+
+  // ==========================================================================
+  // Downstream receiver and chain_out checker (core_clk)
+  // ==========================================================================
+
+  bit     ds_up             = 1'b0;
+  int     ds_occupancy      = 0;
+  int     ds_pending        = 0;
+  int     ds_outstanding    = 0;
+  int     ds_down_cycles    = 0;
+  bit     ds_link           = 1'b0;
+  int     ds_mode           = POP_FREE;
+  int     ds_stall_percent  = 0;
+  int     ds_stall_max      = 1;
+  int     ds_stall_left     = 0;
+  int     ds_pop_requests   = 0;
+  bit     ds_extra_credit   = 1'b0;
+  logic   ds_credit_next    = 1'b0;
+  logic   ds_up_next        = 1'b0;
+
+  bit     out_check         = 1'b0;
+  int     out_next          = 0;
+  int     out_limit         = 0;
+
+  function automatic bit ds_pop_now();
+    case (ds_mode)
+      POP_FREE: return 1'b1;
+      POP_RANDOM: begin
+        if (ds_stall_left > 0) begin
+          ds_stall_left--;
+          return 1'b0;
+        end
+        if (chance(ds_stall_percent)) begin
+          ds_stall_left = random_below(ds_stall_max);
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      default: begin
+        if (ds_pop_requests > 0) begin
+          ds_pop_requests--;
+          return 1'b1;
+        end
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit link;
+    link = chain_out_receiver_up === 1'b1 && chain_out_sender_up === 1'b1;
+
+    // Arrival
+    if (checks_on && chain_out_valid !== 1'b0) begin
+      if (chain_out_sender_up !== 1'b1)
+        error("chain_out_valid while chain_out_sender_up is low");
+      if (ds_outstanding == 0)
+        error("chain_out_valid without a credit");
+      else
+        ds_outstanding--;
+      if (chain_out_receiver_up === 1'b1) begin
+        ds_occupancy++;
+        if (ds_occupancy > LINK_CREDITS) error("downstream FIFO overflow");
+      end
+      if (out_check) begin
+        if (out_next >= out_limit) begin
+          error($sformatf("chain_out word beyond the %0d expected words of case %s: %h", out_limit, case_name, chain_out_data));
+        end else begin
+          if (chain_out_data !== chain_out_words[out_next]) report_mismatch(out_next, chain_out_data);
+          out_cycle[out_next] = cycle;
+          out_next++;
+        end
+      end
+    end
+
+    // Link levels
+    if (chain_out_receiver_up !== 1'b1) begin
+      ds_occupancy = 0;
+      ds_down_cycles++;
+      if (ds_down_cycles > CREDIT_WINDOW) ds_outstanding = 0;
+    end else begin
+      ds_down_cycles = 0;
+    end
+    if (chain_out_sender_up !== 1'b1) ds_outstanding = 0;
+
+    // Pop, then restart, so a pop in the restart cycle is counted once
+    if (ds_occupancy > 0 && ds_pop_now()) begin
+      ds_occupancy--;
+      if (link && ds_link) ds_pending++;
+    end
+    if (link && !ds_link) begin
+      ds_pending = LINK_CREDITS - ds_occupancy;
+      ds_outstanding = 0;
+    end
+    ds_link = link;
+
+    // Credit
+    ds_credit_next = 1'b0;
+    if (ds_extra_credit) begin
+      ds_credit_next  = 1'b1;
+      ds_extra_credit = 1'b0;
+    end else if (link && ds_pending > 0) begin
+      ds_credit_next = 1'b1;
+      ds_pending--;
+      ds_outstanding++;
+    end
+    if (ds_occupancy + ds_pending + ds_outstanding > LINK_CREDITS)
+      error("downstream model holds more than eight credits");
+    ds_up_next = ds_up;
+  end
+
+  always @(negedge core_clk) begin
+    chain_out_credit      <= ds_credit_next;
+    chain_out_receiver_up <= ds_up_next;
+  end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  // Status
+  always @(posedge core_clk) begin
+    if (checks_on && status_error === 1'b1 && !status_allowed && !status_reported) begin
+      status_reported = 1'b1;
+      if (status_loose)
+        note("status_error set after a fabric reset alone");
+      else
+        error("status_error set with no error cause in the stimulus");
+    end
+  end
+
+  // Control outputs known
+  always @(posedge core_clk) begin
+    if (checks_on && !unknown_reported &&
+        $isunknown({load_tready, prior_tready, chain_out_valid, chain_in_credit,
+                    chain_in_receiver_up, chain_out_sender_up, status_error})) begin
+      unknown_reported = 1'b1;
+      error($sformatf("unknown control output: load_tready %b prior_tready %b chain_out_valid %b chain_in_credit %b chain_in_receiver_up %b chain_out_sender_up %b status_error %b",
+                      load_tready, prior_tready, chain_out_valid, chain_in_credit,
+                      chain_in_receiver_up, chain_out_sender_up, status_error));
+    end
+  end
+
+  // Outputs at rest during a core reset
+  int core_low_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_low_cycles = core_rst_n ? 0 : core_low_cycles + 1;
+    if (checks_on && core_low_cycles > RESET_SETTLE &&
+        {prior_tready, chain_out_valid, chain_in_credit, chain_in_receiver_up, chain_out_sender_up, status_error} !== 6'b0)
+      error($sformatf("core reset: prior_tready %b chain_out_valid %b chain_in_credit %b chain_in_receiver_up %b chain_out_sender_up %b status_error %b",
+                      prior_tready, chain_out_valid, chain_in_credit, chain_in_receiver_up, chain_out_sender_up, status_error));
+  end
+
+  // Link levels high while the core is out of reset
+  int core_high_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_high_cycles = core_rst_n ? core_high_cycles + 1 : 0;
+    if (checks_on && core_high_cycles > 20 && {chain_in_receiver_up, chain_out_sender_up} !== 2'b11)
+      error($sformatf("chain_in_receiver_up %b chain_out_sender_up %b with the core out of reset",
+                      chain_in_receiver_up, chain_out_sender_up));
+  end
+
+  // load_tready low during either reset
+  int fabric_low_cycles = 0;
+
+  always @(posedge fabric_clk) begin
+    fabric_low_cycles = (core_rst_n && fabric_rst_n) ? 0 : fabric_low_cycles + 1;
+    if (checks_on && fabric_low_cycles > FABRIC_SETTLE && load_tready !== 1'b0)
+      error($sformatf("load_tready %b during reset (core_rst_n %b fabric_rst_n %b)", load_tready, core_rst_n, fabric_rst_n));
+  end
+
+  // AXI4-Stream rules of the two masters
+  bit           load_waiting  = 1'b0;
+  logic [128:0] load_offered  = '0;
+  bit           prior_waiting = 1'b0;
+  logic [128:0] prior_offered = '0;
+
+  always @(posedge fabric_clk) begin
+    if (checks_on && fabric_rst_n && load_waiting && (load_tvalid !== 1'b1 || {load_tlast, load_tdata} !== load_offered))
+      error("load master withdrew or changed a beat before its transfer");
+    load_waiting = fabric_rst_n && load_tvalid === 1'b1 && load_tready !== 1'b1;
+    load_offered = {load_tlast, load_tdata};
+  end
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_rst_n && prior_waiting && (prior_tvalid !== 1'b1 || {prior_tlast, prior_tdata} !== prior_offered))
+      error("prior master withdrew or changed a beat before its transfer");
+    prior_waiting = core_rst_n && prior_tvalid === 1'b1 && prior_tready !== 1'b1;
+    prior_offered = {prior_tlast, prior_tdata};
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  function automatic void dump_state();
+    $display("  case %s: load %0d/%0d (tvalid %b tready %b), prior %0d/%0d (tvalid %b tready %b)",
+             case_name, load_next, load_limit, load_tvalid, load_tready,
+             prior_next, prior_limit, prior_tvalid, prior_tready);
+    $display("  upstream: sent %0d/%0d, credits %0d, sender_up %b, receiver_up %b",
+             us_next, us_limit, us_count, chain_in_sender_up, chain_in_receiver_up);
+    $display("  downstream: received %0d/%0d, occupancy %0d, pending %0d, outstanding %0d, receiver_up %b, sender_up %b, status_error %b",
+             out_next, out_limit, ds_occupancy, ds_pending, ds_outstanding,
+             chain_out_receiver_up, chain_out_sender_up, status_error);
+  endfunction
+
+  initial begin
+    wait (clocks_on);
+    wait (cycle >= RUN_CYCLES);
+    error($sformatf("watchdog: the run exceeded %0d core cycles", RUN_CYCLES));
+    dump_state();
+    finish_fail();
+  end
+
+  function automatic int activity();
+    return out_next + load_next + prior_next + us_next;
+  endfunction
+
+  task automatic wait_output(int target);
+    longint quiet_since = cycle;
+    int     progress = activity();
+    if (target > out_limit) target = out_limit;
+    while (out_next < target) begin
+      @(posedge core_clk);
+      if (activity() != progress) begin
+        progress = activity();
+        quiet_since = cycle;
+      end else if (cycle - quiet_since > STALL_LIMIT) begin
+        error($sformatf("no progress for %0d cycles while waiting for chain_out word %0d of case %s",
+                        STALL_LIMIT, out_next, case_name));
+        dump_state();
+        finish_fail();
+      end
+    end
+  endtask
+
+  // Returns in the time step of the transfer's edge
+  task automatic wait_load_transfer(int index);
+    longint start = cycle;
+    while (load_next <= index) begin
+      @(load_next or posedge fabric_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error($sformatf("load beat %0d of case %s was never taken", index, case_name));
+        dump_state();
+        finish_fail();
+      end
+    end
+  endtask
+
+  task automatic wait_load_idle();
+    longint start = cycle;
+    while (load_next < load_limit || load_tvalid === 1'b1) begin
+      @(posedge fabric_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error($sformatf("load beats up to %0d of case %s were never taken", load_limit, case_name));
+        dump_state();
+        finish_fail();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic init_models();
+    load_next  = 0;
+    load_limit = 0;
+    prior_next  = 0;
+    prior_limit = 0;
+    us_up    = 1'b1;
+    us_count = 0;
+    us_next  = 0;
+    us_limit = 0;
+    ds_up          = 1'b1;
+    ds_occupancy   = 0;
+    ds_pending     = 0;
+    ds_outstanding = 0;
+    ds_link        = 1'b0;
+    ds_mode        = POP_FREE;
+    out_check = 1'b0;
+    out_next  = 0;
+    out_limit = 0;
+  endtask
+
+  // Both resets are low from time zero and end at a random point
+  task automatic initial_reset();
+    init_models();
+    #(reset_ns + period_ns * (random_below(8) + random_fraction()));
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    checks_on    = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic start_case();
+    load_next   = 0;
+    load_limit  = load_count;
+    prior_next  = 0;
+    prior_limit = prior_count;
+    us_next     = 0;
+    us_limit    = chain_in_count;
+    out_next    = 0;
+    out_limit   = chain_out_count;
+    out_check   = 1'b1;
+  endtask
+
+  // CONFIG alone first, so that it has been applied before the data starts
+  task automatic start_case_config_first();
+    start_case();
+    load_limit = 1;
+    wait_load_idle();
+    wait_cycles(60);
+    load_limit = load_count;
+  endtask
+
+  task automatic finish_case();
+    wait_output(out_limit);
+    wait_cycles(40);
+    if (us_limit > 0 && us_next != us_limit)
+      error($sformatf("upstream sent %0d of %0d words of case %s", us_next, us_limit, case_name));
+    if (us_limit > 0 && us_up && us_count != LINK_CREDITS)
+      error($sformatf("upstream holds %0d credits at rest after case %s, expected eight", us_count, case_name));
+    if (prior_next != prior_limit)
+      error($sformatf("prior master delivered %0d of %0d beats of case %s", prior_next, prior_limit, case_name));
+    if (case_expects_error() && status_error !== 1'b1)
+      error($sformatf("status_error is %b after case %s, whose stimulus holds an error", status_error, case_name));
+    if (!case_expects_error() && !status_allowed && !status_loose && status_error !== 1'b0)
+      error($sformatf("status_error is %b after case %s", status_error, case_name));
+    $display("node_tb %s: case %s done, %0d chain_out words compared, cycle %0d", test_name, case_name, out_limit, cycle);
+  endtask
+
+  task automatic play_case(string name);
+    read_case(name);
+    start_case();
+    finish_case();
+  endtask
+
+  task automatic play_load(int first, int last);
+    load_next  = first;
+    load_limit = last;
+    wait_load_idle();
+  endtask
+
+  // Core reset with every source idle
+  task automatic quiet_core_reset();
+    load_limit     = load_next;
+    prior_limit    = prior_next;
+    us_limit       = us_next;
+    out_check      = 1'b0;
+    core_rst_n     = 1'b0;
+    status_allowed = 1'b1;
+    #(reset_ns);
+    core_rst_n      = 1'b1;
+    status_allowed  = 1'b0;
+    status_loose    = 1'b0;
+    status_reported = 1'b0;
+    wait_cycles(40);
+  endtask
+
+  task automatic expect_status(string cause);
+    for (int count = 0; count < 200 && status_error !== 1'b1; count++) @(posedge core_clk);
+    if (status_error !== 1'b1) error($sformatf("%s did not set status_error", cause));
+  endtask
+
+  // Extra packets are built behind the case's own beats
+  function automatic int put_packet(int at, logic [127:0] header, int length);
+    load_beats[at] = {length == 1, header};
+    for (int i = 1; i < length; i++) load_beats[at + i] = {i == length - 1, 128'(random_word())};
+    return at + length;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Core reset alone, or both resets together. The load master is reset
+  // only with the fabric, so after a core reset alone it finishes its open
+  // packet, which the node must discard, and then sends the case again.
+  task automatic pulse_core_reset(bit with_fabric);
+    core_rst_n = 1'b0;
+    if (with_fabric) fabric_rst_n = 1'b0;
+    out_check      = 1'b0;
+    status_allowed = 1'b1;
+    us_limit       = us_next;
+    prior_next     = 0;
+    prior_limit    = prior_count;
+    if (with_fabric) begin
+      load_next  = 0;
+      load_limit = load_count;
+    end else if (load_tvalid === 1'b1 || !load_closed) begin
+      load_limit = packet_end(load_next) + 1;
+    end else begin
+      load_limit = load_next;
+    end
+
+    #(reset_ns);
+    core_rst_n     = 1'b1;
+    fabric_rst_n   = 1'b1;
+    status_allowed = 1'b0;
+    status_loose   = 1'b0;
+    status_reported = 1'b0;
+    us_next   = 0;
+    us_limit  = chain_in_count;
+    out_next  = 0;
+    out_limit = chain_out_count;
+    out_check = 1'b1;
+
+    if (!with_fabric) begin
+      wait_load_idle();
+      load_next  = 0;
+      load_limit = load_count;
+    end
+  endtask
+
+  // Fabric reset alone: the load master is reset with it and sends the
+  // frame's data packets again from resume, because the node drops every
+  // beat that was still in its load FIFO.
+  task automatic pulse_fabric_reset(int resume);
+    fabric_rst_n = 1'b0;
+    status_loose = 1'b1;
+    load_next    = resume;
+    load_limit   = load_count;
+    #(reset_ns);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // A beat in the middle of the first CHANNEL packet
+  function automatic int middle_channel_beat();
+    int header = first_packet_of_type(2, 0);
+    return header + 3 + random_below(12);
+  endfunction
+
+  task automatic run_resets();
+    int  beat;
+    real fraction;
+
+    read_case("small");
+    load_gap_percent  = 10;
+    prior_gap_percent = 10;
+    fraction = 0.1 + 0.8 * random_fraction();
+    beat = middle_channel_beat();
+
+    // Core reset alone in mid-packet, started in each core cycle after a
+    // load beat, while the beat crosses into the core domain
+    for (int offset = 0; offset < 5; offset++) begin
+      start_case();
+      wait_load_transfer(beat);
+      #(period_ns * (offset + fraction));
+      pulse_core_reset(1'b0);
+      finish_case();
+    end
+
+    // Fabric reset alone in mid-packet, in two fabric cycles after the beat
+    for (int offset = 0; offset < 2; offset++) begin
+      start_case_config_first();
+      wait_load_transfer(beat);
+      #(period_ns * (2 * offset + fraction));
+      pulse_fabric_reset(first_packet_of_type(2, 0));
+      finish_case();
+    end
+
+    // Both together in mid-packet
+    start_case();
+    wait_load_transfer(middle_channel_beat());
+    #(period_ns * random_fraction());
+    pulse_core_reset(1'b1);
+    finish_case();
+
+    // Core reset alone while chain words leave the node
+    start_case();
+    wait_output(BLOCK_WORDS / 2);
+    #(period_ns * random_fraction());
+    pulse_core_reset(1'b0);
+    finish_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Credits and link levels
+  // --------------------------------------------------------------------------
+
+  task automatic wait_chain_in_quiet(int quiet);
+    int     silent = 0;
+    longint start = cycle;
+    while (silent < quiet) begin
+      @(posedge core_clk);
+      silent = (chain_in_credit === 1'b1 || chain_out_valid === 1'b1) ? 0 : silent + 1;
+      if (cycle - start > STALL_LIMIT) begin
+        error("the chain never came to rest under a downstream stall");
+        dump_state();
+        finish_fail();
+      end
+    end
+  endtask
+
+  // Cycles from one downstream pop to the chain_in_credit that it releases
+  task automatic probe_pop_delay(output int delay);
+    longint asked;
+    bit     seen;
+    delay = -1;
+    for (int attempt = 0; attempt < 40 && delay < 0; attempt++) begin
+      @(posedge core_clk);
+      asked = cycle;
+      ds_pop_requests++;
+      seen = 1'b0;
+      for (int wait_count = 0; wait_count < 300 && !seen; wait_count++) begin
+        @(posedge core_clk);
+        if (chain_in_credit === 1'b1) seen = 1'b1;
+      end
+      if (seen) delay = int'(cycle - asked);
+      wait_cycles(40);
+    end
+  endtask
+
+  // Upstream restart with one FIFO pop placed near the restart cycle while
+  // the chain is frozen, so that any extra credit overruns the FIFO.
+  task automatic upstream_restart_with_pop(int delay, int offset);
+    longint start;
+    longint restart;
+    start = cycle;
+    restart = start + ((delay + 8 > 24) ? delay + 8 : 24);
+    us_up = 1'b0;
+    while (cycle < restart - delay + offset) @(posedge core_clk);
+    ds_pop_requests++;
+    while (cycle < restart) @(posedge core_clk);
+    us_up = 1'b1;
+    wait_cycles(60);
+  endtask
+
+  task automatic downstream_restart();
+    int saved_mode = ds_mode;
+    ds_up = 1'b0;
+    wait_cycles(24);
+    ds_mode = POP_FROZEN;
+    ds_pop_requests = 0;
+    ds_up = 1'b1;
+    wait_cycles(100);
+    ds_mode = saved_mode;
+  endtask
+
+  task automatic upstream_restart();
+    us_up = 1'b0;
+    wait_cycles(16 + random_below(16));
+    us_up = 1'b1;
+  endtask
+
+  task automatic run_credits();
+    int delay;
+
+    // Any frame of three blocks serves, as long as its stimulus holds no error
+    read_case("late_load");
+    us_gap_percent = 0;
+
+    // Eight credits at the start, then none while the chain fills up
+    ds_mode = POP_FROZEN;
+    ds_pop_requests = 0;
+    start_case();
+    wait_output(LINK_CREDITS);
+    wait_chain_in_quiet(120);
+    if (out_next != LINK_CREDITS)
+      error($sformatf("node sent %0d words on eight credits", out_next));
+    if (us_count != 0 || us_next >= us_limit)
+      note($sformatf("chain input FIFO not full under the stall: upstream holds %0d credits, sent %0d words", us_count, us_next));
+
+    // Upstream restarts with a pop swept around the restart cycle
+    probe_pop_delay(delay);
+    if (delay < 0) begin
+      note("no chain_in credit after downstream pops, upstream restart sweep skipped");
+    end else begin
+      note($sformatf("a downstream pop frees a chain_in credit after %0d cycles", delay));
+      for (int offset = -4; offset <= 3; offset++) upstream_restart_with_pop(delay, offset);
+    end
+
+    // Long downstream stalls, upstream gaps and restarts at either end
+    ds_mode = POP_RANDOM;
+    ds_stall_percent = 4;
+    ds_stall_max = 30;
+    us_gap_percent = 10;
+    us_gap_max = 12;
+    wait_output(out_next + 40);
+    ds_mode = POP_FROZEN;
+    wait_cycles(160);
+    ds_mode = POP_RANDOM;
+    wait_output(out_next + 40);
+    downstream_restart();
+    wait_output(out_next + 30);
+    upstream_restart();
+    wait_output(out_next + 30);
+    downstream_restart();
+    ds_mode = POP_FREE;
+    wait_output(out_next + 20);
+    downstream_restart();
+    upstream_restart();
+    wait_output(out_next + 20);
+    ds_mode = POP_FROZEN;
+    ds_pop_requests = 0;
+    wait_cycles(100);
+    upstream_restart();
+    ds_mode = POP_FREE;
+    us_gap_percent = 0;
+    finish_case();
+
+    // Ninth credit at rest
+    wait_cycles(40);
+    if (status_error !== 1'b0) error("status_error set before the ninth credit");
+    status_allowed  = 1'b1;
+    ds_extra_credit = 1'b1;
+    wait_cycles(12);
+    if (status_error !== 1'b1) error("a ninth credit on chain_out_credit did not set status_error");
+
+    // A word beyond the credits, with no frame open so that nothing pops
+    quiet_core_reset();
+    us_next  = 0;
+    us_limit = LINK_CREDITS + 1;
+    wait_cycles(60);
+    if (us_next != LINK_CREDITS || us_count != 0)
+      error($sformatf("upstream sent %0d words on the credits after a core reset", us_next));
+    if (status_error !== 1'b0) error("status_error set with eight words in the chain input FIFO");
+    status_allowed = 1'b1;
+    us_force_word  = 1'b1;
+    wait_cycles(12);
+    if (status_error !== 1'b1) error("a word at a full chain input FIFO did not set status_error");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload and figures
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int  blocks;
+    int  period;
+    int  latency_index;
+    int  latency;
+    int  first;
+    int  last;
+    int  block_cycles;
+
+    read_case("workload");
+    load_gap_percent  = 10;
+    load_gap_max      = 2;
+    prior_gap_percent = 10;
+    prior_gap_max     = 2;
+    us_gap_percent    = 0;
+    ds_mode           = POP_FREE;
+
+    blocks = frame_blocks[0];
+    if (frame_count != 1 || frame_iterations[0] < 2 || blocks < 2 || frame_head[0] != 0) begin
+      error("the workload case needs one frame of two or more blocks and iterations with chain input");
+      finish_fail();
+    end
+
+    // One word in the middle of the last block is held back until the
+    // chain input FIFO has long been empty, and then timed alone.
+    latency_index = chain_in_count - BLOCK_WORDS / 2;
+    start_case();
+    us_limit = latency_index;
+    wait_output(latency_index);
+    wait_cycles(120);
+    if (us_count != LINK_CREDITS)
+      error($sformatf("upstream holds %0d credits with the chain input FIFO empty", us_count));
+    us_limit = latency_index + 1;
+    wait_output(latency_index + 1);
+    latency = int'(out_cycle[latency_index] - in_cycle[latency_index]);
+    us_limit = chain_in_count;
+    finish_case();
+
+    // Mean distance of the first words of the second iteration's blocks
+    period = 16 + 336 / mac_units;
+    first  = blocks * BLOCK_WORDS;
+    last   = (2 * blocks - 1) * BLOCK_WORDS;
+    block_cycles = int'((out_cycle[last] - out_cycle[first] + blocks - 2) / (blocks - 1));
+    for (int b = blocks; b < 2 * blocks; b++)
+      $display("node_tb %s: block %0d first chain_out word in cycle %0d", test_name, b, out_cycle[b * BLOCK_WORDS]);
+
+    $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE mac_units %0d", mac_units);
+    $display("FIGURE chain_latency_cycles %0d", latency);
+
+    if (mac_units < 2 || mac_units > 4)
+      error($sformatf("params.hex gives %0d MAC units", mac_units));
+    if (out_cycle[last] - out_cycle[first] != longint'(period * (blocks - 1)))
+      error($sformatf("blocks of the second iteration are %0d cycles apart in %0d gaps, expected %0d each",
+                      out_cycle[last] - out_cycle[first], blocks - 1, period));
+    if (latency != 35)
+      error($sformatf("chain latency is %0d cycles, expected 35", latency));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ordering cases
+  // --------------------------------------------------------------------------
+
+  task automatic run_late_load();
+    longint quiet_since;
+    int     seen;
+
+    read_case("late_load");
+    start_case();
+    load_limit = 1;
+
+    // Priors of the first iteration before any channel or sample beat
+    quiet_since = cycle;
+    seen = prior_next;
+    while (prior_next < frame_blocks[0] * BLOCK_BEATS && cycle - quiet_since < 3000) begin
+      @(posedge core_clk);
+      if (prior_next != seen) begin
+        seen = prior_next;
+        quiet_since = cycle;
+      end
+    end
+    if (prior_next < frame_blocks[0] * BLOCK_BEATS)
+      note($sformatf("node took %0d of %0d first-iteration prior beats before the channels", prior_next, frame_blocks[0] * BLOCK_BEATS));
+    wait_cycles(200);
+    if (out_next != 0)
+      error("chain_out words before any channel or sample was loaded");
+    load_limit = load_count;
+    finish_case();
+  endtask
+
+  task automatic run_next_frame();
+    int trigger;
+
+    read_case("next_frame");
+    if (frame_count < 2) begin
+      error("the next_frame case holds one frame");
+      finish_fail();
+    end
+
+    // Second CONFIG once the first frame's last iteration is under way
+    start_case();
+    load_limit = frame_load_start[1];
+    trigger = frame_out_start[0] + (frame_blocks[0] * (frame_iterations[0] - 1) - 1) * BLOCK_WORDS + 1;
+    if (trigger < 1) trigger = 1;
+    prior_watch = frame_prior_start[1];
+    wait_output(trigger);
+    load_limit = load_count;
+    finish_case();
+
+    // The second frame's priors wait for its CONFIG, which waits for the
+    // first frame's last chain word to leave tile 15.
+    trigger = frame_out_start[1] - 1;
+    if (prior_watch_cycle < out_cycle[trigger] - 4)
+      error($sformatf("first prior beat of the second frame taken in cycle %0d, before the first frame ended in cycle %0d",
+                      prior_watch_cycle, out_cycle[trigger]));
+    else
+      $display("node_tb %s: first frame ended in cycle %0d, second frame's first prior beat taken in cycle %0d",
+               test_name, out_cycle[trigger], prior_watch_cycle);
+  endtask
+
+  task automatic run_stalls();
+    read_case("workload");
+    load_gap_percent  = 25;
+    load_gap_max      = 4;
+    prior_gap_percent = 25;
+    prior_gap_max     = 4;
+    us_gap_percent    = 10;
+    us_gap_max        = 12;
+    ds_mode           = POP_RANDOM;
+    ds_stall_percent  = 2;
+    ds_stall_max      = 40;
+    start_case();
+    finish_case();
+  endtask
+
+  task automatic run_head();
+    logic [127:0] config_header;
+    logic [127:0] samples_header;
+    int           extra;
+    int           extra_end;
+    int           channel;
+    int           channel_end;
+
+    read_case("head");
+    us_up = 1'b0;
+    config_header  = load_beats[frame_load_start[0]][127:0];
+    samples_header = load_beats[first_packet_of_type(3, 0)][127:0];
+    extra = load_count;
+
+    // Bad load packets, each after a core reset
+    for (int kind = 0; kind < 5; kind++) begin
+      quiet_core_reset();
+      case (kind)
+        0: extra_end = put_packet(extra, 128'h7, 3);
+        1: extra_end = put_packet(extra, {samples_header[127:9], 5'd25, samples_header[3:0]}, 19);
+        2: extra_end = put_packet(extra, {config_header[127:9], 5'd0, config_header[3:0]}, 1);
+        3: extra_end = put_packet(extra, config_header, 2);
+        default: extra_end = put_packet(extra, {config_header[127:4], 4'd2}, 26);
+      endcase
+      status_allowed = 1'b1;
+      play_load(extra, extra_end);
+      expect_status($sformatf("bad load packet %0d (header %h, %0d beats)", kind, load_beats[extra][127:0], extra_end - extra));
+    end
+
+    // Wrong prior_tlast on beats 10 and 47, where 48 beats still make the block
+    quiet_core_reset();
+    prior_beats[10][128] = 1'b1;
+    prior_beats[47][128] = 1'b0;
+    first_bad_prior = 10;
+    start_case();
+    finish_case();
+
+    // A short CHANNEL packet marks nothing as written: block 1 waits for
+    // the full packet, which is held back until block 0 is long done.
+    quiet_core_reset();
+    read_case("head");
+    channel     = first_packet_of_type(2, first_packet_of_type(2, 0) + 1);
+    channel_end = packet_end(channel) + 1;
+    for (int i = 0; i < 10; i++) load_beats[extra + i] = {i == 9, load_beats[channel + i][127:0]};
+    first_bad_load = extra;
+    start_case();
+    play_load(0, 1);
+    play_load(extra, extra + 10);
+    play_load(1, channel);
+    play_load(channel_end, load_count);
+    wait_output(BLOCK_WORDS);
+    wait_cycles(300);
+    if (out_next != BLOCK_WORDS)
+      error($sformatf("%0d chain_out words before the full CHANNEL packet of block 1", out_next));
+    play_load(channel, channel_end);
+    finish_case();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    void'($urandom(seed));
+
+    reset_ns         = 16.0 * period_ns;
+    fabric_offset_ns = period_ns * (0.15 + 0.7 * random_fraction());
+    load_gap_percent  = 20;
+    load_gap_max      = 4;
+    prior_gap_percent = 20;
+    prior_gap_max     = 4;
+    $display("node_tb %s: seed %0d, core period %0.3f ns, fabric offset %0.3f ns",
+             test_name, seed, period_ns, fabric_offset_ns);
+
+    clocks_on = 1'b1;
+    initial_reset();
+
+    case (test_name)
+      "workload":   run_workload();
+      "resets":     run_resets();
+      "credits":    run_credits();
+      "late_load":  run_late_load();
+      "next_frame": run_next_frame();
+      "bad_tag":    play_case("bad_tag");
+      "saturation": play_case("saturation");
+      "head":       run_head();
+      "stalls":     run_stalls();
+      default: begin
+        error($sformatf("unknown test %s", test_name));
+        finish_fail();
+      end
+    endcase
+
+    wait_cycles(20);
+    if (error_count != 0) begin
+      finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
