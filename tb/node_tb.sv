@@ -1279,6 +1279,16 @@ module node_tb;
     prior_watch = frame_prior_start[1];
     wait_output(trigger);
     load_limit = load_count;
+
+    // While the first frame's last block drains, the held CONFIG and a full
+    // load FIFO keep the port from taking more beats.
+    wait_output(frame_out_start[1] - BLOCK_WORDS + 1);
+    if (load_next - frame_load_start[1] > 12)
+      error($sformatf("load port took %0d beats from the second CONFIG on before the first frame ended",
+                      load_next - frame_load_start[1]));
+    else
+      $display("node_tb %s: %0d load beats taken from the second CONFIG on while the first frame ran",
+               test_name, load_next - frame_load_start[1]);
     finish_case();
 
     // The second frame's priors wait for its CONFIG, which waits for the
@@ -1336,26 +1346,24 @@ module node_tb;
       expect_status($sformatf("bad load packet %0d (header %h, %0d beats)", kind, load_beats[extra][127:0], extra_end - extra));
     end
 
-    // Wrong prior_tlast on beats 10 and 47, where 48 beats still make the block
-    quiet_core_reset();
-    prior_beats[10][128] = 1'b1;
-    prior_beats[47][128] = 1'b0;
-    first_bad_prior = 10;
-    start_case();
-    finish_case();
-
     // A short CHANNEL packet marks nothing as written: block 1 waits for
-    // the full packet, which is held back until block 0 is long done.
+    // the full packet, which is held back until block 0 is long done. The
+    // priors carry prior_tlast on beat 10 and none on beat 47, and the count
+    // of 48 beats still makes the block.
     quiet_core_reset();
     read_case("head");
     channel     = first_packet_of_type(2, first_packet_of_type(2, 0) + 1);
     channel_end = packet_end(channel) + 1;
     for (int i = 0; i < 10; i++) load_beats[extra + i] = {i == 9, load_beats[channel + i][127:0]};
-    first_bad_load = extra;
+    prior_beats[10][128] = 1'b1;
+    prior_beats[47][128] = 1'b0;
+    first_bad_prior = 10;
     start_case();
-    play_load(0, 1);
+    play_load(0, channel);
+    for (int count = 0; count < 2000 && prior_next <= 10; count++) @(posedge core_clk);
+    expect_status("prior_tlast on beat 10");
+    first_bad_load = extra;
     play_load(extra, extra + 10);
-    play_load(1, channel);
     play_load(channel_end, load_count);
     wait_output(BLOCK_WORDS);
     wait_cycles(300);
