@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/checks.mk
 
 STAGE       := flow/common/stage.sh
 FLOW_COMMON := flow/common/asap7.tcl flow/common/load.tcl flow/common/scan.tcl
@@ -18,3 +19,4 @@ ci:
 include tile.mk
 include node.mk
 include verify.mk
+include scripts.mk

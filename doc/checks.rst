@@ -1,0 +1,210 @@
+..  ==========================================================================
+..  checks.rst  Project checks beyond sign-off
+..  ==========================================================================
+
+================================
+Stilbite-DET: project checks
+================================
+
+1 Design
+========
+
+Stilbite-DET is checked at two levels, the tile (``stilbite_tile``) and the
+node (``stilbite_node``, with sixteen tile instances ``u_tile_00`` to
+``u_tile_15`` and ten SRAMs). Sign-off judges most of what the design must
+meet. The checks in this document cover the few targets that it does not
+measure: shifting through the scan chains, known control outputs after
+reset, the SLVT share, and timing and clock skew across the hierarchy with
+every tile flattened into the node.
+
+Every check prints its figures and ends with one line, either
+``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on
+failure. A check that cannot run fails. A missing tool, file or report
+section, a line that is not understood, a crash and a time-out are all
+failures, never a pass or a silent skip.
+
+The checks are run through ``scripts.mk``, which the top ``Makefile``
+includes. The simulator and the timer are reached through the make
+variables ``SIMULATE`` and ``TIMING`` of ``tools/checks.mk`` (see
+``tools/README.rst``). The ASAP7 Liberty and LEF files are read from
+``$FLOW_HOME/platforms/asap7`` at run time. Work files go to
+``CHECK_DIR`` (``/var/cache/stilbite/checks``), outside the repository.
+
+2 Targets
+=========
+
+The make targets are listed below. ``checks`` runs them all, and
+``checks-tile`` and ``checks-node`` run one level.
+
+==================================  =====================================  ===========
+Target                              Script                                 Time
+==================================  =====================================  ===========
+``check-scan-tile``, ``-node``      ``scripts/scan_shift.py``              15 s
+``check-xcheck-tile``, ``-node``    ``scripts/reset_xcheck.py``            15 s
+``check-vt-tile``, ``-node``        ``scripts/vt_share.py``                10 s
+``check-timing-LEVEL-MODE-CORNER``  ``scripts/flat_timing.tcl``            35 s
+``check-skew-LEVEL-MODE-CORNER``    ``scripts/clock_skew.tcl``             35 s
+==================================  =====================================  ===========
+
+LEVEL is ``tile`` or ``node``, MODE is ``func`` or ``shift`` and CORNER is
+``ss`` or ``ff``. The times are those of the node on this machine.
+
+The inputs are make variables with the defaults given in the next table.
+
+=================  ==============================================================
+Variable           Default
+=================  ==============================================================
+``TILE_NETLIST``   ``build/tile/final.v``, else ``build/tile/place.v``
+``NODE_NETLIST``   ``build/node/final.v``
+``TILE_SPEF_SS``   ``build/tile/final.spef`` where it exists
+``TILE_SPEF_FF``   ``TILE_SPEF_SS``
+``NODE_SPEF_SS``   ``build/node/final.spef`` where it exists
+``NODE_SPEF_FF``   ``NODE_SPEF_SS``
+``TILE_DEF``       ``build/tile/final.def``, else ``build/tile/place.def``
+``CHECK_DIR``      ``/var/cache/stilbite/checks``
+=================  ==============================================================
+
+3 Scan shift
+============
+
+``scan_shift.py`` traces every chain of a netlist and then shifts a random
+pattern through all of them at once.
+
+The trace starts at ``scan_in[i]`` and follows the net through buffers and
+inverters to the next chain element: the ``SI`` pin of a scan flop, the
+``D`` pin of a lockup latch, the ``scan_in`` pin of a tile instance or the
+port ``scan_out[i]``. The ASAP7 scan flops (``SDFH``) have only ``QN``, so
+each flop inverts, and the parity of flops and inverters gives the
+expected polarity at ``scan_out[i]``. A net that reaches no element, a net
+that forks to two, a loop, a chain that ends on another output, a chain
+that does not end on a lockup latch and a scan flop on no chain are
+failures.
+
+The simulation is four-state and starts from X. The tile is run with
+``scan_en`` high. The node is run with ``scan_en`` and ``test_mode`` high,
+both resets inactive and both clock ports on one shift clock, as the
+tester drives them. Functional inputs are left open, so that a chain that
+depends on them shows X. A bit is applied while the clock is low, and
+``scan_out`` is sampled late in the low phase, when the lockup latch is
+open. The pattern is 64 bits longer than the longest chain.
+
+The check passes when every chain gives out its pattern, with the traced
+polarity and no X, after exactly its traced number of flops. Where it does
+not, the script looks for the delay and polarity that explain the last 64
+samples and reports them.
+
+At the node, each tile instance is simulated as a shift register of its
+traced length and polarity, followed by a latch, because the full netlist
+(670,000 instances over 11,600 cycles) takes more than ten minutes. The
+tile netlist itself is shifted by ``check-scan-tile``. ``--full-blocks``
+simulates the tile netlists inside the node as well.
+
+The cell models are made at run time from the Liberty functions of the
+RVT, LVT and SLVT libraries by the open synthesis tool. The clock gate's
+function is a state table, which it cannot read, so its model is written
+by the script (``GCLK`` is ``CLK`` and a latch of ``ENA | SE`` that is open
+while ``CLK`` is low). Tie, tap, filler and decap cells get models of their
+own.
+
+4 Reset from X
+==============
+
+``reset_xcheck.py`` runs the testbenches ``tb/xcheck/tile_xcheck_tb.sv``
+and ``tb/xcheck/node_xcheck_tb.sv`` on the RTL, with the files listed in
+``designs/LEVEL.json``, and then on the netlist when one is given. The
+SRAMs and the clock gate are taken from ``tb/models``.
+
+Nothing is initialized. Every input is driven idle from time zero, and the
+reset is held for the minimum length given in the next table, then
+released. The tile testbench holds ``chain_out_stop`` high, so that a
+register that waits on it keeps whatever reset left in it. After a
+settling time the outputs are sampled on every falling clock edge for 64
+cycles of ``core_clk``.
+
+=======  ========================================  ==========  ==================
+Level    Reset                                     Settling    Clocks
+=======  ========================================  ==========  ==================
+Tile     ``core_rst_n`` low for 16 cycles          8 cycles    ``core_clk`` 1 ns
+Node     ``core_rst_n``, ``fabric_rst_n`` 16 ns    16 cycles   1 ns and 2 ns
+=======  ========================================  ==========  ==================
+
+The outputs watched are listed below.
+
+=======  ========================================================================
+Level    Outputs
+=======  ========================================================================
+Tile     ``ring_out_valid``, ``chain_out_valid``, ``chain_in_stop``
+Node     ``load_tready``, ``prior_tready``, ``chain_in_credit``,
+         ``chain_in_receiver_up``, ``chain_out_valid``,
+         ``chain_out_sender_up``, ``status_error``
+=======  ========================================================================
+
+The check passes when every sample of every watched output is 0 or 1, at
+each level simulated, and the simulator exits without error.
+
+5 SLVT share
+============
+
+``vt_share.py`` counts the standard cells of each netlist or DEF by the
+suffix of their master (``_R``, ``_L`` and ``_SL``). Tap, filler and decap
+cells, macros and tile instances are left out. A netlist is counted at its
+top module only, so the node and the tile each give their own figure. The
+check fails when the SLVT share of any level given is above 25%.
+
+6 Flat timing
+=============
+
+``flat_timing.tcl`` times one mode at one corner in one session. It reads
+the ASAP7 Liberty of the corner (SS or FF, all three Vt flavours) and the
+SRAM views, the node netlist and the tile netlist, which is linked for all
+sixteen instances. The top SPEF is read first, and the tile SPEF once for
+each instance with ``read_spef -path u_tile_NN``. The SDC of the mode
+(``constraints/node_func.sdc``, ``constraints/node_shift.sdc``) is read
+after the parasitics, with ``clock_tree_built`` set and ``SIGNOFF_MODE`` in
+the environment, because its port budgets count from the clock arrival that
+it measures as it is read. The clocks are then propagated.
+
+Every loaded net must carry parasitics. A net that crosses a tile boundary
+is split between two SPEF files and is reported as partly annotated, so
+such nets are counted apart. The check passes when the worst setup and
+hold slacks of all paths are not negative.
+
+The worst slacks of the paths between registers are printed beside them.
+Note that the port budgets of the SDC count from the mean clock arrival at
+the registers, which, with the tiles flattened, takes in every tile
+register. Sign-off sees the tiles through their Liberty views and counts
+from the node's own registers, so a port path can differ between the two
+by the difference of those means.
+
+Without a SPEF the script still times the design, with placement
+estimates where a placed DEF is given (``TIMING_DEF``, one level only, which
+the tile targets pass from ``TILE_DEF``) or with no wire parasitics at all,
+prints a banner that says so, and fails. ASAP7 has no wire-load models.
+
+The script takes its inputs from the environment, as listed below.
+
+=========================  =========================================================
+Variable                   Value
+=========================  =========================================================
+``TIMING_TOP``             top module
+``TIMING_NETLIST``         top netlist
+``TIMING_BLOCKS``          netlists of the blocks, such as the tile
+``TIMING_SPEF``            top SPEF
+``TIMING_BLOCK_SPEFS``     ``module=file`` pairs, one file for every instance
+``TIMING_BLOCK_MODULES``   modules that must have a SPEF
+``TIMING_SDC``             SDC of the mode
+``TIMING_CORNER``          ``SS`` or ``FF``
+``TIMING_DEF``             placed DEF, for estimates when no SPEF exists
+=========================  =========================================================
+
+7 Clock skew
+============
+
+``clock_skew.tcl`` loads the design as ``flat_timing.tcl`` does and reports
+the network latency of every register clock pin of each clock, tiles
+included, lockup latches and SRAM clock pins among them. The skew of a
+clock is the largest spread of latency on one edge. It is measured on
+nominal delays, without the derates of the mode, because they would widen
+the spread by a tenth of the whole latency, common trunk included, which
+the slack reports credit back. The check fails when the skew of any clock
+is above 100 ps, or when the design was timed without a SPEF.

@@ -1,0 +1,117 @@
+# ============================================================================
+# scripts.mk  Project checks beyond sign-off
+# ============================================================================
+
+# SIMULATE and TIMING come from tools/checks.mk
+CHECK_DIR     ?= /var/cache/stilbite/checks
+CHECK_PYTHON  ?= python3
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The final netlists are taken once they exist, the placed tile until then.
+TILE_NETLIST  ?= $(firstword $(wildcard build/tile/final.v) build/tile/place.v)
+NODE_NETLIST  ?= build/node/final.v
+# The flow extracts one SPEF for each level, which both corners read until
+# the extraction is split by corner.
+TILE_SPEF_SS  ?= $(wildcard build/tile/final.spef)
+TILE_SPEF_FF  ?= $(TILE_SPEF_SS)
+NODE_SPEF_SS  ?= $(wildcard build/node/final.spef)
+NODE_SPEF_FF  ?= $(NODE_SPEF_SS)
+
+# Without a SPEF the tile is timed on placement estimates from its DEF
+TILE_DEF      ?= $(firstword $(wildcard build/tile/final.def build/tile/place.def))
+
+CHECK_MODES   := func shift
+CHECK_CORNERS := ss ff
+
+.PHONY: checks checks-tile checks-node check-tools \
+        check-scan-tile check-scan-node check-xcheck-tile check-xcheck-node \
+        check-vt-tile check-vt-node
+
+checks: checks-tile checks-node
+
+checks-tile: check-scan-tile check-xcheck-tile check-vt-tile \
+             $(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),check-timing-tile-$(m)-$(c) check-skew-tile-$(m)-$(c)))
+
+checks-node: check-scan-node check-xcheck-node check-vt-node \
+             $(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),check-timing-node-$(m)-$(c) check-skew-node-$(m)-$(c)))
+
+check-tools:
+	@test -n "$(SIMULATE)" || { echo "CHECK FAIL tools: SIMULATE is not defined"; false; }
+	@test -n "$(TIMING)"   || { echo "CHECK FAIL tools: TIMING is not defined"; false; }
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+check-scan-tile: check-tools
+	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
+	    $(CHECK_PYTHON) scripts/scan_shift.py --level tile --netlist $(TILE_NETLIST)
+
+check-scan-node: check-tools
+	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
+	    $(CHECK_PYTHON) scripts/scan_shift.py --level node --netlist $(NODE_NETLIST) --block $(TILE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Reset from X
+# ----------------------------------------------------------------------------
+check-xcheck-tile: check-tools
+	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
+	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level tile --netlist $(TILE_NETLIST)
+
+# The node netlist is simulated once it exists, the RTL always.
+check-xcheck-node: check-tools
+	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
+	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level node \
+	    $(if $(wildcard $(NODE_NETLIST)),--netlist $(NODE_NETLIST) --block $(TILE_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Threshold voltage share
+# ----------------------------------------------------------------------------
+check-vt-tile:
+	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_tile $(TILE_NETLIST)
+
+check-vt-node:
+	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_node $(NODE_NETLIST) $(TILE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock skew
+# ----------------------------------------------------------------------------
+# One session for each level, mode and corner. The log keeps the reports,
+# and the last line tells the verdict.
+check_corner = $(if $(filter ss,$(1)),SS,FF)
+check_spef   = $($(1)_SPEF_$(call check_corner,$(2)))
+
+# Print the summary of a timing log and pass only on its last line. A session
+# that ends without a verdict, as after a crash, fails.
+check_verdict = status=$$$$?; \
+    grep -E '^(flat timing|parasitics|\#\#|check  |setup  |hold  |clock  |(core|fabric)_clk +[0-9]+ )' $(1); \
+    last=$$$$(tail -n 1 $(1)); \
+    case "$$$$last" in "CHECK "*) echo "$$$$last";; *) echo "CHECK FAIL $(2): no verdict (exit $$$$status), see $(1)";; esac; \
+    case "$$$$last" in "CHECK PASS"*) test $$$$status -eq 0;; *) false;; esac
+
+define check_timing_rule
+check-$(1)-tile-$(2)-$(3): check-tools
+	@mkdir -p $(CHECK_DIR)
+	@env TIMING_TOP=stilbite_tile TIMING_NETLIST=$(TILE_NETLIST) \
+	    TIMING_SPEF=$(call check_spef,TILE,$(3)) $(if $(call check_spef,TILE,$(3)),,TIMING_DEF=$(TILE_DEF)) \
+	    TIMING_SDC=constraints/tile_$(2).sdc TIMING_CORNER=$(call check_corner,$(3)) \
+	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_tile_$(2)_$(3).log 2>&1; \
+	    $(call check_verdict,$(CHECK_DIR)/$(1)_tile_$(2)_$(3).log,$(4)_tile_$(2)_$(3))
+
+check-$(1)-node-$(2)-$(3): check-tools
+	@mkdir -p $(CHECK_DIR)
+	@env TIMING_TOP=stilbite_node TIMING_NETLIST=$(NODE_NETLIST) TIMING_BLOCKS=$(TILE_NETLIST) \
+	    TIMING_SPEF=$(call check_spef,NODE,$(3)) \
+	    TIMING_BLOCK_SPEFS=$(if $(call check_spef,TILE,$(3)),stilbite_tile=$(call check_spef,TILE,$(3))) \
+	    TIMING_BLOCK_MODULES=stilbite_tile \
+	    TIMING_SDC=constraints/node_$(2).sdc TIMING_CORNER=$(call check_corner,$(3)) \
+	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_node_$(2)_$(3).log 2>&1; \
+	    $(call check_verdict,$(CHECK_DIR)/$(1)_node_$(2)_$(3).log,$(4)_node_$(2)_$(3))
+
+.PHONY: check-$(1)-tile-$(2)-$(3) check-$(1)-node-$(2)-$(3)
+endef
+
+$(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),\
+    $(eval $(call check_timing_rule,timing,$(m),$(c),flat_timing))\
+    $(eval $(call check_timing_rule,skew,$(m),$(c),clock_skew))))
