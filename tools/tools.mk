@@ -19,6 +19,8 @@ SYNTHESIZE   = $(PIN) gatesyn tools/synth.tcl
 LAYOUT       = $(PIN) laypnr -exit
 # PICTURE SCRIPT, the open tool that draws
 PICTURE      = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init
+# STREAM SCRIPT -rd NAME=VALUE..., the open tool that merges the GDS
+STREAM       = $(PIN) klayout -zz -r
 # EQUIVALENCE TOP NETLIST FILELIST STAGES WORK_DIR
 EQUIVALENCE  = $(PIN) tools/equiv.sh
 
