@@ -15,10 +15,10 @@ TILE        := build/tile
 TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE))
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-image tile-check tile-equiv \
-        tile-cts tile-route tile-final ci-tile-place clean-tile
+        tile-abstract tile-cts tile-route tile-eco tile-final tile-views tile-equiv-final ci-tile-place clean-tile
 
 
-tile: tile-place tile-image
+tile: tile-image tile-final tile-views
 
 # ----------------------------------------------------------------------------
 # Tile stages
@@ -51,12 +51,58 @@ tile-place: tile-floorplan
 tile-image: tile-place
 	@$(STAGE) $(TILE)/image.stamp $(TILE)/image.log \
 	    $(TILE)/place.def flow/common/asap7.tcl flow/tile/image.tcl -- \
-	    env $(TILE_ENV) $(PICTURE) flow/tile/image.tcl
+	    env $(TILE_ENV) IMAGE_STAGE=place $(PICTURE) flow/tile/image.tcl
 
-# Stages still to be written
-tile-cts tile-route tile-final:
-	@echo "$@: stage not written yet" >&2
-	@false
+tile-cts: tile-place
+	@$(STAGE) $(TILE)/cts.stamp $(TILE)/cts.log \
+	    $(TILE)/place.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/cts.tcl -- \
+	    env $(TILE_ENV) $(LAYOUT) flow/tile/cts.tcl
+
+tile-route: tile-cts
+	@$(STAGE) $(TILE)/route.stamp $(TILE)/route.log \
+	    $(TILE)/cts.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/route.tcl -- \
+	    env $(TILE_ENV) $(LAYOUT) flow/tile/route.tcl
+
+# Repair on extracted wires with incremental routing, which writes the final
+# database, netlist and SPEF
+tile-eco: tile-route
+	@$(STAGE) $(TILE)/eco.stamp $(TILE)/eco.log \
+	    $(TILE)/route.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/eco.tcl -- \
+	    env $(TILE_ENV) $(LAYOUT) flow/tile/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Layout and views for hand-off
+# ----------------------------------------------------------------------------
+ASAP7_DIR   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ASAP7_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS   := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+tile-final: tile-eco
+	@$(STAGE) $(TILE)/gds.stamp $(TILE)/gds.log \
+	    $(TILE)/final.def flow/common/def2gds.py -- \
+	    $(STREAM) flow/common/def2gds.py -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(TILE)/final.def -rd lefs="$(ASAP7_LEFS)" -rd gds="$(ASAP7_GDS)" \
+	    -rd out=$(TILE)/final.gds
+	@$(STAGE) $(TILE)/final_image.stamp $(TILE)/final_image.log \
+	    $(TILE)/final.def flow/common/asap7.tcl flow/tile/image.tcl -- \
+	    env $(TILE_ENV) IMAGE_STAGE=final $(PICTURE) flow/tile/image.tcl
+
+# Abstract for the node floorplan; ABSTRACT_FROM=place gives an early one
+ABSTRACT_FROM ?= final
+ABSTRACT_STAGE_final := eco
+
+tile-abstract: tile-$(or $(ABSTRACT_STAGE_$(ABSTRACT_FROM)),$(ABSTRACT_FROM))
+	@$(STAGE) $(TILE)/abstract.stamp $(TILE)/abstract.log \
+	    $(TILE)/$(ABSTRACT_FROM).odb $(FLOW_COMMON) flow/tile/abstract.tcl -- \
+	    env $(TILE_ENV) TILE_DB=$(abspath $(TILE)/$(ABSTRACT_FROM).odb) $(LAYOUT) flow/tile/abstract.tcl
+
+tile-views: tile-abstract
+	@for corner in slow fast; do \
+	    $(STAGE) $(TILE)/views_$$corner.stamp $(TILE)/views_$$corner.log \
+	        $(TILE)/final.odb $(TILE)/final.spef $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/views.tcl -- \
+	        env $(TILE_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/tile/views.tcl || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -74,6 +120,13 @@ tile-equiv: tile-place
 	    $(TILE)/place.v $(TILE)/synth.f $(addprefix $(TILE)/src/,$(TILE_SOURCES)) $(EQUIVALENCE_SCRIPTS) -- \
 	    $(EQUIVALENCE) stilbite_tile $(TILE)/place.v $(TILE)/synth.f $(TILE)/stages $(TILE)/equiv
 	@tail -n 1 $(TILE)/equiv.log
+
+# The final netlist carries the tree, the repairs and the spare cells
+tile-equiv-final: tile-eco
+	@$(STAGE) $(TILE)/equiv_final.stamp $(TILE)/equiv_final.log \
+	    $(TILE)/final.v $(TILE)/synth.f $(addprefix $(TILE)/src/,$(TILE_SOURCES)) $(EQUIVALENCE_SCRIPTS) -- \
+	    $(EQUIVALENCE) stilbite_tile $(TILE)/final.v $(TILE)/synth.f $(TILE)/stages $(TILE)/equiv_final
+	@tail -n 1 $(TILE)/equiv_final.log
 
 ci-tile-place: tile-check tile-equiv
 

@@ -17,8 +17,12 @@ set other_inputs  [get_ports {core_rst_n scan_en scan_in[*] tile_user[*]}]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-# Every port faces a neighbour tile or the top's logic a few um away.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Every port faces a neighbour tile or the top's logic a few um away. The
+# timing views are written without the driver, because the model would
+# otherwise count it into every arc and the node adds its own.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

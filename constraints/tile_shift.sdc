@@ -30,9 +30,12 @@ set_output_delay {*}$outside -min -25 $link_outputs
 set_input_delay {*}$outside -max 400 [get_ports {core_rst_n tile_user[*]}]
 set_input_delay {*}$outside -min 0   [get_ports {core_rst_n tile_user[*]}]
 
-# A chain runs through the four tiles of one array row, and the top has half
-# a shift cycle between one tile's scan output and the next tile's input.
-set_input_delay  {*}$outside -max 5000 [get_ports {scan_in[*]}]
+# A chain runs through the four tiles of one array row. Each scan output
+# leaves through a lockup latch that opens on the falling edge, so the
+# half cycle from there to the next tile's capture edge is shared as 1 ns
+# from the latch to the pin, 0.5 ns of wire in the node and 3.5 ns from the
+# pin to the first scan flop.
+set_input_delay  {*}$outside -max 6500 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]

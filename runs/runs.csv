@@ -2,3 +2,7 @@ run,date,level,commit,stage,mac_units,cells,registers,area_um2,wns_ps,tns_ps,hol
 r01,2026-12-23,tile,b18f048,synthesis,3,35932,11737,6307.5,,,,,,first synthesis of the full tile
 r02,2026-12-23,tile,b18f048,synthesis,2,32520,,,,,,,,same RTL with MAC_UNITS = 2
 r03,2026-12-23,tile,b18f048,placement,3,35932,11737,6307.5,-113.8,-2875.6,-35.9,0.0997,,first placement; worst path chain_in_valid to the chain position counter
+r04,2026-12-23,tile,0cb6935,eco,2,39362,11106,7102,-114.7,-65438.0,0.2,0,0,first routed tile; sign-off misses setup only on ring and chain ports (-111 ps inputs; -48 ps outputs) and hold by 0.7 ps
+r05,2026-12-23,tile,0cb6935,eco,2,39443,11106,7107,-112.0,-73718.7,3.3,0,0,hold repaired against 5 ps more uncertainty and scan output budget mended; sign-off hold and shift pass; drc and lvs pass
+r06,2026-12-23,tile,0cb6935,eco,2,39382,11106,7105,-112.6,-66143.6,1.8,0,0,output pin nets kept from hold padding; output misses 485 at -51 ps with 7.2 ns in all against 13.0 ns; inputs -113 ps by budget
+r07,2026-12-23,tile,0cb6935,eco,2,,11106,,-135.4,-77508.3,3.4,0,0,port paths placed against 25 ps less time; worse on every path class and taken out

@@ -55,4 +55,12 @@ set ::asap7_tap_cell     TAPCELL_ASAP7_75t_R
 set ::asap7_tie_high     {TIEHIx1_ASAP7_75t_R H}
 set ::asap7_tie_low      {TIELOx1_ASAP7_75t_R L}
 set ::asap7_lockup_cell  DLLx1_ASAP7_75t_R
-set ::asap7_fill_cells   {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# Fill must match the threshold implant of its neighbours, so every flavour
+# of filler and decap is offered.
+set ::asap7_fill_cells {}
+foreach vt {R L SL} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend ::asap7_fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}

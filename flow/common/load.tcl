@@ -17,6 +17,18 @@ proc load_technology {} {
     foreach lib [asap7_liberty SS] { read_liberty $lib }
 }
 
+# Slow and fast corners in one session, for hold repair after the tree.
+# Views for hand-off are written with one corner each.
+proc load_technology_corners {{corners {slow fast}}} {
+    define_corners {*}$corners
+    read_lef $::asap7_tech_lef
+    foreach lef $::asap7_cell_lefs { read_lef $lef }
+    foreach corner $corners {
+        set library [dict get {slow SS fast FF typical TT} $corner]
+        foreach lib [asap7_liberty $library] { read_liberty -corner $corner $lib }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Constraints and wire values
 # ----------------------------------------------------------------------------
@@ -24,6 +36,12 @@ proc load_constraints {} {
     read_sdc $::sdc
     source $::asap7_rc_script
     set_dont_use $::asap7_dont_use
+}
+
+# The platform prices clock wires at 51 ohm/um, but the tree runs on M5,
+# which has 19.
+proc load_clock_wires {} {
+    set_wire_rc -clock -layer M5
 }
 
 # The tile routes on M2 to M6 (M1 carries only rails and cell pins)

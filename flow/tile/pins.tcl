@@ -40,10 +40,15 @@ set span      [expr {([llength $west] - 1) * $pin_pitch}]
 set first_y   [expr {$m4_offset + $m4_pitch * round((($die_ymax - $span) / 2 - $m4_offset) / $m4_pitch)}]
 set side_pin  {0.240 0.024}
 
+# place_pin takes the centre of the shape, so each pin is set back by half
+# its length to lie wholly inside the die.
+set west_x [expr {[lindex $side_pin 0] / 2}]
+set east_x [expr {$die_xmax - [lindex $side_pin 0] / 2}]
+
 foreach west_pin $west east_pin $east {
     set y [expr {$first_y + [lsearch -exact $west $west_pin] * $pin_pitch}]
-    place_pin -pin_name $west_pin -layer M4 -location [list 0 $y] -pin_size $side_pin
-    place_pin -pin_name $east_pin -layer M4 -location [list $die_xmax $y] -pin_size $side_pin
+    place_pin -pin_name $west_pin -layer M4 -location [list $west_x $y] -pin_size $side_pin
+    place_pin -pin_name $east_pin -layer M4 -location [list $east_x $y] -pin_size $side_pin
 }
 
 # ----------------------------------------------------------------------------
@@ -72,7 +77,8 @@ for {set step 0} {[llength $slots] < 40} {incr step} {
     }
 }
 
+set south_y [expr {[lindex $south_pin 1] / 2}]
 set south [ports_in_order {core_clk core_rst_n scan_en scan_in[*] scan_out[*] tile_user[*]}]
 foreach name $south x [lrange $slots 0 [llength $south]-1] {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size $south_pin
+    place_pin -pin_name $name -layer M5 -location [list $x $south_y] -pin_size $south_pin
 }

@@ -22,6 +22,14 @@ buffer_ports -inputs -outputs
 
 global_placement -density 0.62 -skip_routability
 scan_stitch 4 {scan_in[%d]} {scan_out[%d]}
+
+# The scan outputs came from tie cells when the ports were buffered, and the
+# lockup latches now drive them directly.
+foreach port [get_ports {scan_out[*]}] {
+    set name [get_full_name $port]
+    insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name scan_output -net_name scan_output
+}
 global_connect
 
 # ----------------------------------------------------------------------------
