@@ -22,12 +22,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Ring and chain links
 # ----------------------------------------------------------------------------
-# Each tile owns 150 ps of the cycle from pin to entry register and from exit
-# register to pin, uncertainty included, and the wire between facing tiles the
-# rest, so the outside delay is 850 ps on both sides.
+# Each tile owns 300 ps of the cycle from pin to entry register and from exit
+# register to pin, uncertainty included, and the wire between facing tiles
+# the remaining 400 ps, so the outside delay is 700 ps on both sides. The
+# first split of 150 ps could not hold the 35 ps minimum delay at the fast
+# corner and still meet setup at the slow one (runs r04 to r07).
 source /opt/signoff/sdc.tcl
 set outside      [at_mean_arrival core_clk]
-set inside_max   150
+set inside_max   300
 set outside_max  [expr {$period - $inside_max}]
 
 # Both sides must keep 35 ps of minimum delay inside the tile at the fast

@@ -22,9 +22,9 @@ set_case_analysis 1 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set_input_delay  {*}$outside -max 850 $link_inputs
+set_input_delay  {*}$outside -max 700 $link_inputs
 set_input_delay  {*}$outside -min -25 $link_inputs
-set_output_delay {*}$outside -max 850 $link_outputs
+set_output_delay {*}$outside -max 700 $link_outputs
 set_output_delay {*}$outside -min -25 $link_outputs
 
 set_input_delay {*}$outside -max 400 [get_ports {core_rst_n tile_user[*]}]

@@ -20,7 +20,8 @@ second reading of the corrected plan found five more cases.
 ==========
 
 The findings are listed below. Rows 1 to 9 come from the first reading and
-rows 10 to 14 from the second. A fixed case is one for which the plan and the
+rows 10 to 14 from the second. Rows 15 and 16 were found in the first
+layouts. A fixed case is one for which the plan and the
 specification were corrected.
 
 .. list-table::
@@ -202,6 +203,28 @@ specification were corrected.
        entries only (specification, section 8.6).
      - Node testbench, run ``credits``.
      - Fixed, not run
+
+   * - 15
+     - The plan gave each tile 150 ps between a ring or chain pin and its
+       boundary register, and asked for at least 35 ps there at the fast
+       corner. With 5% derates on the tile's clock tree, hold padding of
+       about 45 ps at the fast corner costs about 100 ps at the slow one,
+       so the routed tile missed setup on 518 inputs by up to 113 ps and on
+       485 outputs by up to 51 ps (runs r04 to r07).
+     - Serious
+     - Each tile now owns 300 ps on each side, and the wire between facing
+       tiles keeps 400 ps, far more than a 10 um channel or a turn of about
+       130 um needs. The minimum of 35 ps is unchanged.
+     - Tile constraints and the tile's sign-off slack, flat timing of the
+       node.
+     - Fixed
+   * - 16
+     - With a 10 um margin east of the array, each turn of 515 wires
+       overflowed global routing by 4,962 tracks on 2,006 edges.
+     - Moderate
+     - The east margin is 12 um. The channels between tiles stay at 10 um.
+     - Global routing of the node.
+     - Fixed
 
 3 Runs
 ======

@@ -159,7 +159,7 @@ the west edge and the outputs on the east edge at the same heights, so that
 facing tiles line up. The clock, reset, test and user pins lie on the south
 edge, with ``core_clk`` at its centre. For a tile port the budget is the path
 inside the tile between the pin and its boundary register. It is at most
-150 ps at the slow corner and at least 35 ps at the fast corner, which pads
+300 ps at the slow corner and at least 35 ps at the fast corner, which pads
 hold between neighbouring tiles.
 
 3.1 Ring
@@ -170,10 +170,10 @@ The ring ports carry one ring word a cycle through the tile.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     150 ps
-``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     150 ps
-``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      150 ps
-``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     150 ps
+``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     300 ps
+``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     300 ps
+``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      300 ps
+``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     300 ps
                                                         tile's shares taken from a RESID1 word
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
@@ -186,14 +186,14 @@ handshake.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``chain_in_valid``        in         1      core_clk    A word is offered                               \-     150 ps
-``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     150 ps
-``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       1      150 ps
+``chain_in_valid``        in         1      core_clk    A word is offered                               \-     300 ps
+``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     300 ps
+``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       1      300 ps
                                                         register
-``chain_out_valid``       out        1      core_clk    A word is offered                               0      150 ps
-``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     150 ps
+``chain_out_valid``       out        1      core_clk    A word is offered                               0      300 ps
+``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     300 ps
                                                         its own words
-``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     150 ps
+``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     300 ps
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
 A tile holds ``chain_in_stop`` high while it is in reset.

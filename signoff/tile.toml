@@ -23,13 +23,13 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets inside the node
 # ----------------------------------------------------------------------------
-# Ring and chain ports keep 150 ps inside the tile on each side, and at least
+# Ring and chain ports keep 300 ps inside the tile on each side, and at least
 # 35 ps of minimum delay at the fast corner, which the -25 ps minimum outside
 # delay enforces with the 10 ps hold uncertainty.
 [[timing.port]]
 name      = ["ring_*", "chain_*"]
-input_ns  = [-0.025, 0.85]
-output_ns = [-0.025, 0.85]
+input_ns  = [-0.025, 0.70]
+output_ns = [-0.025, 0.70]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
 

@@ -15,9 +15,10 @@ load_constraints
 # ----------------------------------------------------------------------------
 # The core is sized for the cells after scan swap, clock tree and repair at
 # 58% utilization. Scan adds the area of SDFH over DFFHQN on every register,
-# and the tree and repair are allowed another 10%.
+# and the tree and repair are allowed another 13%, as measured on the first
+# routed tile (run r06).
 set utilization  0.58
-set growth       0.10
+set growth       0.13
 set aspect       1.03
 set row_height   0.270
 set site_width   0.054
