@@ -6,3 +6,8 @@ r04,2026-12-23,tile,0cb6935,eco,2,39362,11106,7102,-114.7,-65438.0,0.2,0,0,first
 r05,2026-12-23,tile,0cb6935,eco,2,39443,11106,7107,-112.0,-73718.7,3.3,0,0,hold repaired against 5 ps more uncertainty and scan output budget mended; sign-off hold and shift pass; drc and lvs pass
 r06,2026-12-23,tile,0cb6935,eco,2,39382,11106,7105,-112.6,-66143.6,1.8,0,0,output pin nets kept from hold padding; output misses 485 at -51 ps with 7.2 ns in all against 13.0 ns; inputs -113 ps by budget
 r07,2026-12-23,tile,0cb6935,eco,2,,11106,,-135.4,-77508.3,3.4,0,0,port paths placed against 25 ps less time; worse on every path class and taken out
+r08,2026-12-23,tile,18785ac,eco,2,,11106,7299,-5.2,-5.2,4.6,0,0,300 ps inside the tile at each ring and chain pin; core 112.32 x 109.62 um at 59.3% after the tree and repair
+n01,2026-12-23,node,58b21f3,synthesis,2,14175,7239,2761.3,-14.7,-14.7,,,,tile as a black box without timing views; worst path fabric_rst_n to load_tready through the merged test-mode bypass
+n02,2026-12-23,node,58b21f3,placement,2,,7239,,-657.8,-7135.2,17.3,,,first placement with the tile's timing views; scan_out from the tile's falling-edge lockup latch against half a cycle
+n03,2026-12-23,node,58b21f3,global route,2,,7239,,-144.0,,-69.8,2868,,repair buffers of the west and east turns legalized into the strip and the channel ends
+r09,2026-12-23,tile,18785ac,eco,2,,11106,,1.3,0.0,1.9,0,0,ECO repairs setup with 10 ps of margin and hold without giving up setup

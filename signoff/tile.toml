@@ -49,3 +49,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan, and the chains are flushed by the project's own shift simulation"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each scan chain leaves the tile through a lockup latch, so that the next tile's chain can take the data half a cycle later"

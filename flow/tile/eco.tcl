@@ -68,13 +68,16 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] [[$inst getMa
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup
 
-# The ring and chain inputs miss setup, and hold repair keeps no margin on
-# ends that miss setup. Hold is therefore repaired against the margin added
-# to the hold uncertainty, and the constraints are read again after it.
+# Sign-off's extraction read a few ps worse than the router's estimate on
+# the chain inputs (run r08), so setup is repaired with a margin.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired against the margin added to the hold uncertainty, and the
+# constraints are read again after it.
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
-repair_timing -hold -allow_setup_violations
+repair_timing -hold
 read_sdc $sdc
 
 # Cells that the repair left alone keep their places, so that only new and
