@@ -88,7 +88,8 @@
       "+test=bad_tag +seed=6",
       "+test=saturation +seed=7",
       "+test=head +seed=8",
-      "+test=stalls +seed=3"
+      "+test=stalls +seed=3",
+      "+test=long_frame +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

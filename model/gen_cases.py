@@ -243,8 +243,24 @@ def case_dir(name):
 # Tile cases
 # ============================================================================
 
-def write_tile_case(name, mac_units, u, blocks, chain_in, gaps=None):
+def early_row_template(mac_units):
+    """Even rows from row 2 on come half a Gram job early.
+
+    Row a + 1 then fills the free row buffer while the Gram job of row a is
+    still reading the other one, which the block template never does.
+    """
     template = model.Template(mac_units)
+    lead = template.g // 2
+    for a in range(2, model.ANTENNAS, 2):
+        for half in range(2):
+            word = template.fixed.pop(1 + template.g * a + half)
+            template.fixed[1 + template.g * a + half - lead] = word
+    return template
+
+
+def write_tile_case(name, mac_units, u, blocks, chain_in, gaps=None, template=None):
+    if template is None:
+        template = model.Template(mac_units)
     results = [model.compute_block(block) for block in blocks]
     slots = [index % model.RESULT_SLOTS for index in range(len(blocks))]
     starts = [LEAD_CYCLES]
@@ -274,12 +290,13 @@ def write_tile_case(name, mac_units, u, blocks, chain_in, gaps=None):
 def tile_cases(mac_units, suffix, selected):
     summary = {}
 
-    def run(name, seed, u, build):
+    def run(name, seed, u, build, template=None):
         if selected and name not in selected:
             return
         rng = random.Random(seed)
         blocks, chain_in, gaps = build(rng, u)
-        summary[name + suffix] = write_tile_case("tile_" + name + suffix, mac_units, u, blocks, chain_in, gaps)
+        summary[name + suffix] = write_tile_case("tile_" + name + suffix, mac_units, u, blocks, chain_in, gaps,
+                                                 template)
 
     def two_blocks(rng, u):
         codes = random_codes(rng)
@@ -353,7 +370,7 @@ def tile_cases(mac_units, suffix, selected):
         template = model.Template(mac_units)
         return blocks, upstream_words(rng, [0, 1, 2]), [template.TE + 1, template.TE + 9]
 
-    run("gaps", 108, 8, gapped)
+    run("gaps", 108, 8, gapped, early_row_template(mac_units))
     return summary
 
 
@@ -454,6 +471,11 @@ def node_cases(mac_units):
         frame = random_frame(rng, 1, 1, 0)
         return [frame], frame_upstream(rng, frame)
 
+    # Thirteen blocks, so that block 12's priors are taken again in the second iteration
+    def long_frame(rng):
+        frame = random_frame(rng, 13, 2, 0)
+        return [frame], frame_upstream(rng, frame)
+
     run("workload", 201, workload)
     run("head", 202, head)
     run("late_load", 203, late_load)
@@ -461,6 +483,7 @@ def node_cases(mac_units):
     run("bad_tag", 205, bad_tag)
     run("saturation", 206, saturation)
     run("small", 207, small)
+    run("long_frame", 208, long_frame)
     return summary
 
 

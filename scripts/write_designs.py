@@ -68,6 +68,7 @@ node_runs = [
     "+test=saturation +seed=7",
     "+test=head +seed=8",
     "+test=stalls +seed=3",
+    "+test=long_frame +seed=9",
 ]
 
 node = {

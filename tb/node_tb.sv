@@ -836,6 +836,7 @@ module node_tb;
     core_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
     checks_on    = 1'b1;
+    $asserton;
     wait_cycles(4);
   endtask
 
@@ -1393,6 +1394,9 @@ module node_tb;
     $display("node_tb %s: seed %0d, core period %0.3f ns, fabric offset %0.3f ns",
              test_name, seed, period_ns, fabric_offset_ns);
 
+    // The design's own assertions see random state until the first reset
+    // has passed its synchronizers and the tile reset tree.
+    $assertoff;
     clocks_on = 1'b1;
     initial_reset();
 
@@ -1404,6 +1408,7 @@ module node_tb;
       "next_frame": run_next_frame();
       "bad_tag":    play_case("bad_tag");
       "saturation": play_case("saturation");
+      "long_frame": play_case("long_frame");
       "head":       run_head();
       "stalls":     run_stalls();
       default: begin
