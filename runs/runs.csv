@@ -11,3 +11,6 @@ n01,2026-12-23,node,58b21f3,synthesis,2,14175,7239,2761.3,-14.7,-14.7,,,,tile as
 n02,2026-12-23,node,58b21f3,placement,2,,7239,,-657.8,-7135.2,17.3,,,first placement with the tile's timing views; scan_out from the tile's falling-edge lockup latch against half a cycle
 n03,2026-12-23,node,58b21f3,global route,2,,7239,,-144.0,,-69.8,2868,,repair buffers of the west and east turns legalized into the strip and the channel ends
 r09,2026-12-23,tile,18785ac,eco,2,,11106,,1.3,0.0,1.9,0,0,ECO repairs setup with 10 ps of margin and hold without giving up setup
+n04,2026-12-24,node,ba3ae73,placement,2,20450,7239,3839.2,-0.0,0.0,17.0,,,tile 114.48 x 111.78 um; links between tiles left to the tiles' drivers; strip at 53.2%
+n05,2026-12-24,node,ba3ae73,route,2,39144,7239,5622.8,1.0,0.0,6.9,0,0,balanced on global routes; turn links repaired after routing; 51 tile pins still over the slew limit; 14396 hold buffers
+r10,2026-12-24,tile,ba3ae73,eco,2,,11106,,5.4,0.0,1.9,0,0,ECO setup margin 20 ps and a sizing-only setup pass after hold padding

@@ -70,8 +70,8 @@ global_route -start_incremental
 repair_design
 
 # Sign-off's extraction read a few ps worse than the router's estimate on
-# the chain inputs (run r08), so setup is repaired with a margin.
-set setup_margin 10
+# the chain inputs (runs r08 and r09), so setup is repaired with a margin.
+set setup_margin 20
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired against the margin added to the hold uncertainty, and the
@@ -79,6 +79,10 @@ repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 repair_timing -hold
 read_sdc $sdc
+
+# Hold padding on the chain inputs takes back part of the setup margin, so
+# setup is repaired once more by sizing, which leaves the padding in place.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 
 # Cells that the repair left alone keep their places, so that only new and
 # resized cells move in legalization.
