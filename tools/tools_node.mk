@@ -1,0 +1,24 @@
+# ============================================================================
+# tools_node.mk  Tool commands of the node stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Threads and cores
+# ----------------------------------------------------------------------------
+NODE_THREADS ?= 6
+NODE_CORES   ?= 8-13
+NODE_PIN     := env THREADS=$(NODE_THREADS) taskset -c $(NODE_CORES)
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+# SYNTHESIZE_NODE FILELIST SDC OUT_DIR [TILE_LIB]
+SYNTHESIZE_NODE = $(NODE_PIN) gatesyn tools/synth_node.tcl
+# LAYOUT_NODE SCRIPT, with BUILD_DIR, NETLIST and SDC_FILE in the environment
+LAYOUT_NODE     = $(NODE_PIN) laypnr -exit
+# PICTURE_NODE SCRIPT
+PICTURE_NODE    = QT_QPA_PLATFORM=offscreen $(NODE_PIN) openroad -exit -no_init
+# STREAM_NODE SCRIPT -rd NAME=VALUE.., the open tool that writes the GDS
+STREAM_NODE     = $(NODE_PIN) klayout -zz -r
+
+NODE_TOOL_SCRIPTS = tools/synth_node.tcl tools/tools_node.mk
