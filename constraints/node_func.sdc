@@ -88,8 +88,12 @@ set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min   0 [get_ports scan_out[*]]
 
 # Resets
-set_input_delay {*}$core_outside   0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
+# Both resets are asynchronous and bounded by the set_max_delay below. They
+# count from the clock edge, not from a reference register, because the
+# top's registers run as late as the tile registers and a reference
+# latency would eat most of the bound.
+set_input_delay -clock core_clk   0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 
 # --------------------------------------------------------------------------
 # Exceptions
@@ -109,6 +113,16 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The same bound from the fabric side into the core domain.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The scan inputs reach only SI pins, which the scan multiplexers deselect
+# outside shift mode. A chain that starts with fabric flops takes its
+# input across the clocks, and the reference latency of the core clock
+# leaves less than the bound of one core cycle, so these paths get two.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks fabric_clk]
+# Each tile chain leaves through a lockup latch that opens on the falling
+# edge, so scan_out changes half a cycle early. Nothing reads scan_out
+# outside shift mode, where the shift constraints time it at the test
+# clock. The hold check stays.
+set_false_path -setup -to [get_ports scan_out[*]]
 # A word is read across only once its synchronized pointer or level has
 # settled, so no hold check applies.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

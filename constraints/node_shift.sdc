@@ -59,8 +59,11 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # The tester gets half a shift cycle on each side of the node.
 set_input_delay  {*}$core_outside -max 5000 [get_ports scan_in[*]]
 set_input_delay  {*}$core_outside -min    0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 5000 [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min    0 [get_ports scan_out[*]]
+# Every chain leaves its last tile through a lockup latch that opens on the
+# falling edge, so scan_out counts from that edge and the tester strobes
+# it half a shift cycle later.
+set_output_delay {*}$core_outside -clock_fall -max 5000 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -clock_fall -min    0 [get_ports scan_out[*]]
 
 # Functional ports
 # They are held by the tester during shift and only reach the functional
@@ -79,3 +82,16 @@ set_input_delay  {*}$fabric_outside -max 5000 $load_inputs
 set_input_delay  {*}$fabric_outside -min    0 $load_inputs
 set_output_delay {*}$fabric_outside -max 5000 [get_ports load_tready]
 set_output_delay {*}$fabric_outside -min    0 [get_ports load_tready]
+
+# --------------------------------------------------------------------------
+# Exceptions
+# --------------------------------------------------------------------------
+
+# The functional paths between the two clocks end on D pins, which the scan
+# multiplexers deselect while the chains shift. The chains change clock
+# only through lockup latches into SI pins, which keep their hold checks.
+set core_data   [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set fabric_data [get_pins -of_objects [all_registers -clock fabric_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks fabric_clk] -to $core_data
+# The same holds for the functional paths into the fabric clock's flops.
+set_false_path -hold -from [get_clocks core_clk] -to $fabric_data

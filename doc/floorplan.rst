@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 507.060 x 412.830 um. Sixteen hardened tiles
+The node is a rectangle of 570.078 x 487.350 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -19,10 +19,8 @@ southern row.
 
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
 name and master, and derive every size from the abstracts and a few named
-parameters. The sizes below were computed from an abstract of the planned
-tile size (96.012 x 93.150 um) and the ASAP7 SRAM abstracts. They are
-estimates until the tile flow delivers its own abstract, and the scripts
-then derive them again.
+parameters. The sizes below follow from the tile abstract of the tile flow
+(114.480 x 111.780 um) and the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -40,6 +38,7 @@ Parameter                  Value       Use
 ``node_core_inset``        0.54 um     die edge to core edge
 ``node_strip_util``        0.52        utilization of the strip
 ``node_logic_area``        3,300 um2   top logic after tree and repair
+``node_sram_gap``          0.48 um     between stacked SRAMs
 =========================  ==========  =========================================
 
 The derived sizes are listed below. Heights are rounded up to whole rows
@@ -48,25 +47,25 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 96.012 + 3 x 10                          414.048 um
-Array height           4 x 93.150 + 3 x 10                          402.600 um
-Die height             402.600 + 2 x 5, rounded to rows             412.830 um
+Array width            4 x 114.480 + 3 x 10                         487.920 um
+Array height           4 x 111.780 + 3 x 10                         477.120 um
+Die height             477.120 + 2 x 5, rounded to rows             487.350 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 3,300) / (0.52 x 412.830)          71.010 um
-Die width              71.010 + 10 + 414.048 + 12, rounded          507.060 um
-Width to height                                                     1.228
-Strip utilization      (11,938 + 3,300) / (71.010 x 412.830)        52.0 %
+Strip width            (11,938 + 3,300) / (0.52 x 487.350)          60.156 um
+Die width              60.156 + 10 + 487.920 + 12, rounded          570.078 um
+Width to height                                                     1.170
+Strip utilization      (11,938 + 3,300) / (60.156 x 487.350)        52.0 %
 =====================  ===========================================  ============
 
 The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-Note that the ratio depends on the tile's own shape. The first placed tile
-of the tile flow is 122.796 x 119.340 um, and the same derivation then
-gives a node of 599.832 x 517.590 um (1.159) with a strip of 56.646 um.
-A tile of the same area at about 1.08 : 1 (126 x 116.5 um) brings the node
-back to 1.21.
+The ratio of 1.170 lies inside the band of 1.15 to 1.25 but short of the
+1.2 that the specification aims at. A ratio of 1.2 would need a strip of
+about 75 um, whose utilization of 42 % falls outside the 52 % target of
+section 10, so the target utilization is kept and the ratio follows from
+the tile's own shape.
 
 3 Tile array
 ============
@@ -88,18 +87,24 @@ Facing tiles carry the same pin at the same height, because the tile
 places each ``*_out`` pin on the M4 track of its ``*_in`` pin. The
 script places each row at one height and moves every tile back onto the
 tracks of its pin layers, so a channel can only get narrower than 10 um.
-The placed channels are 9.954 to 9.972 um wide. The west gap is 9.966 um
-and the east margin 12.108 um.
+The placed channels are 9.984 to 9.996 um wide. The west gap is 9.972 um
+and the east margin 12.054 um.
 
 The east turns (tile 3 to 4 and tile 11 to 12) run in the east margin,
 and the west turn (tile 7 to 8) runs in the gap. Each turn carries 515
 wires up past one channel. M3, M5 and M7 offer about 58 free vertical
 tracks in each um of margin outside the supply straps, and global routing
 fills about 75 % of them, so a turn needs 11.8 um. The east margin is
-therefore 12 um. With 10 um, global routing of the placed node overflowed
-by 4,962 tracks on 2,006 edges in the east margin, and with 12 um by none
-there. The west turn also uses M5 and M7 over the channel and sample
-column and fits in the 10 um gap.
+therefore 12 um.
+
+The links between tiles are driven by the tiles' own port buffers. Repair
+leaves the links of a row alone, because a buffer on them has no row to
+stand in and was placed far off in the strip, which overflowed global
+routing by 2,868 edges at the gap and the east margin. The turns are 110
+to 160 um long, and up to 330 of their 1,545 wires exceeded the 300 to
+320 ps slew limit of the tile pins once routed. The turn links are
+therefore handed back to repair after detailed routing, and their buffers
+stand at the east and west ends of the channels that the turns pass.
 
 4 Top strip
 ===========
@@ -111,18 +116,20 @@ listed in the next table.
 Column                     Macros, south to north            Orientation  Place
 =========================  ================================  ===========  =================
 Priors                     ``*prior*`` 0 to 3 (256x128)      MY           west core edge,
-                                                                          y 38.61 to 374.61
+                                                                          y 75.02 to 412.46
 Channel and samples        ``*chan*`` 0 to 2 (256x128),      R0           against the gap,
-                           ``*sample*`` 0 to 2 (256x64)                   y 17.55 to 395.55
+                           ``*sample*`` 0 to 2 (256x64)                   y 53.71 to 434.11
 =========================  ================================  ===========  =================
 
-Both columns are centred on the height of the strip and their macros
-abut. The SRAM pins are all on one edge of the macro, so both columns
-face the logic between them, which is 37.03 um wide. The chain input FIFO
-and the ring injector are meant for the southern end next to tile 0, and
-the chain output register and the ring return for the northern end next
-to tile 15. The port wires reach the logic on M6 and M7 over the priors
-column, whose macros block M1 to M4 only.
+Both columns are centred on the height of the strip. The SRAM pins are
+all on one edge of the macro, so both columns face the logic between
+them, which is 26.18 um wide. The router reaches an SRAM pin only from an
+M4 track, so each column is moved down onto the M4 tracks of its first
+macro's pins, and the macros stand 0.48 um apart (ten M4 pitches). With
+the macros abutted, the wire to the top pin of each lower macro came
+within M4 spacing of the obstruction of the macro above, which left eight
+spacing faults after detailed routing. The port wires reach the logic on
+M6 and M7 over the priors column, whose macros block M1 to M4 only.
 
 5 Rows and taps
 ===============
@@ -139,25 +146,25 @@ every 25 um and at both ends of each row, so every cell lies within the
 
 All 821 signal ports lie on M6 tracks of the west edge. A track is used
 only where it keeps two pitches clear of the M6 supply straps, which
-leaves 5,594 free tracks. The ports are spread evenly over these tracks
-in the order of the chain spine, at a mean pitch of 0.491 um. The groups
+leaves 6,556 free tracks. The ports are spread evenly over these tracks
+in the order of the chain spine, at a mean pitch of 0.582 um. The groups
 and their spans are given in the next table.
 
 =============  =====  ===================================================  ==================
 Group          Pins   Ports                                                y (um)
 =============  =====  ===================================================  ==================
-Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 133.5
+Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 158.2
                       ``chain_in_credit``, ``chain_in_sender_up``,
                       ``chain_in_receiver_up``
-Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     133.8 to 134.3
-Load           131    ``load_tvalid``, ``load_tready``,                    134.7 to 198.0
+Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     158.7 to 159.2
+Load           131    ``load_tvalid``, ``load_tready``,                    159.8 to 233.9
                       ``load_tdata[0..127]``, ``load_tlast``
-Core           2      ``core_clk``, ``core_rst_n``                         198.4 to 198.8
-Priors         131    ``prior_tvalid``, ``prior_tready``,                  199.2 to 262.1
+Core           2      ``core_clk``, ``core_rst_n``                         234.4 to 235.0
+Priors         131    ``prior_tvalid``, ``prior_tready``,                  235.5 to 308.5
                       ``prior_tdata[0..127]``, ``prior_tlast``
-Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      262.5 to 279.0
+Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      309.5 to 328.5
                       ``scan_out[0..15]``, ``status_error``
-Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     279.4 to 407.8
+Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     329.0 to 482.3
                       ``chain_out_credit``, ``chain_out_sender_up``,
                       ``chain_out_receiver_up``
 =============  =====  ===================================================  ==================
@@ -199,22 +206,28 @@ The static drop limit at the node is 1.5 % of the supply. With the grid
 fed at every M9 strap, 1.5 mW in each SRAM and the top cells at their
 Liberty power, the worst drop at a tile pin was 0.68 % for 25 mW in each
 tile and 1.09 % for 40 mW (1.14 % on VSS). The grid therefore holds the
-limit up to about 50 mW a tile. These are estimates, because the tile
+limit up to about 50 mW a tile. These estimates were made on the planned
+tile abstract and have not been repeated on the tile's own, and the tile
 power is assumed and the bumps are not known.
 
 8 Clock
 =======
 
-``core_clk`` reaches the 16 tile clock pins through a tree of 15 buffers
-(``BUFx12f``) that ``flow/node/htree.tcl`` places before the tree builder
-runs. Each tile has its clock pin at the centre of its south edge, so the
-pins form a regular grid whose points halfway between two pin rows fall
-inside tiles. The tree therefore pairs rows 1 and 3 and rows 2 and 4, and
+Both clocks get their register trees first. The tree builder runs over
+the whole of ``core_clk`` and ``fabric_clk`` while the tile and SRAM clock
+pins are disconnected, so that the branches behind the 39 clock gates are
+balanced against the free ones. ``flow/node/htree.tcl`` then places a
+tree of 15 buffers for the 16 tile clock pins and moves the root of the
+register tree behind the top branch buffer ``u_clk_top``.
+
+Each tile has its clock pin at the centre of its south edge, so the pins
+form a regular grid whose points halfway between two pin rows fall inside
+tiles. The H-tree therefore pairs rows 1 and 3 and rows 2 and 4, and
 offsets the root and the two branches along the channels, so that every
-path from the root to a tile pin has the same Manhattan length. All
-buffers sit in the horizontal channels and the south margin. The levels
-are listed in the next table, for a row pitch q of 103.104 um and a
-column pitch p of 105.984 um.
+path from the root to a tile pin has the same Manhattan length. The pins
+of mirrored rows lie 0.35 um off those of the others, and pins within
+5 um count as one column. The levels are listed in the next table, for a
+row pitch q of 121.78 um and a column pitch p of 124.48 um.
 
 =======  =======  ====================================================  ==============
 Level    Count    Place                                                 Wire to next
@@ -227,37 +240,70 @@ Trunk    4        centre crossing under each pin row                    p
 Leaf     8        crossings between columns 1, 2 and columns 3, 4       p/2 + 2.5 um
 =======  =======  ====================================================  ==============
 
-Every path from the root to a tile pin is 522.3 um long. The figures in
-the next table were estimated after placement with the synthesized top,
-before routing.
+Every path from the root to a tile pin is 615.4 um long. Global routing
+puts these long wires on upper layers and the nets at the registers on M2
+and M3, so the arrivals estimated from the placement are off by more than
+100 ps. The clock stage therefore routes the node globally once and
+balances on those wires in five steps.
 
-==========================================  ===========  ===========
-Figure                                      Slow corner  Fast corner
-==========================================  ===========  ===========
-Arrival at the tile pins from the port      582 ps       423 ps
-Spread of the 16 arrivals (limit 15 ps)     9.3 ps       8.4 ps
-Clock path of the turns not shared          357 ps       266 ps
-==========================================  ===========  ===========
+* Each leaf buffer of the H-tree is sized, from ``BUFx6f`` to ``BUFx24``,
+  so that its two tile pins come nearest to the mean arrival of all 16.
+* A clock gate whose registers arrive more than half a tree level late is
+  fed one level higher, and one that is early gets ``BUFx2`` delay cells in
+  front of its clock pin.
+* A chain of ``BUFx2`` cells (``u_clk_delay_*``) between ``u_clk_top`` and
+  the register tree is set to the length at which the mean arrival at the
+  top's core registers equals the mean arrival at the tile pins plus the
+  tile's own latency. That latency is the clock tree path of the tile's
+  slow timing view.
+* The SRAM clock pins, which were kept off the tree builder, each get a
+  buffer of their own beside the nearest leaf driver of the register tree,
+  fed from that driver's input. An SRAM whose pin arrives more than half a
+  level after the registers is fed one level higher.
+* A register on a port path that arrives more than 35 ps from the mean
+  moves to a leaf within 40 um whose driver is nearer the mean, because
+  sign-off holds these registers within 50 ps of it.
 
-Most of the spread comes from the root, whose wire to one branch runs
-half horizontal and half vertical and to the other only horizontal. If
-the routed layers differ more than estimated, the root can be moved along
-its channel to even the two branches.
+On global routes after these steps the tile pins spread by 14.9 ps at the
+slow corner and 16.5 ps at the fast one, and the top's core registers by
+58.5 ps around a mean of 786.5 ps, against 792.9 ps for the tile
+registers.
 
-Neighbours in a row share the tree down to a leaf or a trunk. The three
-turns (tiles 3 and 4, 7 and 8, 11 and 12) split at the root. Their 266 ps
-of unshared clock path at the fast corner stays within the 300 ps on which
-the 70 ps hold allowance between tiles is based.
+``fabric_clk`` has its own tree in the strip and no delay.
 
-The entry buffer also drives the top branch, on which the tree builder
-places the tree of the top registers and SRAMs. That branch must reach the
-top registers at the mean arrival at the tile registers, which is the
-tree's own latency plus the tile's internal latency. The delay is added at
-the top branch once the tile's timing views exist. ``fabric_clk`` gets a
-tree of its own in the strip.
+9 Scan
+======
 
-9 Checks
-========
+Every plain flop of the top is swapped for its scan twin (``SDFH``) after
+the floorplan. The eight reset synchronizer stages that are cleared
+asynchronously (``DFFASRHQNx1``) have no scan twin and stay off the chains.
+After the first global placement the 7,231 scan flops are cut into 16
+bands from south to north, one for each node chain, and each band is
+stitched in two strips that the chain runs up and down.
+
+Node chain 4r + i runs from ``scan_in[4r+i]`` through its band into
+``scan_in[i]`` of tile 4r, the first tile of array row r + 1, and on
+through the three other tiles of that row to ``scan_out[4r+i]``. The
+segments of a band are listed below.
+
+=====================  ============================================================
+Segment                Content
+=====================  ============================================================
+Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 10)
+Lockup latch           ``DLLx1`` on ``fabric_clk``, where fabric flops precede
+Core flops             the band's ``core_clk`` flops
+Lockup latch           ``DLLx1`` on ``core_clk``, ahead of the tile pin
+=====================  ============================================================
+
+Every band holds 451 or 452 flops. No segment ends on the first stage of
+a synchronizer (``*u_sync.stage[0]``, ``*plain_stage[0]``). The lockup
+latch ahead of the tile pin covers the clock skew between the top's
+branch and the tiles. ``scan_en`` gets its buffer tree from electrical
+repair. The layout constraints in ``constraints/node_flow.sdc`` leave it
+free, so that repair also fixes the hold of the shift paths.
+
+10 Checks
+=========
 
 ``scripts/check_floorplan_node.py`` holds a placed node DEF to the targets
 in the next table and exits with 1 if one is missed.
@@ -265,24 +311,18 @@ in the next table and exits with 1 if one is missed.
 ==============  ==============================================================  ==================
 Item            Rule                                                            Placed result
 ==============  ==============================================================  ==================
-outline         width to height from 1.15 to 1.25                               1.228
-utilization     SRAMs and cells over the strip, 52 % within 3 points            50.9 %
+outline         width to height from 1.15 to 1.25                               1.170
+utilization     SRAMs and cells over the strip, 52 % within 3 points            53.3 %
 macros          16 tiles in serpentine, MY in rows 2 and 4, priors MY on the    pass
                 west edge, channel and sample column R0 against the gap
-channels        every channel between tiles at most 10 um                       9.954 to 9.972 um
+channels        every channel between tiles at most 10 um                       9.984 to 9.996 um
 pins            every signal port on the west edge, in the order of section 6   pass
 layers          signal pins and wires on M7 or below, supply pins on M9         pass
 ==============  ==============================================================  ==================
 
-The results above are those of the synthesized top (14,459 cells and 7,213
-registers before the scan swap) on the planned tile abstract. The scan
-flops and the clock tree add about 600 um2, which brings the strip to about
-53 %.
-
-What was run: floorplan, macro and pin placement, the grid with
-``check_power_grid`` on both nets, the static drop estimate of section 7,
-global and detailed placement, global routing, and the clock tree of
-section 8. Global routing left 17 edges one track over their adjusted
-capacity, all in the strip. Detailed routing, the tile's own abstract and
-timing views, the scan swap of the top and the sign-off checks were not
-run.
+``make ci-node-place`` runs synthesis, the floorplan and placement, then
+``flow/node/check.tcl`` and the script above. The landing check reads the
+functional constraints and fails on an unconstrained endpoint, a
+constraint that matches nothing, a macro that is unplaced, outside the
+core, off the manufacturing grid or overlapping another, an unconnected
+supply pin or an illegal cell.

@@ -12,5 +12,5 @@ n02,2026-12-23,node,58b21f3,placement,2,,7239,,-657.8,-7135.2,17.3,,,first place
 n03,2026-12-23,node,58b21f3,global route,2,,7239,,-144.0,,-69.8,2868,,repair buffers of the west and east turns legalized into the strip and the channel ends
 r09,2026-12-23,tile,18785ac,eco,2,,11106,,1.3,0.0,1.9,0,0,ECO repairs setup with 10 ps of margin and hold without giving up setup
 n04,2026-12-24,node,ba3ae73,placement,2,20450,7239,3839.2,-0.0,0.0,17.0,,,tile 114.48 x 111.78 um; links between tiles left to the tiles' drivers; strip at 53.2%
-n05,2026-12-24,node,ba3ae73,route,2,39144,7239,5622.8,1.0,0.0,6.9,0,0,balanced on global routes; turn links repaired after routing; 51 tile pins still over the slew limit; 14396 hold buffers
+n05,2026-12-24,node,ba3ae73,route,2,39265,7239,5743.3,8.8,0.0,3.8,0,0,slack and hold at sign-off; balanced on global routes; turn links repaired after routing; 44 tile pins still over the slew limit; 14424 hold buffers
 r10,2026-12-24,tile,ba3ae73,eco,2,,11106,,5.4,0.0,1.9,0,0,ECO setup margin 20 ps and a sizing-only setup pass after hold padding

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] ../common/load.tcl]
 source $root/flow/common/scan.tcl
+source $root/flow/node/scan.tcl
 
 # --------------------------------------------------------------------------
 # Views and netlist
@@ -50,7 +51,7 @@ foreach net {VDD VSS} {
 # --------------------------------------------------------------------------
 # Scan flops
 # --------------------------------------------------------------------------
-scan_swap scan_en
+node_scan_swap scan_en
 global_connect
 
 # --------------------------------------------------------------------------

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] geometry.tcl]
 set clock_buffer       BUFx12f_ASAP7_75t_R
 set clock_input        A
 set clock_output       Y
-set clock_gate_pattern ICG*
 set row_drop           2.5
 set block              [ord::get_db_block]
 
@@ -41,8 +40,34 @@ foreach iterm $tile_pins {
   lappend xs $x
   lappend ys $y
 }
-set columns [lsort -integer -unique $xs]
-set rows [lsort -integer -unique $ys]
+# Mirrored rows put the pin a few tracks off the unmirrored column, so pin
+# places within a few um count as one column or row.
+proc node_grid_lines {values {tolerance 5.0}} {
+  set lines {}
+  set group {}
+  foreach value [lsort -integer $values] {
+    if {[llength $group] && $value - [lindex $group end] > [node_dbu $tolerance]} {
+      lappend lines [expr {round([tcl::mathop::+ {*}$group] / double([llength $group]))}]
+      set group {}
+    }
+    lappend group $value
+  }
+  lappend lines [expr {round([tcl::mathop::+ {*}$group] / double([llength $group]))}]
+  return $lines
+}
+
+proc node_nearest {lines value} {
+  set best 0
+  for {set index 1} {$index < [llength $lines]} {incr index} {
+    if {abs([lindex $lines $index] - $value) < abs([lindex $lines $best] - $value)} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+set columns [node_grid_lines $xs]
+set rows [node_grid_lines $ys]
 if {[llength $columns] != 4 || [llength $rows] != 4} {
   error "tile clock pins do not form a 4 x 4 grid"
 }
@@ -79,9 +104,8 @@ proc node_clock_buffer {name x y input_net} {
 
 # Entry and branches
 # The entry buffer sits next to the port. It feeds the tile tree and the
-# top branch, which the tree builder finishes for the top's registers and
-# SRAMs and which is later delayed to the mean arrival at the tile
-# registers.
+# top branch, which takes the register tree that the tree builder has
+# built and is later delayed to the mean arrival at the tile registers.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set strip_x [expr {[node_dbu [dict get [node_geometry] sram_w]] + [node_dbu 4.0]}]
@@ -105,33 +129,13 @@ for {set row 0} {$row < 4} {incr row} {
 foreach iterm $tile_pins {
   lassign [node_pin_xy $iterm] x y
   $iterm disconnect
-  $iterm connect $leaf([expr {$x > $centre}],[lsearch $rows $y])
+  $iterm connect $leaf([expr {$x > $centre}],[node_nearest $rows $y])
 }
 foreach iterm $top_pins {
   $iterm disconnect
   $iterm connect $top_branch
 }
 
-# Tree builder nets
-# The tree builder gets only these nets, so the tile tree stays as built.
-# A net behind a clock gate gets a tree only if it is listed, so the gated
-# nets of both branches are collected through the gates.
-set node_cts_nets [list [$top_branch getName] [[[$block findBTerm fabric_clk] getNet] getName]]
-for {set index 0} {$index < [llength $node_cts_nets]} {incr index} {
-  set net [$block findNet [lindex $node_cts_nets $index]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend node_cts_nets [[$output getNet] getName]
-      }
-    }
-  }
-}
-puts [format "tile clock tree: %d pins, root to pin %.1f um on every path; %d nets for the tree builder" \
+puts [format "tile clock tree: %d pins, root to pin %.1f um on every path" \
   [llength $tile_pins] \
-  [node_um [expr {3 * $pitch / 2 + 2 * $pitch + ($right - $centre) + ([lindex $columns 1] - $left) + $drop}]] \
-  [llength $node_cts_nets]]
+  [node_um [expr {3 * $pitch / 2 + 2 * $pitch + ($right - $centre) + ([lindex $columns 1] - $left) + $drop}]]]

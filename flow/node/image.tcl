@@ -18,4 +18,11 @@ read_lef $tile_lef
 read_def $build/$stage.def
 
 # The mesh would hide the array and the strip
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/$stage.png
+set hidden [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -width 1400 {*}$hidden $build/$stage.png
+
+# The top's cells are too small to see at the node's scale, so the strip
+# and the west gap are drawn apart.
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list 0 0 80 [expr {double([$die yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]] \
+  -width 700 {*}$hidden $build/${stage}_strip.png

@@ -49,6 +49,24 @@ proc node_place {inst x y orient} {
     -orientation $orient -exact
 }
 
+# Stack a column of SRAMs from y upwards. Their pins lie on M4 at the
+# macro's edge, and the router reaches a pin only from an M4 track, so the
+# column is moved down onto the tracks of the first macro's pins. The
+# macro heights and the gap are whole multiples of the M4 pitch. Abutted
+# macros left the wire to the top pin of each one within M4 spacing of the
+# next macro's obstruction, so they stand 0.48 um apart.
+set node_sram_gap 0.480
+
+proc node_place_column {srams x y orient} {
+  set first [lindex $srams 0]
+  node_place $first [node_dbu $x] [node_dbu $y] $orient
+  set y [expr {[node_dbu $y] - [node_track_offset $first HORIZONTAL]}]
+  foreach sram $srams {
+    node_place $sram [node_dbu $x] $y $orient
+    set y [expr {$y + [[$sram getMaster] getHeight] + [node_dbu $::node_sram_gap]}]
+  }
+}
+
 # Tile array
 # Ring order runs east in odd rows and west in even rows, counted from the
 # south. Mirrored rows put their west-edge inputs on the east side, so every
@@ -78,16 +96,13 @@ for {set row 0} {$row < $node_array_rows} {incr row} {
 # Placed on the west edge of the core and mirrored, so its pins face the
 # top logic.
 set priors [node_insts $node_prior_pattern $node_sram_masters]
-set height 0.0
+set height [expr {([llength $priors] - 1) * $node_sram_gap}]
 foreach sram $priors {
   set height [expr {$height + [node_um [[$sram getMaster] getHeight]]}]
 }
 set x [node_um [[$block getCoreArea] xMin]]
 set y [node_ceil [expr {($die_h - $height) / 2}] $row_h]
-foreach sram $priors {
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation MY -exact
-  set y [expr {$y + [node_um [[$sram getMaster] getHeight]]}]
-}
+node_place_column $priors $x $y MY
 
 # Channel and sample column
 # Placed against the gap with its pins facing west into the top logic.
@@ -95,16 +110,13 @@ set column {}
 foreach pattern $node_column_patterns {
   lappend column {*}[node_insts $pattern $node_sram_masters]
 }
-set height 0.0
+set height [expr {([llength $column] - 1) * $node_sram_gap}]
 foreach sram $column {
   set height [expr {$height + [node_um [[$sram getMaster] getHeight]]}]
 }
 set x [expr {$strip_w - $sram_w}]
 set y [node_ceil [expr {($die_h - $height) / 2}] $row_h]
-foreach sram $column {
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation R0 -exact
-  set y [expr {$y + [node_um [[$sram getMaster] getHeight]]}]
-}
+node_place_column $column $x $y R0
 
 set placed [expr {[llength $priors] + [llength $column]}]
 if {$placed != [llength [node_srams]]} {

@@ -22,3 +22,31 @@ proc node_load_views {{with_lef 1}} {
     read_liberty $lib
   }
 }
+
+# Slow and fast corners for the stages from the clock tree on. The SRAMs
+# have a single view, which serves both corners.
+set tile_fast_libs [expr {[info exists ::env(TILE_FAST_LIBS)] ? $::env(TILE_FAST_LIBS) : {}}]
+
+proc node_load_corners {} {
+  read_lef $::asap7_tech_lef
+  foreach lef $::asap7_cell_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [asap7_liberty SS] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [asap7_liberty FF] {
+    read_liberty -corner fast $lib
+  }
+  foreach sram {fakeram_256x128 fakeram_256x64} {
+    read_liberty -corner slow $::asap7_dir/lib/NLDM/$sram.lib
+    read_liberty -corner fast $::asap7_dir/lib/NLDM/$sram.lib
+  }
+  foreach lib $::tile_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::tile_fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
