@@ -98,7 +98,7 @@ tile-abstract: tile-$(or $(ABSTRACT_STAGE_$(ABSTRACT_FROM)),$(ABSTRACT_FROM))
 	    env $(TILE_ENV) TILE_DB=$(abspath $(TILE)/$(ABSTRACT_FROM).odb) $(LAYOUT) flow/tile/abstract.tcl
 
 tile-views: tile-abstract
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	    $(STAGE) $(TILE)/views_$$corner.stamp $(TILE)/views_$$corner.log \
 	        $(TILE)/final.odb $(TILE)/final.spef $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/views.tcl -- \
 	        env $(TILE_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/tile/views.tcl || exit 1; \

@@ -33,7 +33,7 @@ name = "fakeram_256x64"
 name = "stilbite_tile"
 lef  = "build/tile/stilbite_tile.lef"
 gds  = "build/tile/final.gds"
-lib  = { slow = "build/tile/stilbite_tile_slow.lib", fast = "build/tile/stilbite_tile_fast.lib" }
+lib  = { slow = "build/tile/stilbite_tile_slow.lib", typical = "build/tile/stilbite_tile_typical.lib", fast = "build/tile/stilbite_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -70,6 +70,16 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously at the pins and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_store.u_fifo.read_gray", "u_store.u_fifo.write_gray"]
+reason = "Gray-coded pointers of the load FIFO, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_store.u_fifo.storage[*].value"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and it is held until the read pointer passes it"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -58,5 +58,8 @@ if len(layout.top_cells()) != 1:
     print("def2gds: %d top cells" % len(layout.top_cells()))
     sys.exit(1)
 
-layout.write(out)
+# No time stamps, so that the same layout always streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("def2gds: wrote %s, top cell %s, %d cells" % (out, top.name, len(used)))
