@@ -171,7 +171,7 @@ proc scan_next {net} {
                 lappend found $inst
             } elseif {$pin eq "D" && $master eq $::asap7_lockup_cell} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
                 }
@@ -196,7 +196,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
             set out [[$inst findITerm Q] getNet]
             for {set hops 0} {$hops < 8 && [$out getName] ne "scan_out\[$chain\]"} {incr hops} {
                 foreach iterm [$out getITerms] {
-                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
                         set out [[[$iterm getInst] findITerm Y] getNet]
                     }
                 }
@@ -229,7 +229,7 @@ for {set i 0} {$i < [llength $nets]} {incr i} {
         if {![$iterm isInputSignal]} continue
         incr fanout
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             incr buffers
             lappend nets [[$inst findITerm Y] getNet]
         } elseif {[[$iterm getMTerm] getName] eq "SE"} {

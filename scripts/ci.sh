@@ -36,7 +36,8 @@ step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench
 step node-bench   verdict signoff run signoff/node.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-node
 step tile-place   make ci-tile-place
 step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile
-step tile-lef     make tile-abstract ABSTRACT_FROM=place
+# The node is placed against the routed tile's abstract and timing views
+step tile-views   make tile-views
 step node-place   make ci-node-place
 step node-early   verdict signoff run signoff/node.toml --early build/node/place.def --out build/ci/early-node
 
