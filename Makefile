@@ -16,6 +16,16 @@ all: tile node
 ci:
 	scripts/ci.sh
 
+# Every level from RTL to GDS, then sign-off and the project's own checks.
+# Each step runs even when an earlier one fails, and any failure fails.
+signoff:
+	$(MAKE) tile node
+	status=0; \
+	signoff run signoff/tile.toml || status=1; \
+	signoff run signoff/node.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 include tile.mk
 include node.mk
 include verify.mk

@@ -38,9 +38,9 @@ NODE_LEFS     = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 NODE_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: node node-synth node-floorplan node-place node-image node-check node-cts node-route \
-        node-final node-gds ci-node-place clean-node
+        node-final node-gds node-views ci-node-place clean-node
 
-node: node-gds
+node: node-views
 
 # ----------------------------------------------------------------------------
 # Node stages
@@ -94,6 +94,16 @@ node-gds: node-final
 	    -rd def_file=$(NODE)/final.def -rd lefs="$(NODE_LEFS)" -rd gds="$(NODE_CELL_GDS)" \
 	    -rd tile_gds=$(TILE)/final.gds -rd out=$(NODE)/final.gds
 	@$(MAKE) --no-print-directory node-image NODE_PICTURE=final
+
+# Hand-off views: abstract and parasitics with the slow view, then one
+# Liberty view a corner, each in a session of its own
+node-views: node-gds
+	@for corner in slow typical fast; do \
+	    $(STAGE) $(NODE)/views_$$corner.stamp $(NODE)/views_$$corner.log \
+	        $(NODE)/final.odb $(SDC_NODE) $(NODE_FLOW) $(TILE)/stilbite_tile_$$corner.lib flow/node/handoff.tcl -- \
+	        env $(NODE_ENV) VIEW_CORNER=$$corner TILE_VIEW=$(abspath $(TILE)/stilbite_tile_$$corner.lib) \
+	        $(LAYOUT_NODE) flow/node/handoff.tcl || exit 1; \
+	done
 
 # NODE_PICTURE names the stage whose DEF is drawn
 NODE_PICTURE ?= place

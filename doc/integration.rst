@@ -20,6 +20,8 @@ Node layout                            ``build/node/final.gds``
 Node abstract                          ``build/node/stilbite_node.lef``
 Node netlist                           ``build/node/final.v``
 Node parasitics                        ``build/node/final.spef``
+Node timing views                      ``build/node/stilbite_node_slow.lib``,
+                                       ``..._typical.lib``, ``..._fast.lib``
 Node constraints                       ``constraints/node_func.sdc``,
                                        ``constraints/node_shift.sdc``
 West-edge pin order                    ``build/node/pin_order.txt``
@@ -27,12 +29,13 @@ Tile layout, abstract and netlist      ``build/tile/final.gds``,
                                        ``build/tile/stilbite_tile.lef``,
                                        ``build/tile/final.v``
 Tile timing views                      ``build/tile/stilbite_tile_slow.lib``,
-                                       ``build/tile/stilbite_tile_fast.lib``
+                                       ``..._typical.lib``, ``..._fast.lib``
 =====================================  ==========================================
 
-The tile's Liberty views are written one corner a session, from constraints
-without the driving cell, so that the fast view keeps the fast corner's
-clock-to-output. The SRAMs are the kit's ``fakeram_256x128`` and
+The Liberty views of both levels are written one corner a session, without
+the constraints' driving cell, so that the fast view keeps the fast corner's
+clock-to-output. The node's views time its own top paths with the tiles by
+their views. The SRAMs are the kit's ``fakeram_256x128`` and
 ``fakeram_256x64``, which have no layout and stay black boxes in the GDS.
 
 2 Placement in the chip
