@@ -48,7 +48,7 @@ specification were corrected.
      - The sustained workload run of the node testbench
        (``FIGURE block_cycles``, held by the specification's goal), and
        the schedule table of the specification, section 7.1.
-     - Fixed, not run
+     - Fixed, passed
    * - 2
      - A core reset alone cleared the read pointer of the load FIFO while
        three beats were queued. The fabric side then saw a false fill
@@ -61,7 +61,7 @@ specification were corrected.
        reset. The minimum reset length covers the other domain's
        synchronizer (specification, section 9).
      - Node testbench, run ``resets``.
-     - Fixed, not run
+     - Fixed, passed
    * - 3
      - A node was reset while its upstream neighbour held two of its eight
        credits. Granting none after the reset leaves the link dead once
@@ -75,7 +75,7 @@ specification were corrected.
        saturates at eight, and a ninth credit sets ``status_error``
        (specification, section 8.6).
      - Node testbench, run ``credits``.
-     - Fixed, not run
+     - Fixed, passed
    * - 4
      - Tiles 1 and 2 split at the root of the H-tree and share almost none
        of their 300 ps or so of clock path at the fast corner. OCV of 5%
@@ -103,7 +103,7 @@ specification were corrected.
        waits until the current frame is over (specification, sections 7.2
        and 8.4).
      - Node testbench, runs ``late_load`` and ``next_frame``.
-     - Fixed, not run
+     - Fixed, passed
    * - 6
      - The strip had only M5 and M6 straps and the M7 straps covered only
        the tiles, while the M8 and M9 mesh comes down only through M7. The
@@ -127,7 +127,7 @@ specification were corrected.
        (specification, section 8.5).
      - Node testbench, run ``bad_tag``, with one bad tag at word 1, 40 or
        80.
-     - Fixed, not run
+     - Fixed, passed
    * - 8
      - Antenna row 0 came as users 0 to 7 and then as users 8 to 15 three
        cycles later. Tile 9 needs its own entry h(0, 9) before any product
@@ -138,7 +138,7 @@ specification were corrected.
        sections 6.2 and 7.1).
      - The comparison of every Gram row with the model in the tile and
        node testbenches.
-     - Fixed, not run
+     - Fixed, passed
    * - 9
      - The requirements ask for an outline of about 1.2 : 1, and the
        planned tile is 1.03 : 1.
@@ -148,7 +148,7 @@ specification were corrected.
        strip on the west would make the node about 1.4 : 1, so the node is
        planned at about 1.2 : 1 and the tile follows from it.
      - The project's outline check on the node.
-     - Not adopted, not run
+     - Not adopted, outline 1.17 : 1
    * - 10
      - Frames could mix. The CONFIG packet carried no iteration count, so
        the node could not tell when the last iteration of a frame was over,
@@ -160,7 +160,7 @@ specification were corrected.
        ``prior_tready`` stays low after the priors of the last iteration
        until the next CONFIG applies (specification, sections 8.1 and 8.4).
      - Node testbench, run ``next_frame``.
-     - Fixed, not run
+     - Fixed, passed
    * - 11
      - A reset of one node in mid-block leaves it and its neighbour out of
        step in the chain position for good. The restart recovers the
@@ -183,7 +183,7 @@ specification were corrected.
        reset length of 16 ns covers it.
      - Node testbench, run ``resets``, and the clock-domain crossing check
        of sign-off.
-     - Fixed, not run
+     - Fixed, passed
    * - 13
      - After a core reset alone, the rest of an interrupted load packet was
        parsed as a new packet.
@@ -192,7 +192,7 @@ specification were corrected.
        interrupted packet up to ``load_tlast`` (specification, section 9).
      - Node testbench, run ``resets``, in which the source continues the
        interrupted packet.
-     - Fixed, not run
+     - Fixed, passed
    * - 14
      - A reset of the sender alone could count one free FIFO entry as two
        credits, once for a word that left the FIFO while the sender was
@@ -202,7 +202,7 @@ specification were corrected.
        credit, and the restart loads the pending credits with the free
        entries only (specification, section 8.6).
      - Node testbench, run ``credits``.
-     - Fixed, not run
+     - Fixed, passed
 
    * - 15
      - The plan gave each tile 150 ps between a ring or chain pin and its
@@ -217,20 +217,22 @@ specification were corrected.
        130 um needs. The minimum of 35 ps is unchanged.
      - Tile constraints and the tile's sign-off slack, flat timing of the
        node.
-     - Fixed
+     - Fixed, passed
    * - 16
      - With a 10 um margin east of the array, each turn of 515 wires
        overflowed global routing by 4,962 tracks on 2,006 edges.
      - Moderate
      - The east margin is 12 um. The channels between tiles stay at 10 um.
      - Global routing of the node.
-     - Fixed
+     - Fixed, passed
 
 3 Runs
 ======
 
-None of the runs named above has been made yet. The node and tile
-testbenches, flat timing of the node at the slow and fast corners, the node's
-sign-off run and the CI flow are still to be written or run, so no row is
-closed by a passing run. Row 11 is open and has no test. Row 9 was not
-adopted, and its check has not been run either.
+The testbench runs named in the table pass: the node testbench's workload, resets, credits, late_load,
+next_frame and bad_tag runs, and the Gram and matched-filter comparison of
+both testbenches. Row 15 is closed by the tile's whole sign-off run (run
+r10, SIGNOFF PASS), and row 16 by global routing of the node with no
+overflow (run n05). Rows 4 and 6 rest on the node's sign-off run and flat
+timing, which the README reports with their figures. Row 11 is open and has
+no test.

@@ -63,6 +63,19 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a node scan chain enters a tile or crosses from the fabric domain to the core domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["prior_tdata[30]", "prior_tdata[31]", "prior_tdata[62]", "prior_tdata[63]", "prior_tdata[94]", "prior_tdata[95]", "prior_tdata[126]", "prior_tdata[127]"]
+reason = "bits 31 and 30 of each 32-bit prior field carry nothing, as the specification's section 8.2 states"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
