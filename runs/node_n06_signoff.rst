@@ -8,8 +8,7 @@ Run n06: first whole sign-off of the node
 
 The node of run n05, with the tile of run r10 merged, was judged by a whole
 ``signoff run signoff/node.toml`` at commit 6664ab4. The lines below
-were printed before the DRC check, which had not ended when this record was
-written.
+are its verdicts. DRC, LVS, levels and the goals passed.
 
 ::
 
@@ -49,8 +48,15 @@ written.
   PASS  ir           2 of 2 items passed, 856 s
   PASS  routing      6 of 6 items passed, 874 s
   PASS  mutants      2 of 2 items passed, 1703 s
+  PASS  drc          3 of 3 items passed, 3833 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for node: run once with --record, and commit it
+  SIGNOFF FAIL node (not signed off): 24 passed; failed: equiv, rtl, structure, crossings, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-Setup slack at the slow corner was +9.7 ps and hold slack at the fast
+Setup slack at the slow corner was +8.8 ps and hold slack at the fast
 corner +3.8 ps, with the tiles timed by their views. The static drop was
 0.71% against the node's 1.5%.
 
@@ -59,7 +65,8 @@ chains and from the two unused bits of each prior field. Both are now
 listed with their reasons, and a run of structure alone passes. The other
 failures stand in signoff/pending: the reset crossing through the merged
 test-mode bypass, the slew of 44 turn links, and the rewired scan inputs of
-the tiles in equiv and rtl. A stronger port buffer in the tile (run r11,
+the tiles in equiv and rtl, and the missing record, because the run was
+made without --record. A stronger port buffer in the tile (run r11,
 30 fF on each link output) removed the turn-link cause but cost the tile
 28 ps on the path from chain_out_stop to the exit clock gate, and was
 taken back.

@@ -14,5 +14,5 @@ r09,2026-12-23,tile,18785ac,eco,2,,11106,,1.3,0.0,1.9,0,0,ECO repairs setup with
 n04,2026-12-24,node,ba3ae73,placement,2,20450,7239,3839.2,-0.0,0.0,17.0,,,tile 114.48 x 111.78 um; links between tiles left to the tiles' drivers; strip at 53.2%
 n05,2026-12-24,node,ba3ae73,route,2,39265,7239,5743.3,8.8,0.0,3.8,0,0,slack and hold at sign-off; balanced on global routes; turn links repaired after routing; 44 tile pins still over the slew limit; 14424 hold buffers
 r10,2026-12-24,tile,ba3ae73,eco,2,,11106,,5.4,0.0,1.9,0,0,ECO setup margin 20 ps and a sizing-only setup pass after hold padding
-n06,2026-12-24,node,6664ab4,signoff,2,39265,7239,5743,9.7,0.0,3.8,0,,whole sign-off: fails crossings (reset bypass), electrical (44 turn-link slews), equiv and rtl (tile scan inputs); structure mended after
+n06,2026-12-24,node,6664ab4,signoff,2,39265,7239,5743,8.8,0.0,3.8,0,,whole sign-off: fails crossings (reset bypass), electrical (44 turn-link slews), equiv and rtl (tile scan inputs); structure mended after
 r11,2026-12-24,tile,a4e40fc,eco,2,,11106,,-28.0,-150.2,3.3,0,0,30 fF on ring and chain outputs; chain_out_stop to the exit clock gate misses by 28 ps; taken back

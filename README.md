@@ -25,9 +25,10 @@ The node is routed to GDS with its hand-off views, and its whole sign-off
 run fails on four checks: crossings (the test-mode reset bypass is merged
 into downstream logic), electrical (44 tile pins on the serpentine's turns
 over the slew limit), and equiv and rtl (the tiles' scan inputs are rewired
-through the top's scan flops). The structure failure of that run was mended
-in the configuration afterwards and passes alone. The node's DRC had not
-finished when these figures were taken. Every open item stands with its
+through the top's scan flops). Its DRC, LVS, grid, IR, slack, clocks and
+level checks pass. The structure failure of that run was mended in the
+configuration afterwards and passes alone, and the run was made without
+`--record`. Every open item stands with its
 figure in [signoff/pending](signoff/pending), and the project's own checks
 fail on the node's clock skew across the tiles (136 ps) and on flat hold
 timing of its port paths.
@@ -47,7 +48,7 @@ below. Sign-off figures come from the whole runs, own figures from
 
 | Target | Limit | Tile | Node |
 |---|---|---|---|
-| Core clock, setup slack at SS, 5% OCV, 30 ps | >= 0 at 1.0 GHz | +2.0 ps | +9.7 ps (tiles by their views) |
+| Core clock, setup slack at SS, 5% OCV, 30 ps | >= 0 at 1.0 GHz | +2.0 ps | +8.8 ps (tiles by their views) |
 | Hold slack at FF, 10 ps | >= 0 | +0.7 ps | +3.8 ps |
 | Flat timing, register to register | >= 0 | | setup +3.1 ps, hold +6.7 ps |
 | Flat timing, port paths | >= 0 | | hold -42.4 ps (open) |
@@ -65,7 +66,7 @@ below. Sign-off figures come from the whole runs, own figures from
 | Signal layers | tile M1-M6, node M1-M7 | M2-M6 | M1-M7 |
 | Line and branch coverage | >= 90% | 99.6%, 99.1% | passes |
 | Mutants caught | 85% / 70% control | 100% / 95% | passes, 2 survivors listed |
-| DRC, LVS | clean | pass | LVS pass, DRC not finished |
+| DRC, LVS | clean | pass | pass |
 | Scan shift, reset X check | pass | pass | pass |
 
 ## Using the repository
