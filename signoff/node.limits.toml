@@ -68,3 +68,8 @@ max = 4
 [[goal]]
 figure = "bench_chain_latency_cycles"
 max = 35
+
+# Outline at RTL freeze: tiles at 58% and the top strip at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 285000

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the routed tile's cells at the specification's 58%
+[[goal]]
+figure = "die_area_um2"
+max = 13300
