@@ -12,6 +12,11 @@ module reset_sync (
   logic [1:0] clear_stage;
   logic [1:0] plain_stage;
 
+  // The raw reset meets only test_mode in a gate of its own. The net is
+  // kept, so that synthesis merges no raw reset into the logic behind the
+  // synchronizer, and the gate's output is constant outside test mode.
+  (* keep *) logic test_rst_n;
+
   // Only these two flops are cleared asynchronously
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
@@ -26,6 +31,8 @@ module reset_sync (
     plain_stage <= {plain_stage[0], clear_stage[1]};
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : plain_stage[1];
+  // Test-mode bypass
+  assign test_rst_n = test_mode & async_rst_n;
+  assign sync_rst_n = test_rst_n | (!test_mode & plain_stage[1]);
 
 endmodule
