@@ -45,7 +45,7 @@ tile-floorplan: tile-synth
 
 tile-place: tile-floorplan
 	@$(STAGE) $(TILE)/place.stamp $(TILE)/place.log \
-	    $(TILE)/floorplan.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/place.tcl -- \
+	    $(TILE)/floorplan.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/links.tcl flow/tile/place.tcl -- \
 	    env $(TILE_ENV) $(LAYOUT) flow/tile/place.tcl
 
 tile-image: tile-place
@@ -55,19 +55,19 @@ tile-image: tile-place
 
 tile-cts: tile-place
 	@$(STAGE) $(TILE)/cts.stamp $(TILE)/cts.log \
-	    $(TILE)/place.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/cts.tcl -- \
+	    $(TILE)/place.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/links.tcl flow/tile/cts.tcl -- \
 	    env $(TILE_ENV) $(LAYOUT) flow/tile/cts.tcl
 
 tile-route: tile-cts
 	@$(STAGE) $(TILE)/route.stamp $(TILE)/route.log \
-	    $(TILE)/cts.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/route.tcl -- \
+	    $(TILE)/cts.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/links.tcl flow/tile/route.tcl -- \
 	    env $(TILE_ENV) $(LAYOUT) flow/tile/route.tcl
 
 # Repair on extracted wires with incremental routing, which writes the final
 # database, netlist and SPEF
 tile-eco: tile-route
 	@$(STAGE) $(TILE)/eco.stamp $(TILE)/eco.log \
-	    $(TILE)/route.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/eco.tcl -- \
+	    $(TILE)/route.odb $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/links.tcl flow/tile/eco.tcl -- \
 	    env $(TILE_ENV) $(LAYOUT) flow/tile/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -22,26 +22,42 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Ring and chain links
 # ----------------------------------------------------------------------------
-# Each tile owns 300 ps of the cycle from pin to entry register and from exit
-# register to pin, uncertainty included, and the wire between facing tiles
-# the remaining 400 ps, so the outside delay is 700 ps on both sides. The
-# first split of 150 ps could not hold the 35 ps minimum delay at the fast
-# corner and still meet setup at the slow one (runs r04 to r07).
+# A link gives 600 ps of the cycle to the two tiles, 300 ps each, and
+# 400 ps to the wire between them. Both port registers see the derate of
+# the tile's whole tree against the mean arrival, about 45 ps at the slow
+# corner. Of the 70 ps of minimum delay that the two tiles owe a link at
+# the fast corner, the exit side takes 50 ps and the entry side 20 ps,
+# because padding on the entry side took the setup slack that its port
+# buffer and wire need (runs r13 to r16). The first split of 150 ps inside
+# each tile could not hold the minimum delay at all (runs r04 to r07).
 source /opt/signoff/sdc.tcl
-set outside      [at_mean_arrival core_clk]
-set inside_max   300
-set outside_max  [expr {$period - $inside_max}]
+set outside        [at_mean_arrival core_clk]
+set entry_max      300
+set exit_max       300
+set entry_min      20
+set exit_min       50
 
-# Both sides must keep 35 ps of minimum delay inside the tile at the fast
-# corner. With the 10 ps hold uncertainty, a minimum outside delay of -25 ps
-# makes hold repair pad the pin-to-entry and exit-to-pin paths to that.
-set inside_min   35
-set outside_min  [expr {10 - $inside_min}]
+# The outside minimum counts the 10 ps hold uncertainty in
+set_input_delay  {*}$outside -max [expr {$period - $entry_max}] $link_inputs
+set_input_delay  {*}$outside -min [expr {10 - $entry_min}]      $link_inputs
+set_output_delay {*}$outside -max [expr {$period - $exit_max}]  $link_outputs
+set_output_delay {*}$outside -min [expr {10 - $exit_min}]       $link_outputs
 
-set_input_delay  {*}$outside -max $outside_max $link_inputs
-set_input_delay  {*}$outside -min $outside_min $link_inputs
-set_output_delay {*}$outside -max $outside_max $link_outputs
-set_output_delay {*}$outside -min $outside_min $link_outputs
+# The stop signal leaves a register through its link driver, but enters the
+# exit clock gate, whose clock runs about 180 ps ahead of the mean because
+# the gate drives the whole row of exit registers. Its 600 ps of tile time
+# is therefore split as 200 ps at chain_in_stop and 400 ps at
+# chain_out_stop, and the entry side, which has the time, takes 50 ps of
+# the minimum delay. The exit side cannot be padded, because its register
+# drives the link driver through one inverter (run r17).
+set stop_exit_max  200
+set stop_entry_max 400
+set stop_exit_min  20
+set stop_entry_min 50
+set_output_delay {*}$outside -max [expr {$period - $stop_exit_max}]  $west_outputs
+set_output_delay {*}$outside -min [expr {10 - $stop_exit_min}]       $west_outputs
+set_input_delay  {*}$outside -max [expr {$period - $stop_entry_max}] $east_inputs
+set_input_delay  {*}$outside -min [expr {10 - $stop_entry_min}]      $east_inputs
 
 # ----------------------------------------------------------------------------
 # Reset, test and position inputs

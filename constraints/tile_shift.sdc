@@ -22,10 +22,14 @@ set_case_analysis 1 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The links keep the functional minimum delays of each side, because the
+# shift clock reaches the tiles through the same tree.
 set_input_delay  {*}$outside -max 700 $link_inputs
-set_input_delay  {*}$outside -min -25 $link_inputs
+set_input_delay  {*}$outside -min -10 $link_inputs
 set_output_delay {*}$outside -max 700 $link_outputs
-set_output_delay {*}$outside -min -25 $link_outputs
+set_output_delay {*}$outside -min -40 $link_outputs
+set_output_delay {*}$outside -min -10 $west_outputs
+set_input_delay  {*}$outside -min -40 $east_inputs
 
 set_input_delay {*}$outside -max 400 [get_ports {core_rst_n tile_user[*]}]
 set_input_delay {*}$outside -min 0   [get_ports {core_rst_n tile_user[*]}]

@@ -145,3 +145,209 @@ proc scan_stitch {chains in_format out_format {strips 4} {members {}} {first 0}}
     foreach entry $report { puts "scan: chain [lindex $entry 0] has [lindex $entry 1] flops" }
     return $report
 }
+
+# ----------------------------------------------------------------------------
+# Reorder by clock leaf
+# ----------------------------------------------------------------------------
+# Once the clock tree is built, the flops of each chain segment are
+# reordered so that flops on one leaf net follow each other. A hop between
+# two leaves sees the skew and the derated latency below their common
+# buffer, and needs hold padding where a hop on one leaf needs none. The
+# segments keep their members, their first flop's source and their end.
+
+# Repair may leave buffers or inverters on a hop. The chain's polarity
+# may change with the order, which the shift simulation traces.
+proc scan_is_buffer {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc scan_is_flop {inst} {
+    set si [$inst findITerm SI]
+    return [expr {$si ne "NULL" && $si ne ""}]
+}
+
+proc scan_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# The flop whose QN reaches this scan input, through buffers only, or ""
+proc scan_predecessor {flop} {
+    set net [[$flop findITerm SI] getNet]
+    while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[scan_is_flop $inst] && [[$driver getMTerm] getName] eq "QN"} { return $inst }
+        if {![scan_is_buffer $inst]} { return "" }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The scan load that follows the last flop of a segment: a lockup latch, a
+# block's scan input, a scan output buffer or a scan output port
+proc scan_segment_end {flop} {
+    set nets [list [[$flop findITerm QN] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [list bterm $bterm] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} { return [list iterm $iterm] }
+            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} { return [list iterm $iterm] }
+            if {[string match scan_out* [$inst getName]] && [scan_is_buffer $inst]} { return [list iterm $iterm] }
+            if {[scan_is_buffer $inst] && ![string match clkbuf* [$inst getName]]} {
+                set out [scan_output_net $inst]
+                if {$out ne ""} { lappend nets $out }
+            }
+        }
+    }
+    return ""
+}
+
+# Remove buffers that drive nothing any more, back along their inputs
+proc scan_sweep_buffer {net} {
+    while {$net ne "" && $net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads || $driver eq "" || ![scan_is_buffer $driver]} { return }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc scan_reorder_by_leaf {{keep_off_end {}}} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[scan_is_flop $inst]} { lappend flops $inst }
+    }
+    set next [dict create]
+    set heads {}
+    foreach flop $flops {
+        set previous [scan_predecessor $flop]
+        if {$previous eq ""} {
+            lappend heads $flop
+        } else {
+            dict set next [$previous getName] $flop
+        }
+    }
+
+    set hops_before 0
+    set hops_after 0
+    set segments 0
+    foreach head $heads {
+        set members [list $head]
+        while {[dict exists $next [[lindex $members end] getName]]} {
+            lappend members [dict get $next [[lindex $members end] getName]]
+        }
+        set end [scan_segment_end [lindex $members end]]
+        if {$end eq ""} { error "scan: no scan load after [[lindex $members end] getName]" }
+        incr segments
+
+        # Leaves in the order of their mean position along the segment
+        set sum [dict create]
+        set count [dict create]
+        set index 0
+        set leaf_of {}
+        foreach flop $members {
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            lappend leaf_of $leaf
+            dict incr sum $leaf $index
+            dict incr count $leaf
+            incr index
+        }
+        set keyed {}
+        set index 0
+        foreach flop $members leaf $leaf_of {
+            lappend keyed [list [expr {double([dict get $sum $leaf]) / [dict get $count $leaf]}] $leaf $index $flop]
+            incr index
+        }
+        set keyed [lsort -index 1 [lsort -integer -index 2 $keyed]]
+        set order [lmap item [lsort -real -index 0 $keyed] { lindex $item 3 }]
+        for {set i 1} {$i < [llength $members]} {incr i} {
+            if {[lindex $leaf_of $i] ne [lindex $leaf_of [expr {$i - 1}]]} { incr hops_before }
+        }
+
+        # No segment ends on a flop that must stay off the end
+        set last [expr {[llength $order] - 1}]
+        for {set i $last} {$i > 0} {incr i -1} {
+            set name [[lindex $order $i] getName]
+            set held 0
+            foreach pattern $keep_off_end {
+                if {[string match $pattern $name]} { set held 1 }
+            }
+            if {!$held} break
+        }
+        if {$i != $last} {
+            set moved [lindex $order $i]
+            set order [concat [lreplace $order $i $i] [list $moved]]
+        }
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set a [[[[lindex $order $i] findITerm CLK] getNet] getName]
+            set b [[[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet] getName]
+            if {$a ne $b} { incr hops_after }
+        }
+        # A lockup latch at the end hangs on the leaf of the last flop
+        lassign $end kind object
+        if {$kind eq "iterm" && [regexp {^(DLL|DHL)} [[[$object getInst] getMaster] getName]]} {
+            set latch_clock [[$object getInst] findITerm CLK]
+            $latch_clock disconnect
+            $latch_clock connect [[[lindex $order end] findITerm CLK] getNet]
+        }
+        if {$order eq $members} continue
+
+        # Rewire: the first flop takes the old source, each flop the QN of
+        # the one before, and the end the QN of the last
+        set source [[$head findITerm SI] getNet]
+        set old_nets {}
+        foreach flop [lrange $members 1 end] {
+            set si [$flop findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+        }
+        lassign $end kind object
+        lappend old_nets [$object getNet]
+        $object disconnect
+        set first [lindex $order 0]
+        if {$first ne $head} {
+            [$head findITerm SI] disconnect
+            [$first findITerm SI] connect $source
+        }
+        set previous $first
+        foreach flop [lrange $order 1 end] {
+            [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+            set previous $flop
+        }
+        set qn [[$previous findITerm QN] getNet]
+        $object connect $qn
+        foreach net $old_nets { scan_sweep_buffer $net }
+
+    }
+    puts "scan: $segments segments reordered by clock leaf, $hops_before hops between leaves before, $hops_after after"
+}

@@ -3,10 +3,13 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] ../common/load.tcl]
+source $root/flow/tile/links.tcl
+source $root/flow/common/scan.tcl
 
 load_technology_corners
 read_db $build/place.odb
 load_constraints
+tile_keep_link_drivers
 load_layers
 load_clock_wires
 
@@ -79,6 +82,11 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $build/cts_skew_built.rpt
 
+# Chains follow the leaves of the tree
+scan_reorder_by_leaf
+global_connect
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
@@ -93,7 +101,7 @@ set hold_margin 5
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+tile_repair_hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 check_placement -verbose

@@ -3,11 +3,13 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] ../common/load.tcl]
+source $root/flow/tile/links.tcl
 
 set ::clock_tree_built 1
 load_technology_corners
 read_db $build/route.odb
 load_constraints
+tile_keep_link_drivers
 load_layers
 load_clock_wires
 
@@ -77,12 +79,14 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold is repaired against the margin added to the hold uncertainty, and the
 # constraints are read again after it.
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
-repair_timing -hold
+tile_repair_hold
 read_sdc $sdc
 
 # Hold padding on the chain inputs takes back part of the setup margin, so
 # setup is repaired once more by sizing, which leaves the padding in place.
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
+
+tile_check_link_drivers
 
 # Cells that the repair left alone keep their places, so that only new and
 # resized cells move in legalization.

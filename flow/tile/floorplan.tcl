@@ -15,10 +15,11 @@ load_constraints
 # ----------------------------------------------------------------------------
 # The core is sized for the cells after scan swap, clock tree and repair at
 # 58% utilization. Scan adds the area of SDFH over DFFHQN on every register,
-# and the tree and repair are allowed another 13%, as measured on the first
-# routed tile (run r06).
+# and the tree, repair and link drivers are allowed another 15%. Run r12
+# measured 13.5% with the chains reordered by clock leaf, and the link
+# drivers add 0.6%.
 set utilization  0.58
-set growth       0.13
+set growth       0.15
 set aspect       1.03
 set row_height   0.270
 set site_width   0.054

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] ../common/load.tcl]
 source $root/flow/common/scan.tcl
+source $root/flow/tile/links.tcl
 
 load_technology
 read_db $build/floorplan.odb
@@ -19,6 +20,8 @@ set_thread_count $threads
 # Every port that switches gets its own buffer, which placement keeps
 # next to the pin.
 buffer_ports -inputs -outputs
+
+tile_size_link_drivers
 
 global_placement -density 0.62 -skip_routability
 scan_stitch 4 {scan_in[%d]} {scan_out[%d]}

@@ -3,11 +3,13 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] ../common/load.tcl]
+source $root/flow/tile/links.tcl
 
 set ::clock_tree_built 1
 load_technology_corners
 read_db $build/cts.odb
 load_constraints
+tile_keep_link_drivers
 load_layers
 load_clock_wires
 
@@ -33,7 +35,7 @@ close $report
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+tile_repair_hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 check_placement -verbose
