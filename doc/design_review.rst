@@ -24,6 +24,12 @@ rows 10 to 14 from the second. Rows 15 and 16 were found in the first
 layouts. A fixed case is one for which the plan and the
 specification were corrected.
 
+Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
+8.8 and 9), which was then read on its own by a reader who had only the
+requirements and the changed sections. Rows 17 to 21 come from concrete
+cases worked through that rule, and rows 22 to 25 from a comparison of the
+changed sections with the node RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 9 31 18 8
@@ -167,12 +173,15 @@ specification were corrected.
        credits but not the word position, so every later word on that link
        is marked.
      - Serious
-     - None yet. The specification restarts the credits only. A
-       frame-abandon rule, in which both ends drop the frame when a link
-       level falls and start again at block 0, word 0 after a new CONFIG,
-       is proposed but not built.
-     - No test yet.
-     - Open
+     - Every fall of a link level abandons the frame in the whole chain. A
+       node that sees a fall drops the level that passes it on for four
+       cycles and clears its frame logic, chain FIFO and tiles, keeping the
+       SRAMs and ready bits. The controller resends the frame, which starts
+       at block 0, word 0 (specification, section 8.8, with rows 17 to 25).
+     - Node testbench, run ``aborts`` and the ``abort_*`` runs. Model
+       checks ``every node aborts`` and ``every node leaves the same
+       words``.
+     - Fixed, ``aborts`` passed
    * - 12
      - The assertion of an asynchronous reset reached registers with a
        synchronous reset as unsynchronized data.
@@ -225,6 +234,121 @@ specification were corrected.
      - The east margin is 12 um. The channels between tiles stay at 10 um.
      - Global routing of the node.
      - Fixed, passed
+   * - 17
+     - In a chain of 16 nodes node 1 alone is reset in cycle s. The first
+       node's ``chain_in_receiver_up`` is low from s + 3 to s + 6 and the
+       last node's ``chain_out_sender_up`` from s + 42 to s + 45. Both are
+       high from s + 7 to s + 41, so the controller resent the CONFIG before
+       nodes 3 to 15 had aborted, their abort then closed the new frame, and
+       the chain ended one frame out of step. Every position but nodes 7
+       and 8 leaves such a gap.
+     - Serious
+     - After a fall of either end level the controller resends only once
+       both levels have been high for 3(n - 1) consecutive core cycles, 45
+       for 16 nodes, because the two ends fall at most that far apart
+       (specification, section 8.8).
+     - Model check ``resend after every fall``, a reset of each node for 1,
+       4, 20 and 60 cycles, which fails with a wait of 44 cycles. Model
+       check ``one-cycle wait resends too early`` shows the case.
+     - Fixed, passed
+   * - 18
+     - Nodes 3 and 5 are held in reset, the controller resends, and node 4
+       applies its CONFIG. Node 4 is then reset while nodes 3 and 5 are
+       still in reset. Its falls meet levels that are already low, so no
+       node aborts and neither end falls. Node 4 comes up without a frame,
+       its chain FIFO fills with words of block 0 from node 3, it grants no
+       more credits, and the chain stalls with no fall seen.
+     - Moderate
+     - The controller pulses ``core_rst_n`` of every node and resends when
+       the last word of block 0 has not left the last node 2,048 core cycles
+       after every node has accepted its CONFIG and the load and prior beats
+       of block 0. Block 0 needs about 860 cycles for M = 2
+       (specification, section 8.8).
+     - Model checks ``absorbed fall reaches no end`` and ``absorbed fall
+       aborts no node`` show the case. The watchdog has no test yet.
+     - Fixed, no test
+   * - 19
+     - The priors source presents beat 21 of block 5 when the abort drops
+       ``prior_tready``. AXI4-Stream makes it hold that beat, which the node
+       then took as beat 0 of block 0, so every later block was one beat
+       off. The abort did not list the prior writer's beat position among
+       what it clears.
+     - Moderate
+     - The controller resets the priors source before it sends the CONFIG.
+       The abort lists the prior writer's beat position (0 to 47), its
+       block and iteration positions and its written bits, which the frame
+       reset already cleared in the RTL (specification, section 8.8).
+     - No test yet.
+     - Fixed, no test
+   * - 20
+     - The slot count s was counted since reset, while an abort resets the
+       tiles. The first block after a restart could name slot s mod 3 from
+       the old count while the chain stage of every tile starts again at
+       slot 0.
+     - Minor
+     - The abort clears s (specification, sections 7.2 and 8.8). The RTL
+       already did, because the sequencer's slot count is cleared by the
+       frame reset.
+     - Node testbench, run ``aborts`` and the ``abort_*`` runs, in the
+       frame after an abort.
+     - Fixed, ``aborts`` passed
+   * - 21
+     - Node 15 is reset after sending words 0 to 39 of block 7. The rule
+       did not say what the receiver of the last node's ``chain_out`` does
+       with the 40 words or with its credits.
+     - Minor
+     - When ``chain_out_sender_up`` falls, that receiver drops a partly
+       received block, and when the level rises it loads its pending
+       credits with its free entries (specification, section 8.8).
+     - No test yet.
+     - Fixed, no test
+   * - 22
+     - The specification started the abort one cycle before the passed
+       level falls and granted no credit during an abort. The receiver's
+       link-up follows the frame reset, which comes one cycle later, so a
+       credit decided in cycle t + 1 left together with the fall of
+       ``chain_in_receiver_up`` in cycle t + 2. The upstream sender did not
+       count it, but the port showed a credit with the level low.
+     - Minor
+     - The receiver holds back a credit while its own level is low inside
+       the node, one cycle ahead of the port, so no credit leaves while
+       ``chain_in_receiver_up`` is low. The specification gives the cycles
+       of the level, the frame reset and the tile reset (sections 8.6 and
+       8.8).
+     - Node testbench, run ``aborts``, which checks every credit pulse
+       against ``chain_in_receiver_up`` and failed before the change.
+     - Fixed, passed
+   * - 23
+     - The link levels were said to rise one cycle after the tiles leave
+       reset. At the ports they rise two cycles after, because the level is
+       registered once more in the port.
+     - Minor
+     - The text gives both cycles (specification, section 9).
+     - No test yet.
+     - Fixed, no test
+   * - 24
+     - An abort was said to close the frame in the same way as a CONFIG,
+       which reads as clearing the ready bits and loading N, I and the
+       modulation codes, against section 8.8.
+     - Minor
+     - An abort closes the frame and restarts the counts, clears no ready
+       bit and keeps N, I, the chain-head flag and the modulation codes
+       (specification, section 8.4).
+     - No test yet.
+     - Fixed, no test
+   * - 25
+     - Each tile was said to hold ``chain_in_stop`` high in reset. The
+       tile's chain stage drives it from its skid bit, which is low in
+       reset, so a word sent into a tile in reset would be lost.
+     - Minor
+     - The specification states what the tile does, and the tile is
+       unchanged. The node sends nothing into a tile in reset: its frame
+       logic leaves reset one cycle before the tiles, after a core reset
+       and after an abort, and has nothing to issue until a CONFIG has been
+       applied and a block's END word has returned (specification,
+       section 9).
+     - No test yet.
+     - Fixed, no test
 
 3 Runs
 ======
@@ -234,5 +358,13 @@ next_frame and bad_tag runs, and the Gram and matched-filter comparison of
 both testbenches. Row 15 is closed by the tile's whole sign-off run (run
 r10, SIGNOFF PASS), and row 16 by global routing of the node with no
 overflow (run n05). Rows 4 and 6 rest on the node's sign-off run and flat
-timing, which the README reports with their figures. Row 11 is open and has
-no test.
+timing, which the README reports with their figures.
+
+Rows 11 and 17 to 25 were settled in the specification. Only row 22
+changed the RTL, in the receiver's credit return. The reference model's
+self-checks pass with the new checks of rows 17 and 18, and the check of
+row 17 was seen to fail with a wait of 41, 42 and 44 cycles. The node
+testbench passed every run after the change (16 of 16 items), where run
+``aborts`` had failed before it on a credit pulse with
+``chain_in_receiver_up`` low. The ``abort_*`` runs did not exist yet. Rows
+18, 19, 21, 23, 24 and 25 have no test.

@@ -353,8 +353,9 @@ word has been sent. A block is ready when:
 * the chain words of the block three blocks earlier have left tile 15.
 
 The block's CONFIG word names slot s mod 3, where s counts the blocks sent
-since reset. The SRAMs are read ahead of the template, and the injector's
-reads have priority over writes (section 8.3).
+since reset or since the last link abort (section 8.8), both of which clear
+it. The SRAMs are read ahead of the template, and the injector's reads have
+priority over writes (section 8.3).
 
 8 Node
 ======
@@ -444,7 +445,10 @@ words of its last block of its last iteration have left tile 15. It then
 clears every ready bit, sets N, I, the chain-head flag and the modulation
 codes, and restarts the block and iteration counts. After reset no frame is
 open, ``prior_tready`` stays low, and the first CONFIG packet applies at
-once.
+once. A link abort (section 8.8) also closes the frame and restarts the
+block and iteration counts, but it clears no ready bit and keeps N, I, the
+chain-head flag and the modulation codes. After an abort, as after reset, the
+next CONFIG packet applies at once.
 
 8.5 Chain input and issue
 -------------------------
@@ -463,32 +467,144 @@ drops them.
 
 Each chain link carries credits and two levels. The sender drives
 ``sender_up`` and the receiver ``receiver_up`` while their core logic is out
-of reset. A credit is a one-cycle pulse on ``credit``, and a word is a
+of reset, except while a link abort passes a fall on through that level
+(section 8.8). A credit is a one-cycle pulse on ``credit``, and a word is a
 one-cycle pulse on ``valid``.
 
-The node as a receiver grants credits only while both levels are high. When
-both become high after either was low, it loads its pending credits with the
-free entries left after that cycle's arrivals and departures, and a word
-leaving in that cycle adds nothing more. After that, each word that leaves
+The link is up at the receiver while both levels are high and no abort
+runs. The node as a receiver grants credits only while the link is up, and
+never in the cycle before its ``chain_in_receiver_up`` falls, so no credit
+leaves while that level is low. When the link comes up after it was down, it
+loads its pending credits with the free entries left after that cycle's
+arrivals and departures, and a word leaving in that cycle adds nothing more. After that, each word that leaves
 the FIFO adds one pending credit, and pending credits are sent one a cycle.
-Words that leave the FIFO while either level is low add nothing, because
-they are counted at the restart. A word is lost, and sets ``status_error``,
-when the FIFO holds eight words at the start of the cycle in which it
-arrives.
+Words that leave the FIFO while the link is down add nothing, because
+they are counted at the restart. A word that arrives while the link is down
+is dropped and sets no error, because its sender may have sent it before the
+fall reached it. A word that arrives while the link is up is lost, and sets
+``status_error``, when the FIFO holds eight words at the start of that
+cycle.
 
 The node as a sender holds its credit count at zero while
-``chain_out_receiver_up`` is low, adds one for each credit pulse, and
-saturates at eight. A credit that arrives while the count is eight sets
-``status_error`` and is dropped, and a word sent in that cycle still takes
-one credit. A word is sent only with a count above zero.
+``chain_out_receiver_up`` or its own ``chain_out_sender_up`` is low, adds one
+for each credit pulse, and saturates at eight. A credit that arrives while
+the count is eight sets ``status_error`` and is dropped, and a word sent in
+that cycle still takes one credit. A word is sent only with a count above
+zero, never during an abort, and never in the cycle before
+``chain_out_sender_up`` falls.
 
 8.7 Status
 ----------
 
-``status_error`` is sticky and is cleared only by ``core_rst_n``. It is set,
+``status_error`` is sticky and is cleared only by ``core_rst_n``. A link
+abort and the restart after it neither set nor clear it. It is set,
 within eight cycles of ``core_clk``, by a bad load packet, a bad
 ``prior_tlast``, a chain word with a wrong tag, a chain word at a full FIFO,
 and a ninth credit.
+
+8.8 Link aborts
+---------------
+
+The word position of a block is not carried on the link, so a node that
+loses its frame in mid-block would leave its neighbours out of step for good.
+Every fall of a link level therefore abandons the frame in the whole chain.
+A node aborts when one of its registered input levels falls (high in one
+cycle, low in the next). It then drops one of its own levels for
+``ABORT_CYCLES`` = 4 cycles, as listed below, and its own core reset drops
+both of them until the node is up again.
+
+=========================  ==========================  ==============
+Fall seen on               Level dropped for 4 cycles  Fall passed on
+=========================  ==========================  ==============
+``chain_in_sender_up``     ``chain_out_sender_up``     downstream
+``chain_out_receiver_up``  ``chain_in_receiver_up``    upstream
+=========================  ==========================  ==============
+
+A node never drops the level on which a fall reached it, so no fall comes
+back. The level that a link carries downstream depends only on the nodes
+upstream of it, and the level that it carries upstream only on the nodes
+downstream of it. In a chain these dependencies have no loop, so two nodes
+cannot hold each other's levels low, and a fall ends at the chain's end
+after at most 15 nodes. A fall in the registered level in cycle t drops the
+passed level at the port in cycle t + 2, so it crosses a node and its link
+in three cycles.
+
+The passed level is low inside the node in cycles t + 1 to t + 4 and at
+the port in cycles t + 2 to t + 5. The abort holds the frame logic of the
+top in reset in cycles t + 2 to t + 5, and the tiles one cycle later. It
+clears the frame as if no CONFIG had been applied:
+
+* ``prior_tready`` falls, and the prior writer drops the beats that wait for
+  the memory and clears its beat position (0 to 47), its block and iteration
+  positions and the written bit of every block,
+* the block and iteration counts, the slot count s (section 7.2), the
+  sequencer, the injector, the ring return and the issue position go back to
+  idle,
+* the chain FIFO, its pending credits and the sender's skid word and word
+  position are cleared, and
+* every tile is reset through the tile reset tree.
+
+The credit count of the sender is cleared by the level that falls on its
+link. The receiver sends no credit that it would decide in cycle t + 1,
+because that credit would leave together with the fall of
+``chain_in_receiver_up``. The abort keeps ``status_error``, the SRAM contents, the load parser
+with its packet state and ready bits, and N, I, the chain-head flag and the
+modulation codes, which have no effect until the next CONFIG replaces them. A CONFIG that
+waits at the parser, or comes during the abort, applies once the abort has
+ended, as after reset.
+
+The abort length is set by the link. The first register of the tile reset
+tree clears the top and the second the tiles, which need one cycle of
+reset, so two cycles would clear every word inside the node. A word that the
+upstream node sends in the last cycle before it sees a fall of
+``chain_in_receiver_up`` reaches the port register three cycles after that
+level fell, and four cycles keep the link down until it has been dropped.
+
+After the abort the link restarts with the credit reload of section 8.6,
+with the FIFO empty, and the next CONFIG opens a frame at block 0, word 0.
+The receiver of the last node's ``chain_out`` belongs to the controller and
+must act in the same way. When ``chain_out_sender_up`` falls it drops the
+words of a partly received block, and when the level rises again it loads
+its pending credits with its free entries.
+
+The chain's controller learns of an abort from two levels at the ends of
+the chain: ``chain_in_receiver_up`` of the first node and
+``chain_out_sender_up`` of the last node. A core reset of any node makes
+both of them fall, and an abort passed from a link makes at least one of
+them fall. In a chain of n nodes a core reset of node k reaches the first
+end 3k cycles and the last end 3(n - 1 - k) cycles after its own levels
+fall, so the two ends can fall up to 3(n - 1) cycles apart (45 for 16
+nodes). Between the two falls both levels can be high while the nodes
+farther along have not yet aborted. After a fall of either level the
+controller therefore waits until both levels have been high for 3(n - 1)
+consecutive cycles of ``core_clk``, and starts the count again whenever
+either level is low. By then every abort that the fall caused has ended.
+
+The controller then resets the priors source. A source that presents a
+beat when ``prior_tready`` falls must hold it under AXI4-Stream rules, and
+the node would take that beat as beat 0 of block 0. The controller then
+sends a CONFIG to every node, followed by the channel and sample packets of
+the frame's blocks, and the priors source starts again at iteration 0,
+block 0. A node that is still in reset takes its CONFIG when its load port
+comes up. Every node applies the first CONFIG that reaches its
+parser after the abort, so the controller must not have sent any other
+CONFIG since the aborted frame's, and every node must have applied that
+one. When the fall comes after the controller has sent the next frame's
+CONFIG to any node, or before block 0 of the latest frame has left the last
+node, the controller pulses ``core_rst_n`` of every node first, which also
+empties the load FIFOs.
+
+A fall can also reach neither end. When a node is reset while both of its
+neighbours are held in reset, its own falls meet levels that are already
+low, and none is passed on. The node comes up without a frame, its chain
+FIFO fills with words of block 0 and the chain stalls. The controller
+therefore watches block 0 after every resend. When the last word of block 0
+has not left the last node 2,048 cycles of ``core_clk`` after every node has
+accepted its CONFIG, the channel and sample packets of block 0 and the 48
+prior beats of block 0, the controller pulses ``core_rst_n`` of every node
+and sends the frame again. For M = 2 block 0 needs about 860 of these
+cycles: about 215 until its END word has returned, 115 until its 80 words
+have left the first node, and 35 for each further node.
 
 9 Resets and test
 =================
@@ -500,17 +616,26 @@ synchronously. Either reset clears both pointers of the load FIFO, their
 synchronized copies and the parser's packet state. ``load_tready`` stays low
 until both domains are out of reset. A core reset also clears the
 configuration, the ready bits, the sequencer, the chain FIFO, the credits,
-every tile (through a register tree) and ``status_error``. Each reset must
-be held for at least 16 ns, which covers eight cycles of ``fabric_clk`` and
-the other domain's synchronizer. In ``test_mode`` the synchronizers pass the
-port level straight through.
+every tile (through a register tree) and ``status_error``, and drops both
+link levels. When the tiles leave reset in cycle r, the levels are high
+inside the node from cycle r + 1 and at the ports from cycle r + 2, after
+the port register. The tile reset tree is driven by the core reset and by a
+link abort (section 8.8).
+Each reset must be held for at least 16 ns, which covers eight cycles of
+``fabric_clk`` and the other domain's synchronizer. In ``test_mode`` the
+synchronizers pass the port level straight through.
 
 When ``core_rst_n`` alone is pulsed in mid-packet, the fabric side keeps a
 packet-open bit and discards the rest of the interrupted packet through
 ``load_tlast`` once the core is up again. The load source is taken to be
 reset with ``fabric_rst_n``, so the first beat after a fabric reset is a
-header. The tile reset tree has the same depth to every tile, and each
-tile holds ``chain_in_stop`` high while it is in reset.
+header. The tile reset tree has the same depth to every tile. A tile in
+reset drives ``chain_in_stop`` low and takes no word, so nothing may be sent
+into it. The frame logic of the top enters and leaves reset one cycle before
+the tiles, after a core reset as after an abort. It has nothing to send into
+tile 0 until the tiles are up, because a block starts only after a CONFIG
+has been applied and the issue stage sends a block's words only after its
+END word has returned.
 
 The design has full scan. Each tile has four chains and the node sixteen,
 and clock gates take ``scan_en`` as their test enable.
@@ -527,3 +652,124 @@ registers of 16 tiles and the output port register.
 The node testbench prints ``FIGURE block_cycles N`` (steady-state cycles a
 block in its sustained workload), ``FIGURE mac_units N`` and
 ``FIGURE chain_latency_cycles N``.
+
+11 Node test plan
+=================
+
+11.1 Testbench
+--------------
+
+The node testbench (``node_tb``) drives every port of the node from models
+of its neighbours. The upstream node sends the words of ``chain_in.hex``
+against the credits that it receives, the downstream node returns credits
+from a FIFO of eight entries, the load master runs on ``fabric_clk`` and the
+prior master on ``core_clk``. Both neighbours and the controller follow
+section 8.8 when a level falls. Every word on ``chain_out`` is compared bit
+for bit with ``chain_out.hex`` of the case (Stilbite-DET test vectors,
+section 2.2). A run is chosen with ``+test=NAME`` and seeded with
+``+seed=N``.
+
+The checks listed below act in every run.
+
+====================  ==============================================================
+Check                 Rule
+====================  ==============================================================
+Chain words           each word equal to the model's, none beyond them
+Masters               an offered beat is held until it is taken, unless its source is
+                      reset
+Ports in reset        ``load_tready`` low within six fabric cycles of either reset,
+                      the other control outputs and both levels low within eight
+                      core cycles of a core reset
+Link levels           both high from 20 cycles after a core reset, except the level
+                      passed on by an abort
+Abort levels          the passed level low at the port 3 cycles after the
+                      neighbour's fall, for exactly 4 cycles
+Credits               never above eight at either end, credits only while both
+                      levels are high, words only against a credit
+``status_error``      set only by a cause in the stimulus
+Control outputs       never unknown after the first reset
+====================  ==============================================================
+
+The sign-off command runs the testbench from a start state of zeros, and its
+gate-level runs from random start states. The runs with ``+start`` release
+the first reset after exactly 16 ns, so a run in the simulator's random
+two-state mode starts them from a random state.
+
+11.2 Runs
+---------
+
+The twelve runs of the node and what each of them checks are listed below.
+
+==============================  ==========================================================  ================
+Run                             Checks                                                      Sections
+==============================  ==========================================================  ================
+``workload``                    six blocks over two iterations with chain input, bit        7.2, 8.5, 10
+                                exact; the second iteration's blocks exactly P apart
+                                (block period); the latency of one word through an empty
+                                FIFO; the activity for the power figure
+``resets +start=together``      both resets together at 16 ns from the start state; the     8.1, 9
+                                core reset alone with its edge in each of the 12 intervals
+                                between clock edges while a load beat crosses the FIFO;
+                                both resets at every other interval; the fabric reset
+                                alone once; the core reset alone while words leave; a
+                                prior, load and chain transfer offered in the first cycle
+                                after each reset
+``resets +start=core_first``    the core reset alone at 16 ns from the start state, then    8.1, 9
+                                the fabric reset alone; the fabric reset alone at the 12
+                                intervals; both resets at the other intervals; the core
+                                reset alone twice
+``aborts +start=fabric_first``  the fabric reset alone and then the core reset alone at 16  8.4, 8.6, 8.8, 9
+                                ns from the start state; the upstream node, the downstream
+                                node and the node's own core reset at words 0, 40 and 79
+                                of block 1 and between blocks 1 and 2; the passed level on
+                                the far side only; no word of the abandoned frame after
+                                the restart; ``prior_tready`` low until the next CONFIG; a
+                                reload of exactly eight credits; every source restarting
+                                in the first cycle; the frame after each kind of abort bit
+                                exact to its end
+``credits``                     eight credits at the start and none while the chain fills;  8.6, 8.7, 8.8
+                                long stalls and gaps; each neighbour leaving with words in
+                                the FIFO; restarts at rest; a ninth credit; a word at a
+                                full FIFO
+``late_load``                   priors taken before any channel or sample, no chain word    7.2, 8.4
+                                before the data
+``next_frame``                  a second CONFIG held until the first frame has left tile    8.4
+                                15, and its priors held for it
+``bad_tag``                     wrong block, user and segment tags marked and counted       5.2, 8.5, 8.7
+``saturation``                  extreme channel, samples and chain values                   2, 4
+``head``                        a chain-head node; five bad load packets; a short CHANNEL   8.1, 8.2, 8.5
+                                packet; a misplaced and a missing ``prior_tlast``
+``stalls``                      the workload under gaps at every source and random          6.6, 8.3, 8.6
+                                downstream stalls
+``long_frame``                  13 blocks over two iterations, result slots and prior       7.2, 8.4
+                                addresses reused
+==============================  ==========================================================  ================
+
+The 12 intervals of a crossing start at the fabric edge that writes a load
+beat and cover four fabric cycles, which take the beat through the write
+pointer's synchronizer, the parser's read and the read pointer's way back.
+The reset edge lies in the middle of each interval, so it falls between
+different pairs of core and fabric edges at every point.
+
+11.3 Mutants
+------------
+
+Two mutants of the tile survive the sign-off mutant check of the node, and
+no stimulus within this specification can show either of them at the ports.
+Each is proved equivalent by an induction proof with its script in
+``tb/proofs`` (``prove.sh``), under the rules listed below. The proof of
+each also runs a known fault in place of the mutant, which must fail.
+
+=================================  ===================================================  =============
+Mutant                             Rules of the proof                                   Sections
+=================================  ===================================================  =============
+``sum_valid`` of ``filter_sum``    tiles held in reset for 2 cycles or more; the END    6.4, 6.5, 7.2,
+loses its reset                    word of a block after the filter results of its 12   8.8, 9
+                                   REs; a CONFIG only for a released slot; one ring
+                                   word a cycle
+``residual_full[1]`` set by every  RESID2 words of a block exactly c cycles apart and   6.4, 7.1
+RESID2 word                        the next block's at least 2c + 8 cycles later; no
+                                   RESID2 word at an entry whose filter job has not
+                                   issued its last step
+=================================  ===================================================  =============
+

@@ -554,6 +554,106 @@ def node_chain_out(frames, chain_in):
 
 
 # ============================================================================
+# Link aborts
+# ============================================================================
+
+ABORT_CYCLES = 4
+
+
+def link_levels(nodes, resets, cycles):
+    """Levels of a chain, cycle by cycle.
+
+    resets[i] is a set of cycles in which node i is in core reset. The chain's
+    controller holds the first node's chain_in_sender_up and the last node's
+    chain_out_receiver_up high. Returns, for each node, the cycles in which it
+    starts an abort, and for each cycle the end levels (chain_in_receiver_up
+    of the first node, chain_out_sender_up of the last).
+    """
+    in_up = [0] * nodes
+    out_up = [0] * nodes
+    in_was_up = [0] * nodes
+    out_was_up = [0] * nodes
+    forward = [0] * nodes
+    backward = [0] * nodes
+    sender_up = [0] * nodes
+    receiver_up = [0] * nodes
+    aborts = [[] for _ in range(nodes)]
+    ends = []
+    for cycle in range(cycles):
+        ends.append((receiver_up[0], sender_up[nodes - 1]))
+        arriving_in = [1] + sender_up[:-1]
+        arriving_out = receiver_up[1:] + [1]
+        for i in range(nodes):
+            if cycle in resets.get(i, ()):
+                in_up[i] = out_up[i] = in_was_up[i] = out_was_up[i] = 0
+                forward[i] = backward[i] = sender_up[i] = receiver_up[i] = 0
+                continue
+            upstream_left = in_was_up[i] and not in_up[i]
+            downstream_left = out_was_up[i] and not out_up[i]
+            if upstream_left or downstream_left:
+                aborts[i].append(cycle)
+            sender_up[i] = int(forward[i] == 0)
+            receiver_up[i] = int(backward[i] == 0)
+            forward[i] = ABORT_CYCLES if upstream_left else max(forward[i] - 1, 0)
+            backward[i] = ABORT_CYCLES if downstream_left else max(backward[i] - 1, 0)
+            in_was_up[i] = in_up[i]
+            out_was_up[i] = out_up[i]
+            in_up[i] = arriving_in[i]
+            out_up[i] = arriving_out[i]
+    return aborts, ends
+
+
+def chain_frames(nodes, configs, stops):
+    """Chain words that leave each node, as (config, iteration, block, position).
+
+    configs lists the CONFIG packets (name, blocks, iterations) in the order
+    in which every node applies them. stops maps a config name to the words of
+    its frame that each node sends before an abort reaches it, or to None for
+    a node that the abort did not reach. A frame that is stopped is abandoned
+    and the next CONFIG opens its frame at block 0, word 0.
+    """
+    output = [[] for _ in range(nodes)]
+    for name, blocks, iterations in configs:
+        frame = [(name, iteration, b, position)
+                 for iteration in range(iterations)
+                 for b in range(blocks)
+                 for position in range(CHAIN_WORDS)]
+        for i in range(nodes):
+            limit = stops.get(name, [None] * nodes)[i]
+            output[i].extend(frame if limit is None else frame[:limit])
+    return output
+
+
+def aborted_nodes(nodes, resets, cycles):
+    """Nodes that abort or are reset, from the level model."""
+    aborts, _ = link_levels(nodes, resets, cycles)
+    return [bool(aborts[i]) or i in resets for i in range(nodes)]
+
+
+def resend_cycle(nodes, ends, quiet=None):
+    """First cycle in which the controller may send CONFIG after a fall.
+
+    ends comes from link_levels. A fall of either end level starts the wait,
+    and the controller sends once both levels have been high for quiet
+    consecutive cycles, 3 (nodes - 1) unless given. Returns None when no fall
+    was seen or the wait has not ended within ends.
+    """
+    if quiet is None:
+        quiet = 3 * (nodes - 1)
+    fallen = False
+    high = 0
+    for cycle in range(1, len(ends)):
+        before = ends[cycle - 1]
+        now = ends[cycle]
+        if (before[0] and not now[0]) or (before[1] and not now[1]):
+            fallen = True
+        high = high + 1 if now == (1, 1) else 0
+        if fallen and high == quiet:
+            return cycle + 1
+    return None
+
+
+# ============================================================================
 # Node load and prior streams
 # ============================================================================
 

@@ -167,6 +167,60 @@ def test_ring_passage():
     check("RESID2 is the returning RESID1", relabelled, resid2_in)
 
 
+# ----------------------------------------------------------------------------
+# Link aborts
+# ----------------------------------------------------------------------------
+
+def test_link_abort():
+    nodes = 16
+    cycles = 400
+    settle = 3 * nodes + model.ABORT_CYCLES + 2
+    for reset_node in (0, 5, 15):
+        resets = {reset_node: set(range(100, 120))}
+        aborts, ends = model.link_levels(nodes, resets, cycles)
+        others = [len(aborts[i]) for i in range(nodes) if i != reset_node]
+        check("abort once, reset of node %d" % reset_node, others, [1] * (nodes - 1))
+        check("both ends fall, reset of node %d" % reset_node,
+              (0 in [end[0] for end in ends[100:]], 0 in [end[1] for end in ends[100:]]), (True, True))
+        check("levels settle, reset of node %d" % reset_node,
+              all(end == (1, 1) for end in ends[120 + settle:]), True)
+
+    # Node 0 reset while the chain issues word 40 of block 5
+    aborted = model.aborted_nodes(nodes, {0: set(range(100, 120))}, cycles)
+    stop = 5 * model.CHAIN_WORDS + 40
+    configs = [("frame", 21, 2), ("restart", 21, 2)]
+    output = model.chain_frames(nodes, configs, {"frame": [stop if hit else None for hit in aborted]})
+    check("every node aborts", aborted, [True] * nodes)
+    check("every node leaves the same words", all(words == output[0] for words in output), True)
+    check("block 5 abandoned", [("frame", 0, 5, 79) in words for words in output], [False] * nodes)
+
+
+def test_resend():
+    nodes = 16
+    cycles = 600
+    late = []
+    for reset_node in range(nodes):
+        for length in (1, 4, 20, 60):
+            aborts, ends = model.link_levels(nodes, {reset_node: set(range(100, 100 + length))}, cycles)
+            resend = model.resend_cycle(nodes, ends)
+            last_abort = max(start for starts in aborts for start in starts)
+            fall_after = any(end != (1, 1) for end in ends[resend or 0:])
+            if resend is None or resend < last_abort + 2 + model.ABORT_CYCLES or fall_after:
+                late.append((reset_node, length, resend))
+    check("resend after every fall", late, [])
+
+    # Resending once both levels are high again misses the far end's fall
+    aborts, ends = model.link_levels(nodes, {1: set(range(100, 120))}, cycles)
+    early = model.resend_cycle(nodes, ends, quiet=1)
+    check("one-cycle wait resends too early", early < aborts[nodes - 1][0], True)
+
+    # Node 4 reset while nodes 3 and 5 are held in reset
+    resets = {3: set(range(100, 400)), 4: set(range(250, 260)), 5: set(range(100, 400))}
+    aborts, ends = model.link_levels(nodes, resets, cycles)
+    check("absorbed fall reaches no end", all(end == (1, 1) for end in ends[200:]), True)
+    check("absorbed fall aborts no node", [start for starts in aborts for start in starts if start >= 200], [])
+
+
 def main():
     cases = list(HAND_MAPPER)
     if "--wrong" in sys.argv:
@@ -178,6 +232,8 @@ def main():
     test_tile()
     test_template()
     test_ring_passage()
+    test_link_abort()
+    test_resend()
     if failures:
         print("MODEL CHECK FAIL (%d)" % len(failures))
         return 1

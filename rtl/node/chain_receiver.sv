@@ -7,14 +7,16 @@ module chain_receiver
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 frame_rst_n,
   input  logic                 scan_en,
-  input  logic                 core_up,
+  input  logic                 receiver_level,
 
   input  logic                 chain_in_valid,
   input  logic [WORD_BITS-1:0] chain_in_data,
   output logic                 chain_in_credit,
   input  logic                 chain_in_sender_up,
   output logic                 chain_in_receiver_up,
+  output logic                 upstream_up,
 
   output logic                 word_valid,
   output logic [WORD_BITS-1:0] word_data,
@@ -61,7 +63,7 @@ module chain_receiver
     end else begin
       port_valid           <= chain_in_valid;
       sender_up            <= chain_in_sender_up;
-      chain_in_receiver_up <= core_up;
+      chain_in_receiver_up <= receiver_level;
       chain_in_credit      <= credit_send;
     end
   end
@@ -77,14 +79,18 @@ module chain_receiver
     port_data <= chain_in_data;
   end
 
+  assign upstream_up = sender_up;
+
   // --------------------------------------------------------------------------
   // FIFO
   // --------------------------------------------------------------------------
   // An empty FIFO passes the port register straight to the issue stage, so
-  // an unstalled word costs no cycle here.
+  // an unstalled word costs no cycle here. A word that arrives while the
+  // link is down was sent before the fall reached its sender, and is dropped
+  // without an error.
   assign empty     = count == 4'd0;
   assign full      = count == 4'(DEPTH);
-  assign arriving  = port_valid;
+  assign arriving  = port_valid & link_up;
   assign bypass    = empty & arriving & word_take;
   assign push      = arriving & ~bypass & ~full;
   assign pop_entry = word_take & ~empty;
@@ -97,7 +103,7 @@ module chain_receiver
   assign count_next = count + {3'd0, push} - {3'd0, pop_entry};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
       count         <= 4'd0;
@@ -135,12 +141,15 @@ module chain_receiver
   // Credits
   // --------------------------------------------------------------------------
   // At each link restart the pending count is loaded with the free entries.
-  // Words that leave while the link is down are counted by that load.
-  assign link_up     = sender_up & chain_in_receiver_up;
-  assign credit_send = link_up & link_was_up & (pending != 4'd0);
+  // Words that leave while the link is down are counted by that load. The
+  // link stays down until an abort has emptied the FIFO. A credit waits while
+  // the receiver level is low, because the port level falls one cycle later
+  // and no credit may leave while it is low.
+  assign link_up     = sender_up & chain_in_receiver_up & frame_rst_n;
+  assign credit_send = link_up & link_was_up & receiver_level & (pending != 4'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       link_was_up <= 1'b0;
       pending     <= 4'd0;
     end else begin
@@ -161,10 +170,10 @@ module chain_receiver
   // Checks wait for a known reset level, because the registers start unknown
   // until the first reset has passed the synchronizer.
 
-  a_take_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_take_valid: assert property (@(posedge clk) disable iff (frame_rst_n !== 1'b1)
     word_take |-> word_valid);
 
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_bound: assert property (@(posedge clk) disable iff (frame_rst_n !== 1'b1)
     link_up && link_was_up |-> 5'(pending) + 5'(count) <= 5'(DEPTH));
 
 endmodule

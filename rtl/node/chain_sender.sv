@@ -7,8 +7,9 @@ module chain_sender
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 frame_rst_n,
   input  logic                 scan_en,
-  input  logic                 core_up,
+  input  logic                 sender_level,
 
   input  logic                 tile_valid,
   input  logic [WORD_BITS-1:0] tile_data,
@@ -19,6 +20,7 @@ module chain_sender
   input  logic                 chain_out_credit,
   output logic                 chain_out_sender_up,
   input  logic                 chain_out_receiver_up,
+  output logic                 downstream_up,
 
   output logic                 block_drained,
   output logic                 credit_error
@@ -30,6 +32,7 @@ module chain_sender
   logic                 credit_kept;
   logic                 receiver_up;
   logic [3:0]           credit_count;
+  logic                 open_to_send;
   logic                 accept;
   logic                 send;
   logic                 send_clk;
@@ -52,7 +55,7 @@ module chain_sender
     end else begin
       credit              <= chain_out_credit;
       receiver_up         <= chain_out_receiver_up;
-      chain_out_sender_up <= core_up;
+      chain_out_sender_up <= sender_level;
       chain_out_valid     <= send;
     end
   end
@@ -68,19 +71,24 @@ module chain_sender
     chain_out_data <= send_word;
   end
 
+  assign downstream_up = receiver_up;
+
   // --------------------------------------------------------------------------
   // Transfer from tile 15
   // --------------------------------------------------------------------------
   // The stop to tile 15 is the skid's valid bit. A word that finds no credit
-  // waits in the skid, and tile 15 holds the next one.
-  assign tile_stop = skid_valid;
-  assign accept    = tile_valid & ~skid_valid;
-  assign send      = (skid_valid | accept) & (credit_count != 4'd0);
+  // waits in the skid, and tile 15 holds the next one. Words stop one cycle
+  // before the sender level falls, so no word goes out without it, and
+  // tile 15 is drained into nothing during an abort.
+  assign open_to_send = sender_level & frame_rst_n;
+  assign tile_stop    = skid_valid;
+  assign accept       = tile_valid & ~skid_valid & open_to_send;
+  assign send         = (skid_valid | accept) & (credit_count != 4'd0) & open_to_send;
   assign send_word = skid_valid ? skid_data : tile_data;
   assign skid_load = accept & ~send;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       skid_valid <= 1'b0;
     end else if (skid_load) begin
       skid_valid <= 1'b1;
@@ -109,10 +117,13 @@ module chain_sender
   // takes one.
   assign credit_kept = credit & (credit_count != 4'(CREDITS));
 
+  // The count is cleared while either level of the link is low, and not by an
+  // abort alone, because after a fall from downstream the receiver may grant
+  // its credits before this node's abort has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= 4'd0;
-    end else if (!receiver_up) begin
+    end else if (!receiver_up || !chain_out_sender_up) begin
       credit_count <= 4'd0;
     end else if (credit_kept & ~send) begin
       credit_count <= credit_count + 4'd1;
@@ -127,7 +138,7 @@ module chain_sender
   assign block_drained = accept & (position == 7'(CHAIN_WORDS - 1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!frame_rst_n) begin
       position <= 7'd0;
     end else if (accept) begin
       if (position == 7'(CHAIN_WORDS - 1)) begin

@@ -5,6 +5,7 @@
 module load_parser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         frame_rst_n,
   input  logic         packet_rst_n,
   input  logic         test_enable,
   // Load FIFO
@@ -161,7 +162,7 @@ module load_parser (
     state_next = state;
     case (state)
       EXPECT_HEADER: begin
-        consume = !config_good || !frame_active;
+        consume = !config_good || (!frame_active && frame_rst_n);
         if (channel_good) begin
           state_next = CHANNEL_DATA;
         end else if (samples_good) begin
@@ -248,10 +249,11 @@ module load_parser (
   // --------------------------------------------------------------------------
   // Frame configuration
   // --------------------------------------------------------------------------
+  // An abort closes the frame and holds a waiting CONFIG until it has ended
   assign frame_apply = consume && state == EXPECT_HEADER && config_good;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !frame_rst_n) begin
       frame_active <= 1'b0;
       frame_start  <= 1'b0;
     end else begin

@@ -6,6 +6,7 @@ module node_store (
   input  logic         core_clk,
   input  logic         fabric_clk,
   input  logic         core_rst_n,
+  input  logic         frame_rst_n,
   input  logic         fabric_rst_n,
   input  logic         core_port_rst_n,
   input  logic         fabric_port_rst_n,
@@ -123,6 +124,7 @@ module node_store (
   load_parser u_parser (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .frame_rst_n          (frame_rst_n),
     .packet_rst_n         (load_read_rst_n),
     .test_enable          (scan_en),
     .fifo_valid           (fifo_valid),
@@ -153,7 +155,7 @@ module node_store (
   // --------------------------------------------------------------------------
   prior_writer u_prior (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (frame_rst_n),
     .test_enable         (scan_en),
     .prior_tvalid        (prior_tvalid),
     .prior_tready        (prior_tready),

@@ -45,8 +45,12 @@ module stilbite_node
   // Resets
   logic                 core_reset_n;
   logic                 fabric_reset_n;
+  logic                 frame_reset_n;
   logic [TILES-1:0]     tile_reset_n;
-  logic                 core_up;
+  logic                 sender_level;
+  logic                 receiver_level;
+  logic                 upstream_up;
+  logic                 downstream_up;
 
   // Frame
   logic                 frame_active;
@@ -116,10 +120,14 @@ module stilbite_node
     .core_rst_n     (core_rst_n),
     .fabric_rst_n   (fabric_rst_n),
     .test_mode      (test_mode),
+    .upstream_up    (upstream_up),
+    .downstream_up  (downstream_up),
     .core_reset_n   (core_reset_n),
     .fabric_reset_n (fabric_reset_n),
+    .frame_reset_n  (frame_reset_n),
     .tile_reset_n   (tile_reset_n),
-    .core_up        (core_up)
+    .sender_level   (sender_level),
+    .receiver_level (receiver_level)
   );
 
   // --------------------------------------------------------------------------
@@ -129,6 +137,7 @@ module stilbite_node
     .core_clk            (core_clk),
     .fabric_clk          (fabric_clk),
     .core_rst_n          (core_reset_n),
+    .frame_rst_n         (frame_reset_n),
     .fabric_rst_n        (fabric_reset_n),
     .core_port_rst_n     (core_rst_n),
     .fabric_port_rst_n   (fabric_rst_n),
@@ -171,7 +180,7 @@ module stilbite_node
   // --------------------------------------------------------------------------
   block_sequencer u_sequencer (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (frame_reset_n),
     .frame_active        (frame_active),
     .frame_start         (frame_start),
     .frame_blocks        (frame_blocks),
@@ -194,7 +203,7 @@ module stilbite_node
 
   ring_injector u_injector (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (frame_reset_n),
     .scan_en          (scan_en),
     .word_valid       (word_valid),
     .word_header      (word_header),
@@ -214,7 +223,7 @@ module stilbite_node
 
   ring_return u_return (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (frame_reset_n),
     .scan_en      (scan_en),
     .ring_valid   (ring_valid[TILES]),
     .ring_data    (ring_data[TILES]),
@@ -225,7 +234,7 @@ module stilbite_node
 
   frame_accounting u_accounting (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (frame_reset_n),
     .block_start   (block_start),
     .start_block   (start_block),
     .start_last    (start_last),
@@ -244,13 +253,15 @@ module stilbite_node
   chain_receiver u_receiver (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
+    .frame_rst_n          (frame_reset_n),
     .scan_en              (scan_en),
-    .core_up              (core_up),
+    .receiver_level       (receiver_level),
     .chain_in_valid       (chain_in_valid),
     .chain_in_data        (chain_in_data),
     .chain_in_credit      (chain_in_credit),
     .chain_in_sender_up   (chain_in_sender_up),
     .chain_in_receiver_up (chain_in_receiver_up),
+    .upstream_up          (upstream_up),
     .word_valid           (fifo_valid),
     .word_data            (fifo_data),
     .word_take            (fifo_take),
@@ -259,7 +270,7 @@ module stilbite_node
 
   chain_issue u_issue (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (frame_reset_n),
     .scan_en       (scan_en),
     .head          (frame_head),
     .issue_pending (issue_pending),
@@ -277,8 +288,9 @@ module stilbite_node
   chain_sender u_sender (
     .clk                   (core_clk),
     .rst_n                 (core_reset_n),
+    .frame_rst_n           (frame_reset_n),
     .scan_en               (scan_en),
-    .core_up               (core_up),
+    .sender_level          (sender_level),
     .tile_valid            (chain_valid[TILES]),
     .tile_data             (chain_data[TILES]),
     .tile_stop             (chain_stop[TILES]),
@@ -287,6 +299,7 @@ module stilbite_node
     .chain_out_credit      (chain_out_credit),
     .chain_out_sender_up   (chain_out_sender_up),
     .chain_out_receiver_up (chain_out_receiver_up),
+    .downstream_up         (downstream_up),
     .block_drained         (block_drained),
     .credit_error          (credit_error)
   );
