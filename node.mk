@@ -29,7 +29,7 @@ NODE_ENV      = BUILD_DIR=$(abspath $(NODE)) NETLIST=$(abspath $(NODE)/synth.v) 
                 TILE_FAST_LIBS="$(abspath $(TILE_FAST_LIBS))"
 NODE_FLOW     = flow/common/asap7.tcl flow/common/load.tcl flow/common/scan.tcl \
                 flow/node/views.tcl flow/node/geometry.tcl
-NODE_VIEWS    = $(TILE_LEF) $(TILE_LIBS) $(TILE_FAST_LIBS)
+NODE_VIEWS    = $(TILE_LEF) $(TILE_LIBS) $(TILE_FAST_LIBS) $(wildcard $(TILE)/clock_latency_slow.rpt $(TILE)/clock_latency_fast.rpt)
 ASAP7_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 NODE_LEFS     = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -38,7 +38,7 @@ NODE_LEFS     = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 NODE_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: node node-synth node-floorplan node-place node-image node-check node-cts node-route \
-        node-final node-gds node-views ci-node-place clean-node
+        node-eco node-final node-gds node-views ci-node-place clean-node
 
 node: node-views
 
@@ -82,9 +82,15 @@ node-route: node-cts
 	    $(NODE)/cts.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/route.tcl -- \
 	    env $(NODE_ENV) $(LAYOUT_NODE) flow/node/route.tcl
 
-node-final: node-route
+# Clock balance on extracted wires, as an ECO on the routed database
+node-eco: node-route
+	@$(STAGE) $(NODE)/eco.stamp $(NODE)/eco.log \
+	    $(NODE)/route.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/clock.tcl flow/node/eco.tcl -- \
+	    env $(NODE_ENV) $(LAYOUT_NODE) flow/node/eco.tcl
+
+node-final: node-eco
 	@$(STAGE) $(NODE)/final.stamp $(NODE)/final.log \
-	    $(NODE)/route.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/final.tcl -- \
+	    $(NODE)/eco.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/final.tcl -- \
 	    env $(NODE_ENV) $(LAYOUT_NODE) flow/node/final.tcl
 
 node-gds: node-final

@@ -118,11 +118,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 # input across the clocks, and the reference latency of the core clock
 # leaves less than the bound of one core cycle, so these paths get two.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks fabric_clk]
-# Each tile chain leaves through a lockup latch that opens on the falling
-# edge, so scan_out changes half a cycle early. Nothing reads scan_out
-# outside shift mode, where the shift constraints time it at the test
-# clock. The hold check stays.
-set_false_path -setup -to [get_ports scan_out[*]]
+# Each node chain enters the first tile of its row straight from its
+# port. Inside the tile the scan input reaches only SI pins, which scan_en
+# deselects in this mode, but the tile's timing view serves both modes and
+# keeps the arc. The tile's equivalence proof, with scan_en held at 0 and
+# scan_in unread in its RTL, shows that no tile register depends on
+# scan_in here. The shift constraints time these paths at the test clock,
+# and the hold check stays.
+set_false_path -setup -from [get_ports scan_in[*]]
+# The last tile of each row reaches the first scan flop of its band from
+# a lockup latch up to 500 um away. That flop's SI pin is deselected in
+# this mode as well, and the node's equivalence proof with scan_en held at
+# 0 covers it.
+set_false_path -setup -through [get_pins {u_tile_03/scan_out* u_tile_07/scan_out* u_tile_11/scan_out* u_tile_15/scan_out*}]
 # A word is read across only once its synchronized pointer or level has
 # settled, so no hold check applies.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

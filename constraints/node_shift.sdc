@@ -59,11 +59,8 @@ set fabric_outside [at_mean_arrival fabric_clk]
 # The tester gets half a shift cycle on each side of the node.
 set_input_delay  {*}$core_outside -max 5000 [get_ports scan_in[*]]
 set_input_delay  {*}$core_outside -min    0 [get_ports scan_in[*]]
-# Every chain leaves its last tile through a lockup latch that opens on the
-# falling edge, so scan_out counts from that edge and the tester strobes
-# it half a shift cycle later.
-set_output_delay {*}$core_outside -clock_fall -max 5000 [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -clock_fall -min    0 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 5000 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min    0 [get_ports scan_out[*]]
 
 # Functional ports
 # They are held by the tester during shift and only reach the functional

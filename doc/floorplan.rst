@@ -97,14 +97,15 @@ tracks in each um of margin outside the supply straps, and global routing
 fills about 75 % of them, so a turn needs 11.8 um. The east margin is
 therefore 12 um.
 
-The links between tiles are driven by the tiles' own port buffers. Repair
-leaves the links of a row alone, because a buffer on them has no row to
-stand in and was placed far off in the strip, which overflowed global
-routing by 2,868 edges at the gap and the east margin. The turns are 110
-to 160 um long, and up to 330 of their 1,545 wires exceeded the 300 to
-320 ps slew limit of the tile pins once routed. The turn links are
-therefore handed back to repair after detailed routing, and their buffers
-stand at the east and west ends of the channels that the turns pass.
+The links between tiles, the turns included, are driven by the tiles' own
+link drivers and carry no buffer of the top. A buffer on a row link has
+no row to stand in, and the ones that repair placed far off in the strip
+overflowed global routing by 2,868 edges at the gap and the east margin.
+The turns are 110 to 160 um long, and a tile output driven by ``BUFx2``
+left 44 of their tile pins over the 315 ps slew limit once routed. Each
+tile therefore drives its 515 ring and chain outputs with ``BUFx6f``,
+about three times the drive, sized for the longest turn, and keeps it
+through repair. The cost is 37 um2 of cell area in each tile.
 
 4 Top strip
 ===========
@@ -251,23 +252,45 @@ balances on those wires in five steps.
 * A clock gate whose registers arrive more than half a tree level late is
   fed one level higher, and one that is early gets ``BUFx2`` delay cells in
   front of its clock pin.
-* A chain of ``BUFx2`` cells (``u_clk_delay_*``) between ``u_clk_top`` and
-  the register tree is set to the length at which the mean arrival at the
-  top's core registers equals the mean arrival at the tile pins plus the
-  tile's own latency. That latency is the clock tree path of the tile's
-  slow timing view.
+* A delay line between ``u_clk_top`` and the register tree brings the
+  mean arrival at the top's core registers to the mean arrival at the tile
+  pins plus the mean latency of the tile's registers, which the tile's
+  view stage reports for each corner. The line is made of ``BUFx12f``
+  cells 150 um apart up and down the strip (``u_clk_delay_*``), so that it
+  scales from the slow to the fast corner as the H-tree does, and ends in
+  ``BUFx2`` cells for the last step (``u_clk_delay_fine_*``). A chain of
+  abutted ``BUFx2`` cells was 2.5 times slower at the slow corner than at
+  the fast one, against 1.6 for the tile path, and left the top's
+  registers 65 to 80 ps ahead of the tiles' at the fast corner.
 * The SRAM clock pins, which were kept off the tree builder, each get a
   buffer of their own beside the nearest leaf driver of the register tree,
   fed from that driver's input. An SRAM whose pin arrives more than half a
-  level after the registers is fed one level higher.
+  level after the registers is fed one level higher, and one far ahead
+  gets delay cells.
 * A register on a port path that arrives more than 35 ps from the mean
   moves to a leaf within 40 um whose driver is nearer the mean, because
-  sign-off holds these registers within 50 ps of it.
+  sign-off holds these registers within 50 ps of it. A register more than
+  30 ps ahead of the mean gets delay cells in front of its clock pin.
 
-On global routes after these steps the tile pins spread by 14.9 ps at the
-slow corner and 16.5 ps at the fast one, and the top's core registers by
-58.5 ps around a mean of 786.5 ps, against 792.9 ps for the tile
-registers.
+Global routes read the H-tree up to 70 ps and the top's tree up to 50 ps
+slower than the extracted layout, and not by the same amount on every
+trunk, so the tile pins of run n11 spread by 29 ps once extracted. The
+ECO stage (``flow/node/eco.tcl``) therefore balances the routed node once
+more on extracted wires, in up to two rounds with incremental routing. It
+sizes the H-tree leaves so that their tile pins meet the mean, sets the
+number of fine cells that gives the smallest skew at the worse corner,
+and gives delay cells to any SRAM or register still more than 30 ps
+ahead of the mean. The extracted arrivals after it are given in the next
+table, from ``build/node/eco_clock.rpt`` of run n13.
+
+==================  ======  =================  =================
+Group               Pins    Slow (ps)          Fast (ps)
+==================  ======  =================  =================
+Tile pins           16      444.0 to 446.7     282.9 to 287.5
+Top core registers  6,188   716.2 to 771.7     388.3 to 421.8
+SRAM clock pins     10      714.3 to 758.1     387.1 to 407.3
+Tile registers      mean    735.3              443.8
+==================  ======  =================  =================
 
 ``fabric_clk`` has its own tree in the strip and no delay.
 
@@ -281,26 +304,37 @@ After the first global placement the 7,231 scan flops are cut into 16
 bands from south to north, one for each node chain, and each band is
 stitched in two strips that the chain runs up and down.
 
-Node chain 4r + i runs from ``scan_in[4r+i]`` through its band into
-``scan_in[i]`` of tile 4r, the first tile of array row r + 1, and on
-through the three other tiles of that row to ``scan_out[4r+i]``. The
-segments of a band are listed below.
+Node chain 4r + i runs from ``scan_in[4r+i]`` straight into ``scan_in[i]``
+of tile 4r, the first tile of array row r + 1, as the RTL wires it,
+through the four tiles of that row, and then through its band of the
+top's flops to ``scan_out[4r+i]``. The segments of a band are listed
+below.
 
 =====================  ============================================================
 Segment                Content
 =====================  ============================================================
-Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 10)
-Lockup latch           ``DLLx1`` on ``fabric_clk``, where fabric flops precede
-Core flops             the band's ``core_clk`` flops
-Lockup latch           ``DLLx1`` on ``core_clk``, ahead of the tile pin
+Core flops             the band's ``core_clk`` flops, after the row's last tile
+Lockup latch           ``DLLx1`` on ``core_clk``, where fabric flops follow
+Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 11)
 =====================  ============================================================
 
-Every band holds 451 or 452 flops. No segment ends on the first stage of
-a synchronizer (``*u_sync.stage[0]``, ``*plain_stage[0]``). The lockup
-latch ahead of the tile pin covers the clock skew between the top's
-branch and the tiles. ``scan_en`` gets its buffer tree from electrical
-repair. The layout constraints in ``constraints/node_flow.sdc`` leave it
-free, so that repair also fixes the hold of the shift paths.
+Every band holds 452 or 453 flops. The tile's scan output leaves through
+its own falling-edge lockup latch, so the band's first flop needs none.
+No segment ends on the first stage of a synchronizer
+(``*u_sync.stage[0]``, ``*plain_stage[0]``). The band's last flop drives
+the port buffer of ``scan_out``. ``scan_en`` gets its buffer tree from
+electrical repair. The layout constraints in ``constraints/node_flow.sdc``
+leave it free, so that repair also fixes the hold of the shift paths.
+
+Once the register trees are built, the flops of every segment are
+reordered so that flops on one leaf net of the tree follow each other,
+in the order of the leaves along the segment, and a lockup latch at the
+end of a segment moves to the leaf of its new last flop. A hop between
+two leaves sees the skew and the derated latency below their common
+buffer and needed hold padding, where a hop on one leaf needs none. The
+reorder cut the hops between leaves from 5,493 to 785 in the node and
+from 8,768 to 1,034 in a tile, and the hold buffers from 14,424 to 6,650
+in the node and from 6,203 to 3,429 in a tile (runs n07 and r18).
 
 10 Checks
 =========

@@ -190,6 +190,60 @@ if {$estimated ne ""} {
 # that they are read for sign-off.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) 1
+
+# Port reference
+# Read by the level's own sign-off, the SDC's mean arrival counts the
+# top's registers only, because the blocks are macros there. Flat, it would
+# also count every register inside the blocks, which arrive later at the
+# fast corner. A flat copy of the SDC therefore takes its port reference
+# from the top's registers alone, as the level's own constraints do.
+set flat_blocks [concat {*}[dict values $spef_instances]]
+proc at_top_mean_arrival {clock} {
+    # Latencies as {pin {corner time}}, from the helper that the tool has
+    set all {}
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        dict for {corner times} [::clock_arrival::sinks $clock] {
+            dict for {pin time} $times { dict set all $pin $corner $time }
+        }
+    } else {
+        set found [::clock_arrival::latencies]
+        if {[dict exists $found $clock]} { set all [dict get $found $clock] }
+    }
+    set pins {}
+    dict for {pin corners} $all {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach instance $::flat_blocks {
+            if {[string first "$instance/" $name] == 0} { set inside 1; break }
+        }
+        if {!$inside} { dict set pins $pin $corners }
+    }
+    if {![dict size $pins]} { check_fail "no register of the top reaches $clock" }
+    set means {}
+    dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend means $corner $time } }
+    set means [dict map {corner values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set off 0
+        dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts "port reference: [lindex $chosen 1], [llength $ranked] top registers of $clock"
+    return [list -clock $clock -reference_pin [lindex $chosen 2]]
+}
+if {[llength $flat_blocks]} {
+    set text [read [set channel [open $sdc]]]
+    close $channel
+    set count [regsub -all {\mat_mean_arrival\M} $text at_top_mean_arrival text]
+    set flat_sdc "/tmp/flat_[pid]_[file tail $sdc]"
+    set channel [open $flat_sdc w]
+    puts $channel "# Flat copy of $sdc, port reference from the top's registers\n"
+    puts -nonewline $channel [string map [list {[file dirname [info script]]} "\"[file dirname [file normalize $sdc]]\""] $text]
+    close $channel
+    puts "port reference: $count at_mean_arrival calls of $sdc take the top's registers"
+    set sdc $flat_sdc
+}
 if {[catch { read_sdc $sdc } error]} { check_fail "constraints not read: $error" }
 if {[llength [all_clocks]] == 0} { check_fail "$sdc defines no clock" }
 set_propagated_clock [all_clocks]

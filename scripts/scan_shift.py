@@ -18,8 +18,8 @@ SCRATCH = Path(os.environ.get("CHECK_SCRATCH", "/var/cache/stilbite/checks"))
 NAME = "scan_shift"
 
 LEVELS = {
-    "tile": {"top": "stilbite_tile", "chains": 4, "define": None},
-    "node": {"top": "stilbite_node", "chains": 16, "define": "SCAN_NODE"},
+    "tile": {"top": "stilbite_tile", "chains": 4, "define": None, "last": "latch"},
+    "node": {"top": "stilbite_node", "chains": 16, "define": "SCAN_NODE", "last": "flop"},
 }
 
 # Cells that pass a chain on unchanged or inverted
@@ -681,8 +681,8 @@ def main():
             trace = design.trace(top, f"scan_in[{chain}]")
             if trace["end"] != f"scan_out[{chain}]":
                 raise CheckError(f"scan_in[{chain}] arrives at {trace['end']}")
-            if trace["last"] != "latch":
-                raise CheckError(f"chain {chain} does not end on a lockup latch")
+            if trace["last"] != setup["last"]:
+                raise CheckError(f"chain {chain} ends on a {trace['last']}, not on a {setup['last']}")
             if trace["flops"] == 0:
                 raise CheckError(f"chain {chain} holds no flop")
             traces.append(trace)

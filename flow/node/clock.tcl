@@ -2,7 +2,16 @@
 # clock.tcl  Clock arrivals, SRAM clock pins and the top branch delay
 # ==========================================================================
 
-set node_delay_cell    BUFx2_ASAP7_75t_R
+# The top branch delay is a line of buffers with wire between them, which
+# scales from the slow to the fast corner as the H-tree and the tile's
+# tree do. A chain of abutted BUFx2 cells was 2.5 times slower at the slow
+# corner than at the fast one, against 1.6 for the tile path, and left the
+# top's registers 65 ps ahead of the tiles' at the fast corner (run n07),
+# and BUFx4f cells 40 um apart 78 ps (run n08). Hops as long as the
+# H-tree's trunks make the line scale as the H-tree does.
+set node_delay_cell    BUFx12f_ASAP7_75t_R
+set node_delay_hop     150.0
+set node_gate_delay_cell BUFx2_ASAP7_75t_R
 set node_trim_cells    {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
                         BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # Parasitics of the measurements: placement until the first global route
@@ -76,11 +85,41 @@ proc node_arrivals {pins scene {clock core_clk}} {
 # --------------------------------------------------------------------------
 # Tile latency
 # --------------------------------------------------------------------------
-# The tile's views give the latency of its own tree as clock tree path
-# arcs on core_clk. Before the views exist, NODE_TILE_LATENCY_PS stands in.
-proc node_tile_latency {} {
+# The tile's view stage reports the mean latency of its registers for each
+# corner beside the view. Without that report the clock tree path arcs of
+# the views stand in, which give the shortest path only, and before the
+# views exist NODE_TILE_LATENCY_PS does.
+# Shortest and longest latency of the tile's registers at one corner, from
+# the view stage's report, or the mean for both without it
+proc node_tile_latency_range {scene} {
+  foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
+    set report [file join [file dirname $lib] clock_latency_$scene.rpt]
+    if {[file exists $report]} {
+      set text [read [set channel [open $report]]]
+      close $channel
+      if {[regexp -line {^min_ps\s+([-0-9.]+)} $text -> low] && [regexp -line {^max_ps\s+([-0-9.]+)} $text -> high]} {
+        return [list $low $high]
+      }
+    }
+  }
+  set latency [node_tile_latency $scene]
+  list $latency $latency
+}
+
+proc node_tile_latency {{scene slow}} {
+  foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
+    set report [file join [file dirname $lib] clock_latency_$scene.rpt]
+    if {[file exists $report]} {
+      set text [read [set channel [open $report]]]
+      close $channel
+      if {[regexp -line {^mean_ps\s+([-0-9.]+)} $text -> latency]} {
+        puts [format "clock: tile latency %.1f ps at the %s corner, mean over its registers" $latency $scene]
+        return $latency
+      }
+    }
+  }
   set values {}
-  foreach lib $::tile_libs {
+  foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
     set text [read [set channel [open $lib]]]
     close $channel
     foreach {match kind body} [regexp -all -inline {timing_type\s*:\s*"?(max|min)_clock_tree_path"?\s*;(.*?)\}\s*\}} $text] {
@@ -94,7 +133,7 @@ proc node_tile_latency {} {
   }
   if {[llength $values]} {
     set latency [lindex [node_stats $values] 3]
-    puts [format "clock: tile latency %.1f ps from its timing views" $latency]
+    puts [format "clock: tile latency %.1f ps at the %s corner from its timing views" $latency $scene]
     return $latency
   }
   set latency [expr {[info exists ::env(NODE_TILE_LATENCY_PS)] ? $::env(NODE_TILE_LATENCY_PS) : 180.0}]
@@ -183,6 +222,12 @@ proc node_level_srams {{rounds 2}} {
         }
         incr moved
         puts [format "clock: %s %.1f ps after the registers, fed one level higher" [$sram getName] [expr {$arrival - $mean}]]
+      } elseif {$mean - $arrival > $::node_delay_step} {
+        # An SRAM that a move left far ahead counts against the node's skew
+        set count [expr {round(($mean - $arrival) / $::node_delay_step) - 1}]
+        node_clock_edit { node_delay_pin [node_input_iterm $buffer] $count }
+        incr moved
+        puts [format "clock: %s %.1f ps ahead of the registers, %d delay cells" [$sram getName] [expr {$mean - $arrival}] $count]
       }
     }
     if {!$moved} {
@@ -259,7 +304,7 @@ proc node_leaf_nets {root} {
 # --------------------------------------------------------------------------
 # Top branch delay
 # --------------------------------------------------------------------------
-proc node_set_delay_chain {count} {
+proc node_set_delay_chain {count {fine 0}} {
   set block [ord::get_db_block]
   set top [$block findInst u_clk_top]
   set branch [$block findNet u_clk_top_out]
@@ -279,19 +324,76 @@ proc node_set_delay_chain {count} {
   $output disconnect
   lassign [$top getLocation] x y
   set previous $branch
-  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::node_delay_cell] ${::node_delay_prefix}_$index]
-    set net [odb::dbNet_create $block ${::node_delay_prefix}_${index}_in]
+
+  # Fine cells abut the register tree's root, and the line runs up and
+  # down the strip's logic column ahead of them
+  set hop [node_dbu $::node_delay_hop]
+  set die [$block getDieArea]
+  set up [expr {$y + $hop < [$die yMax] - $hop}]
+  set cells {}
+  for {set index 0} {$index < $fine} {incr index} {
+    lappend cells [list fine_$index $::node_gate_delay_cell 0]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend cells [list $index $::node_delay_cell [expr {$index % 2 ? 0 : ($up ? $hop : -$hop)}]]
+  }
+  foreach cell $cells {
+    lassign $cell suffix master offset
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::node_delay_prefix}_$suffix]
+    set net [odb::dbNet_create $block ${::node_delay_prefix}_${suffix}_in]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $previous
     [$inst findITerm A] connect $net
-    $inst setLocation $x $y
+    $inst setLocation $x [expr {$y + $offset}]
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
     set previous $net
   }
   $output connect $previous
   $top setDoNotTouch 1
+}
+
+# Adds or takes out fine cells at the register tree's end of the top
+# branch, leaving the line in place
+proc node_adjust_fine {delta} {
+  set block [ord::get_db_block]
+  set branch [$block findNet u_clk_top_out]
+  for {set step 0} {$step < abs($delta)} {incr step} {
+    set driver [node_driver $branch]
+    if {$delta < 0} {
+      if {![string match ${::node_delay_prefix}_fine_* [$driver getName]]} {
+        return
+      }
+      set input [node_input_net $driver]
+      set feed [node_driver $input]
+      $feed setDoNotTouch 0
+      $driver setDoNotTouch 0
+      odb::dbInst_destroy $driver
+      [lindex [lmap iterm [$feed getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] disconnect
+      odb::dbNet_destroy $input
+      [lindex [lmap iterm [$feed getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isInputSignal]} continue; set iterm }] 0] connect $branch
+      $feed setDoNotTouch 1
+    } else {
+      $driver setDoNotTouch 0
+      set index 0
+      while {[$block findInst ${::node_delay_prefix}_fine_$index] ne "NULL" && [$block findInst ${::node_delay_prefix}_fine_$index] ne ""} {
+        incr index
+      }
+      set name ${::node_delay_prefix}_fine_$index
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::node_gate_delay_cell] $name]
+      set net [odb::dbNet_create $block ${name}_in]
+      $net setSigType CLOCK
+      [lindex [lmap iterm [$driver getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] disconnect
+      [lindex [lmap iterm [$driver getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isInputSignal]} continue; set iterm }] 0] connect $net
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $branch
+      lassign [$driver getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      $driver setDoNotTouch 1
+    }
+  }
 }
 
 proc node_top_mean {scene} {
@@ -302,32 +404,60 @@ proc node_tile_mean {scene} {
   lindex [node_stats [node_arrivals [node_tile_clock_pins] $scene]] 3
 }
 
-# Adds buffers behind u_clk_top until the mean arrival at the top's core
-# registers matches the tile pins plus the tile's own latency, at the slow
-# corner. The step of one buffer is measured, not assumed.
+# Adds line buffers behind u_clk_top until the mean arrival at the top's
+# core registers comes just short of the tile pins plus the tile's own
+# latency, at the slow corner, and closes the rest with fine cells. The
+# step of each kind is measured, not assumed.
+proc node_delay_counts {} {
+  set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  set fine [llength [lsearch -all -glob $names ${::node_delay_prefix}_fine_*]]
+  list [expr {[llength [lsearch -all -glob $names ${::node_delay_prefix}_*]] - $fine}] $fine
+}
+
 proc node_delay_top_branch {tile_latency} {
   node_estimate
   set target [expr {[node_tile_mean slow] + $tile_latency}]
+  lassign [node_delay_counts] count fine
+  node_clock_edit { node_set_delay_chain $count 0 }
+  node_estimate
   set start [node_top_mean slow]
-  puts [format "clock: top registers at %.1f ps, target %.1f ps" $start $target]
-  set count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] ${::node_delay_prefix}_*]]
-  set trial [expr {$count + ($count >= 4 ? -4 : 4)}]
-  node_clock_edit { node_set_delay_chain $trial }
+  puts [format "clock: top registers at %.1f ps with %d line buffers, target %.1f ps" $start $count $target]
+
+  # Line
+  set trial [expr {$count + ($count >= 2 ? -2 : 2)}]
+  node_clock_edit { node_set_delay_chain $trial 0 }
   node_estimate
   set step [expr {([node_top_mean slow] - $start) / ($trial - $count)}]
-  set count [expr {max(0, $trial + round(($target - [node_top_mean slow]) / $step))}]
-  for {set round 0} {$round < 3} {incr round} {
-    node_clock_edit { node_set_delay_chain $count }
+  set count [expr {max(0, $trial + int(floor(($target - [node_top_mean slow]) / $step)))}]
+  node_clock_edit { node_set_delay_chain $count 0 }
+  node_estimate
+  set reached [node_top_mean slow]
+  if {$reached > $target && $count > 0} {
+    incr count -1
+    node_clock_edit { node_set_delay_chain $count 0 }
     node_estimate
     set reached [node_top_mean slow]
-    set miss [expr {$target - $reached}]
-    puts [format "clock: %d delay buffers, step %.1f ps, top registers at %.1f ps, %.1f ps short" $count $step $reached $miss]
-    if {abs($miss) <= $step / 2} {
+  }
+  puts [format "clock: %d line buffers, step %.1f ps, top registers at %.1f ps" $count $step $reached]
+
+  # Fine cells
+  set fine_step $::node_delay_step
+  set fine [expr {max(0, round(($target - $reached) / $fine_step))}]
+  for {set round 0} {$round < 3} {incr round} {
+    node_clock_edit { node_set_delay_chain $count $fine }
+    node_estimate
+    set now [node_top_mean slow]
+    if {$fine > 0} {
+      set fine_step [expr {max(5.0, ($now - $reached) / $fine)}]
+    }
+    set miss [expr {$target - $now}]
+    puts [format "clock: %d fine cells, step %.1f ps, top registers at %.1f ps, %.1f ps short" $fine $fine_step $now $miss]
+    if {abs($miss) <= $fine_step / 2} {
       break
     }
-    set count [expr {max(0, $count + round($miss / $step))}]
+    set fine [expr {max(0, $fine + round($miss / $fine_step))}]
   }
-  return $count
+  return [list $count $fine]
 }
 
 # --------------------------------------------------------------------------
@@ -351,7 +481,7 @@ proc node_clock_report {file tile_latency} {
       lassign [node_stats $values] count low high mean
       puts $report [format "%-26s %-5s %6d %9.1f %9.1f %9.1f %8.1f" $name $scene $count $low $high $mean [expr {$high - $low}]]
     }
-    set tile_regs [expr {[node_tile_mean $scene] + $tile_latency}]
+    set tile_regs [expr {[node_tile_mean $scene] + ($scene eq "slow" ? $tile_latency : [node_tile_latency $scene])}]
     puts $report [format "%-26s %-5s %6s %9s %9s %9.1f" tile_regs_estimate $scene - - - $tile_regs]
   }
   close $report
@@ -437,7 +567,7 @@ proc node_gate_registers {gate} {
   return $pins
 }
 
-proc node_level_gates {{rounds 2}} {
+proc node_level_gates {{rounds 3}} {
   set block [ord::get_db_block]
   set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -464,12 +594,16 @@ proc node_level_gates {{rounds 2}} {
       set parent_pin [get_pins [$parent getName]/[[[node_input_iterm $parent] getMTerm] getName]]
       set level [expr {[node_arrival [get_pins [$gate getName]/CLK] slow $clock] - [node_arrival $parent_pin slow $clock]}]
       if {$late > $level / 2} {
+        # One level up overshoots by the rest of the level, which delay
+        # cells take back
+        set count [expr {round(($level - $late) / $::node_delay_step)}]
         node_clock_edit {
           $clock_pin disconnect
           $clock_pin connect [node_input_net $parent]
+          if {$count > 0} { node_delay_pin $clock_pin $count }
         }
         incr moved
-        puts [format "clock: %s %.1f ps late, fed one level higher" [$gate getName] $late]
+        puts [format "clock: %s %.1f ps late, fed one level higher with %d delay cells" [$gate getName] $late $count]
       } elseif {$late < -$::node_delay_step / 2} {
         set count [expr {round(-$late / $::node_delay_step)}]
         node_clock_edit { node_delay_pin $clock_pin $count }
@@ -509,7 +643,10 @@ proc node_delay_pin {iterm count} {
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
     set name "u_clk_gate_delay_[incr ::node_gate_delays]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::node_delay_cell] $name]
+    while {[$block findInst $name] ne "NULL" && [$block findInst $name] ne ""} {
+      set name "u_clk_gate_delay_[incr ::node_gate_delays]"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::node_gate_delay_cell] $name]
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -589,3 +726,37 @@ proc node_level_port_registers {limit {reach 40.0}} {
   }
   return $moved
 }
+
+# --------------------------------------------------------------------------
+# Early registers
+# --------------------------------------------------------------------------
+# A few registers far from the strip, such as the tile reset tree in the
+# channels, hang on long branches that the tree builder balanced on its
+# own estimate, and arrived up to 110 ps ahead of the mean once routed
+# (run n09). Each register ahead of the mean by more than the limit gets
+# delay cells in front of its own clock pin.
+proc node_level_early_registers {limit} {
+  set block [ord::get_db_block]
+  set mean [node_top_mean slow]
+  set early {}
+  foreach pin [node_register_pins core_clk] {
+    set arrival [node_arrival $pin slow]
+    if {$arrival eq "" || $mean - $arrival <= $limit} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set count [expr {round(($mean - $arrival) / $::node_delay_step)}]
+    lappend early [list $inst $count]
+    puts [format "clock: %s %.1f ps ahead of the mean, %d delay cells" [$inst getName] [expr {$mean - $arrival}] $count]
+  }
+  if {[llength $early]} {
+    node_clock_edit {
+      foreach item $early {
+        lassign $item inst count
+        node_delay_pin [$inst findITerm CLK] $count
+      }
+    }
+  }
+  return [llength $early]
+}
+

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] ../common/load.tcl]
 source $root/flow/node/views.tcl
 source $root/flow/node/geometry.tcl
 source $root/flow/node/clock.tcl
+source $root/flow/common/scan.tcl
+source $root/flow/node/scan.tcl
 
 node_load_corners
 read_db $build/place.odb
@@ -44,6 +46,9 @@ set max_skew 20
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew $max_skew -apply_ndr none
+
+# Chains follow the leaves of the register trees
+scan_reorder_by_leaf $node_scan_sync_first
 
 # --------------------------------------------------------------------------
 # Tile tree
@@ -102,6 +107,7 @@ node_level_srams 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 node_level_port_registers 35.0
+node_level_early_registers 30.0
 node_estimate
 node_clock_report $build/cts_clock_routed.rpt $tile_latency
 

@@ -7,7 +7,7 @@ source $root/flow/node/views.tcl
 
 set ::clock_tree_built 1
 node_load_corners
-read_db $build/route.odb
+read_db $build/eco.odb
 load_constraints
 set_propagated_clock [all_clocks]
 

@@ -39,24 +39,8 @@ global_connect
 # --------------------------------------------------------------------------
 # Timing repair on extracted wires
 # --------------------------------------------------------------------------
-# The turns between tile rows run 110 to 160 um, and the tile's port
-# drivers leave up to half of them over the slew limit once routed. The
-# turn links are handed back to repair, whose buffers land at the ends of
-# the channels that the turns pass. Handing back only the links over the
-# limit left 130 of them over it, because repair stopped for too little
-# gain once each had a first buffer.
-set turns 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isDoNotTouch]} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[node_um [expr {max([$box dx], [$box dy])}]] > 50.0} {
-    $net setDoNotTouch 0
-    incr turns
-  }
-}
-puts "route: $turns turn links handed to repair"
+# The links between tiles, turns included, stay with the tiles' own link
+# drivers and are not buffered.
 # Sign-off found one hold miss of 0.4 ps on a scan hop after a repair to 0,
 # so routed hold is repaired to 5 ps.
 repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::asap7_rcx_rules]

@@ -141,13 +141,13 @@ proc node_scan_latch {name after clock_net} {
   return $latch
 }
 
-# Each of the 16 node chains runs from its scan_in port through a share of
-# the top's flops into chain i of the first tile of its array row. The
-# shares are bands of the strip from south to north, in the order of the
-# tile rows. Fabric flops lead a share and hand over to the core flops
-# through a lockup latch on fabric_clk, and every share ends in a lockup
-# latch on the clock of its last flop, because the tile registers hang on
-# another branch of the tree.
+# Each of the 16 node chains runs from its scan_in port through chain i of
+# the four tiles of its array row, as the RTL wires it, and then through a
+# share of the top's flops to its scan_out port. The shares are bands of
+# the strip from south to north, in the order of the tile rows. The tile's
+# scan output leaves through its own falling-edge lockup latch, so the
+# first top flop needs none. Core flops lead a share and hand over to the
+# fabric flops through a lockup latch on core_clk.
 proc node_scan_stitch {{strips 2}} {
   set block [ord::get_db_block]
   set domain [node_scan_domains]
@@ -170,10 +170,26 @@ proc node_scan_stitch {{strips 2}} {
   foreach band [scan_slices [lsort -integer -index 1 $flops] $::node_scan_chains] {
     set row [expr {$chain / $::node_scan_tile_chains}]
     set lane [expr {$chain % $::node_scan_tile_chains}]
-    set tile [lindex $tiles [expr {$row * $::node_scan_tile_chains}]]
-    set tile_pin [$tile findITerm "scan_in\[$lane\]"]
+    set tile [lindex $tiles [expr {$row * $::node_scan_tile_chains + $::node_scan_tile_chains - 1}]]
+    set tile_pin [$tile findITerm "scan_out\[$lane\]"]
     set previous [$tile_pin getNet]
-    $tile_pin disconnect
+
+    # The port keeps its own buffer, which now takes the last top flop
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+    }
+    set buffer_input ""
+    if {$port_buffer ne ""} {
+      foreach iterm [$port_buffer getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $previous} { set buffer_input $iterm }
+      }
+    }
+    if {$buffer_input eq ""} {
+      error "scan: [$tile getName]/scan_out\[$lane\] does not reach scan_out\[$chain\] through one port buffer"
+    }
+    $buffer_input disconnect
 
     set groups {}
     foreach clock $::node_scan_clocks {
@@ -185,13 +201,18 @@ proc node_scan_stitch {{strips 2}} {
         lappend groups $clock $members
       }
     }
-    # fabric_clk first, so a share changes domain at most once
-    set groups [lreverse [lmap {clock members} $groups { list $clock $members }]]
 
     set count 0
     set latches 0
-    foreach group $groups {
-      lassign $group clock members
+    set last ""
+    foreach {clock members} $groups {
+      if {$last ne ""} {
+        set latch [node_scan_latch "scan_lockup_${chain}_$latches" $last [[$last findITerm CLK] getNet]]
+        [$latch findITerm D] connect $previous
+        set previous [odb::dbNet_create $block "scan_chain${chain}_lockup_$latches"]
+        [$latch findITerm Q] connect $previous
+        incr latches
+      }
       set order [node_scan_order $members $strips]
       foreach inst $order {
         set si [$inst findITerm SI]
@@ -208,19 +229,15 @@ proc node_scan_stitch {{strips 2}} {
         incr count
       }
       set last [lindex $order end]
-      set latch [node_scan_latch "scan_lockup_${chain}_$latches" $last [[$last findITerm CLK] getNet]]
-      [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block "scan_chain${chain}_lockup_$latches"]
-      [$latch findITerm Q] connect $previous
-      incr latches
     }
-    $tile_pin connect $previous
+
+    $buffer_input connect $previous
     lappend report [list $chain $count $latches [$tile getName]]
     incr chain
   }
   foreach entry $report {
     lassign $entry chain count latches tile
-    puts "scan: chain $chain has $count top flops and $latches lockup latches before $tile"
+    puts "scan: chain $chain has $count top flops and $latches lockup latches after $tile"
   }
   return $report
 }

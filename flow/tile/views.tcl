@@ -17,3 +17,26 @@ read_spef $build/final.spef
 write_timing_model -library_name stilbite_tile_$corner -cell_name stilbite_tile \
     $build/stilbite_tile_$corner.lib.new
 file rename -force $build/stilbite_tile_$corner.lib.new $build/stilbite_tile_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Register latency
+# ----------------------------------------------------------------------------
+# The view's clock tree path is the shortest one to a register. The node
+# balances its own registers against the mean, which this report gives,
+# from the clock pin to the registers, without derates.
+unset_timing_derate
+set latencies {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set at [string first "(core_clk ^) r " $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
+        lappend latencies [expr {($early + $late) / 2}]
+    }
+}
+if {![llength $latencies]} { error "views: no register latency measured" }
+set report [open $build/clock_latency_$corner.rpt w]
+puts $report [format "registers     %d" [llength $latencies]]
+puts $report [format "min_ps        %.1f" [tcl::mathfunc::min {*}$latencies]]
+puts $report [format "max_ps        %.1f" [tcl::mathfunc::max {*}$latencies]]
+puts $report [format "mean_ps       %.1f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+close $report

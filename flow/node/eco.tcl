@@ -1,0 +1,210 @@
+# ==========================================================================
+# eco.tcl  Clock balance on the routed node with incremental routing
+# ==========================================================================
+
+source [file join [file dirname [info script]] ../common/load.tcl]
+source $root/flow/node/views.tcl
+source $root/flow/node/geometry.tcl
+source $root/flow/node/clock.tcl
+
+set ::clock_tree_built 1
+node_load_corners
+read_db $build/route.odb
+load_constraints
+set_propagated_clock [all_clocks]
+
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# The clock stage balances on global routes, which read the H-tree up to
+# 70 ps and the top's tree up to 50 ps slower than the extracted layout,
+# and not by the same amount on every trunk (run n11). This stage measures
+# the routed node on extracted wires and balances it again: the H-tree
+# leaves are sized so that the tile pins meet their mean, the fine cells of
+# the top branch set the top's registers to the tile registers, and an SRAM
+# or register that stays far ahead of the mean gets delay cells of its own.
+# A change of size is judged by the placement estimate of its effect.
+set rounds 2
+set limit  30.0
+set tile_latency [node_tile_latency slow]
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc leaf_sizes {target} {
+  set block [ord::get_db_block]
+  set extracted {}
+  set leaves [lmap inst [$block getInsts] {
+    if {![string match u_clk_leaf_* [$inst getName]]} continue
+    set inst
+  }]
+  foreach leaf $leaves { dict set extracted [$leaf getName] [node_leaf_mean $leaf slow] }
+  estimate_parasitics -placement
+  set sizes {}
+  foreach leaf $leaves {
+    set current [[$leaf getMaster] getName]
+    set base [node_leaf_mean $leaf slow]
+    set best $current
+    set best_miss [expr {abs([dict get $extracted [$leaf getName]] - $target)}]
+    foreach cell $::node_trim_cells {
+      if {$cell eq $current} continue
+      node_swap $leaf $cell
+      set predicted [expr {[dict get $extracted [$leaf getName]] + [node_leaf_mean $leaf slow] - $base}]
+      if {abs($predicted - $target) < $best_miss - 2.0} {
+        set best $cell
+        set best_miss [expr {abs($predicted - $target)}]
+      }
+      node_swap $leaf $current
+    }
+    if {$best ne $current} {
+      lappend sizes $leaf $best
+      puts [format "eco: %s at %.1f ps, %s for %s" [$leaf getName] [dict get $extracted [$leaf getName]] $best $current]
+    }
+  }
+  return $sizes
+}
+
+for {set round 0} {$round < $rounds} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::asap7_rcx_rules
+  set pins_mean [node_tile_mean slow]
+  set target [expr {$pins_mean + $tile_latency}]
+  set top [node_top_mean slow]
+  lassign [node_delay_counts] count fine
+  # The fine cells move the top's registers and SRAMs by about 25 ps at the
+  # slow corner and 11 ps at the fast one, and the tiles' registers stay.
+  # The count is the one that gives the smallest skew at the worse corner.
+  set spans {}
+  foreach scene {slow fast} {
+    set top_pins [concat [node_register_pins core_clk] [lmap sram [node_srams] { get_pins [$sram getName]/clk }]]
+    lassign [node_stats [node_arrivals $top_pins $scene]] n top_low top_high
+    lassign [node_stats [node_arrivals [node_tile_clock_pins] $scene]] n pin_low pin_high
+    lassign [node_tile_latency_range $scene] latency_low latency_high
+    dict set spans $scene [list $top_low $top_high [expr {$pin_low + $latency_low}] [expr {$pin_high + $latency_high}]]
+  }
+  set steps {slow 25.0 fast 11.0}
+  set shift 0
+  set best 1e9
+  for {set trial [expr {-$fine}]} {$trial <= 4} {incr trial} {
+    set worst 0.0
+    dict for {scene span} $spans {
+      lassign $span top_low top_high tile_low tile_high
+      set offset [expr {$trial * [dict get $steps $scene]}]
+      set skew [expr {max($top_high + $offset, $tile_high) - min($top_low + $offset, $tile_low)}]
+      set worst [expr {max($worst, $skew)}]
+    }
+    if {$worst < $best - 1.0} {
+      set best $worst
+      set shift $trial
+    }
+  }
+  set moved [expr {$top + $shift * $::node_delay_step}]
+  puts [format "eco: spans %s, %+d fine cells for %.1f ps at the worse corner" $spans $shift $best]
+  puts [format "eco: round %d, tile pins at %.1f ps, tile registers at %.1f ps, top registers at %.1f ps, %d fine cells %+d" \
+    $round $pins_mean $target $top $fine $shift]
+
+  # Registers and SRAMs ahead of the mean
+  set early {}
+  foreach pin [node_register_pins core_clk] {
+    set arrival [node_arrival $pin slow]
+    if {$arrival ne "" && $moved - ($arrival + $shift * $::node_delay_step) > $limit} {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      lappend early [list [$inst findITerm CLK] [expr {round(($moved - $arrival - $shift * $::node_delay_step) / $::node_delay_step)}]]
+      puts [format "eco: %s %.1f ps ahead of the mean" [$inst getName] [expr {$moved - $arrival - $shift * $::node_delay_step}]]
+    }
+  }
+  foreach sram [node_srams] {
+    set arrival [node_arrival [get_pins [$sram getName]/clk] slow]
+    set buffer [node_driver [[$sram findITerm clk] getNet]]
+    if {$arrival ne "" && $buffer ne "" && $moved - ($arrival + $shift * $::node_delay_step) > $limit} {
+      lappend early [list [node_input_iterm $buffer] [expr {round(($moved - $arrival - $shift * $::node_delay_step) / $::node_delay_step)}]]
+      puts [format "eco: %s %.1f ps ahead of the mean" [$sram getName] [expr {$moved - $arrival - $shift * $::node_delay_step}]]
+    }
+  }
+
+  set sizes [leaf_sizes $pins_mean]
+  if {$shift == 0 && ![llength $early] && ![llength $sizes]} {
+    puts "eco: round $round, nothing to change"
+    break
+  }
+
+  # Apply, legalize the new and resized cells, and route what changed
+  set before [net_signatures]
+  set existing {}
+  foreach inst [$block getInsts] { dict set existing [$inst getName] [[$inst getMaster] getName] }
+  remove_fillers
+  global_route -start_incremental
+  node_adjust_fine $shift
+  foreach item $early {
+    lassign $item iterm cells
+    node_delay_pin $iterm $cells
+  }
+  set resized {}
+  foreach {leaf cell} $sizes {
+    node_swap $leaf $cell
+    lappend resized [$leaf getName]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set after [net_signatures]
+  set touched {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend touched $name }
+  }
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne "" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: round $round, [llength $early] pins delayed, [llength $resized] leaves resized, [llength [lsort -unique $touched]] nets routed again"
+  global_route -end_incremental
+  filler_placement [lsearch -all -inline $::asap7_fill_cells FILLER*]
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
+
+# --------------------------------------------------------------------------
+# Routed database and reports
+# --------------------------------------------------------------------------
+check_antennas -report_file $build/eco_antenna.rpt
+write_db  $build/eco.odb
+write_def $build/eco.def
+
+extract_parasitics -for_timing -ext_model_file $::asap7_rcx_rules
+node_clock_report $build/eco_clock.rpt $tile_latency
+set report [open $build/eco.rpt w]
+foreach corner {slow fast} {
+  puts $report [format "%-5s wns_ps      %.1f" $corner [worst_slack -max -corner $corner]]
+  puts $report [format "%-5s hold_wns_ps %.1f" $corner [worst_slack -min -corner $corner]]
+}
+close $report
