@@ -80,8 +80,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=1 +start=together",
+      "+test=resets +seed=2 +start=core_first",
+      "+test=aborts +seed=10 +start=fabric_first",
       "+test=credits +seed=1",
       "+test=late_load +seed=4",
       "+test=next_frame +seed=5",

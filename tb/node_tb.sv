@@ -20,6 +20,10 @@ module node_tb;
   localparam int     RESET_SETTLE  = 8;
   localparam int     FABRIC_SETTLE = 6;
   localparam int     CREDIT_WINDOW = 4;
+  localparam int     LEVEL_DELAY   = 3;
+  localparam int     ABORT_CYCLES  = 4;
+  localparam int     HOLD_LIMIT    = 64;
+  localparam int     SWEEP_POINTS  = 12;
   localparam int     STALL_LIMIT   = 6000;
   localparam int     ERROR_LINES   = 12;
   localparam longint RUN_CYCLES    = 30000;
@@ -28,11 +32,16 @@ module node_tb;
   localparam int     POP_RANDOM    = 1;
   localparam int     POP_FROZEN    = 2;
 
+  localparam int     LEAVE_UPSTREAM   = 0;
+  localparam int     LEAVE_NODE       = 1;
+  localparam int     LEAVE_DOWNSTREAM = 2;
+
   // ==========================================================================
   // Run control
   // ==========================================================================
 
   string  test_name;
+  string  start_mode;
   string  case_root;
   int     seed;
   real    period_ns;
@@ -443,12 +452,17 @@ module node_tb;
   int           prior_gap_left    = 0;
   int           prior_watch       = -1;
   longint       prior_watch_cycle = 0;
+  bit           prior_withdraw    = 1'b0;
+  longint       prior_withdrawn   = -100;
   logic         prior_valid_next  = 1'b0;
   logic [127:0] prior_data_next   = '0;
   logic         prior_last_next   = 1'b0;
 
+  // The controller resets the priors source after an abort
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || prior_withdraw) begin
+      if (prior_withdraw) prior_withdrawn = cycle;
+      prior_withdraw   = 1'b0;
       prior_valid_next = 1'b0;
       prior_gap_left   = 0;
     end else begin
@@ -502,8 +516,20 @@ module node_tb;
   logic         us_valid_next  = 1'b0;
   logic [255:0] us_data_next   = '0;
   logic         us_up_next     = 1'b0;
+  bit           us_link        = 1'b0;
+  longint       credit_total   = 0;
+  longint       credit_mark    = 0;
 
   always @(posedge core_clk) begin
+    // Credits since the link last came up, for the issue count
+    if (chain_in_sender_up === 1'b1 && chain_in_receiver_up === 1'b1) begin
+      if (!us_link) credit_mark = credit_total;
+      if (chain_in_credit === 1'b1) credit_total++;
+      us_link = 1'b1;
+    end else begin
+      us_link = 1'b0;
+    end
+
     us_down_cycles = chain_in_sender_up ? 0 : us_down_cycles + 1;
     if (checks_on && chain_in_credit === 1'b1 && (chain_in_receiver_up !== 1'b1 || us_down_cycles > CREDIT_WINDOW))
       error($sformatf("chain_in_credit pulse with chain_in_receiver_up %b and chain_in_sender_up low for %0d cycles",
@@ -565,6 +591,8 @@ module node_tb;
   bit     out_check         = 1'b0;
   int     out_next          = 0;
   int     out_limit         = 0;
+  bit     out_abandoned     = 1'b0;
+  longint out_grace_end     = 0;
 
   function automatic bit ds_pop_now();
     case (ds_mode)
@@ -606,7 +634,10 @@ module node_tb;
         ds_occupancy++;
         if (ds_occupancy > LINK_CREDITS) error("downstream FIFO overflow");
       end
-      if (out_check) begin
+      if (out_abandoned) begin
+        if (cycle > out_grace_end)
+          error($sformatf("chain_out word %h of the abandoned frame after the node left it", chain_out_data));
+      end else if (out_check) begin
         if (out_next >= out_limit) begin
           error($sformatf("chain_out word beyond the %0d expected words of case %s: %h", out_limit, case_name, chain_out_data));
         end else begin
@@ -625,7 +656,12 @@ module node_tb;
     end else begin
       ds_down_cycles = 0;
     end
-    if (chain_out_sender_up !== 1'b1) ds_outstanding = 0;
+    // A fall of chain_out_sender_up makes the downstream node abandon its
+    // frame, which flushes its FIFO.
+    if (chain_out_sender_up !== 1'b1) begin
+      ds_outstanding = 0;
+      ds_occupancy = 0;
+    end
 
     // Pop, then restart, so a pop in the restart cycle is counted once
     if (ds_occupancy > 0 && ds_pop_now()) begin
@@ -696,14 +732,79 @@ module node_tb;
                       prior_tready, chain_out_valid, chain_in_credit, chain_in_receiver_up, chain_out_sender_up, status_error));
   end
 
-  // Link levels high while the core is out of reset
-  int core_high_cycles = 0;
+  // Link levels high while the core is out of reset, except for the drop
+  // that a neighbour's fall causes on the far side
+  int     core_high_cycles  = 0;
+  bit     abort_checks      = 1'b0;
+  logic   upstream_seen     = 1'b0;
+  logic   downstream_seen   = 1'b0;
+  longint upstream_fall     = -1000;
+  longint downstream_fall   = -1000;
+  bit     out_drop_due      = 1'b0;
+  bit     in_drop_due       = 1'b0;
+  longint out_low_since     = -1;
+  longint in_low_since      = -1;
+
+  function automatic void measure_hold(string name, logic level, ref longint low_since);
+    int length;
+    if (level !== 1'b1) begin
+      if (low_since < 0) low_since = cycle;
+      return;
+    end
+    if (low_since < 0) return;
+    length = int'(cycle - low_since);
+    low_since = -1;
+    if (length != ABORT_CYCLES)
+      error($sformatf("%s low for %0d cycles after a neighbour left, expected %0d", name, length, ABORT_CYCLES));
+  endfunction
 
   always @(posedge core_clk) begin
     core_high_cycles = core_rst_n ? core_high_cycles + 1 : 0;
-    if (checks_on && core_high_cycles > 20 && {chain_in_receiver_up, chain_out_sender_up} !== 2'b11)
-      error($sformatf("chain_in_receiver_up %b chain_out_sender_up %b with the core out of reset",
-                      chain_in_receiver_up, chain_out_sender_up));
+
+    if (upstream_seen === 1'b1 && chain_in_sender_up !== 1'b1) begin
+      upstream_fall = cycle;
+      out_drop_due  = abort_checks && core_high_cycles > 20;
+    end
+    if (downstream_seen === 1'b1 && chain_out_receiver_up !== 1'b1) begin
+      downstream_fall = cycle;
+      in_drop_due     = abort_checks && core_high_cycles > 20;
+    end
+    upstream_seen   = chain_in_sender_up;
+    downstream_seen = chain_out_receiver_up;
+
+    if (!checks_on || core_high_cycles <= 20) begin
+      out_low_since = -1;
+      in_low_since  = -1;
+    end else begin
+      if (chain_out_sender_up !== 1'b1) begin
+        if (out_drop_due && cycle - upstream_fall != LEVEL_DELAY)
+          error($sformatf("chain_out_sender_up fell %0d cycles after chain_in_sender_up, expected %0d",
+                          cycle - upstream_fall, LEVEL_DELAY));
+        out_drop_due = 1'b0;
+        if (cycle - upstream_fall > LEVEL_DELAY + HOLD_LIMIT)
+          error($sformatf("chain_out_sender_up %b with the core out of reset and chain_in_sender_up high since cycle %0d",
+                          chain_out_sender_up, upstream_fall));
+      end
+      if (chain_in_receiver_up !== 1'b1) begin
+        if (in_drop_due && cycle - downstream_fall != LEVEL_DELAY)
+          error($sformatf("chain_in_receiver_up fell %0d cycles after chain_out_receiver_up, expected %0d",
+                          cycle - downstream_fall, LEVEL_DELAY));
+        in_drop_due = 1'b0;
+        if (cycle - downstream_fall > LEVEL_DELAY + HOLD_LIMIT)
+          error($sformatf("chain_in_receiver_up %b with the core out of reset and chain_out_receiver_up high since cycle %0d",
+                          chain_in_receiver_up, downstream_fall));
+      end
+      if (out_drop_due && cycle - upstream_fall > LEVEL_DELAY) begin
+        out_drop_due = 1'b0;
+        error($sformatf("chain_in_sender_up fell in cycle %0d and chain_out_sender_up stayed high", upstream_fall));
+      end
+      if (in_drop_due && cycle - downstream_fall > LEVEL_DELAY) begin
+        in_drop_due = 1'b0;
+        error($sformatf("chain_out_receiver_up fell in cycle %0d and chain_in_receiver_up stayed high", downstream_fall));
+      end
+      measure_hold("chain_out_sender_up", chain_out_sender_up, out_low_since);
+      measure_hold("chain_in_receiver_up", chain_in_receiver_up, in_low_since);
+    end
   end
 
   // load_tready low during either reset
@@ -729,7 +830,8 @@ module node_tb;
   end
 
   always @(posedge core_clk) begin
-    if (checks_on && core_rst_n && prior_waiting && (prior_tvalid !== 1'b1 || {prior_tlast, prior_tdata} !== prior_offered))
+    if (checks_on && core_rst_n && prior_waiting && cycle - prior_withdrawn > 2 &&
+        (prior_tvalid !== 1'b1 || {prior_tlast, prior_tdata} !== prior_offered))
       error("prior master withdrew or changed a beat before its transfer");
     prior_waiting = core_rst_n && prior_tvalid === 1'b1 && prior_tready !== 1'b1;
     prior_offered = {prior_tlast, prior_tdata};
@@ -829,13 +931,42 @@ module node_tb;
     out_limit = 0;
   endtask
 
-  // Both resets are low from time zero and end at a random point
+  // Both resets are low from time zero and end at a random point, or, with
+  // +start, each is held for exactly its minimum length: both together, or
+  // one alone while the other domain keeps its start state, then the other.
   task automatic initial_reset();
     init_models();
-    #(reset_ns + period_ns * (random_below(8) + random_fraction()));
-    core_rst_n   = 1'b1;
-    fabric_rst_n = 1'b1;
-    checks_on    = 1'b1;
+    case (start_mode)
+      "together": begin
+        #(reset_ns);
+        core_rst_n   = 1'b1;
+        fabric_rst_n = 1'b1;
+      end
+      "core_first": begin
+        fabric_rst_n = 1'b1;
+        #(reset_ns);
+        core_rst_n = 1'b1;
+        #(period_ns * (2 + random_below(8) + random_fraction()));
+        fabric_rst_n = 1'b0;
+        #(reset_ns);
+        fabric_rst_n = 1'b1;
+      end
+      "fabric_first": begin
+        core_rst_n = 1'b1;
+        #(reset_ns);
+        fabric_rst_n = 1'b1;
+        #(period_ns * (2 + random_below(8) + random_fraction()));
+        core_rst_n = 1'b0;
+        #(reset_ns);
+        core_rst_n = 1'b1;
+      end
+      default: begin
+        #(reset_ns + period_ns * (random_below(8) + random_fraction()));
+        core_rst_n   = 1'b1;
+        fabric_rst_n = 1'b1;
+      end
+    endcase
+    checks_on = 1'b1;
     $asserton;
     wait_cycles(4);
   endtask
@@ -944,6 +1075,7 @@ module node_tb;
     #(reset_ns);
     core_rst_n     = 1'b1;
     fabric_rst_n   = 1'b1;
+    prior_gap_left = 0;
     status_allowed = 1'b0;
     status_loose   = 1'b0;
     status_reported = 1'b0;
@@ -972,6 +1104,23 @@ module node_tb;
     fabric_rst_n = 1'b1;
   endtask
 
+  // Middle of each interval between rising edges of the two clocks, in
+  // core periods from a fabric edge, with delta the distance to the next
+  // core edge. Three intervals fall in each fabric cycle.
+  function automatic real sweep_offset(int point, real delta);
+    real base = 2.0 * (point / 3);
+    case (point % 3)
+      0:       return base + delta / 2.0;
+      1:       return base + delta + 0.5;
+      default: return base + 1.5 + delta / 2.0;
+    endcase
+  endfunction
+
+  function automatic real next_core_edge_delta();
+    real phase = $realtime / period_ns;
+    return $floor(phase - 0.5) + 1.5 - phase;
+  endfunction
+
   // A beat in the middle of the first CHANNEL packet
   function automatic int middle_channel_beat();
     int header = first_packet_of_type(2, 0);
@@ -979,40 +1128,49 @@ module node_tb;
   endfunction
 
   task automatic run_resets();
-    int  beat;
-    real fraction;
+    int beat;
 
     read_case("small");
     load_gap_percent  = 10;
     prior_gap_percent = 10;
-    fraction = 0.1 + 0.8 * random_fraction();
     beat = middle_channel_beat();
 
-    // Core reset alone in mid-packet, started in each core cycle after a
-    // load beat, while the beat crosses into the core domain
-    for (int offset = 0; offset < 5; offset++) begin
+    // Reset edge swept over every interval between clock edges while a load
+    // beat crosses, from its write until its read pointer is back in the
+    // fabric domain. Odd seeds sweep the core reset alone and even seeds the
+    // fabric reset alone, and both together take every other point.
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      for (int together = 0; together < 2; together++) begin
+        real delta;
+        real offset;
+        if (together == 1 && point % 2 != seed % 2) continue;
+        if (together == 0 && seed % 2 == 0) start_case_config_first();
+        else start_case();
+        wait_load_transfer(beat);
+        delta  = next_core_edge_delta();
+        offset = sweep_offset(point, delta);
+        #(period_ns * offset);
+        if (together == 1) pulse_core_reset(1'b1);
+        else if (seed % 2 == 1) pulse_core_reset(1'b0);
+        else pulse_fabric_reset(first_packet_of_type(2, 0));
+        finish_case();
+      end
+    end
+
+    // The other reset alone once, in mid-packet
+    if (seed % 2 == 1) begin
+      start_case_config_first();
+      wait_load_transfer(middle_channel_beat());
+      #(period_ns * (4.0 * random_fraction()));
+      pulse_fabric_reset(first_packet_of_type(2, 0));
+      finish_case();
+    end else begin
       start_case();
-      wait_load_transfer(beat);
-      #(period_ns * (offset + fraction));
+      wait_load_transfer(middle_channel_beat());
+      #(period_ns * (4.0 * random_fraction()));
       pulse_core_reset(1'b0);
       finish_case();
     end
-
-    // Fabric reset alone in mid-packet, in two fabric cycles after the beat
-    for (int offset = 0; offset < 2; offset++) begin
-      start_case_config_first();
-      wait_load_transfer(beat);
-      #(period_ns * (2 * offset + fraction));
-      pulse_fabric_reset(first_packet_of_type(2, 0));
-      finish_case();
-    end
-
-    // Both together in mid-packet
-    start_case();
-    wait_load_transfer(middle_channel_beat());
-    #(period_ns * random_fraction());
-    pulse_core_reset(1'b1);
-    finish_case();
 
     // Core reset alone while chain words leave the node
     start_case();
@@ -1020,6 +1178,171 @@ module node_tb;
     #(period_ns * random_fraction());
     pulse_core_reset(1'b0);
     finish_case();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A neighbour or the node itself leaves in mid-block
+  // --------------------------------------------------------------------------
+
+  // Words issued into tile 0 in this frame, counted as the credits that
+  // their FIFO entries return after the reload of eight
+  function automatic int issued_words();
+    return int'(credit_total - credit_mark) - LINK_CREDITS;
+  endfunction
+
+  task automatic wait_issued(int count);
+    longint start = cycle;
+    @(posedge core_clk);
+    while (issued_words() < count) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error($sformatf("the node issued %0d of %0d words", issued_words(), count));
+        dump_state();
+        finish_fail();
+      end
+    end
+  endtask
+
+  function automatic bit levels_up();
+    return {chain_in_sender_up, chain_in_receiver_up, chain_out_sender_up, chain_out_receiver_up} === 4'b1111;
+  endfunction
+
+  // The sources of the abandoned frame stop. The load master ends its open
+  // packet, the priors source is reset and the upstream node sends nothing
+  // more of its own frame once it has seen the fall.
+  task automatic abandon_sources();
+    out_check      = 1'b0;
+    out_abandoned  = 1'b1;
+    out_grace_end  = cycle + LEVEL_DELAY + 3;
+    prior_limit    = prior_next;
+    prior_withdraw = 1'b1;
+    load_gap_left  = 0;
+    if (load_tvalid === 1'b1 || !load_closed) load_limit = packet_end(load_next) + 1;
+    else load_limit = load_next;
+  endtask
+
+  // Every source starts the next frame from its first beat or word, so each
+  // offers a transfer in the first cycle after the restart.
+  task automatic restart_sources();
+    prior_gap_left = 0;
+    prior_next     = 0;
+    prior_limit    = prior_count;
+    us_gap_left    = 0;
+    us_next        = 0;
+    us_limit       = chain_in_count;
+    out_abandoned  = 1'b0;
+    out_next       = 0;
+    out_limit      = chain_out_count;
+    out_check      = 1'b1;
+    if (load_next < load_limit || load_tvalid === 1'b1) begin
+      note("load master still in its interrupted packet at the restart");
+      wait_load_idle();
+    end
+    load_gap_left  = 0;
+    load_next      = 0;
+    load_limit     = load_count;
+  endtask
+
+  task automatic depart(int kind);
+    longint start;
+    int     down;
+
+    // The leaving node stays away for at least its own minimum reset
+    down = 20 + random_below(24);
+    start = cycle;
+    abandon_sources();
+    case (kind)
+      LEAVE_UPSTREAM: begin
+        us_limit = us_next;
+        us_up = 1'b0;
+        wait_cycles(down);
+        us_up = 1'b1;
+      end
+      LEAVE_DOWNSTREAM: begin
+        ds_up = 1'b0;
+        for (int i = 0; i < down; i++) begin
+          @(posedge core_clk);
+          if (chain_in_receiver_up !== 1'b1) us_limit = us_next;
+        end
+        ds_up = 1'b1;
+      end
+      default: begin
+        #(period_ns * random_fraction());
+        us_limit       = us_next;
+        status_allowed = 1'b1;
+        core_rst_n     = 1'b0;
+        #(reset_ns);
+        core_rst_n      = 1'b1;
+        status_allowed  = 1'b0;
+        status_reported = 1'b0;
+        restart_sources();
+      end
+    endcase
+
+    // No frame is open until the next CONFIG, so prior_tready stays low
+    while (!levels_up() || kind != LEAVE_NODE && out_abandoned) begin
+      @(posedge core_clk);
+      if (core_rst_n && cycle > start + LEVEL_DELAY + 2 && out_abandoned && prior_tready !== 1'b0)
+        error($sformatf("prior_tready %b after the node abandoned its frame", prior_tready));
+      if (levels_up() && out_abandoned) restart_sources();
+      if (cycle - start > HOLD_LIMIT + 200) begin
+        error("link levels did not come back after the abort");
+        dump_state();
+        finish_fail();
+      end
+    end
+    note($sformatf("link up again %0d cycles after the leave", cycle - start));
+
+    // The next frame cannot pop a word this early, so every credit since the
+    // link came up is part of the reload.
+    wait_cycles(30);
+    if (credit_total - credit_mark != LINK_CREDITS)
+      error($sformatf("%0d credits granted after the restart, expected eight with the FIFO empty", credit_total - credit_mark));
+  endtask
+
+  task automatic leave(int kind, int target, bit between);
+    string who;
+    wait_issued(target);
+    if (between) begin
+      wait_cycles(40);
+      if (issued_words() != target)
+        note($sformatf("issue went on to word %0d between blocks", issued_words()));
+    end
+    case (kind)
+      LEAVE_UPSTREAM: who = "upstream node";
+      LEAVE_NODE:     who = "node";
+      default:        who = "downstream node";
+    endcase
+    note($sformatf("%s leaves after %0d issued words, %0d compared on chain_out", who, issued_words(), out_next));
+    depart(kind);
+  endtask
+
+  task automatic run_aborts();
+    read_case("late_load");
+    if (frame_count != 1 || frame_blocks[0] < 3 || frame_head[0] != 0 || case_expects_error()) begin
+      error("the abort run needs one frame of three or more blocks with chain input and no error");
+      finish_fail();
+    end
+    load_gap_percent  = 10;
+    prior_gap_percent = 10;
+    us_gap_percent    = 0;
+    ds_mode           = POP_FREE;
+    abort_checks      = 1'b1;
+
+    // Each kind at words 0, 40 and 79 of block 1 and between blocks 1 and 2,
+    // then the frame after the last abort runs to its end. Block 0 has left
+    // the downstream node by then, so an abort and not a core reset of the
+    // whole chain restarts the frame.
+    for (int kind = 0; kind < 3; kind++) begin
+      int order = (kind == 0) ? LEAVE_UPSTREAM : (kind == 1) ? LEAVE_DOWNSTREAM : LEAVE_NODE;
+      credit_mark = credit_total - LINK_CREDITS;
+      start_case();
+      leave(order, BLOCK_WORDS + 1, 1'b0);
+      leave(order, BLOCK_WORDS + 41, 1'b0);
+      leave(order, 2 * BLOCK_WORDS, 1'b0);
+      leave(order, 2 * BLOCK_WORDS, 1'b1);
+      finish_case();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1040,40 +1363,6 @@ module node_tb;
     end
   endtask
 
-  // Cycles from one downstream pop to the chain_in_credit that it releases
-  task automatic probe_pop_delay(output int delay);
-    longint asked;
-    bit     seen;
-    delay = -1;
-    for (int attempt = 0; attempt < 40 && delay < 0; attempt++) begin
-      @(posedge core_clk);
-      asked = cycle;
-      ds_pop_requests++;
-      seen = 1'b0;
-      for (int wait_count = 0; wait_count < 300 && !seen; wait_count++) begin
-        @(posedge core_clk);
-        if (chain_in_credit === 1'b1) seen = 1'b1;
-      end
-      if (seen) delay = int'(cycle - asked);
-      wait_cycles(40);
-    end
-  endtask
-
-  // Upstream restart with one FIFO pop placed near the restart cycle while
-  // the chain is frozen, so that any extra credit overruns the FIFO.
-  task automatic upstream_restart_with_pop(int delay, int offset);
-    longint start;
-    longint restart;
-    start = cycle;
-    restart = start + ((delay + 8 > 24) ? delay + 8 : 24);
-    us_up = 1'b0;
-    while (cycle < restart - delay + offset) @(posedge core_clk);
-    ds_pop_requests++;
-    while (cycle < restart) @(posedge core_clk);
-    us_up = 1'b1;
-    wait_cycles(60);
-  endtask
-
   task automatic downstream_restart();
     int saved_mode = ds_mode;
     ds_up = 1'b0;
@@ -1092,8 +1381,6 @@ module node_tb;
   endtask
 
   task automatic run_credits();
-    int delay;
-
     // Any frame of three blocks serves, as long as its stimulus holds no error
     read_case("late_load");
     us_gap_percent = 0;
@@ -1109,16 +1396,7 @@ module node_tb;
     if (us_count != 0 || us_next >= us_limit)
       note($sformatf("chain input FIFO not full under the stall: upstream holds %0d credits, sent %0d words", us_count, us_next));
 
-    // Upstream restarts with a pop swept around the restart cycle
-    probe_pop_delay(delay);
-    if (delay < 0) begin
-      note("no chain_in credit after downstream pops, upstream restart sweep skipped");
-    end else begin
-      note($sformatf("a downstream pop frees a chain_in credit after %0d cycles", delay));
-      for (int offset = -4; offset <= 3; offset++) upstream_restart_with_pop(delay, offset);
-    end
-
-    // Long downstream stalls, upstream gaps and restarts at either end
+    // Long downstream stalls and upstream gaps
     ds_mode = POP_RANDOM;
     ds_stall_percent = 4;
     ds_stall_max = 30;
@@ -1129,23 +1407,29 @@ module node_tb;
     wait_cycles(160);
     ds_mode = POP_RANDOM;
     wait_output(out_next + 40);
-    downstream_restart();
-    wait_output(out_next + 30);
-    upstream_restart();
-    wait_output(out_next + 30);
-    downstream_restart();
-    ds_mode = POP_FREE;
-    wait_output(out_next + 20);
-    downstream_restart();
-    upstream_restart();
-    wait_output(out_next + 20);
+
+    // Each neighbour leaves while the chain is stalled with words in the
+    // FIFO. The abort empties it, so the reload grants exactly eight credits,
+    // and the frame starts again.
+    abort_checks = 1'b1;
     ds_mode = POP_FROZEN;
     ds_pop_requests = 0;
-    wait_cycles(100);
-    upstream_restart();
+    wait_chain_in_quiet(40);
+    depart(LEAVE_UPSTREAM);
+    ds_mode = POP_RANDOM;
+    wait_output(out_next + 60);
+    depart(LEAVE_DOWNSTREAM);
+    wait_output(out_next + 60);
     ds_mode = POP_FREE;
     us_gap_percent = 0;
     finish_case();
+
+    // Restarts at either end with no frame open
+    downstream_restart();
+    upstream_restart();
+    wait_cycles(40);
+    if (us_count != LINK_CREDITS)
+      error($sformatf("upstream holds %0d credits after restarts at rest, expected eight", us_count));
 
     // Ninth credit at rest
     wait_cycles(40);
@@ -1382,6 +1666,7 @@ module node_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("start=%s", start_mode)) start_mode = "";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
     void'($urandom(seed));
 
@@ -1391,8 +1676,8 @@ module node_tb;
     load_gap_max      = 4;
     prior_gap_percent = 20;
     prior_gap_max     = 4;
-    $display("node_tb %s: seed %0d, core period %0.3f ns, fabric offset %0.3f ns",
-             test_name, seed, period_ns, fabric_offset_ns);
+    $display("node_tb %s: seed %0d, core period %0.3f ns, fabric offset %0.3f ns, start %s",
+             test_name, seed, period_ns, fabric_offset_ns, start_mode == "" ? "random length" : start_mode);
 
     // The design's own assertions see random state until the first reset
     // has passed its synchronizers and the tile reset tree.
@@ -1411,6 +1696,7 @@ module node_tb;
       "long_frame": play_case("long_frame");
       "head":       run_head();
       "stalls":     run_stalls();
+      "aborts":     run_aborts();
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_fail();
