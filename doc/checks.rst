@@ -169,12 +169,15 @@ is split between two SPEF files and is reported as partly annotated, so
 such nets are counted apart. The check passes when the worst setup and
 hold slacks of all paths are not negative.
 
-The worst slacks of the paths between registers are printed beside them.
-Note that the port budgets of the SDC count from the mean clock arrival at
-the registers, which, with the tiles flattened, takes in every tile
-register. Sign-off sees the tiles through their Liberty views and counts
-from the node's own registers, so a port path can differ between the two
-by the difference of those means.
+The port budgets of the SDC count from the register nearest the mean clock
+arrival. Sign-off sees the tiles through their Liberty views, so there the
+mean is taken over the node's own registers. Read flat, the same SDC would
+take in every tile register, which arrives about 50 ps later at the fast
+corner, and the port paths would be timed against another reference. The
+script therefore reads a copy of a level's SDC in which the reference is
+taken over the registers outside the block instances, as the level's own
+constraints do, and prints the register that it chose. The worst slacks of
+the paths between registers are printed beside the totals.
 
 Without a SPEF the script still times the design, with placement
 estimates where a placed DEF is given (``TIMING_DEF``, one level only, which
@@ -208,3 +211,42 @@ nominal delays, without the derates of the mode, because they would widen
 the spread by a tenth of the whole latency, common trunk included, which
 the slack reports credit back. The check fails when the skew of any clock
 is above 100 ps, or when the design was timed without a SPEF.
+
+8 Faults
+========
+
+Each check is seen to fail on one damaged input in every whole sign-off
+run. The faults are ``[[fault]]`` entries at the end of
+``signoff/tile.toml`` and ``signoff/node.toml``. Sign-off plants each one
+in a copy of the project and its build, after it has run the same command
+on the clean copy. The damage scripts and patches are in ``tests/faults``,
+and work files stay in the copy's ``build/checks``. The node's flat timing
+and clock skew fail on the clean layout, so both scripts are tried on the
+tile in functional mode at the SS corner.
+
+The faults are listed in the next table. The times are those of the
+damaged run alone.
+
+=====  ===========  =================================================  =======================================  ====
+Level  Check        Damage                                             Failure printed                          Time
+=====  ===========  =================================================  =======================================  ====
+Tile   scan shift   scan input of one flop cut and tied low            ``reaches no scan input, latch or ...``  3 s
+Tile   scan shift   scan enable of one flop tied low                   ``chains wrong``                         7 s
+Tile   reset X      chain exit register left out of reset              ``unknown samples of the control ...``   1 s
+Tile   SLVT share   every buffer and inverter swapped to SLVT          ``SLVT share above 25%``                 2 s
+Tile   flat timing  setup uncertainty of 80 ps left at the SDC's end   ``setup WNS``                            2 s
+Tile   clock skew   largest leaf clock buffer swapped to a delay cell  ``ps over 100.0 ps``                     5 s
+Tile   floorplan    ``chain_out_valid`` placed on the west edge        ``FAIL  1 pins off their edge``          2 s
+Node   scan shift   scan input of one top flop cut and tied low        ``reaches no scan input, latch or ...``  5 s
+Node   scan shift   scan enable of one top flop tied low               ``chains wrong``                         13 s
+Node   reset X      sticky ``status_error`` register without reset     ``unknown samples of the control ...``   1 s
+Node   SLVT share   every top buffer and inverter swapped to SLVT      ``SLVT share above 25%``                 3 s
+Node   floorplan    ``status_error`` placed on the east edge           ``off the edge: status_error``           1 s
+=====  ===========  =================================================  =======================================  ====
+
+A cut scan input is found by the trace, and a tied scan enable only by the
+shift simulation. The netlist damages are made by
+``tests/faults/damage_netlist.py``. The tile's pin is moved in
+``place.odb`` by ``tests/faults/move_tile_pin.tcl``, run through the layout
+tool's make variable, and the floorplan check then runs as its own stage
+with ``make -o tile-place tile-check``.

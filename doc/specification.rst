@@ -757,7 +757,7 @@ different pairs of core and fabric edges at every point.
 Two mutants of the tile survive the sign-off mutant check of the node, and
 no stimulus within this specification can show either of them at the ports.
 Each is proved equivalent by an induction proof with its script in
-``tb/proofs`` (``prove.sh``), under the rules listed below. The proof of
+``formal/node`` (``prove.sh``), under the rules listed below. The proof of
 each also runs a known fault in place of the mutant, which must fail.
 
 =================================  ===================================================  =============
@@ -772,4 +772,16 @@ RESID2 word                        the next block's at least 2c + 8 cycles later
                                    RESID2 word at an entry whose filter job has not
                                    issued its last step
 =================================  ===================================================  =============
+
+One mutant survives the sign-off mutant check of the tile: the write of
+Z(11) of result slot 1 inverted (``value_write`` of ``tile_result_store``),
+which writes the value one cycle late. No stimulus within this
+specification can show it, because a filter result is held for the cycle
+after it, the slot does not change in that cycle, and END never comes in
+the cycle of F(11). ``formal/tile`` (``prove.sh``) proves the mutant
+equivalent with abc pdr under those input rules, and proves on the RTL that
+the filter sum holds its outputs between results. The two-cycle gap between
+filter results, the order of CONFIG and END and the alternation of the
+parity are taken from sections 6.3 and 6.4 and are not proved. With the gap
+rule removed, the proof finds the expected counterexample.
 

@@ -57,3 +57,62 @@ reason = "scan flops are swapped and stitched after the floorplan, and the chain
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each scan chain leaves the tile through a lockup latch, so that the next tile's chain can take the data half a cycle later"
+
+# ----------------------------------------------------------------------------
+# Faults in the project's own checks
+# ----------------------------------------------------------------------------
+# Each own check runs in the copy on one damaged input, with its work files
+# kept in the copy's build folder.
+[[fault]]
+name    = "scan_shift_tile_cut_link"
+build   = "python3 tests/faults/damage_netlist.py scan-link build/tile/final.v --module stilbite_tile"
+command = "make -s check-scan-tile CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "reaches no scan input, latch or scan output"
+needs   = ["build/tile/final.v"]
+
+# The chain still traces here, and only the shift simulation sees the fault.
+[[fault]]
+name    = "scan_shift_tile_enable_tied"
+build   = "python3 tests/faults/damage_netlist.py scan-enable build/tile/final.v --module stilbite_tile"
+command = "make -s check-scan-tile CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "chains wrong"
+needs   = ["build/tile/final.v"]
+
+[[fault]]
+name    = "reset_xcheck_tile_exit_register"
+patch   = "tests/faults/tile_exit_valid_reset.patch"
+command = "make -s check-xcheck-tile CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "unknown samples of the control outputs"
+needs   = ["build/tile/final.v"]
+
+[[fault]]
+name    = "vt_share_tile_slvt_buffers"
+build   = "python3 tests/faults/damage_netlist.py slvt build/tile/final.v --module stilbite_tile"
+command = "make -s check-vt-tile"
+says    = "SLVT share above 25%"
+needs   = ["build/tile/final.v"]
+
+# The node's flat timing and skew fail on the clean layout, so the tile's
+# func mode at SS stands for both scripts. The timing fault leaves a setup
+# uncertainty meant for a slower clock at the end of the SDC.
+[[fault]]
+name    = "flat_timing_tile_uncertainty"
+build   = 'printf "\nset_clock_uncertainty -setup 80 [get_clocks core_clk]\n" >> constraints/tile_func.sdc'
+command = "make -s check-timing-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "CHECK FAIL flat_timing_tile_func_ss: setup WNS"
+needs   = ["build/tile/final.v", "build/tile/final.spef"]
+
+[[fault]]
+name    = "clock_skew_tile_delay_cell"
+build   = "python3 tests/faults/damage_netlist.py clock-leaf build/tile/final.v --module stilbite_tile"
+command = "make -s check-skew-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "ps over 100.0 ps"
+needs   = ["build/tile/final.v", "build/tile/final.spef"]
+
+# The floorplan check runs as its own stage, without remaking the placement.
+[[fault]]
+name    = "floorplan_tile_pin_side"
+build   = "make -s --eval='fault-pin: ; env $(TILE_ENV) $(LAYOUT) tests/faults/move_tile_pin.tcl' fault-pin"
+command = "make -s -o tile-place tile-check"
+says    = "FAIL  1 pins off their edge"
+needs   = ["build/tile/place.odb"]
