@@ -30,3 +30,4 @@ include tile.mk
 include node.mk
 include verify.mk
 include scripts.mk
+include handoff.mk

@@ -52,7 +52,9 @@ Port                      Direction  Width  Clock       Meaning                 
                                                         upstream
 ``chain_in_sender_up``    in         1      core_clk    High while the upstream node's core is out of   \-     400 ps
                                                         reset
-``chain_in_receiver_up``  out        1      core_clk    High while this node's core is out of reset     0      400 ps
+``chain_in_receiver_up``  out        1      core_clk    High while this node's core is out of reset,    0      400 ps
+                                                        low for four cycles when an abort is passed
+                                                        upstream (section 5.6)
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
 2.2 Load
@@ -100,7 +102,9 @@ Port                       Direction  Width  Clock       Meaning                
 ``chain_out_data``         out        256    core_clk    Chain word (specification, section 5.2)         \-     400 ps
 ``chain_out_credit``       in         1      core_clk    One-cycle pulse for each credit granted by the  \-     400 ps
                                                          downstream node
-``chain_out_sender_up``    out        1      core_clk    High while this node's core is out of reset     0      400 ps
+``chain_out_sender_up``    out        1      core_clk    High while this node's core is out of reset,    0      400 ps
+                                                         low for four cycles when an abort is passed
+                                                         downstream (section 5.6)
 ``chain_out_receiver_up``  in         1      core_clk    High while the downstream node's core is out    \-     400 ps
                                                          of reset
 =========================  =========  =====  ==========  ==============================================  =====  =======
@@ -158,9 +162,11 @@ The tile ports are listed below by interface. The ring and chain inputs lie on
 the west edge and the outputs on the east edge at the same heights, so that
 facing tiles line up. The clock, reset, test and user pins lie on the south
 edge, with ``core_clk`` at its centre. For a tile port the budget is the path
-inside the tile between the pin and its boundary register. It is at most
-300 ps at the slow corner and at least 35 ps at the fast corner, which pads
-hold between neighbouring tiles.
+inside the tile between the pin and its boundary register, given in ps as
+the longest delay at the slow corner and the shortest at the fast corner. The
+two tiles of a link share 600 ps and 70 ps, and the wire between them
+keeps 400 ps. The ring and chain outputs are driven by ``BUFx6f`` for the
+longest turn of the serpentine.
 
 3.1 Ring
 --------
@@ -170,10 +176,10 @@ The ring ports carry one ring word a cycle through the tile.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     300 ps
-``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     300 ps
-``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      300 ps
-``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     300 ps
+``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     300/20
+``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     300/20
+``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      300/50
+``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     300/50
                                                         tile's shares taken from a RESID1 word
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
@@ -186,17 +192,17 @@ handshake.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``chain_in_valid``        in         1      core_clk    A word is offered                               \-     300 ps
-``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     300 ps
-``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       1      300 ps
+``chain_in_valid``        in         1      core_clk    A word is offered                               \-     300/20
+``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     300/20
+``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       0      200/20
                                                         register
-``chain_out_valid``       out        1      core_clk    A word is offered                               0      300 ps
-``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     300 ps
+``chain_out_valid``       out        1      core_clk    A word is offered                               0      300/50
+``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     300/50
                                                         its own words
-``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     300 ps
+``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     400/50
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
-A tile holds ``chain_in_stop`` high while it is in reset.
+A tile in reset drives ``chain_in_stop`` low and takes no word.
 
 3.3 Clock, reset, test and user
 -------------------------------
@@ -236,26 +242,45 @@ Frame blocks N              1 to 21       CONFIG header [8:4]                   
 Iterations I                1 to 15       CONFIG header [12:9]                      core reset
 Chain head                  1 bit         CONFIG header [13]                        core reset
 Modulation codes            16 x 2 bits   CONFIG header [47:16]                     core reset
-Frame active                1 bit         Set when a CONFIG applies, cleared when   core reset
+Frame active                1 bit         Set when a CONFIG applies, cleared when   core reset, abort
                                           the frame has finished
 Ready bits                  1 a block     Set when the block's CHANNEL and SAMPLES  core reset, a CONFIG
                                           packets have both been written            that applies
-Block and iteration counts  0 to N - 1,   Blocks started and priors blocks taken    core reset, a CONFIG
-                            0 to I - 1                                              that applies
-Slot count s                0 to 2        Each block sent (slot s mod 3)            core reset
+Block and iteration counts  0 to N - 1,   Blocks started and priors blocks taken    core reset, abort, a
+                            0 to I - 1                                              CONFIG that applies
+Priors waiting              0 to 2 beats  Priors beats taken, memory writes made    core reset, abort, a
+                                                                                    CONFIG that applies
+Slot count s                0 to 2        Each block sent (slot s mod 3)            core reset, abort
 Load FIFO                   0 to 8 beats  Load beats in, parser out                 either reset
 Packet-open bit             1 bit         Set by a header beat without              fabric reset
                                           ``load_tlast``, cleared by
                                           ``load_tlast``
-Chain FIFO                  0 to 8 words  Words on ``chain_in`` in, issue out       core reset
-Issue position              0 to 79       Each word issued                          core reset
-Pending credits             0 to 8        Restart, words leaving the chain FIFO,    core reset
-                                          credits sent
+Link level inputs           2 x 2 bits    ``chain_in_sender_up`` and                core reset
+                                          ``chain_out_receiver_up``, registered
+                                          at the port, and their values one cycle
+                                          earlier
+Abort counts                2 x 0 to 4    Loaded with 4 by a fall of a registered   core reset
+                                          level, then counted down
+Chain FIFO                  0 to 8 words  Words on ``chain_in`` in while the link   core reset, abort
+                                          is up, issue out
+Issue position              0 to 79       Each word issued                          core reset, abort
+Pending credits             0 to 8        Restart, words leaving the chain FIFO,    core reset, abort,
+                                          credits sent                              while the link is down
+Sender skid and position    1 word,       Words taken from tile 15                  core reset, abort
+                            0 to 79
 Credit count                0 to 8        ``chain_out_credit`` in, words sent       core reset, while
                                                                                     ``chain_out_receiver_up``
+                                                                                    or
+                                                                                    ``chain_out_sender_up``
                                                                                     is low
 ``status_error``            1 bit         Error events (section 8)                  core reset only
 ==========================  ============  ========================================  ========================
+
+The abort of this table is the four-cycle frame reset of section 5.6, which
+reaches the top's frame logic one cycle after the abort count is loaded and
+the tiles one cycle later. The configuration (N, I, chain head, modulation
+codes), the ready bits, the load FIFO and the parser's packet state are kept
+by an abort.
 
 4.2 Tile
 --------
@@ -337,34 +362,48 @@ pulse is one word or one credit, so back-to-back pulses are separate words or
 credits. The link has no ready signal. The receiver has a FIFO of eight
 entries, and a sender holds at most eight credits.
 
-The sender drives ``sender_up`` and the receiver ``receiver_up``, each high
-while the core of its own node is out of reset. The link is up while both
-levels are high. A restart is the first cycle in which both are high after
-either was low, the first rise after a reset included.
+The sender drives ``sender_up`` and the receiver ``receiver_up``. Each is
+high while the core of its own node is out of reset, except for the four
+cycles in which an abort passes a fall on through it (section 5.6). Both
+input levels are registered at the port, and the rules below use the
+registered values. At the receiver the link is up while the registered
+``chain_in_sender_up`` and the node's own ``chain_in_receiver_up`` are high
+and the node's frame logic is not held by an abort. A restart is the first
+cycle in which the link is up after it was down, the first rise after a reset
+included.
 
 The node follows these rules as a receiver:
 
-* Every word that arrives while the core is out of reset enters the FIFO,
-  whatever the levels, unless the FIFO held eight words at the start of that
-  cycle. Such a word is lost and sets ``status_error``.
+* A word that arrives while the link is up enters the FIFO, unless the FIFO
+  held eight words at the start of that cycle. Such a word is lost and sets
+  ``status_error``.
+* A word that arrives while the link is down is dropped and sets no error,
+  because its sender may have sent it before a fall reached it.
 * At a restart the pending credits are loaded with the number of free FIFO
   entries left after that cycle's arrivals and departures, and a word that
   leaves in that cycle adds nothing more.
 * While the link is up, each word that leaves the FIFO adds one pending
   credit, and one pending credit is sent a cycle on ``chain_in_credit``.
-* While either level is low, no credit is sent and words that leave the FIFO
-  add none. Pending credits that are left when a level falls are never sent,
-  because the next restart loads the count afresh.
+* While the link is down, no credit is sent and words that leave the FIFO
+  add none. Pending credits that are left when the link goes down are never
+  sent, because the next restart loads the count afresh.
 
 The node follows these rules as a sender:
 
-* The credit count is zero while ``chain_out_receiver_up`` is low, and credit
-  pulses are then not counted.
-* While ``chain_out_receiver_up`` is high, each credit pulse adds one and each
-  word sent takes one. A word is sent only when the count is above zero.
+* The credit count is zero while the registered ``chain_out_receiver_up`` or
+  the node's own ``chain_out_sender_up`` is low, and credit pulses are then
+  not counted. An abort that leaves ``chain_out_sender_up`` high does not
+  clear the count, because the downstream node may grant its credits before
+  this node's abort has ended.
+* Otherwise each credit pulse adds one and each word sent takes one. A word
+  is sent only when the count is above zero, never while the node's frame
+  logic is held by an abort, and never in the cycle before
+  ``chain_out_sender_up`` falls.
 * The count saturates at eight. A credit that arrives while the count is
   eight sets ``status_error`` and is dropped, and a word sent in that cycle
   still takes one credit.
+* While the sender may not send, tile 15 still hands its words over, and they
+  are dropped, so the tile chain drains during an abort.
 
 The issue stage keeps the words of a block in the FIFO until that block's END
 ring word has returned from tile 15. It then sends the block's 80 words into
@@ -417,6 +456,36 @@ as in the specification, section 6.2 (Capture). It must meet the bounds of the
 specification's section 6.4 (Timing rules), because the injector's template
 of its section 7.1 counts on them and the ring cannot wait.
 
+5.6 Link abort
+--------------
+
+A fall of a link level abandons the frame in the whole chain, under the rule
+of the specification, section 8.8 (Link aborts). The node registers both
+input levels at their ports and compares each with its value one cycle
+earlier. Cycle t below is the first cycle in which a registered level reads
+low after it read high.
+
+==============================  ===============================  ================================
+Event                           Fall on ``chain_in_sender_up``   Fall on ``chain_out_receiver_up``
+==============================  ===============================  ================================
+Abort count loaded with 4       end of cycle t                   end of cycle t
+Level dropped at the port       ``chain_out_sender_up``,         ``chain_in_receiver_up``,
+                                cycles t + 2 to t + 5            cycles t + 2 to t + 5
+Top's frame logic held          cycles t + 2 to t + 5            cycles t + 2 to t + 5
+Tiles held in reset             cycles t + 3 to t + 6            cycles t + 3 to t + 6
+==============================  ===============================  ================================
+
+A node never drops the level on which a fall reached it. A fall that comes
+while a count runs loads it again, so an abort ends four cycles after the
+last fall that it saw, and falls on both links run both counts at once. The
+abort clears the state that section 4.1 marks, and the tiles lose every word
+and result that they hold. The link then restarts with an empty FIFO and
+eight credits (section 5.3), and ``prior_tready`` stays low until the next
+CONFIG applies. That CONFIG opens a frame at block 0 and word position 0 on
+both ends of every link. A core reset drops both levels of the node from its
+first cycle until one cycle after every tile has left reset, and each
+neighbour takes the fall as an abort.
+
 6 Where requests meet
 =====================
 
@@ -460,6 +529,19 @@ frame or a result slot, or states that their order is free.
        the modulation codes, and restarts the block and iteration counts.
    * - A CONFIG after reset
      - No frame is open, so it applies at once.
+   * - A CONFIG that waits at the parser when an abort starts, or reaches
+       the parser during the abort
+     - It is held while the top's frame logic is held, and applies in the
+       first cycle after that, as after reset.
+   * - Priors against an abort
+     - ``prior_tready`` is low from the first cycle in which the frame logic
+       is held (cycle t + 2 of section 5.6), and the beats that wait for the
+       memory are dropped. The port stays closed
+       until the next CONFIG applies, and its first beat is then block 0 of
+       iteration 0.
+   * - A CHANNEL or SAMPLES packet during an abort
+     - It is written as usual, and the ready bits are kept. The next CONFIG
+       clears them, so the packets of the new frame must follow that CONFIG.
    * - Priors after the last iteration of a frame
      - ``prior_tready`` stays low until the next CONFIG applies. The next
        priors are then block 0 of iteration 0 of the new frame.
@@ -474,8 +556,8 @@ frame or a result slot, or states that their order is free.
        the parser
      - The frame cannot finish, because the packets that it waits for are
        queued behind the held CONFIG, and the load port stays stalled until
-       a reset. Every CHANNEL and SAMPLES packet of a frame must therefore
-       precede the next CONFIG.
+       a reset or a link abort. Every CHANNEL and SAMPLES packet of a frame
+       must therefore precede the next CONFIG.
    * - Results of block b + 3 against the result slot of block b
      - Block b + 3 starts only after the chain words of block b have left
        tile 15, which has released that slot in every tile.
@@ -505,29 +587,48 @@ the tags and the credits.
    * - A credit at a count of eight
      - It sets ``status_error``, is dropped, and the count stays at eight.
        A word sent in the same cycle still takes one credit.
-   * - A credit while ``chain_out_receiver_up`` is low
+   * - A credit while ``chain_out_receiver_up`` or ``chain_out_sender_up``
+       is low
      - It is not counted and sets no error.
-   * - A word that leaves the chain FIFO while either level is low
+   * - A credit during an abort that leaves ``chain_out_sender_up`` high
+     - It is counted, so a downstream node that restarts first keeps the
+       credits that it grants.
+   * - A word that arrives while the link is down
+     - It is dropped and sets no error.
+   * - A word that leaves the chain FIFO while the link is down
      - It returns no credit.
-   * - Pending credits when a level falls
+   * - Pending credits when the link goes down
      - They are not sent. The restart loads the free entries instead.
+   * - The words in the chain FIFO, the tiles and the sender's skid when an
+       abort starts
+     - They are dropped without an error. Tile 15 hands its words to the
+       sender during the abort, which drops them, so no stage stays stalled.
+   * - A word that the upstream node sends in its last cycle before it sees
+       a fall of ``chain_in_receiver_up``
+     - It reaches the port register three cycles after the fall, while the
+       level is still low, and is dropped.
+   * - A fall on each link, or a second fall while an abort runs
+     - Both counts run, or the count is loaded again. Each level stays low
+       for four cycles after the fall that dropped it, and the frame logic
+       is held until both counts have ended.
+   * - A credit that the receiver decides in cycle t + 1 of an abort passed
+       upstream
+     - The frame logic is not yet held, so the credit can leave in cycle
+       t + 2, together with the fall of ``chain_in_receiver_up``. The upstream
+       node registers both at once and does not count it.
+   * - A fall on a level that rises again within the abort
+     - The abort runs its four cycles. The link restarts only once the
+       node's own levels are high again and its frame logic is released.
 
-When the upstream node alone is reset, ``chain_in_sender_up`` falls. The node
-keeps the words already in its FIFO and issues them as usual, but returns no
-credit for them. When the level rises again, the restart loads the pending
-credits with the free entries and sends them one a cycle, so the upstream
-node, whose count its reset has cleared, gets back exactly the free entries.
-
-When the downstream node alone is reset, ``chain_out_receiver_up`` falls. The
-credit count is held at zero, ``chain_out_valid`` stays low and the tile chain
-stalls back to the issue stage. After the level rises, the count grows with
-the credit pulses and the held words are sent in order.
-
-A restart recovers the credits but not the word position. After a reset of one
-node alone, the two ends of the link disagree on the block and position of
-every later word, so those words are marked and ``status_error`` is set. The
-specification has no rule yet that brings the two ends back in step (the
-design review, row 11).
+A link restart after an abort recovers the credits and the word position on
+both ends. When the upstream node alone is reset, ``chain_in_sender_up``
+falls, and the node aborts and drops ``chain_out_sender_up`` for four cycles,
+which the downstream node takes in turn. When the downstream node alone is
+reset, ``chain_out_receiver_up`` falls, and the node drops
+``chain_in_receiver_up`` for four cycles towards the upstream node. In both
+cases every node of the chain abandons the frame, and the first CONFIG after
+the abort opens the next one at block 0 (the specification, section 8.8,
+gives the controller's part).
 
 6.3 Saturation
 --------------
@@ -607,11 +708,14 @@ Chain in         No effect.                                 ``chain_in_receiver_
                                                             is sent. Words that arrive are not taken and
                                                             set no error. The FIFO is emptied, so the
                                                             restart after the release grants eight
-                                                            credits.
+                                                            credits. The upstream node takes the fall as
+                                                            an abort and passes it upstream.
 Chain out        No effect.                                 ``chain_out_sender_up`` and
                                                             ``chain_out_valid`` are low, the words in the
                                                             tiles and the output register are dropped and
-                                                            the credit count is cleared.
+                                                            the credit count is cleared. The downstream
+                                                            node takes the fall as an abort and passes it
+                                                            downstream.
 Status           ``status_error`` is kept.                  ``status_error`` is cleared.
 ===============  =========================================  =============================================
 
@@ -638,15 +742,18 @@ transfer that each interface can take after a release is given below.
      - At the first edge at which ``prior_tready`` is high. It stays low
        after reset until the first CONFIG packet has applied.
    * - Chain in words
-     - In any cycle after the core reset is released. A sender that keeps to
-       the protocol sends none before the first credit.
+     - In any cycle in which the link is up, which is no earlier than the
+       restart. A word that arrives before it is dropped without an error,
+       and a sender that keeps to the protocol sends none before the first
+       credit.
    * - Chain in credits
      - The first credit is sent at the restart, in the first cycle in which
        ``chain_in_sender_up`` and ``chain_in_receiver_up`` are both high, or
        later.
    * - Chain out credits
      - A credit is counted in any cycle after the core reset is released in
-       which ``chain_out_receiver_up`` is high.
+       which the registered ``chain_out_receiver_up`` and the node's own
+       ``chain_out_sender_up`` are high.
    * - Chain out words
      - The first word follows the first counted credit.
 
@@ -663,7 +770,7 @@ gate takes ``scan_en`` as its test enable.
 
 ``status_error`` is a sticky flag on ``core_clk``. It is set by any of the
 events below and stays high until ``core_rst_n`` is asserted. Neither
-``fabric_rst_n`` nor a CONFIG clears it.
+``fabric_rst_n``, a CONFIG nor a link abort clears it.
 
 ================  ==============================================================  =============
 Source            Event                                                           Specification
@@ -677,13 +784,18 @@ Credit            A credit that arrives at a count of eight                     
 ================  ==============================================================  =============
 
 Nothing else sets it. In particular, the discard of an interrupted load packet
-after a core reset, a credit while ``chain_out_receiver_up`` is low and a
-marked word whose tag matches leave it unchanged.
+after a core reset, a word that arrives while the link is down, a credit while
+either level of the chain output is low, a link abort with the words that it
+drops, and a marked word whose tag matches leave it unchanged.
 
 9 Open points
 =============
 
 Channel slots 21 to 31 can be written by a CHANNEL packet but are read by no
-frame, because a frame holds at most 21 blocks. The budgets of
+frame, because a frame holds at most 21 blocks. The specification's section
+8.6 grants no credit while an abort runs, and its section 8.8 starts the
+abort one cycle before the passed level falls, but the receiver can still
+decide a credit in that first cycle (section 6.2). The upstream node ignores
+it, so the two ends stay in step. The budgets of
 ``status_error``, the scan ports and the tile's ``core_rst_n`` are the
 project's choice and are given with the constraints.

@@ -17,12 +17,19 @@ foreach sram {fakeram_256x128 fakeram_256x64} {
     read_liberty -corner $corner $::asap7_dir/lib/NLDM/$sram.lib
 }
 read_liberty -corner $corner $::env(TILE_VIEW)
-read_sdc $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
 
-# The chip's own drivers take the place of the constraint's driving cell,
-# which would otherwise enter every arc of the view.
-set_input_transition 0 [all_inputs]
+# The view is timed without the constraint's driving cell, which the model
+# would otherwise count into every arc. set_input_transition does not take
+# a driving cell off a port, so the lines are left out of a copy.
+set constraints [open $::env(FUNC_SDC_FILE)]
+set lines [lsearch -all -inline -not -regexp [split [read $constraints] \n] {^\s*set_driving_cell}]
+close $constraints
+set view_sdc $build/views_$corner.sdc
+set copy [open $view_sdc w]
+puts $copy [join $lines \n]
+close $copy
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Views
