@@ -113,11 +113,6 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # The same bound from the fabric side into the core domain.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# The scan inputs reach only SI pins, which the scan multiplexers deselect
-# outside shift mode. A chain that starts with fabric flops takes its
-# input across the clocks, and the reference latency of the core clock
-# leaves less than the bound of one core cycle, so these paths get two.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in[*]] -to [get_clocks fabric_clk]
 # Each node chain enters the first tile of its row straight from its
 # port. Inside the tile the scan input reaches only SI pins, which scan_en
 # deselects in this mode, but the tile's timing view serves both modes and

@@ -21,7 +21,8 @@ second reading of the corrected plan found five more cases.
 
 The findings are listed below. Rows 1 to 9 come from the first reading and
 rows 10 to 14 from the second. Rows 15 and 16 were found in the first
-layouts. A fixed case is one for which the plan and the
+layouts, and rows 26 to 31 in the first whole sign-off of the node. A
+fixed case is one for which the plan and the
 specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
@@ -178,7 +179,7 @@ changed sections with the node RTL.
        cycles and clears its frame logic, chain FIFO and tiles, keeping the
        SRAMs and ready bits. The controller resends the frame, which starts
        at block 0, word 0 (specification, section 8.8, with rows 17 to 25).
-     - Node testbench, run ``aborts`` and the ``abort_*`` runs. Model
+     - Node testbench, run ``aborts``. Model
        checks ``every node aborts`` and ``every node leaves the same
        words``.
      - Fixed, ``aborts`` passed
@@ -223,7 +224,9 @@ changed sections with the node RTL.
      - Serious
      - Each tile now owns 300 ps on each side, and the wire between facing
        tiles keeps 400 ps, far more than a 10 um channel or a turn of about
-       130 um needs. The minimum of 35 ps is unchanged.
+       130 um needs. Of the 70 ps of minimum delay that a link owes, the
+       exit side takes 50 ps and the entry side 20 ps, because padding on
+       the entry side took its setup slack (runs r13 to r18, row 28).
      - Tile constraints and the tile's sign-off slack, flat timing of the
        node.
      - Fixed, passed
@@ -289,7 +292,7 @@ changed sections with the node RTL.
      - The abort clears s (specification, sections 7.2 and 8.8). The RTL
        already did, because the sequencer's slot count is cleared by the
        frame reset.
-     - Node testbench, run ``aborts`` and the ``abort_*`` runs, in the
+     - Node testbench, run ``aborts``, in the
        frame after an abort.
      - Fixed, ``aborts`` passed
    * - 21
@@ -349,6 +352,76 @@ changed sections with the node RTL.
        section 9).
      - No test yet.
      - Fixed, no test
+   * - 26
+     - The node's crossing check followed the raw ``core_rst_n`` to 338 pins
+       that are no flip-flop, among them SRAM enables and clock-gate
+       enables, because synthesis merged the test-mode bypass of the reset
+       synchronizer into the logic behind it.
+     - Serious
+     - The raw reset meets only ``test_mode``, in an AND gate whose output
+       net is kept through synthesis, so outside test mode that gate is
+       constant and the raw reset reaches the synchronizer chains alone.
+     - Sign-off crossings of the node, item ``reset/core_rst_n`` (run n13).
+     - Fixed, passed
+   * - 27
+     - The turns of the serpentine run 110 to 160 um, and the tiles' link
+       outputs, driven by ``BUFx2``, left 44 tile input pins over the 315 ps
+       slew limit (worst 403 ps).
+     - Serious
+     - Each tile drives its 515 link outputs with ``BUFx6f``, kept through
+       repair, and the turns stay unbuffered at the node (floorplan,
+       section 3).
+     - Sign-off electrical of the node (run n13).
+     - Fixed, passed
+   * - 28
+     - The stronger link drivers left the tile's stop signal 27 ps late at
+       the exit clock gate, whose clock runs 180 ps ahead of the mean, and
+       the entry registers missed setup by up to 12 ps under their hold
+       padding (runs r13 to r15).
+     - Moderate
+     - The stop signal gets 200 ps at ``chain_in_stop`` and 400 ps at
+       ``chain_out_stop``, and the minimum delay of each link is split as in
+       row 15.
+     - Tile constraints and the tile's sign-off slack (run r18).
+     - Fixed, passed
+   * - 29
+     - The layout spliced the top's scan flops between ``scan_in`` and each
+       row's first tile, which the RTL wires straight, so the node's
+       equivalence and RTL checks failed on 16 tile scan inputs.
+     - Moderate
+     - Each node chain enters its row's first tile from its port and runs
+       through the top's band after the row's last tile, fabric flops
+       first, so that ``scan_out`` takes no fabric data. The functional
+       mode leaves the setup of the two long scan hops to the shift mode.
+     - Sign-off equiv and rtl of the node (run n13), the project's scan
+       shift check on the final netlist.
+     - Fixed, passed
+   * - 30
+     - The node's clock skew over every register, tiles included, was 136
+       ps at SS and 123 ps at FF against 100 ps. The abutted ``BUFx2``
+       delay of the top branch scaled 2.5 times between corners against
+       1.6 for the tile path, the lockup latches and a few registers far
+       from the strip hung on early branches, and the balance was made on
+       global routes, which read the H-tree up to 70 ps slow.
+     - Serious
+     - A line of ``BUFx12f`` cells 150 um apart delays the top branch,
+       gates and outliers get delay cells, the chains are reordered by
+       clock leaf with their latches, and an ECO stage balances the routed
+       node on extracted wires (floorplan, section 8).
+     - The project's clock skew check (run n13: 98.0 ps at SS, 99.7 ps at
+       FF).
+     - Fixed, passed
+   * - 31
+     - The node carried 14,424 hold buffers, almost all on scan hops and
+       register paths between clock leaves, and its strip was 58 % full
+       after routing against 52 %. The tile was 59.3 % full against 58 %.
+     - Moderate
+     - The chains follow the clock leaves (node hold buffers 6,650, tile
+       3,627), the tile core allows 15 % growth, and the strip is sized for
+       the 4,400 um2 of top cells left after routing.
+     - The tile's sign-off utilization and the project's floorplan check
+       on the routed node.
+     - Fixed, passed
 
 3 Runs
 ======
@@ -366,5 +439,10 @@ self-checks pass with the new checks of rows 17 and 18, and the check of
 row 17 was seen to fail with a wait of 41, 42 and 44 cycles. The node
 testbench passed every run after the change (16 of 16 items), where run
 ``aborts`` had failed before it on a credit pulse with
-``chain_in_receiver_up`` low. The ``abort_*`` runs did not exist yet. Rows
-18, 19, 21, 23, 24 and 25 have no test.
+``chain_in_receiver_up`` low. The node testbench's run ``aborts`` now
+covers rows 11, 20 and 22. Rows 18, 19, 21, 23, 24 and 25 have no test.
+
+Rows 26 to 31 come from the first whole sign-off run of the node (run
+n06) and from the project's own checks on it. They were settled in the
+layout scripts and constraints, and one of them in the reset
+synchronizer's RTL.

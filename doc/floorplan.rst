@@ -313,13 +313,15 @@ below.
 =====================  ============================================================
 Segment                Content
 =====================  ============================================================
-Core flops             the band's ``core_clk`` flops, after the row's last tile
-Lockup latch           ``DLLx1`` on ``core_clk``, where fabric flops follow
 Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 11)
+Lockup latch           ``DLLx1`` on ``fabric_clk``, where fabric flops precede
+Core flops             the band's ``core_clk`` flops
 =====================  ============================================================
 
 Every band holds 452 or 453 flops. The tile's scan output leaves through
 its own falling-edge lockup latch, so the band's first flop needs none.
+The band ends on core flops, so that ``scan_out`` takes no data from the
+fabric domain.
 No segment ends on the first stage of a synchronizer
 (``*u_sync.stage[0]``, ``*plain_stage[0]``). The band's last flop drives
 the port buffer of ``scan_out``. ``scan_en`` gets its buffer tree from

@@ -85,6 +85,13 @@ modes  = ["func"]
 reason = "both resets are asserted asynchronously at the pins and released through the reset synchronizers"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_*.scan_in"]
+modes  = ["func"]
+reason = "scan_in carries data only in shift mode; in functional mode scan_en deselects every SI pin behind the first tiles' scan inputs, so their setup is not timed there, and the tile's equivalence proof with scan_en held at 0 shows that no tile register depends on scan_in"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_store.u_fifo.read_gray", "u_store.u_fifo.write_gray"]
 reason = "Gray-coded pointers of the load FIFO, each bit through a two-flop synchronizer"
@@ -102,3 +109,44 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's flops are swapped and stitched into the tiles' row chains after the floorplan, and the chains are flushed by the project's own shift simulation"
+
+# ----------------------------------------------------------------------------
+# Faults in the project's own checks
+# ----------------------------------------------------------------------------
+# Each own check runs in the copy on one damaged input, with its work files
+# kept in the copy's build folder.
+[[fault]]
+name    = "scan_shift_node_cut_link"
+build   = "python3 tests/faults/damage_netlist.py scan-link build/node/final.v --module stilbite_node"
+command = "make -s check-scan-node CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "reaches no scan input, latch or scan output"
+needs   = ["build/node/final.v", "build/tile/final.v"]
+
+# The chain still traces here, and only the shift simulation sees the fault.
+[[fault]]
+name    = "scan_shift_node_enable_tied"
+build   = "python3 tests/faults/damage_netlist.py scan-enable build/node/final.v --module stilbite_node"
+command = "make -s check-scan-node CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "chains wrong"
+needs   = ["build/node/final.v", "build/tile/final.v"]
+
+[[fault]]
+name    = "reset_xcheck_node_status_register"
+patch   = "tests/faults/node_status_reset.patch"
+command = "make -s check-xcheck-node CHECK_DIR='$(CURDIR)/build/checks'"
+says    = "unknown samples of the control outputs"
+needs   = ["build/node/final.v", "build/tile/final.v"]
+
+[[fault]]
+name    = "vt_share_node_slvt_buffers"
+build   = "python3 tests/faults/damage_netlist.py slvt build/node/final.v --module stilbite_node"
+command = "make -s check-vt-node"
+says    = "SLVT share above 25%"
+needs   = ["build/node/final.v", "build/tile/final.v"]
+
+[[fault]]
+name    = "floorplan_node_pin_side"
+build   = "python3 tests/faults/move_node_pin.py build/node/place.def --pin status_error"
+command = "python3 scripts/check_floorplan_node.py build/node/place.def"
+says    = "off the edge: status_error"
+needs   = ["build/node/place.def"]

@@ -23,10 +23,10 @@ set block [ord::get_db_block]
 # the routed node on extracted wires and balances it again: the H-tree
 # leaves are sized so that the tile pins meet their mean, the fine cells of
 # the top branch set the top's registers to the tile registers, and an SRAM
-# or register that stays far ahead of the mean gets delay cells of its own.
-# A change of size is judged by the placement estimate of its effect.
+# or register more than 20 ps ahead of the mean gets delay cells of its
+# own. A change of size is judged by the placement estimate of its effect.
 set rounds 2
-set limit  30.0
+set limit  20.0
 set tile_latency [node_tile_latency slow]
 
 # --------------------------------------------------------------------------

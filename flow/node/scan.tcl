@@ -146,8 +146,8 @@ proc node_scan_latch {name after clock_net} {
 # share of the top's flops to its scan_out port. The shares are bands of
 # the strip from south to north, in the order of the tile rows. The tile's
 # scan output leaves through its own falling-edge lockup latch, so the
-# first top flop needs none. Core flops lead a share and hand over to the
-# fabric flops through a lockup latch on core_clk.
+# first top flop needs none. Fabric flops lead a share and hand over to
+# the core flops through a lockup latch on fabric_clk.
 proc node_scan_stitch {{strips 2}} {
   set block [ord::get_db_block]
   set domain [node_scan_domains]
@@ -191,8 +191,10 @@ proc node_scan_stitch {{strips 2}} {
     }
     $buffer_input disconnect
 
+    # Fabric flops first, so that the band ends on core flops and scan_out
+    # takes no data from the fabric domain
     set groups {}
-    foreach clock $::node_scan_clocks {
+    foreach clock [lreverse $::node_scan_clocks] {
       set members [lmap item $band {
         if {[dict get $domain [[lindex $item 2] getName]] ne $clock} continue
         set item
