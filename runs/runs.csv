@@ -16,3 +16,18 @@ n05,2026-12-24,node,ba3ae73,route,2,39265,7239,5743.3,8.8,0.0,3.8,0,0,slack and 
 r10,2026-12-24,tile,ba3ae73,eco,2,,11106,,5.4,0.0,1.9,0,0,ECO setup margin 20 ps and a sizing-only setup pass after hold padding
 n06,2026-12-24,node,6664ab4,signoff,2,39265,7239,5743,8.8,0.0,3.8,0,,whole sign-off: fails crossings (reset bypass), electrical (44 turn-link slews), equiv and rtl (tile scan inputs); structure mended after
 r11,2026-12-24,tile,a4e40fc,eco,2,,11106,,-28.0,-150.2,3.3,0,0,30 fF on ring and chain outputs; chain_out_stop to the exit clock gate misses by 28 ps; taken back
+r12,2026-12-24,tile,1a51761,eco,2,,11106,,-2.8,,0.6,0,,chains reordered by clock leaf after the tree; 6203 hold buffers fell to 3739; 58.0% utilization; sign-off setup -1.4 ps on ring_in_data[187]
+r13,2026-12-24,tile,1a51761,eco,2,,11106,,-27.4,-32.2,5.2,0,,BUFx6f on the 515 link outputs and 15% growth; chain_out_stop to the exit clock gate misses by 27 ps
+r14,2026-12-24,tile,1a51761,eco,2,,11106,,-7.5,-27.9,-13.6,0,,stop signal split 150 ps at chain_in_stop and 450 ps at chain_out_stop; drivers resized down by repair
+r15,2026-12-24,tile,1a51761,eco,2,,11106,,-11.6,-28.1,-4.0,0,,link drivers kept through two-pass hold repair; entry side misses setup with three hold buffers
+r16,2026-12-24,tile,1a51761,eco,2,,11106,7058,0.4,0.0,-24.6,0,,entry 350/10 ps and exit 250/60 ps; chain_in_stop misses hold
+r17,2026-12-24,tile,1a51761,eco,2,,11106,7168,2.4,0.0,-15.4,0,,entry 300/20 ps and exit 300/50 ps; chain_in_stop misses hold
+r18,2026-12-24,tile,1a51761,eco,2,,11106,7151,5.2,0.0,7.0,0,,stop signal takes its minimum delay at the entry; sign-off slack and clocks pass with shift minimum delays aligned (setup +3.6 ps; hold +7.0 ps)
+r19,2026-12-24,tile,13163f1,eco,2,,11106,7154,0.4,0.0,7.1,0,,end latches on the leaf of their last flop; 3627 hold buffers; 57% utilization; die 115.51 x 112.32 um
+n07,2026-12-24,node,13163f1,route,2,,7247,,0.6,0.0,14.6,0,,chains through the tiles first then the band; reorder by leaf; 6650 hold buffers; own skew 150.9/113.2 ps; flat setup -542 ps on scan_in to the first tiles
+n08,2026-12-24,node,13163f1,route,2,,7247,,,,,0,,delay line of BUFx4f 40 um apart; own skew 121.8/140.2 ps (an SRAM 100 ps early); flat setup -215 ps on the last tiles' scan hops
+n09,2026-12-24,node,13163f1,route,2,,7247,,,,,0,,delay line of BUFx12f 150 um apart and fine BUFx2; own skew 108.2/117.8 ps; flat timing passes
+n10,2026-12-24,node,13163f1,route,2,,7247,,,,,0,,gates moved up get overshoot delay; early registers delayed; own skew 100.2/112.1 ps
+n11,2026-12-24,node,13163f1,eco,2,,7247,,,,,0,,clock ECO on extracted wires sets the fine cells; tile pins spread 29 ps extracted; own skew 102.0/109.1 ps
+n12,2026-12-24,node,13163f1,eco,2,,7247,,3.6,0.0,13.4,0,,ECO also sizes H-tree leaves and delays early SRAMs; tile pins spread 2.7 ps; own skew 98.0/99.7 ps passes
+n13,2026-12-24,node,0de0c6f,eco,2,,7247,224263,3.6,0.0,13.4,0,,sign-off --only: equiv rtl electrical pass; crossings miss scan_in and the fabric band end; shift output hold -346 ps at scan_out[10]; strip 55.7% routed

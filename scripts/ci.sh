@@ -31,15 +31,37 @@ verdict() {
   [ $status -eq 0 ] || return $status
 }
 
+# The node's bench, coverage and mutants take longest, so they run beside
+# the other steps and report at the end
+node_bench() {
+  local started=$SECONDS
+  if verdict signoff run signoff/node.toml --only lock,design,bench,coverage,mutants -j 4 \
+       --out build/ci/signoff-node > "$out/node-bench.log" 2>&1; then
+    echo "pass  node-bench  $((SECONDS - started)) s"
+  else
+    echo "FAIL  node-bench  $((SECONDS - started)) s"
+    tail -n 30 "$out/node-bench.log"
+    return 1
+  fi
+}
+node_bench > "$out/node-bench.result" 2>&1 &
+node_bench_pid=$!
+
 step model        python3 model/test_model.py
 step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
-step node-bench   verdict signoff run signoff/node.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-node
 step tile-place   make ci-tile-place
 step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile
 # The node is placed against the routed tile's abstract and timing views
 step tile-views   make tile-views
 step node-place   make ci-node-place
 step node-early   verdict signoff run signoff/node.toml --early build/node/place.def --out build/ci/early-node
+
+if wait $node_bench_pid; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+cat "$out/node-bench.result"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
