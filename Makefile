@@ -18,11 +18,12 @@ ci:
 
 # Every level from RTL to GDS, then sign-off and the project's own checks.
 # Each step runs even when an earlier one fails, and any failure fails.
+# SIGNOFF_ARGS passes options to both runs, such as --record.
 signoff:
 	$(MAKE) tile node
 	status=0; \
-	signoff run signoff/tile.toml || status=1; \
-	signoff run signoff/node.toml || status=1; \
+	signoff run signoff/tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/node.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
