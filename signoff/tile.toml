@@ -23,13 +23,32 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets inside the node
 # ----------------------------------------------------------------------------
-# Ring and chain ports keep 300 ps inside the tile on each side, and at least
-# 35 ps of minimum delay at the fast corner, which the -25 ps minimum outside
-# delay enforces with the 10 ps hold uncertainty.
+# Ring and chain ports keep 300 ps inside the tile on each side. Of the 70
+# ps of minimum delay that a link owes at the fast corner, the entry side
+# takes 20 ps and the exit side 50 ps, with the 10 ps hold uncertainty in
+# the outside delay. The stop signal takes 200 ps at chain_in_stop and 400
+# ps at chain_out_stop in the functional mode, and its minimum delay on
+# the entry side.
+[[timing.port]]
+name      = ["chain_in_stop", "chain_out_stop"]
+modes     = ["func"]
+input_ns  = [-0.040, 0.60]
+output_ns = [-0.010, 0.80]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["chain_in_stop", "chain_out_stop"]
+modes     = ["shift"]
+input_ns  = [-0.040, 0.70]
+output_ns = [-0.010, 0.70]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
 [[timing.port]]
 name      = ["ring_*", "chain_*"]
-input_ns  = [-0.025, 0.70]
-output_ns = [-0.025, 0.70]
+input_ns  = [-0.010, 0.70]
+output_ns = [-0.040, 0.70]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
 
