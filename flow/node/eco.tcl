@@ -194,6 +194,19 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 
 # --------------------------------------------------------------------------
+# Hold after the clock edits
+# --------------------------------------------------------------------------
+# A delayed SRAM clock takes hold slack from the paths into that SRAM, which
+# missed by 0.5 ps at FF after the first such ECO (run n15), so hold is
+# repaired again on the routed database to the route stage's margin.
+remove_fillers
+repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::asap7_rcx_rules]
+global_connect
+filler_placement [lsearch -all -inline $::asap7_fill_cells FILLER*]
+global_connect
+detailed_route -check_only -output_drc $build/eco_drc_final.rpt
+
+# --------------------------------------------------------------------------
 # Routed database and reports
 # --------------------------------------------------------------------------
 check_antennas -report_file $build/eco_antenna.rpt
