@@ -8,7 +8,7 @@ include tools/checks.mk
 STAGE       := flow/common/stage.sh
 FLOW_COMMON := flow/common/asap7.tcl flow/common/load.tcl flow/common/scan.tcl
 
-.PHONY: all ci signoff
+.PHONY: all ci signoff images
 
 all: tile node
 
@@ -26,6 +26,11 @@ signoff:
 	signoff run signoff/node.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# The pictures in doc/images, scaled down from the final layouts' own
+images:
+	convert build/tile/final.png -resize 480x -colors 64 doc/images/tile.png
+	convert build/node/final.png -resize 640x -colors 64 doc/images/node.png
 
 include tile.mk
 include node.mk
