@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 570.078 x 487.350 um. Sixteen hardened tiles
+The node is a rectangle of 578.232 x 489.510 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -20,7 +20,7 @@ southern row.
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
 name and master, and derive every size from the abstracts and a few named
 parameters. The sizes below follow from the tile abstract of the tile flow
-(114.480 x 111.780 um) and the ASAP7 SRAM abstracts.
+(115.506 x 112.320 um) and the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -37,7 +37,7 @@ Parameter                  Value       Use
 ``node_edge_margin``       5.0 um      south and north of the array
 ``node_core_inset``        0.54 um     die edge to core edge
 ``node_strip_util``        0.52        utilization of the strip
-``node_logic_area``        3,300 um2   top logic after tree and repair
+``node_logic_area``        4,400 um2   top logic after tree, repair and routing
 ``node_sram_gap``          0.48 um     between stacked SRAMs
 =========================  ==========  =========================================
 
@@ -47,25 +47,26 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 114.480 + 3 x 10                         487.920 um
-Array height           4 x 111.780 + 3 x 10                         477.120 um
-Die height             477.120 + 2 x 5, rounded to rows             487.350 um
+Array width            4 x 115.506 + 3 x 10                         492.024 um
+Array height           4 x 112.320 + 3 x 10                         479.280 um
+Die height             479.280 + 2 x 5, rounded to rows             489.510 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 3,300) / (0.52 x 487.350)          60.156 um
-Die width              60.156 + 10 + 487.920 + 12, rounded          570.078 um
-Width to height                                                     1.170
-Strip utilization      (11,938 + 3,300) / (60.156 x 487.350)        52.0 %
+Strip width            (11,938 + 4,400) / (0.52 x 489.510)          64.206 um
+Die width              64.206 + 10 + 492.024 + 12, rounded          578.232 um
+Width to height        578.232 / 489.510                            1.181
+Strip utilization      (11,938 + 4,400) / (64.206 x 489.510)        52.0 %
 =====================  ===========================================  ============
 
 The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-The ratio of 1.170 lies inside the band of 1.15 to 1.25 but short of the
-1.2 that the specification aims at. A ratio of 1.2 would need a strip of
-about 75 um, whose utilization of 42 % falls outside the 52 % target of
-section 10, so the target utilization is kept and the ratio follows from
-the tile's own shape.
+The ratio of 1.181 lies inside the band of 1.15 to 1.25, a little short of
+the 1.2 that the specification aims at. A ratio of 1.2 would need a strip
+of about 73 um, whose utilization of 45 % falls outside the 52 % target of
+section 10. The target utilization is therefore kept, and the ratio follows
+from the tile's own shape. The sizes agree with ``build/node/floorplan.rpt``
+of the node floorplan stage.
 
 3 Tile array
 ============
@@ -87,8 +88,9 @@ Facing tiles carry the same pin at the same height, because the tile
 places each ``*_out`` pin on the M4 track of its ``*_in`` pin. The
 script places each row at one height and moves every tile back onto the
 tracks of its pin layers, so a channel can only get narrower than 10 um.
-The placed channels are 9.984 to 9.996 um wide. The west gap is 9.972 um
-and the east margin 12.054 um.
+In the placed and in the routed node (``build/node/place.def`` and
+``build/node/final.def``) the channels are 9.966 to 9.984 um wide, the west
+gap is 9.954 um and the east margin 12.144 um.
 
 The east turns (tile 3 to 4 and tile 11 to 12) run in the east margin,
 and the west turn (tile 7 to 8) runs in the gap. Each turn carries 515
@@ -111,20 +113,20 @@ through repair. The cost is 37 um2 of cell area in each tile.
 ===========
 
 The strip holds two SRAM columns with the top logic between them, as
-listed in the next table.
+listed in the next table (``build/node/final.def``).
 
 =========================  ================================  ===========  =================
 Column                     Macros, south to north            Orientation  Place
 =========================  ================================  ===========  =================
 Priors                     ``*prior*`` 0 to 3 (256x128)      MY           west core edge,
-                                                                          y 75.02 to 412.46
+                                                                          y 76.13 to 413.57
 Channel and samples        ``*chan*`` 0 to 2 (256x128),      R0           against the gap,
-                           ``*sample*`` 0 to 2 (256x64)                   y 53.71 to 434.11
+                           ``*sample*`` 0 to 2 (256x64)                   y 54.77 to 435.17
 =========================  ================================  ===========  =================
 
 Both columns are centred on the height of the strip. The SRAM pins are
 all on one edge of the macro, so both columns face the logic between
-them, which is 26.18 um wide. The router reaches an SRAM pin only from an
+them, which is 30.23 um wide. The router reaches an SRAM pin only from an
 M4 track, so each column is moved down onto the M4 tracks of its first
 macro's pins, and the macros stand 0.48 um apart (ten M4 pitches). With
 the macros abutted, the wire to the top pin of each lower macro came
@@ -147,32 +149,32 @@ every 25 um and at both ends of each row, so every cell lies within the
 
 All 821 signal ports lie on M6 tracks of the west edge. A track is used
 only where it keeps two pitches clear of the M6 supply straps, which
-leaves 6,556 free tracks. The ports are spread evenly over these tracks
-in the order of the chain spine, at a mean pitch of 0.582 um. The groups
-and their spans are given in the next table.
+leaves 6,581 free tracks (``build/node/floorplan.log``). The ports are
+spread evenly over these tracks in the order of the chain spine, at a mean
+pitch of 0.585 um. The groups and their spans are given in the next table.
 
 =============  =====  ===================================================  ==================
 Group          Pins   Ports                                                y (um)
 =============  =====  ===================================================  ==================
-Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 158.2
+Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 158.7
                       ``chain_in_credit``, ``chain_in_sender_up``,
                       ``chain_in_receiver_up``
-Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     158.7 to 159.2
-Load           131    ``load_tvalid``, ``load_tready``,                    159.8 to 233.9
+Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     159.2 to 159.8
+Load           131    ``load_tvalid``, ``load_tready``,                    160.3 to 234.7
                       ``load_tdata[0..127]``, ``load_tlast``
-Core           2      ``core_clk``, ``core_rst_n``                         234.4 to 235.0
-Priors         131    ``prior_tvalid``, ``prior_tready``,                  235.5 to 308.5
+Core           2      ``core_clk``, ``core_rst_n``                         235.2 to 235.7
+Priors         131    ``prior_tvalid``, ``prior_tready``,                  236.2 to 310.6
                       ``prior_tdata[0..127]``, ``prior_tlast``
-Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      309.5 to 328.5
+Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      311.1 to 330.8
                       ``scan_out[0..15]``, ``status_error``
-Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     329.0 to 482.3
+Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     331.3 to 484.5
                       ``chain_out_credit``, ``chain_out_sender_up``,
                       ``chain_out_receiver_up``
 =============  =====  ===================================================  ==================
 
 ``scripts/pin_order.py`` writes ``build/node/pin_order.txt`` from the
-placed DEF, with each port's direction, layer and height. That file is
-handed over with the node.
+floorplan DEF, with each port's direction, layer and height. The spans
+above are read from it, and the file is handed over with the node.
 
 7 Power grid
 ============
@@ -226,9 +228,10 @@ form a regular grid whose points halfway between two pin rows fall inside
 tiles. The H-tree therefore pairs rows 1 and 3 and rows 2 and 4, and
 offsets the root and the two branches along the channels, so that every
 path from the root to a tile pin has the same Manhattan length. The pins
-of mirrored rows lie 0.35 um off those of the others, and pins within
-5 um count as one column. The levels are listed in the next table, for a
-row pitch q of 121.78 um and a column pitch p of 124.48 um.
+of mirrored rows fall on the same x as those of the others, and pins
+within 5 um count as one column. The levels are listed in the next table,
+for a placed row pitch q of 122.304 um and a column pitch p of
+125.472 um.
 
 =======  =======  ====================================================  ==============
 Level    Count    Place                                                 Wire to next
@@ -241,11 +244,12 @@ Trunk    4        centre crossing under each pin row                    p
 Leaf     8        crossings between columns 1, 2 and columns 3, 4       p/2 + 2.5 um
 =======  =======  ====================================================  ==============
 
-Every path from the root to a tile pin is 615.4 um long. Global routing
-puts these long wires on upper layers and the nets at the registers on M2
-and M3, so the arrivals estimated from the placement are off by more than
-100 ps. The clock stage therefore routes the node globally once and
-balances on those wires in five steps.
+Every path from the root to a tile pin is 618.8 um long
+(``build/node/cts.log``). Global routing puts these long wires on upper
+layers and the nets at the registers on M2 and M3, so the arrivals
+estimated from the placement are off by more than 100 ps. The clock stage
+therefore routes the node globally once and balances on those wires in
+five steps.
 
 * Each leaf buffer of the H-tree is sized, from ``BUFx6f`` to ``BUFx24``,
   so that its two tile pins come nearest to the mean arrival of all 16.
@@ -281,15 +285,15 @@ sizes the H-tree leaves so that their tile pins meet the mean, sets the
 number of fine cells that gives the smallest skew at the worse corner,
 and gives delay cells to any SRAM or register still more than 30 ps
 ahead of the mean. The extracted arrivals after it are given in the next
-table, from ``build/node/eco_clock.rpt`` of run n13.
+table, from ``build/node/eco_clock.rpt`` of run n16.
 
 ==================  ======  =================  =================
 Group               Pins    Slow (ps)          Fast (ps)
 ==================  ======  =================  =================
-Tile pins           16      444.0 to 446.7     282.9 to 287.5
-Top core registers  6,188   716.2 to 771.7     388.3 to 421.8
-SRAM clock pins     10      714.3 to 758.1     387.1 to 407.3
-Tile registers      mean    735.3              443.8
+Tile pins           16      446.3 to 449.5     284.6 to 288.6
+Top core registers  6,188   716.7 to 758.6     403.9 to 431.4
+SRAM clock pins     10      716.5 to 752.3     406.8 to 436.8
+Tile registers      mean    737.8              445.2
 ==================  ======  =================  =================
 
 ``fabric_clk`` has its own tree in the strip and no delay.
@@ -300,7 +304,7 @@ Tile registers      mean    735.3              443.8
 Every plain flop of the top is swapped for its scan twin (``SDFH``) after
 the floorplan. The eight reset synchronizer stages that are cleared
 asynchronously (``DFFASRHQNx1``) have no scan twin and stay off the chains.
-After the first global placement the 7,231 scan flops are cut into 16
+After the first global placement the 7,239 scan flops are cut into 16
 bands from south to north, one for each node chain, and each band is
 stitched in two strips that the chain runs up and down.
 
@@ -313,7 +317,7 @@ below.
 =====================  ============================================================
 Segment                Content
 =====================  ============================================================
-Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 11)
+Fabric flops           the band's ``fabric_clk`` flops, if any (chains 7 to 10)
 Lockup latch           ``DLLx1`` on ``fabric_clk``, where fabric flops precede
 Core flops             the band's ``core_clk`` flops
 =====================  ============================================================
@@ -334,27 +338,33 @@ in the order of the leaves along the segment, and a lockup latch at the
 end of a segment moves to the leaf of its new last flop. A hop between
 two leaves sees the skew and the derated latency below their common
 buffer and needed hold padding, where a hop on one leaf needs none. The
-reorder cut the hops between leaves from 5,493 to 785 in the node and
-from 8,768 to 1,034 in a tile, and the hold buffers from 14,424 to 6,650
-in the node and from 6,203 to 3,429 in a tile (runs n07 and r18).
+reorder cut the hops between leaves from 5,391 to 767 in the node and
+from 8,885 to 1,170 in a tile, and the hold buffers from 14,424 (run n06)
+to 4,343 in the node and from 6,203 (run r10) to 3,627 in a tile (runs n16
+and r19).
 
 10 Checks
 =========
 
-``scripts/check_floorplan_node.py`` holds a placed node DEF to the targets
-in the next table and exits with 1 if one is missed.
+``scripts/check_floorplan_node.py`` holds a node DEF to the targets in the
+next table and exits with 1 if one is missed. The results are those of
+``build/node/place.def``.
 
 ==============  ==============================================================  ==================
 Item            Rule                                                            Placed result
 ==============  ==============================================================  ==================
-outline         width to height from 1.15 to 1.25                               1.170
-utilization     SRAMs and cells over the strip, 52 % within 3 points            53.3 %
+outline         width to height from 1.15 to 1.25                               1.181
+utilization     SRAMs and cells over the strip, 52 % within 3 points            49.9 %
 macros          16 tiles in serpentine, MY in rows 2 and 4, priors MY on the    pass
                 west edge, channel and sample column R0 against the gap
-channels        every channel between tiles at most 10 um                       9.984 to 9.996 um
+channels        every channel between tiles at most 10 um                       9.966 to 9.984 um
 pins            every signal port on the west edge, in the order of section 6   pass
 layers          signal pins and wires on M7 or below, supply pins on M9         pass
 ==============  ==============================================================  ==================
+
+On the routed node (``build/node/final.def``) the same script passes every
+row, with the strip at 51.9 % (4,367 um2 of cells) and signal wires on M1
+to M7.
 
 ``make ci-node-place`` runs synthesis, the floorplan and placement, then
 ``flow/node/check.tcl`` and the script above. The landing check reads the

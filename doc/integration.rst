@@ -9,7 +9,7 @@ Stilbite-DET node: integration notes
 1 Design
 ========
 
-The node (``stilbite_node``) is an ASAP7 hard macro of 570.078 x 487.350 um
+The node (``stilbite_node``) is an ASAP7 hard macro of 578.232 x 489.510 um
 that runs at 1.0 GHz on ``core_clk`` and 500 MHz on ``fabric_clk``. All 821
 signal pins lie on M6 at its west edge, and its supplies are the M9 straps of
 its own mesh. The ports, protocols and resets are specified in the interface
@@ -18,11 +18,9 @@ document gives what the chip needs to place, supply, clock and time the node.
 
 The figures below are read from the build tree, and each table names the file
 and the flow stage that it comes from. They describe the routed node in
-``build/node`` and the tile in ``build/tile``. That layout was made from the
-RTL before the link-abort logic of the specification's section 8.8, which
-adds a few registers to the top and no port. A figure marked
-``[final layout]`` is left open until the layout of the current RTL is
-routed.
+``build/node`` (run n16) and the tile in ``build/tile`` (run r19). The
+project's own checks were run on node run n15, which has the same clock tree
+and differs from run n16 only by the hold repair that follows the clock ECO.
 
 2 Outline and placement
 =======================
@@ -31,15 +29,16 @@ routed.
 -----------
 
 The outline and the pin edge are listed below (``build/node/final.def``,
-node final stage, and ``build/handoff/node/stilbite_node.lef``).
+node final stage, ``build/node/stilbite_node.lef``, node views stage, and
+``build/node/pin_order.txt``).
 
 ===========================  =====================================
 Item                         Value
 ===========================  =====================================
-Outline                      570.078 x 487.350 um, 1.17 : 1
+Outline                      578.232 x 489.510 um, 1.18 : 1
 Signal pins                  821, west edge, M6
 Pin shape                    0.500 x 0.032 um, at the die edge
-Pin pitch                    0.448 um or more, 0.582 um mean
+Pin pitch                    0.512 um or more, 0.585 um mean
 Supply pins                  VDD and VSS on M9 (section 6)
 Obstruction                  M1 to M9 over the whole outline
 ===========================  =====================================
@@ -57,7 +56,7 @@ spine. In the column west of the spine it is placed in FN (mirrored about its
 vertical axis), which turns the pin edge towards the spine and keeps every
 pin at the same height. Both columns therefore present the pins in the same
 order from south to north, and a node of each column can take the same spine
-track for a given pin. A column of eight nodes is 3,898.8 um high when the
+track for a given pin. A column of eight nodes is 3,916.1 um high when the
 nodes abut.
 
 2.3 Pin order
@@ -66,24 +65,24 @@ nodes abut.
 The interfaces follow the spine's order from south to north: chain in, load,
 priors and chain out. The clock and reset of each domain sit next to its
 interfaces, and the test and status pins between priors and chain out. The
-groups are listed below (``build/handoff/node/stilbite_node_pins.txt``,
-written from the final DEF).
+groups are listed below (``build/node/pin_order.txt``, written from the
+DEF of the node floorplan stage, after which the ports do not move).
 
 =============  =====  =====================================================  ==================
 Group          Pins   Ports                                                  y (um)
 =============  =====  =====================================================  ==================
-Chain in       260    ``chain_in_valid``, ``chain_in_data[255:0]``,          5.0 to 158.2
+Chain in       260    ``chain_in_valid``, ``chain_in_data[255:0]``,          5.0 to 158.7
                       ``chain_in_credit``, ``chain_in_sender_up``,
                       ``chain_in_receiver_up``
-Fabric         2      ``fabric_clk``, ``fabric_rst_n``                       158.7 to 159.2
-Load           131    ``load_tvalid``, ``load_tready``,                      159.8 to 233.9
+Fabric         2      ``fabric_clk``, ``fabric_rst_n``                       159.2 to 159.8
+Load           131    ``load_tvalid``, ``load_tready``,                      160.3 to 234.7
                       ``load_tdata[127:0]``, ``load_tlast``
-Core           2      ``core_clk``, ``core_rst_n``                           234.4 to 235.0
-Priors         131    ``prior_tvalid``, ``prior_tready``,                    235.5 to 308.5
+Core           2      ``core_clk``, ``core_rst_n``                           235.2 to 235.7
+Priors         131    ``prior_tvalid``, ``prior_tready``,                    236.2 to 310.6
                       ``prior_tdata[127:0]``, ``prior_tlast``
-Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[15:0]``,         309.5 to 328.5
+Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[15:0]``,         311.1 to 330.8
                       ``scan_out[15:0]``, ``status_error``
-Chain out      260    ``chain_out_valid``, ``chain_out_data[255:0]``,        329.0 to 482.3
+Chain out      260    ``chain_out_valid``, ``chain_out_data[255:0]``,        331.3 to 484.5
                       ``chain_out_credit``, ``chain_out_sender_up``,
                       ``chain_out_receiver_up``
 =============  =====  =====================================================  ==================
@@ -97,13 +96,13 @@ of its centre above the south edge.
 3.1 Port budgets
 ----------------
 
-Each budget is the delay outside the node, counted from the mean clock
-arrival at the node's registers of that clock (the reference register of the
-constraints). The minimum outside delay is 0 for every port. The node's
-constraints also carry 30 ps of setup and 10 ps of hold uncertainty, 5% OCV,
-a ``BUFx2_ASAP7_75t_R`` driver on each input and 4 fF on each output. The
-budgets by mode are listed below (``build/handoff/node/stilbite_node_func.sdc``
-and ``..._shift.sdc``).
+Each budget is the delay outside the node, counted from the clock arrival at
+the top register nearest the mean of the top's registers of that clock (the
+reference register of the constraints). The minimum outside delay is 0 for
+every port. The node's constraints also carry 30 ps of setup and 10 ps of
+hold uncertainty, 5% OCV, a ``BUFx2_ASAP7_75t_R`` driver on each input and
+4 fF on each output. The budgets by mode are listed below
+(``constraints/node_func.sdc`` and ``constraints/node_shift.sdc``).
 
 =========================================  ==========  ============  ============
 Ports                                      Clock       ``func``      ``shift``
@@ -112,10 +111,10 @@ Chain in and chain out, levels, credits    core_clk    400 ps        5,000 ps
 Priors                                     core_clk    550 ps        5,000 ps
 Load                                       fabric_clk  800 ps        5,000 ps
 ``status_error``                           core_clk    500 ps        5,000 ps
-``scan_in``, ``scan_en``, ``test_mode``    core_clk    500 ps        5,000 ps
-``scan_out``                               core_clk    500 ps, hold  5,000 ps from
-                                                       only          the falling
-                                                                     edge
+``scan_in``                                core_clk    500 ps, hold  5,000 ps
+                                                       only
+``scan_en``, ``test_mode``                 core_clk    500 ps        held at 1
+``scan_out``                               core_clk    500 ps        5,000 ps
 ``core_rst_n``, ``fabric_rst_n``           own clock   1,000 ps      held at 1
                                                        bound, no
                                                        hold
@@ -124,43 +123,80 @@ Load                                       fabric_clk  800 ps        5,000 ps
 Any skew between the chip's clock at its own registers and the node's
 reference register comes out of these budgets. In the ``shift`` mode both
 clocks run at 100 MHz from one source, and ``scan_en`` and ``test_mode`` are
-high.
+high. The functional mode leaves the setup of ``scan_in`` to the ``shift``
+mode, because each chain enters the first tile of its row straight from
+the port and reaches only scan inputs there.
 
 3.2 Clock pins
 --------------
 
-The clock-pin insertion delay to the node's registers, tiles included, is
-listed below for a clock-pin transition of 0 ps (rising edge). The range
-runs from the earliest to the latest register, and the mean is the arrival
-that the budgets count from.
+The insertion delay from each clock pin to the node's registers, tiles
+included, is carried by the clock tree path arcs of the node's Liberty views
+(``build/node/stilbite_node_slow.lib`` and ``_fast.lib``, node views stage).
+Their values for a clock-pin transition of 0 ps (rising edge) are listed
+below, from the minimum to the maximum arc, with the pin capacitance.
 
-==============  ======  ===============  ======  ==================================================
-Clock           Corner  Range            Mean    Source
-==============  ======  ===============  ======  ==================================================
-``core_clk``    SS      653 to 786 ps    756 ps  range: ``stilbite_node_slow.lib``, node views
-                                                 stage; mean: ``build/signoff/node/report.json``
-``core_clk``    FF      340 to 449 ps    404 ps  ``stilbite_node_fast.lib``, same report
-``fabric_clk``  SS      185 to 212 ps    232 ps  ``stilbite_node_slow.lib``, same report
-``fabric_clk``  FF      102 to 117 ps    125 ps  ``stilbite_node_fast.lib``, same report
-==============  ======  ===============  ======  ==================================================
+==============  ======  ===============  ========
+Clock           Corner  Insertion delay  Pin load
+==============  ======  ===============  ========
+``core_clk``    SS      674 to 751 ps    4.5 fF
+``core_clk``    FF      384 to 455 ps    5.0 fF
+``fabric_clk``  SS      192 to 218 ps    6.0 fF
+``fabric_clk``  FF      104 to 121 ps    6.4 fF
+==============  ======  ===============  ========
 
-The mean is the sign-off run's own figure. For ``fabric_clk`` it lies 20 ps
-above the range of the views, and the difference has not been traced. A
-transition of 20 ps at the pin adds about 7 ps to the insertion delay at SS
-(same tables), and ``core_clk`` loads the chip's driver with 4.8 fF. The skew
-inside the node is allowed 100 ps across every register, tiles included. The
-project's own measurement reads 136.1 ps at SS and 122.9 ps at FF on the
-routed node, and the item is open (section 8).
+A transition of 20 ps at the pin adds about 7 ps to the insertion delay at SS
+and 5 ps at FF (same tables).
+
+The node's own extracted arrivals are listed below by group
+(``build/node/eco_clock.rpt``, node ECO stage). The tile registers are
+estimated as the mean arrival at the tile clock pins plus the mean register
+latency of the tile's views. The budgets of section 3.1 count from the top
+register nearest the mean of the top registers of its clock.
+
+======================  ======  ================  ========  ================  ========
+Group                   Pins    SS range (ps)     SS mean   FF range (ps)     FF mean
+======================  ======  ================  ========  ================  ========
+Tile clock pins         16      446.3 to 449.5    448.1     284.6 to 288.6    286.8
+Top core registers      6,188   716.7 to 758.6    734.7     403.9 to 431.4    419.2
+Top fabric registers    1,059   237.3 to 244.4    241.1     122.6 to 130.8    127.1
+SRAM clock pins         10      716.5 to 752.3    732.5     406.8 to 436.8    420.8
+Tile registers          \-      \-                737.8     \-                445.2
+======================  ======  ================  ========  ================  ========
+
+The skew inside the node is allowed 100 ps across every register, tiles
+included. The project's skew check (project checks document, section 7)
+measured the figures below in the functional mode on run n15, whose clock
+tree is that of run n16. Both clocks pass, and the ``shift`` mode reads
+89.0 ps at SS and 79.7 ps at FF for ``core_clk``.
+
+==============  =========  ========  ========  =======
+Clock           Registers  SS (ps)   FF (ps)   Limit
+==============  =========  ========  ========  =======
+``core_clk``    183,750    89.1      79.9      100 ps
+``fabric_clk``  1,063      33.4      18.6      100 ps
+==============  =========  ========  ========  =======
 
 3.3 Views and flat timing
 -------------------------
 
 The node's Liberty views time the top's paths with the tiles by their own
-views. A flat analysis of the routed node with both netlists passes
-register-to-register timing (setup +3.1 ps at SS, hold +6.7 ps at FF) but
-misses hold on port paths by up to 42.4 ps at FF (``scripts/flat_timing.tcl``,
-open in section 8). Chip timing on the views is therefore optimistic at the
-ports by up to that figure until the item is closed.
+views. A flat analysis of the routed node with both netlists and their
+parasitics (``scripts/flat_timing.tcl``) passes in both modes at both
+corners on run n15. It takes the port reference from the top's registers,
+as the node's own constraints do (project checks document, section 6), and
+not from the tile registers, which arrive later. The worst slacks are listed
+below.
+
+=========  ======  ==========  =========  ====================  ===================
+Mode       Corner  Setup (ps)  Hold (ps)  Setup, register to    Hold, register to
+                                          register (ps)         register (ps)
+=========  ======  ==========  =========  ====================  ===================
+``func``   SS      +16.7       +23.5      +17.5                 +23.5
+``func``   FF      +202.2      +1.8       +234.1                +1.8
+``shift``  SS      +3,876.6    +23.5      +3,876.6              +23.5
+``shift``  FF      +4,316.1    +1.8       +4,316.1              +1.8
+=========  ======  ==========  =========  ====================  ===================
 
 4 Resets
 ========
@@ -196,43 +232,79 @@ In ``test_mode`` each synchronizer passes its reset pin straight through.
 5 Scan
 ======
 
-The node has full scan with 16 chains. Each chain runs from ``scan_in[i]``
-through chain i mod 4 of the four tiles of array row i / 4 and then through a
-share of the top's flops to ``scan_out[i]``. The chains are listed below.
+The node has full scan with 16 chains. Chain i runs from ``scan_in[i]``
+straight into chain i mod 4 of the first tile of array row i / 4, as the RTL
+wires it, through the four tiles of that row, and then through a band of the
+top's flops to ``scan_out[i]``. The band holds the ``fabric_clk`` flops
+first, where it has any, then a ``DLLx1`` lockup latch on ``fabric_clk``,
+and then its ``core_clk`` flops. The last of these drives the port buffer of
+``scan_out[i]``. The chains are listed below.
 
-==================  ==========================================================  =========================
+==================  ==========================================================  ==========================
 Item                Value                                                       Source
-==================  ==========================================================  =========================
+==================  ==========================================================  ==========================
 Chains              16, entry ``scan_in[15:0]``, exit ``scan_out[15:0]``,       RTL
                     west edge
 Tile part           4 tiles x 2,773 or 2,774 flops                              ``build/tile/place.log``
-Top share           ``[final layout]`` flops, of 7,231 top flops in all, with   ``build/node/floorplan.log``
-                    8 reset synchronizer stages left off
-Chain length        ``[final layout]``, about 11,550 flops
-Lockup latches      one in each tile at its exit, on the falling edge, and one  layout scripts
-                    where a share passes from core to fabric flops
+Top bands           452 or 453 flops, 7,239 in all, which are the 7,247 top     ``build/node/place.log``,
+                    registers less 8 reset synchronizer stages                  ``build/node/synth.log``
+Chain length        11,544 to 11,549 flops                                      sum of the two above
+Lockup latches      one in each tile at its exit, on the falling edge, and one  ``build/node/place.log``
+                    where a band passes from fabric to core flops (chains 7
+                    to 10)
 Shift               100 MHz, rising edge, both clocks from one source,          shift constraints
                     ``scan_en`` and ``test_mode`` high
-``scan_out`` edge   ``[final layout]``
-==================  ==========================================================  =========================
+``scan_out`` edge   rising edge of ``core_clk``                                 ``stilbite_node_slow.lib``
+==================  ==========================================================  ==========================
 
-The layout in ``build/node`` splices the top's share ahead of the tiles
-(451 or 452 flops), which the equivalence check fails (section 8). The chain
-order above is that of the current layout scripts, and the lengths and the
-edge at ``scan_out`` are set when the node is routed with them.
+The reset synchronizer stages that are cleared asynchronously have no scan
+twin and stay off the chains. Each top flop passes the chain on from its
+``QN`` output, so a chain whose band holds an odd number of flops returns its
+pattern inverted. The length of each chain, in flops and so in shift cycles,
+is listed below (``build/node/place.log`` and ``build/tile/place.log``, node
+and tile placement stages). The lockup latches add no cycle.
+
+=====  ==========  =====  ======  =====  =======  =======  ========
+Chain  Tiles       Tile   Tile    Band   Lockup   Length   Inverted
+                   chain  flops   flops  latches  (flops)
+=====  ==========  =====  ======  =====  =======  =======  ========
+0      00 to 03    0      11,092    452        4   11,544  no
+1      00 to 03    1      11,092    452        4   11,544  no
+2      00 to 03    2      11,092    453        4   11,545  yes
+3      00 to 03    3      11,096    452        4   11,548  no
+4      04 to 07    0      11,092    453        4   11,545  yes
+5      04 to 07    1      11,092    452        4   11,544  no
+6      04 to 07    2      11,092    453        4   11,545  yes
+7      04 to 07    3      11,096    452        5   11,548  no
+8      08 to 11    0      11,092    452        5   11,544  no
+9      08 to 11    1      11,092    453        5   11,545  yes
+10     08 to 11    2      11,092    452        5   11,544  no
+11     08 to 11    3      11,096    453        4   11,549  yes
+12     12 to 15    0      11,092    452        4   11,544  no
+13     12 to 15    1      11,092    453        4   11,545  yes
+14     12 to 15    2      11,092    452        4   11,544  no
+15     12 to 15    3      11,096    453        4   11,549  yes
+=====  ==========  =====  ======  =====  =======  =======  ========
+
+The scan shift check (project checks document, section 3) passes on the
+final netlist of run n15 through all 16 chains. Every chain returns its
+pattern after exactly the length above, inverted where the table says so.
 
 6 Supplies
 ==========
 
 The supplies are ``VDD`` and ``VSS`` at 0.70 V nominal (0.63 V at SS). Their
-pins are the M9 straps of the node's mesh, 27 for ``VDD`` and 28 for
+pins are the M9 straps of the node's mesh, 27 for ``VDD`` and 27 for
 ``VSS``, each 1.6 um wide, running the height of the core on a 21.6 um pitch
-for each net (``stilbite_node.lef``). The chip's grid must strap every one of
-them.
+for each net (``build/node/stilbite_node.lef``, node views stage). The chip's
+grid must strap every one of them.
 
 The static drop is allowed 2% of the supply in each rail from the M9 pins to
 the cells, shared as 1.5% in the node's top and 0.5% in the tile. The shares
-and the figures of the sign-off runs are listed below.
+and the figures of the sign-off runs of tile run r10 and node run n06 are
+listed below. These runs judged the earlier outlines of 114.480 x 111.780 um
+and 570.078 x 487.350 um, and the drop of the final layout is reported by
+its own sign-off run.
 
 =========  =========  ===================  ===================================
 Level      Budget     Measured             Source
@@ -298,16 +370,17 @@ LEF                   Size, pin names and pin shapes against     Antenna data, w
 Liberty               Pins and directions against the LEF;       Arc values against flat timing (section 3.3)
                       corner voltage and temperature; insertion
                       delay present and ordered FF < TT < SS
-Netlists              Ports against the LEF; supply ports and    LVS of ``_lvs.v``; the node's equivalence
-                      every instance in ``_lvs.v``               check fails on the scan splice (section 8)
+Netlists              Ports against the LEF; supply ports and    LVS of ``_lvs.v``
+                      every instance in ``_lvs.v``
 SPEF                  Design name                                Corner-specific RC
 SDC                   Every object named matches the netlist     Re-timing with the written file
 Pin order             Order and heights against the LEF; the     The spine's own tracks
                       four interfaces in the spine's order
 ====================  =========================================  =============================================
 
-The node's sign-off verdict on the layout of the current RTL is
-``[final layout]``.
+The node's equivalence check passes, because its chains are stitched as the
+RTL wires them. The verdict of the whole sign-off run of this layout is
+reported in the README.
 
 7.3 Estimates
 -------------
@@ -316,19 +389,14 @@ The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``, which
 have a typical timing view only and no layout. Their delays are derated by
 10% (twice the cells' OCV) at every corner. The figures that rest on that
 model are estimates: the node's setup and hold slack on paths through an
-SRAM, the node's power (253.7 mW, of which 243.1 mW is the SRAM model's, in
-``build/signoff/node/report.json``), and the static drop, which assumes
-1.5 mW for each SRAM. No port path passes an SRAM, so the arcs of the node's
-Liberty views do not rest on the model.
+SRAM, the node's power (253.7 mW on the layout of run n06, of which
+243.1 mW is the SRAM model's, in ``build/signoff/node/report.json``), and
+the static drop, which assumes 1.5 mW for each SRAM. No port path passes an
+SRAM, so the arcs of the node's Liberty views do not rest on the model.
 
 8 Open items
 ============
 
-The open items of both levels stand in ``signoff/pending``, each with its
-figure. At the time of writing they are the reset bypass merged into the
-node's logic (crossings), 44 tile input pins on the serpentine's turns over
-the slew limit, the tile scan inputs spliced through the top's flops (rtl and
-equivalence), the node's clock skew across the tiles, hold on the node's port
-paths in flat timing, the utilization of the tile and of the strip, and the
-record of the node's sign-off run. The list changes as items close, and the
-file is the reference.
+No item is open, and ``signoff/pending`` is empty. Every item once listed
+there was closed in the layout of tile run r19 and node run n16. The whole
+sign-off run of this commit is reported in the README.
