@@ -340,7 +340,7 @@ two leaves sees the skew and the derated latency below their common
 buffer and needed hold padding, where a hop on one leaf needs none. The
 reorder cut the hops between leaves from 5,391 to 767 in the node and
 from 8,885 to 1,170 in a tile, and the hold buffers from 14,424 (run n06)
-to 4,343 in the node and from 6,203 (run r10) to 3,627 in a tile (runs n16
+to 4,396 in the node and from 6,203 (run r10) to 3,627 in a tile (runs n16
 and r19).
 
 10 Checks
