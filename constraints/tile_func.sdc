@@ -22,18 +22,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Ring and chain links
 # ----------------------------------------------------------------------------
-# A link gives 600 ps of the cycle to the two tiles, 300 ps each, and
-# 400 ps to the wire between them. Both port registers see the derate of
-# the tile's whole tree against the mean arrival, about 45 ps at the slow
-# corner. Of the 70 ps of minimum delay that the two tiles owe a link at
-# the fast corner, the exit side takes 50 ps and the entry side 20 ps,
-# because padding on the entry side took the setup slack that its port
-# buffer and wire need (runs r13 to r16). The first split of 150 ps inside
-# each tile could not hold the minimum delay at all (runs r04 to r07).
+# A link gives 700 ps of the cycle to the two tiles, 350 ps each, and
+# 300 ps to the wire between them, which needs under 100 ps even on a turn
+# of 160 um with the tile's link driver. Both port registers see the derate
+# of the tile's whole tree against the mean arrival, about 45 ps at the
+# slow corner, and their hold padding costs about twice its fast-corner
+# delay there, so the even split of 300 ps left both sides within 1 ps of
+# setup (run r19). Of the 70 ps of minimum delay that the two tiles owe a
+# link at the fast corner, the exit side takes 50 ps and the entry side
+# 20 ps (runs r13 to r18). The first split of 150 ps inside each tile
+# could not hold the minimum delay at all (runs r04 to r07).
 source /opt/signoff/sdc.tcl
 set outside        [at_mean_arrival core_clk]
-set entry_max      300
-set exit_max       300
+set entry_max      350
+set exit_max       350
 set entry_min      20
 set exit_min       50
 

@@ -23,7 +23,8 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets inside the node
 # ----------------------------------------------------------------------------
-# Ring and chain ports keep 300 ps inside the tile on each side. Of the 70
+# Ring and chain ports keep 350 ps inside the tile on each side in the
+# functional mode. Of the 70
 # ps of minimum delay that a link owes at the fast corner, the entry side
 # takes 20 ps and the exit side 50 ps, with the 10 ps hold uncertainty in
 # the outside delay. The stop signal takes 200 ps at chain_in_stop and 400
@@ -47,6 +48,15 @@ load_ff   = 3.0
 
 [[timing.port]]
 name      = ["ring_*", "chain_*"]
+modes     = ["func"]
+input_ns  = [-0.010, 0.65]
+output_ns = [-0.040, 0.65]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["ring_*", "chain_*"]
+modes     = ["shift"]
 input_ns  = [-0.010, 0.70]
 output_ns = [-0.040, 0.70]
 driver    = "BUFx2_ASAP7_75t_R"
