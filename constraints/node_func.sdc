@@ -124,8 +124,9 @@ set_false_path -setup -from [get_ports scan_in[*]]
 # The last tile of each row reaches the first scan flop of its band from
 # a lockup latch up to 500 um away. That flop's SI pin is deselected in
 # this mode as well, and the node's equivalence proof with scan_en held at
-# 0 covers it.
-set_false_path -setup -through [get_pins {u_tile_03/scan_out* u_tile_07/scan_out* u_tile_11/scan_out* u_tile_15/scan_out*}]
+# 0 covers it. A band that starts with fabric flops keeps the bound of the
+# crossing below.
+set_false_path -setup -through [get_pins {u_tile_03/scan_out* u_tile_07/scan_out* u_tile_11/scan_out* u_tile_15/scan_out*}] -to [get_clocks core_clk]
 # A word is read across only once its synchronized pointer or level has
 # settled, so no hold check applies.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
