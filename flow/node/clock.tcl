@@ -396,6 +396,41 @@ proc node_adjust_fine {delta} {
   }
 }
 
+# Takes out the line buffer next to the fine cells, leaving the rest of the
+# line in place
+proc node_remove_line_buffer {} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${::node_delay_prefix}_$index] eq "NULL" || [$block findInst ${::node_delay_prefix}_$index] eq ""} {
+    incr index
+    if {$index > 64} {
+      return 0
+    }
+  }
+  set line [$block findInst ${::node_delay_prefix}_$index]
+  set output [node_output_net $line]
+  set input [node_input_net $line]
+  set feed [node_driver $input]
+  $feed setDoNotTouch 0
+  $line setDoNotTouch 0
+  odb::dbInst_destroy $line
+  set feed_output [lindex [lmap iterm [$feed getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  $feed_output disconnect
+  odb::dbNet_destroy $input
+  $feed_output connect $output
+  $feed setDoNotTouch 1
+  return 1
+}
+
+proc node_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock: [$inst getName] has no output net"
+}
+
 proc node_top_mean {scene} {
   lindex [node_stats [node_arrivals [node_register_pins core_clk] $scene]] 3
 }

@@ -95,24 +95,35 @@ for {set round 0} {$round < $rounds} {incr round} {
     lassign [node_tile_latency_range $scene] latency_low latency_high
     dict set spans $scene [list $top_low $top_high [expr {$pin_low + $latency_low}] [expr {$pin_high + $latency_high}]]
   }
+  # For a top that the clock stage left late with no fine cell to take
+  # out, the line buffer next to the fine cells can go. That buffer stands
+  # a hop away, so its two hops of wire go with it (115 ps at the slow
+  # corner and 74 ps at the fast one in run n17), against the one buffer
+  # counted here, and the next round sets the fine cells on what it
+  # measures.
   set steps {slow 25.0 fast 11.0}
+  set line_steps {slow 25.0 fast 12.0}
   set shift 0
+  set line_out 0
   set best 1e9
-  for {set trial [expr {-$fine}]} {$trial <= 4} {incr trial} {
-    set worst 0.0
-    dict for {scene span} $spans {
-      lassign $span top_low top_high tile_low tile_high
-      set offset [expr {$trial * [dict get $steps $scene]}]
-      set skew [expr {max($top_high + $offset, $tile_high) - min($top_low + $offset, $tile_low)}]
-      set worst [expr {max($worst, $skew)}]
-    }
-    if {$worst < $best - 1.0} {
-      set best $worst
-      set shift $trial
+  for {set out 0} {$out <= min($count, 3)} {incr out} {
+    for {set trial [expr {-$fine}]} {$trial <= 6} {incr trial} {
+      set worst 0.0
+      dict for {scene span} $spans {
+        lassign $span top_low top_high tile_low tile_high
+        set offset [expr {$trial * [dict get $steps $scene] - $out * [dict get $line_steps $scene]}]
+        set skew [expr {max($top_high + $offset, $tile_high) - min($top_low + $offset, $tile_low)}]
+        set worst [expr {max($worst, $skew)}]
+      }
+      if {$worst < $best - 1.0} {
+        set best $worst
+        set shift $trial
+        set line_out $out
+      }
     }
   }
-  set moved [expr {$top + $shift * $::node_delay_step}]
-  puts [format "eco: spans %s, %+d fine cells for %.1f ps at the worse corner" $spans $shift $best]
+  set moved [expr {$top + $shift * $::node_delay_step - $line_out * [dict get $line_steps slow]}]
+  puts [format "eco: spans %s, %d line buffers out, %+d fine cells for %.1f ps at the worse corner" $spans $line_out $shift $best]
   puts [format "eco: round %d, tile pins at %.1f ps, tile registers at %.1f ps, top registers at %.1f ps, %d fine cells %+d" \
     $round $pins_mean $target $top $fine $shift]
 
@@ -120,23 +131,23 @@ for {set round 0} {$round < $rounds} {incr round} {
   set early {}
   foreach pin [node_register_pins core_clk] {
     set arrival [node_arrival $pin slow]
-    if {$arrival ne "" && $moved - ($arrival + $shift * $::node_delay_step) > $limit} {
+    if {$arrival ne "" && $top - $arrival > $limit} {
       set inst [$block findInst [get_full_name [$pin instance]]]
-      lappend early [list [$inst findITerm CLK] [expr {round(($moved - $arrival - $shift * $::node_delay_step) / $::node_delay_step)}]]
-      puts [format "eco: %s %.1f ps ahead of the mean" [$inst getName] [expr {$moved - $arrival - $shift * $::node_delay_step}]]
+      lappend early [list [$inst findITerm CLK] [expr {round(($top - $arrival) / $::node_delay_step)}]]
+      puts [format "eco: %s %.1f ps ahead of the mean" [$inst getName] [expr {$top - $arrival}]]
     }
   }
   foreach sram [node_srams] {
     set arrival [node_arrival [get_pins [$sram getName]/clk] slow]
     set buffer [node_driver [[$sram findITerm clk] getNet]]
-    if {$arrival ne "" && $buffer ne "" && $moved - ($arrival + $shift * $::node_delay_step) > $limit} {
-      lappend early [list [node_input_iterm $buffer] [expr {round(($moved - $arrival - $shift * $::node_delay_step) / $::node_delay_step)}]]
-      puts [format "eco: %s %.1f ps ahead of the mean" [$sram getName] [expr {$moved - $arrival - $shift * $::node_delay_step}]]
+    if {$arrival ne "" && $buffer ne "" && $top - $arrival > $limit} {
+      lappend early [list [node_input_iterm $buffer] [expr {round(($top - $arrival) / $::node_delay_step)}]]
+      puts [format "eco: %s %.1f ps ahead of the mean" [$sram getName] [expr {$top - $arrival}]]
     }
   }
 
   set sizes [leaf_sizes $pins_mean]
-  if {$shift == 0 && ![llength $early] && ![llength $sizes]} {
+  if {$shift == 0 && !$line_out && ![llength $early] && ![llength $sizes]} {
     puts "eco: round $round, nothing to change"
     break
   }
@@ -147,6 +158,9 @@ for {set round 0} {$round < $rounds} {incr round} {
   foreach inst [$block getInsts] { dict set existing [$inst getName] [[$inst getMaster] getName] }
   remove_fillers
   global_route -start_incremental
+  for {set out 0} {$out < $line_out} {incr out} {
+    node_remove_line_buffer
+  }
   node_adjust_fine $shift
   foreach item $early {
     lassign $item iterm cells
