@@ -31,3 +31,8 @@ n10,2026-12-24,node,13163f1,route,2,,7247,,,,,0,,gates moved up get overshoot de
 n11,2026-12-24,node,13163f1,eco,2,,7247,,,,,0,,clock ECO on extracted wires sets the fine cells; tile pins spread 29 ps extracted; own skew 102.0/109.1 ps
 n12,2026-12-24,node,13163f1,eco,2,,7247,,3.6,0.0,13.4,0,,ECO also sizes H-tree leaves and delays early SRAMs; tile pins spread 2.7 ps; own skew 98.0/99.7 ps passes
 n13,2026-12-24,node,0de0c6f,eco,2,,7247,224263,3.6,0.0,13.4,0,,sign-off --only: equiv rtl electrical pass; crossings miss scan_in and the fabric band end; shift output hold -346 ps at scan_out[10]; strip 55.7% routed
+n14,2026-12-24,node,e4a3ee9,eco,2,,7247,,,,,0,,bands end on core flops; strip 64.2 um for 4400 um2; own skew 99.3/79.9 ps; flat timing and scan shift pass
+n15,2026-12-24,node,b0212e9,eco,2,,7247,,,,,0,,ECO delays SRAMs and registers 20 ps ahead; own skew 89.1/79.9 ps; strip 51.9% routed; sign-off crossings pass; hold -0.5 ps at FF into one SRAM
+n16,2026-12-24,node,e87abd4,eco,2,,7247,,10.1,0.0,11.1,0,,hold repaired after the clock ECO; sign-off slack passes (setup +24.8 ps; hold +10.1 ps)
+r20,2026-12-24,tile,536d44c,eco,2,,11106,,8.2,0.0,8.9,0,,each tile 350 ps of a link and the wire 300 ps; r19 had missed sign-off setup by 0.9 ps; sign-off slack passes
+n17,2026-12-24,node,b9801d3,eco,2,,7247,,,,,0,,with the r20 views the clock ECO takes out a line buffer; own skew 81.2/95.0 ps
