@@ -397,6 +397,11 @@ SRAM, so the arcs of the node's Liberty views do not rest on the model.
 8 Open items
 ============
 
-No item is open, and ``signoff/pending`` is empty. Every item once listed
-there was closed in the layout of tile run r19 and node run n16. The whole
-sign-off run of this commit is reported in the README.
+Two items are open in ``signoff/pending`` after the release run from an
+empty build tree at commit b9801d3 (tile run r20, node run n17). Six tile
+input pins on the longest turns of the serpentine are up to 13 ps over
+their slew limit, and the project's flat timing misses setup by 3.4 ps at
+SS on one port path (``prior_tvalid``), which sign-off times positive. The
+tile of that run is 115.56 x 112.32 um and the node 578.45 x 489.51 um,
+which differ from the figures above (runs r19 and n16) by the tile's
+wider link budgets only. The README gives the figures of that run.

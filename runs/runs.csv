@@ -36,3 +36,5 @@ n15,2026-12-24,node,b0212e9,eco,2,,7247,,,,,0,,ECO delays SRAMs and registers 20
 n16,2026-12-24,node,e87abd4,eco,2,,7247,,10.1,0.0,11.1,0,,hold repaired after the clock ECO; sign-off slack passes (setup +24.8 ps; hold +10.1 ps)
 r20,2026-12-24,tile,536d44c,eco,2,,11106,,8.2,0.0,8.9,0,,each tile 350 ps of a link and the wire 300 ps; r19 had missed sign-off setup by 0.9 ps; sign-off slack passes
 n17,2026-12-24,node,b9801d3,eco,2,,7247,,,,,0,,with the r20 views the clock ECO takes out a line buffer; own skew 81.2/95.0 ps
+n17s,2026-12-24,node,b9801d3,signoff,2,14218,7247,4513,6.1,0.0,7.1,0,0,release run from an empty build tree: SIGNOFF FAIL on 6 turn-link pin slews only; own flat timing -3.4 ps at SS on one port path; skew 81.2/95.0 ps
+r20s,2026-12-24,tile,b9801d3,signoff,2,30932,11093,7121,27.9,0.0,8.7,0,0,release run from an empty build tree: SIGNOFF PASS

@@ -1,14 +1,31 @@
 name,figure,value
+node,bench_block_cycles,184
+node,bench_chain_latency_cycles,35
+node,bench_mac_units,2
+node,block_period_ratio,1
+node,cell_area_um2,4512.61
+node,core_area_um2,276386
+node,die_area_um2,283156
+node,excepted_endpoints,498
+node,exceptions,16
+node,hold_slack_ns,0.007069
+node,max_delays_ns,1
+node,period_ns,1
+node,power_mw,252.586
+node,setup_slack_ns,0.006088
+node,synth_cells,14218
+node,timed_endpoints,48546
+node,wire_length_um,767638
 tile,bench_tile_chain_latency_cycles,2
-tile,cell_area_um2,7252.02
-tile,core_area_um2,12312.5
-tile,die_area_um2,12796.6
+tile,cell_area_um2,7121.12
+tile,core_area_um2,12492.1
+tile,die_area_um2,12979.7
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.000716
+tile,hold_slack_ns,0.008655
 tile,period_ns,1
-tile,power_mw,12.4911
-tile,setup_slack_ns,0.001971
-tile,synth_cells,30772
+tile,power_mw,12.6037
+tile,setup_slack_ns,0.027932
+tile,synth_cells,30932
 tile,timed_endpoints,45830
-tile,wire_length_um,261493
+tile,wire_length_um,304840

@@ -2,9 +2,9 @@
 ..  tile_r20_signoff.rst  Whole sign-off run of the tile at release
 ..  ==========================================================================
 
-===========================================
+============================================
 Run r20: whole sign-off of the tile, release
-===========================================
+============================================
 
 The tile was rebuilt from RTL to GDS by ``make signoff
 SIGNOFF_ARGS=--record`` in a clean checkout of commit b9801d3, with an
@@ -43,24 +43,24 @@ Its verdict lines follow.
 Its main figures are given in the next table, against run r10, the tile's
 first passing run.
 
-=================================  ==============  ==============
-Figure                             Run r10         Run r20
-=================================  ==============  ==============
-Setup slack, SS                    +2.0 ps         +27.9 ps
-Hold slack, FF                     +0.7 ps         +8.7 ps
-Clock skew (sign-off figure)       17.1 ps         38.6 ps
-Port skew, SS                      8.1 ps          23.6 ps
-Clock-pin slew, typical            28.8 ps         30.0 ps
-Synthesized cells                  30,772          30,932
-Utilization                        59.3 %          57.4 %
-Die                                114.48 x 111.78 115.56 x 112.32
-                                   um              um
-Die area, goal 13,300 um2          12,797 um2      12,980 um2
-Static drop                        0.16 %          0.14 %
-Power on the workload              12.5 mW         12.6 mW
-Line and branch coverage           99.6 %, 99.1 %  99.6 %, 99.1 %
-Mutants caught, control            100 %, 95 %     100 %, 95 %
-=================================  ==============  ==============
+=====================================  =================  =================
+Figure                                 Run r10            Run r20
+=====================================  =================  =================
+Setup slack, SS                        +2.0 ps            +27.9 ps
+Hold slack, FF                         +0.7 ps            +8.7 ps
+Clock skew (sign-off figure)           17.1 ps            38.6 ps
+Port skew, SS                          8.1 ps             23.6 ps
+Clock-pin slew, typical                28.8 ps            30.0 ps
+Synthesized cells                      30,772             30,932
+Utilization                            59.3 %             57.4 %
+Die                                    114.48 x 111.78    115.56 x 112.32
+                                       um                 um
+Die area, goal 13,300 um2              12,797 um2         12,980 um2
+Static drop                            0.16 %             0.14 %
+Power on the workload                  12.5 mW            12.6 mW
+Line and branch coverage               99.6 %, 99.1 %     99.6 %, 99.1 %
+Mutants caught, control                100 %, 95 %        100 %, 95 %
+=====================================  =================  =================
 
 The slack and the utilization gained from the scan order by clock leaf,
 the link drivers and the port budgets of runs r12 to r20. The clock skew
