@@ -241,6 +241,36 @@ proc scan_sweep_buffer {net} {
     }
 }
 
+# Hops between clock leaves along an order of flops
+proc scan_leaf_hops {order} {
+    set hops 0
+    set previous ""
+    foreach flop $order {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} { incr hops }
+        set previous $leaf
+    }
+    return $hops
+}
+
+# Moves the last flop whose name matches none of the patterns to the end of
+# the order, so that no segment ends on such a flop
+proc scan_keep_off_end {order patterns} {
+    set last [expr {[llength $order] - 1}]
+    for {set i $last} {$i > 0} {incr i -1} {
+        set held 0
+        foreach pattern $patterns {
+            if {[string match $pattern [[lindex $order $i] getName]]} { set held 1 }
+        }
+        if {!$held} break
+    }
+    if {$i != $last} {
+        set moved [lindex $order $i]
+        set order [concat [lreplace $order $i $i] [list $moved]]
+    }
+    return $order
+}
+
 proc scan_reorder_by_leaf {{keep_off_end {}}} {
     set block [ord::get_db_block]
     set flops {}
@@ -290,29 +320,10 @@ proc scan_reorder_by_leaf {{keep_off_end {}}} {
         }
         set keyed [lsort -index 1 [lsort -integer -index 2 $keyed]]
         set order [lmap item [lsort -real -index 0 $keyed] { lindex $item 3 }]
-        for {set i 1} {$i < [llength $members]} {incr i} {
-            if {[lindex $leaf_of $i] ne [lindex $leaf_of [expr {$i - 1}]]} { incr hops_before }
-        }
+        set order [scan_keep_off_end $order $keep_off_end]
+        incr hops_before [scan_leaf_hops $members]
+        incr hops_after [scan_leaf_hops $order]
 
-        # No segment ends on a flop that must stay off the end
-        set last [expr {[llength $order] - 1}]
-        for {set i $last} {$i > 0} {incr i -1} {
-            set name [[lindex $order $i] getName]
-            set held 0
-            foreach pattern $keep_off_end {
-                if {[string match $pattern $name]} { set held 1 }
-            }
-            if {!$held} break
-        }
-        if {$i != $last} {
-            set moved [lindex $order $i]
-            set order [concat [lreplace $order $i $i] [list $moved]]
-        }
-        for {set i 1} {$i < [llength $order]} {incr i} {
-            set a [[[[lindex $order $i] findITerm CLK] getNet] getName]
-            set b [[[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet] getName]
-            if {$a ne $b} { incr hops_after }
-        }
         # A lockup latch at the end hangs on the leaf of the last flop
         lassign $end kind object
         if {$kind eq "iterm" && [regexp {^(DLL|DHL)} [[[$object getInst] getMaster] getName]]} {
@@ -331,7 +342,6 @@ proc scan_reorder_by_leaf {{keep_off_end {}}} {
             lappend old_nets [$si getNet]
             $si disconnect
         }
-        lassign $end kind object
         lappend old_nets [$object getNet]
         $object disconnect
         set first [lindex $order 0]
@@ -347,7 +357,6 @@ proc scan_reorder_by_leaf {{keep_off_end {}}} {
         set qn [[$previous findITerm QN] getNet]
         $object connect $qn
         foreach net $old_nets { scan_sweep_buffer $net }
-
     }
     puts "scan: $segments segments reordered by clock leaf, $hops_before hops between leaves before, $hops_after after"
 }

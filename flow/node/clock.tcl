@@ -89,34 +89,38 @@ proc node_arrivals {pins scene {clock core_clk}} {
 # corner beside the view. Without that report the clock tree path arcs of
 # the views stand in, which give the shortest path only, and before the
 # views exist NODE_TILE_LATENCY_PS does.
-# Shortest and longest latency of the tile's registers at one corner, from
-# the view stage's report, or the mean for both without it
-proc node_tile_latency_range {scene} {
+# A figure of the tile's view stage report for one corner, or ""
+proc node_tile_latency_report {scene name} {
   foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
     set report [file join [file dirname $lib] clock_latency_$scene.rpt]
     if {[file exists $report]} {
       set text [read [set channel [open $report]]]
       close $channel
-      if {[regexp -line {^min_ps\s+([-0-9.]+)} $text -> low] && [regexp -line {^max_ps\s+([-0-9.]+)} $text -> high]} {
-        return [list $low $high]
+      if {[regexp -line "^${name}\\s+(\[-0-9.\]+)" $text -> value]} {
+        return $value
       }
     }
+  }
+  return ""
+}
+
+# Shortest and longest latency of the tile's registers at one corner, from
+# the view stage's report, or the mean for both without it
+proc node_tile_latency_range {scene} {
+  set low [node_tile_latency_report $scene min_ps]
+  set high [node_tile_latency_report $scene max_ps]
+  if {$low ne "" && $high ne ""} {
+    return [list $low $high]
   }
   set latency [node_tile_latency $scene]
   list $latency $latency
 }
 
 proc node_tile_latency {{scene slow}} {
-  foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
-    set report [file join [file dirname $lib] clock_latency_$scene.rpt]
-    if {[file exists $report]} {
-      set text [read [set channel [open $report]]]
-      close $channel
-      if {[regexp -line {^mean_ps\s+([-0-9.]+)} $text -> latency]} {
-        puts [format "clock: tile latency %.1f ps at the %s corner, mean over its registers" $latency $scene]
-        return $latency
-      }
-    }
+  set latency [node_tile_latency_report $scene mean_ps]
+  if {$latency ne ""} {
+    puts [format "clock: tile latency %.1f ps at the %s corner, mean over its registers" $latency $scene]
+    return $latency
   }
   set values {}
   foreach lib [expr {$scene eq "fast" ? $::tile_fast_libs : $::tile_libs}] {
@@ -364,15 +368,7 @@ proc node_adjust_fine {delta} {
       if {![string match ${::node_delay_prefix}_fine_* [$driver getName]]} {
         return
       }
-      set input [node_input_net $driver]
-      set feed [node_driver $input]
-      $feed setDoNotTouch 0
-      $driver setDoNotTouch 0
-      odb::dbInst_destroy $driver
-      [lindex [lmap iterm [$feed getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] disconnect
-      odb::dbNet_destroy $input
-      [lindex [lmap iterm [$feed getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isInputSignal]} continue; set iterm }] 0] connect $branch
-      $feed setDoNotTouch 1
+      node_bypass_delay_cell $driver
     } else {
       $driver setDoNotTouch 0
       set index 0
@@ -383,8 +379,9 @@ proc node_adjust_fine {delta} {
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::node_gate_delay_cell] $name]
       set net [odb::dbNet_create $block ${name}_in]
       $net setSigType CLOCK
-      [lindex [lmap iterm [$driver getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0] disconnect
-      [lindex [lmap iterm [$driver getITerms] { if {[$iterm getSigType] in {POWER GROUND} || [$iterm isInputSignal]} continue; set iterm }] 0] connect $net
+      set driver_output [node_output_iterm $driver]
+      $driver_output disconnect
+      $driver_output connect $net
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $branch
       lassign [$driver getLocation] x y
@@ -407,19 +404,33 @@ proc node_remove_line_buffer {} {
       return 0
     }
   }
-  set line [$block findInst ${::node_delay_prefix}_$index]
-  set output [node_output_net $line]
-  set input [node_input_net $line]
+  node_bypass_delay_cell [$block findInst ${::node_delay_prefix}_$index]
+  return 1
+}
+
+# Takes a cell of the top branch out, its driver taking over its output net
+proc node_bypass_delay_cell {cell} {
+  set output [node_output_net $cell]
+  set input [node_input_net $cell]
   set feed [node_driver $input]
   $feed setDoNotTouch 0
-  $line setDoNotTouch 0
-  odb::dbInst_destroy $line
-  set feed_output [lindex [lmap iterm [$feed getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  $cell setDoNotTouch 0
+  odb::dbInst_destroy $cell
+  set feed_output [node_output_iterm $feed]
   $feed_output disconnect
   odb::dbNet_destroy $input
   $feed_output connect $output
   $feed setDoNotTouch 1
-  return 1
+}
+
+# The output pin of a cell, connected or not
+proc node_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && ![$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] has no output pin"
 }
 
 proc node_output_net {inst} {

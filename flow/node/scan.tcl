@@ -95,15 +95,6 @@ proc node_scan_domains {} {
 # --------------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------------
-proc node_scan_sync_first {inst} {
-  foreach pattern $::node_scan_sync_first {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Serpentine order in strips of a band, so that a segment keeps short hops
 proc node_scan_order {flops strips} {
   set order {}
@@ -119,16 +110,7 @@ proc node_scan_order {flops strips} {
   set order [lmap item $order { lindex $item 2 }]
 
   # Move a synchronizer's first stage off the end of the segment
-  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-    if {![node_scan_sync_first [lindex $order $index]]} {
-      break
-    }
-  }
-  if {$index != [llength $order] - 1} {
-    set last [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $last]]
-  }
-  return $order
+  return [scan_keep_off_end $order $::node_scan_sync_first]
 }
 
 proc node_scan_latch {name after clock_net} {

@@ -21,15 +21,15 @@ proc tile_link_drivers {} {
     return $drivers
 }
 
+proc tile_link_driver_cells {} {
+    get_cells [lmap driver [tile_link_drivers] { $driver getName }]
+}
+
 proc tile_size_link_drivers {} {
     set master [[ord::get_db] findMaster $::tile_link_driver]
-    set names {}
-    foreach driver [tile_link_drivers] {
-        $driver swapMaster $master
-        lappend names [$driver getName]
-    }
-    set_dont_touch [get_cells $names]
-    puts "links: [llength $names] link outputs driven by $::tile_link_driver"
+    foreach driver [tile_link_drivers] { $driver swapMaster $master }
+    set_dont_touch [tile_link_driver_cells]
+    puts "links: [llength [tile_link_drivers]] link outputs driven by $::tile_link_driver"
 }
 
 # Hold repair pads no net that feeds a dont_touch cell and sizes the
@@ -37,11 +37,10 @@ proc tile_size_link_drivers {} {
 # first pass, sized back, and a second pass pads what the size took back.
 proc tile_repair_hold {args} {
     set master [[ord::get_db] findMaster $::tile_link_driver]
-    set names [lmap driver [tile_link_drivers] { $driver getName }]
-    unset_dont_touch [get_cells $names]
+    unset_dont_touch [tile_link_driver_cells]
     repair_timing -hold {*}$args
     foreach driver [tile_link_drivers] { $driver swapMaster $master }
-    set_dont_touch [get_cells $names]
+    set_dont_touch [tile_link_driver_cells]
     repair_timing -hold {*}$args
 }
 
@@ -55,5 +54,5 @@ proc tile_check_link_drivers {} {
 
 # The attribute is set again in every stage after the database is read
 proc tile_keep_link_drivers {} {
-    set_dont_touch [get_cells [lmap driver [tile_link_drivers] { $driver getName }]]
+    set_dont_touch [tile_link_driver_cells]
 }
