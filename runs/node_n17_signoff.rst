@@ -47,7 +47,7 @@ Hold slack, FF                         +3.8 ps            +7.1 ps
 Turn-link pins over the slew limit     44                 6
 Clock skew, own check, SS / FF         136.1 / 122.9      81.2 / 95.0 ps
 Hold buffers                           14,424             about 4,400
-Strip utilization, routed              about 58 %         51.9 % (run n16)
+Strip utilization, routed              about 58 %         51.7 %
 Die                                    570.08 x 487.35    578.45 x 489.51
                                        um                 um
 Die area, goal 285,000 um2             277,834 um2        283,156 um2

@@ -16,7 +16,7 @@ at SS. Both items stand in [signoff/pending](signoff/pending).
 
 ![Routed node](doc/images/node.png)
 
-*The routed node, 578.2 x 489.5 um, with the top strip and its SRAM columns
+*The routed node, 578.4 x 489.5 um, with the top strip and its SRAM columns
 on the west edge and the 16 tiles in their serpentine (release run n17, drawn by
 `make images`).*
 
@@ -64,10 +64,10 @@ from `make checks`, and flow figures from the run table.
 | Clock skew inside the tile (plan) | 20 ps | 38.6 ps (not met) | |
 | Clock-pin slew, typical | <= 60 ps | 30.0 ps | 26.3 ps |
 | Slew and capacitance | within limits | pass | 6 turn-link pins over, worst 283.4 / 270.6 ps (open) |
-| Utilization | tile 58%, strip 52% | 57.4% | strip 51.9% routed (own check) |
+| Utilization | tile 58%, strip 52% | 57.4% | strip 51.7% routed (own floorplan check) |
 | Die area goal | tile <= 13,300, node <= 285,000 um2 | 12,980 um2 | 283,156 um2 |
 | Outline | about 1.2 : 1 | 1.03 : 1 | 1.18 : 1 |
-| Channels between tiles | <= 10 um | | 9.97 to 9.98 um |
+| Channels between tiles | <= 10 um | | 9.96 to 9.98 um |
 | SLVT share | <= 25% | passes | passes |
 | Static IR drop | 0.5% tile, 1.5% node | 0.14% | 0.71% |
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass |
@@ -76,11 +76,13 @@ from `make checks`, and flow figures from the run table.
 | DRC, LVS | clean | pass | pass |
 | Scan shift, reset X check | pass | pass | pass, 16 chains |
 
-All figures are from the release run at `b9801d3`, but the strip
-utilization, which the floorplan check read on the same layout (run n16),
-and the die area goals, which the runs' goals checks judged. The SRAM
-figures rest on a typical-only model and are estimates (integration notes,
-section 7.3).
+All figures are from the release run at `b9801d3` (tile run r20, node run
+n17); the strip utilization and the channels were read from that run's
+final DEF by `scripts/check_floorplan_node.py`. The SRAM figures rest on a
+typical-only model and are estimates (integration notes, section 7.3).
+Later commits change documents, records and the structure of three layout
+scripts only; a rebuild with them gives byte-identical final DEFs and
+netlists.
 
 ## Release 1.0
 
