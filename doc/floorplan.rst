@@ -109,6 +109,15 @@ tile therefore drives its 515 ring and chain outputs with ``BUFx6f``,
 about three times the drive, sized for the longest turn, and keeps it
 through repair. The cost is 37 um2 of cell area in each tile.
 
+Every ring and chain port buffer of the tile is placed beside its pin,
+0.5 um inside the core, and held there through global placement. A port
+buffer sits between its pin and its register, where the wire is equally
+long anywhere along the line, so the placer had left some of them up to
+100 um inside the tile. The link then carried that wire too, and the tile
+views gave such input pins up to 19 fF. With the buffers at the pins every
+link input is below 1.1 fF, and the worst turn pin came from 13 ps over
+its slew limit to well inside it (runs r21 and n18 in ``runs/``).
+
 4 Top strip
 ===========
 

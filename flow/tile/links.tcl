@@ -21,6 +21,22 @@ proc tile_link_drivers {} {
     return $drivers
 }
 
+# Pairs of a ring or chain port and the buffer that buffer_ports gave it
+proc tile_link_port_buffers {} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach port [get_ports {ring_* chain_*}] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            error "links: port [$bterm getName] reaches [llength $iterms] cell pins, not one buffer"
+        }
+        lappend pairs $bterm [[lindex $iterms 0] getInst]
+    }
+    return $pairs
+}
+
 proc tile_link_driver_cells {} {
     get_cells [lmap driver [tile_link_drivers] { $driver getName }]
 }

@@ -23,6 +23,33 @@ buffer_ports -inputs -outputs
 
 tile_size_link_drivers
 
+# ----------------------------------------------------------------------------
+# Link buffers at their pins
+# ----------------------------------------------------------------------------
+# A port buffer sits on a two-pin path from its pin to its register, where
+# the wire is equally long anywhere along the line, so global placement left
+# buffers up to 100 um inside the tile. The next tile then drove that wire
+# as part of its link. Each ring and chain buffer is therefore put beside
+# its pin and held there through global placement.
+set edge_gap 0.5
+set core [[ord::get_db_block] getCoreArea]
+set pin_buffers {}
+foreach {bterm buffer} [tile_link_port_buffers] {
+    set pin  [$bterm getBBox]
+    set size [$buffer getMaster]
+    set y [expr {([$pin yMin] + [$pin yMax] - [$size getHeight]) / 2}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$size getHeight]))}]
+    if {[$pin xMax] <= [$core xMin]} {
+        set x [expr {[$core xMin] + round($edge_gap * 1000)}]
+    } else {
+        set x [expr {[$core xMax] - round($edge_gap * 1000) - [$size getWidth]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    lappend pin_buffers $buffer
+}
+puts "links: [llength $pin_buffers] link buffers placed at their pins"
+
 global_placement -density 0.62 -skip_routability
 scan_stitch 4 {scan_in[%d]} {scan_out[%d]}
 
@@ -49,6 +76,9 @@ check_setup -verbose > $build/global_place_check_setup.rpt
 # ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
+# The link buffers are legalized with the rest, a row or two from where
+# they were put.
+foreach buffer $pin_buffers { $buffer setPlacementStatus PLACED }
 repair_design
 repair_timing -setup
 global_connect
