@@ -12,15 +12,20 @@ CHECK_PYTHON  ?= python3
 # The final netlists are taken once they exist, the placed tile until then.
 TILE_NETLIST  ?= $(firstword $(wildcard build/tile/final.v) build/tile/place.v)
 NODE_NETLIST  ?= build/node/final.v
-# The flow extracts one SPEF for each level, which both corners read until
-# the extraction is split by corner.
-TILE_SPEF_SS  ?= $(wildcard build/tile/final.spef)
-TILE_SPEF_FF  ?= $(TILE_SPEF_SS)
-NODE_SPEF_SS  ?= $(wildcard build/node/final.spef)
-NODE_SPEF_FF  ?= $(NODE_SPEF_SS)
+# The parasitics are sign-off's own, one extraction for each corner. The
+# flow's single extraction put the node's clock wires up to 12 ps off and
+# turned one port path 19 ps worse than sign-off timed it.
+SIGNOFF_OUT   ?= build/signoff
+TILE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/tile/parasitics/SS.spef)
+TILE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/tile/parasitics/FF.spef)
+NODE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/node/parasitics/SS.spef)
+NODE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/node/parasitics/FF.spef)
 
 # Without a SPEF the tile is timed on placement estimates from its DEF
 TILE_DEF      ?= $(firstword $(wildcard build/tile/final.def build/tile/place.def))
+
+# The node's flat run takes its port reference from sign-off's effective SDC
+NODE_REFERENCE ?= $(SIGNOFF_OUT)/node/timing
 
 CHECK_MODES   := func shift
 CHECK_CORNERS := ss ff
@@ -105,6 +110,7 @@ check-$(1)-node-$(2)-$(3): check-tools
 	    TIMING_SPEF=$(call check_spef,NODE,$(3)) \
 	    TIMING_BLOCK_SPEFS=$(if $(call check_spef,TILE,$(3)),stilbite_tile=$(call check_spef,TILE,$(3))) \
 	    TIMING_BLOCK_MODULES=stilbite_tile \
+	    TIMING_REFERENCE=$(NODE_REFERENCE)/$(2)/$(call check_corner,$(3))/effective.sdc \
 	    TIMING_SDC=constraints/node_$(2).sdc TIMING_CORNER=$(call check_corner,$(3)) \
 	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_node_$(2)_$(3).log 2>&1; \
 	    $(call check_verdict,$(CHECK_DIR)/$(1)_node_$(2)_$(3).log,$(4)_node_$(2)_$(3))

@@ -56,13 +56,22 @@ Variable           Default
 =================  ==============================================================
 ``TILE_NETLIST``   ``build/tile/final.v``, else ``build/tile/place.v``
 ``NODE_NETLIST``   ``build/node/final.v``
-``TILE_SPEF_SS``   ``build/tile/final.spef`` where it exists
-``TILE_SPEF_FF``   ``TILE_SPEF_SS``
-``NODE_SPEF_SS``   ``build/node/final.spef`` where it exists
-``NODE_SPEF_FF``   ``NODE_SPEF_SS``
+``SIGNOFF_OUT``    ``build/signoff``, the folder of both sign-off runs
+``TILE_SPEF_SS``   ``SIGNOFF_OUT/tile/parasitics/SS.spef`` where it exists
+``TILE_SPEF_FF``   ``SIGNOFF_OUT/tile/parasitics/FF.spef`` where it exists
+``NODE_SPEF_SS``   ``SIGNOFF_OUT/node/parasitics/SS.spef`` where it exists
+``NODE_SPEF_FF``   ``SIGNOFF_OUT/node/parasitics/FF.spef`` where it exists
+``NODE_REFERENCE`` ``SIGNOFF_OUT/node/timing``, holding ``MODE/CORNER/effective.sdc``
 ``TILE_DEF``       ``build/tile/final.def``, else ``build/tile/place.def``
 ``CHECK_DIR``      ``/var/cache/stilbite/checks``
 =================  ==============================================================
+
+The timing scripts read sign-off's own extraction of each corner, so they
+run after ``signoff run`` of both levels, as ``make signoff`` orders them.
+The flow's single extraction of the node (``build/node/final.spef``) put
+clock wires up to 12 ps off sign-off's and timed one port path 19 ps worse
+(release run at commit ``b9801d3``, ``prior_tvalid`` to
+``u_store.u_prior.accept_block[4]``).
 
 3 Scan shift
 ============
@@ -170,14 +179,16 @@ such nets are counted apart. The check passes when the worst setup and
 hold slacks of all paths are not negative.
 
 The port budgets of the SDC count from the register nearest the mean clock
-arrival. Sign-off sees the tiles through their Liberty views, so there the
-mean is taken over the node's own registers. Read flat, the same SDC would
-take in every tile register, which arrives about 50 ps later at the fast
-corner, and the port paths would be timed against another reference. The
-script therefore reads a copy of a level's SDC in which the reference is
-taken over the registers outside the block instances, as the level's own
-constraints do, and prints the register that it chose. The worst slacks of
-the paths between registers are printed beside the totals.
+arrival. Sign-off sees the tiles through their Liberty views and counts
+their clock pins into the mean. Read flat, the same SDC would take in every
+tile register instead, which arrives about 50 ps later at the fast corner,
+and the port paths would be timed against another reference. The script
+therefore reads a copy of the node's SDC in which each clock's reference is
+the register that the node's sign-off chose for the same mode and corner,
+as its effective SDC names it (``NODE_REFERENCE``). It fails when that file
+is missing or names no single register for a clock, and prints the
+register that it took. The worst slacks of the paths between registers are
+printed beside the totals.
 
 Without a SPEF the script still times the design, with placement
 estimates where a placed DEF is given (``TIMING_DEF``, one level only, which
@@ -198,6 +209,7 @@ Variable                   Value
 ``TIMING_SDC``             SDC of the mode
 ``TIMING_CORNER``          ``SS`` or ``FF``
 ``TIMING_DEF``             placed DEF, for estimates when no SPEF exists
+``TIMING_REFERENCE``       effective SDC of the node's sign-off run for the same mode and corner
 =========================  =========================================================
 
 7 Clock skew

@@ -192,45 +192,38 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) 1
 
 # Port reference
-# Read by the level's own sign-off, the SDC's mean arrival counts the
-# top's registers only, because the blocks are macros there. Flat, it would
-# also count every register inside the blocks, which arrive later at the
-# fast corner. A flat copy of the SDC therefore takes its port reference
-# from the top's registers alone, as the level's own constraints do.
+# The port budgets count from the register that the level's own sign-off
+# chose near the mean clock arrival. Sign-off sees the blocks as macros and
+# counts the macros' clock pins into the mean, so a mean taken again over
+# the flat design picks another register. The flat copy of the SDC
+# therefore takes the register named in sign-off's effective SDC of the
+# same mode and corner (TIMING_REFERENCE).
 set flat_blocks [concat {*}[dict values $spef_instances]]
+set reference_pins {}
+set reference_sdc [setting TIMING_REFERENCE]
+if {[llength $flat_blocks]} {
+    if {$reference_sdc eq ""} { check_fail "TIMING_REFERENCE must name sign-off's effective SDC for a design with blocks" }
+    if {![file readable $reference_sdc]} { check_fail "cannot read $reference_sdc" }
+    set channel [open $reference_sdc]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} continue
+        if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+            close $channel
+            check_fail "reference line without a clock in $reference_sdc: $line"
+        }
+        dict set reference_pins $clock $pin 1
+    }
+    close $channel
+}
 proc at_top_mean_arrival {clock} {
-    # Latencies as {pin {corner time}}, from the helper that the tool has
-    set all {}
-    if {[info commands ::clock_arrival::sinks] ne ""} {
-        dict for {corner times} [::clock_arrival::sinks $clock] {
-            dict for {pin time} $times { dict set all $pin $corner $time }
-        }
-    } else {
-        set found [::clock_arrival::latencies]
-        if {[dict exists $found $clock]} { set all [dict get $found $clock] }
-    }
-    set pins {}
-    dict for {pin corners} $all {
-        set name [get_full_name $pin]
-        set inside 0
-        foreach instance $::flat_blocks {
-            if {[string first "$instance/" $name] == 0} { set inside 1; break }
-        }
-        if {!$inside} { dict set pins $pin $corners }
-    }
-    if {![dict size $pins]} { check_fail "no register of the top reaches $clock" }
-    set means {}
-    dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend means $corner $time } }
-    set means [dict map {corner values} $means { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-    set ranked {}
-    dict for {pin corners} $pins {
-        set off 0
-        dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
-        lappend ranked [list $off [get_full_name $pin] $pin]
-    }
-    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
-    puts "port reference: [lindex $chosen 1], [llength $ranked] top registers of $clock"
-    return [list -clock $clock -reference_pin [lindex $chosen 2]]
+    if {![dict exists $::reference_pins $clock]} { check_fail "$::reference_sdc names no reference pin of $clock" }
+    set names [dict keys [dict get $::reference_pins $clock]]
+    if {[llength $names] != 1} { check_fail "$::reference_sdc names [llength $names] reference pins of $clock" }
+    set pin [get_pins -quiet [lindex $names 0]]
+    if {[llength $pin] != 1} { check_fail "reference pin [lindex $names 0] of $clock is not in the flat design" }
+    puts "port reference: [lindex $names 0], as sign-off chose for $clock"
+    return [list -clock $clock -reference_pin $pin]
 }
 if {[llength $flat_blocks]} {
     set text [read [set channel [open $sdc]]]
@@ -238,10 +231,10 @@ if {[llength $flat_blocks]} {
     set count [regsub -all {\mat_mean_arrival\M} $text at_top_mean_arrival text]
     set flat_sdc "/tmp/flat_[pid]_[file tail $sdc]"
     set channel [open $flat_sdc w]
-    puts $channel "# Flat copy of $sdc, port reference from the top's registers\n"
+    puts $channel "# Flat copy of $sdc, port reference as sign-off chose it\n"
     puts -nonewline $channel [string map [list {[file dirname [info script]]} "\"[file dirname [file normalize $sdc]]\""] $text]
     close $channel
-    puts "port reference: $count at_mean_arrival calls of $sdc take the top's registers"
+    puts "port reference: $count at_mean_arrival calls of $sdc take sign-off's register"
     set sdc $flat_sdc
 }
 if {[catch { read_sdc $sdc } error]} { check_fail "constraints not read: $error" }

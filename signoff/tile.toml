@@ -121,20 +121,21 @@ command = "make -s check-vt-tile"
 says    = "SLVT share above 25%"
 needs   = ["build/tile/final.v"]
 
-# The node's flat timing and skew fail on the clean layout, so the tile's
-# func mode at SS stands for both scripts. The timing fault leaves a setup
-# uncertainty meant for a slower clock at the end of the SDC.
+# The node's flat timing and skew read the sign-off run's own extraction
+# and effective SDC, which a fault copy does not hold, so the tile's func
+# mode at SS on the flow's SPEF stands for both scripts. The timing fault
+# leaves a setup uncertainty meant for a slower clock at the end of the SDC.
 [[fault]]
 name    = "flat_timing_tile_uncertainty"
 build   = 'printf "\nset_clock_uncertainty -setup 80 [get_clocks core_clk]\n" >> constraints/tile_func.sdc'
-command = "make -s check-timing-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks'"
+command = "make -s check-timing-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks' TILE_SPEF_SS=build/tile/final.spef"
 says    = "CHECK FAIL flat_timing_tile_func_ss: setup WNS"
 needs   = ["build/tile/final.v", "build/tile/final.spef"]
 
 [[fault]]
 name    = "clock_skew_tile_delay_cell"
 build   = "python3 tests/faults/damage_netlist.py clock-leaf build/tile/final.v --module stilbite_tile"
-command = "make -s check-skew-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks'"
+command = "make -s check-skew-tile-func-ss CHECK_DIR='$(CURDIR)/build/checks' TILE_SPEF_SS=build/tile/final.spef"
 says    = "ps over 100.0 ps"
 needs   = ["build/tile/final.v", "build/tile/final.spef"]
 
