@@ -38,3 +38,5 @@ r20,2026-12-24,tile,536d44c,eco,2,,11106,,8.2,0.0,8.9,0,,each tile 350 ps of a l
 n17,2026-12-24,node,b9801d3,eco,2,,7247,,,,,0,,with the r20 views the clock ECO takes out a line buffer; own skew 81.2/95.0 ps
 n17s,2026-12-24,node,b9801d3,signoff,2,14218,7247,4513,6.1,0.0,7.1,0,0,release run from an empty build tree: SIGNOFF FAIL on 6 turn-link pin slews only; own flat timing -3.4 ps at SS on one port path; skew 81.2/95.0 ps
 r20s,2026-12-24,tile,b9801d3,signoff,2,30932,11093,7121,27.9,0.0,8.7,0,0,release run from an empty build tree: SIGNOFF PASS
+r21,2026-12-24,tile,0c39701,eco,2,,,,9.9,0.0,7.9,0,0,ring and chain port buffers placed beside their pins; link input pins 1.04 fF at most (19.2 before); sign-off slack +24.0 ps setup and +7.5 ps hold (--only)
+n18,2026-12-24,node,0c39701,eco,2,,,,8.9,0.0,11.8,0,0,with the r21 tile no pin over its slew limit (--only electrical); sign-off slack +9.4 ps setup and +11.7 ps hold; flat timing on sign-off's extraction passes (+8.8 ps setup SS)
