@@ -373,7 +373,8 @@ Liberty               Pins and directions against the LEF;       Arc values agai
 Netlists              Ports against the LEF; supply ports and    LVS of ``_lvs.v``
                       every instance in ``_lvs.v``
 SPEF                  Design name                                Corner-specific RC
-SDC                   Every object named matches the netlist     Re-timing with the written file
+SDC                   Every object named matches the netlist,    Re-timing with the written file; the bit of
+                      a tile's bus pin by its bus                a tile's bus pin against the bus width
 Pin order             Order and heights against the LEF; the     The spine's own tracks
                       four interfaces in the spine's order
 ====================  =========================================  =============================================

@@ -145,13 +145,18 @@ def check_sdc(view, path, ports, instances):
                 name = pattern.split('/')[-1]
                 hit = any(fnmatch.fnmatchcase(c, literal(name)) for c in cell_types)
             elif kind == 'pins':
+                # A macro's bus pin is connected as a whole, so its bit is
+                # matched by the bus name; the bit is not checked against the
+                # macro's bus width.
                 instance, _, pin = pattern.rpartition('/')
+                bus = re.sub(r'\[\d+\]$', '', pin)
                 if instance in instances:
-                    hit = pin in instances[instance][1]
+                    hit = pin in instances[instance][1] or bus in instances[instance][1]
                 else:
                     if pins is None:
                         pins = [f'{i}/{p}' for i, (_, names) in instances.items() for p in names]
-                    hit = any(fnmatch.fnmatchcase(p, glob) for p in pins)
+                    hit = any(fnmatch.fnmatchcase(p, glob) or fnmatch.fnmatchcase(p, literal(f'{instance}/{bus}'))
+                              for p in pins)
             else:
                 hit = True
             if not hit:
