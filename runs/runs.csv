@@ -40,3 +40,5 @@ n17s,2026-12-24,node,b9801d3,signoff,2,14218,7247,4513,6.1,0.0,7.1,0,0,release r
 r20s,2026-12-24,tile,b9801d3,signoff,2,30932,11093,7121,27.9,0.0,8.7,0,0,release run from an empty build tree: SIGNOFF PASS
 r21,2026-12-24,tile,0c39701,eco,2,,,,9.9,0.0,7.9,0,0,ring and chain port buffers placed beside their pins; link input pins 1.04 fF at most (19.2 before); sign-off slack +24.0 ps setup and +7.5 ps hold (--only)
 n18,2026-12-24,node,0c39701,eco,2,,,,8.9,0.0,11.8,0,0,with the r21 tile no pin over its slew limit (--only electrical); sign-off slack +9.4 ps setup and +11.7 ps hold; flat timing on sign-off's extraction passes (+8.8 ps setup SS)
+r21s,2026-12-24,tile,03b61f3,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release run from an empty build tree: SIGNOFF PASS
+n18s,2026-12-24,node,03b61f3,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release run from an empty build tree: SIGNOFF PASS; every own check passes (flat timing +8.8 ps SS setup and +7.5 ps FF hold; skew 85.4/90.8 ps)
