@@ -371,12 +371,13 @@ changed sections with the node RTL.
      - Each tile drives its 515 link outputs with ``BUFx6f``, kept through
        repair, and the turns stay unbuffered at the node (floorplan,
        section 3). All 44 pins passed in run n13, but with the tile views
-       of run r20 six pins on the longest turns are again up to 13 ps over
-       their lower limits. A stronger link driver or a repeater on the
-       turns is the next step.
-     - Sign-off electrical of the node (run n13 passed, the release run
-       failed on 6 pins).
-     - Open
+       of run r20 six pins were again up to 13 ps over. Their cause was a
+       wire inside the tile, from a port buffer that placement had left up
+       to 100 um from its pin, so each ring and chain port buffer is now
+       placed beside its pin (run r21).
+     - Sign-off electrical of the node (release run n18s, every pin within
+       its limits).
+     - Fixed, passed
    * - 28
      - The stronger link drivers left the tile's stop signal 27 ps late at
        the exit clock gate, whose clock runs 180 ps ahead of the mean, and

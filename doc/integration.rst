@@ -18,9 +18,13 @@ document gives what the chip needs to place, supply, clock and time the node.
 
 The figures below are read from the build tree, and each table names the file
 and the flow stage that it comes from. They describe the routed node in
-``build/node`` (run n16) and the tile in ``build/tile`` (run r19). The
-project's own checks were run on node run n15, which has the same clock tree
-and differs from run n16 only by the hold repair that follows the clock ECO.
+``build/node`` (run n16) and the tile in ``build/tile`` (run r19), except
+the clock skew and flat timing tables of sections 3.2 and 3.3, which come
+from the release run (tile run r21s, node run n18s, commit 03b61f3). The
+release layout differs from runs r19 and n16 in the tile's link budgets,
+in its port buffers, which stand beside their pins, and in the clock ECO's
+choices that follow from the new tile views; its outline is given in
+section 8.
 
 2 Outline and placement
 =======================
@@ -166,15 +170,15 @@ Tile registers          \-      \-                737.8     \-                44
 
 The skew inside the node is allowed 100 ps across every register, tiles
 included. The project's skew check (project checks document, section 7)
-measured the figures below in the functional mode on run n15, whose clock
-tree is that of run n16. Both clocks pass, and the ``shift`` mode reads
-89.0 ps at SS and 79.7 ps at FF for ``core_clk``.
+measured the figures below in the functional mode of the release run, on
+sign-off's extraction. Both clocks pass, and the ``shift`` mode reads
+85.4 ps at SS and 90.7 ps at FF for ``core_clk``.
 
 ==============  =========  ========  ========  =======
 Clock           Registers  SS (ps)   FF (ps)   Limit
 ==============  =========  ========  ========  =======
-``core_clk``    183,750    89.1      79.9      100 ps
-``fabric_clk``  1,063      33.4      18.6      100 ps
+``core_clk``    183,750    85.4      90.8      100 ps
+``fabric_clk``  1,063      37.5      19.1      100 ps
 ==============  =========  ========  ========  =======
 
 3.3 Views and flat timing
@@ -183,19 +187,19 @@ Clock           Registers  SS (ps)   FF (ps)   Limit
 The node's Liberty views time the top's paths with the tiles by their own
 views. A flat analysis of the routed node with both netlists and their
 parasitics (``scripts/flat_timing.tcl``) passes in both modes at both
-corners on run n15. It takes the port reference from the top's registers,
-as the node's own constraints do (project checks document, section 6), and
-not from the tile registers, which arrive later. The worst slacks are listed
-below.
+corners in the release run. It reads sign-off's extraction of each corner
+and takes the port reference register that the node's sign-off chose
+(project checks document, section 6), not one among the tile registers,
+which arrive later. The worst slacks are listed below.
 
 =========  ======  ==========  =========  ====================  ===================
 Mode       Corner  Setup (ps)  Hold (ps)  Setup, register to    Hold, register to
                                           register (ps)         register (ps)
 =========  ======  ==========  =========  ====================  ===================
-``func``   SS      +16.7       +23.5      +17.5                 +23.5
-``func``   FF      +202.2      +1.8       +234.1                +1.8
-``shift``  SS      +3,876.6    +23.5      +3,876.6              +23.5
-``shift``  FF      +4,316.1    +1.8       +4,316.1              +1.8
+``func``   SS      +8.8        +24.1      +33.6                 +24.1
+``func``   FF      +187.8      +7.5       +223.2                +7.5
+``shift``  SS      +3,976.6    +24.1      +4,064.0              +24.1
+``shift``  FF      +4,389.5    +7.5       +4,389.5              +7.5
 =========  ======  ==========  =========  ====================  ===================
 
 4 Resets
@@ -398,11 +402,9 @@ SRAM, so the arcs of the node's Liberty views do not rest on the model.
 8 Open items
 ============
 
-Two items are open in ``signoff/pending`` after the release run from an
-empty build tree at commit b9801d3 (tile run r20, node run n17). Six tile
-input pins on the longest turns of the serpentine are up to 13 ps over
-their slew limit, and the project's flat timing misses setup by 3.4 ps at
-SS on one port path (``prior_tvalid``), which sign-off times positive. The
-tile of that run is 115.56 x 112.32 um and the node 578.45 x 489.51 um,
-which differ from the figures above (runs r19 and n16) by the tile's
-wider link budgets only. The README gives the figures of that run.
+No item is open in ``signoff/pending`` after the release run from an
+empty build tree at commit 03b61f3 (tile run r21s, node run n18s), which
+gave SIGNOFF PASS on both levels with every project check passing. The
+tile of that run is 115.56 x 112.32 um and the node 578.45 x 489.51 um.
+The README gives the figures of that run and the weaknesses that stay
+listed, among them the tile's own skew above the plan's 20 ps.

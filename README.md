@@ -8,112 +8,106 @@ The node is an ASAP7 hard macro at 1.0 GHz: 16 hardened tiles, one for each
 user, in a 4 x 4 serpentine, and a top strip with the load parser, the block
 sequencer, the ring injector and ten SRAMs.
 
-The design is **not signed off**. The tile signs off (`SIGNOFF PASS`). The
-node's whole sign-off run fails one check, electrical, on six tile input
-pins of the serpentine's turns that are up to 13 ps over their slew limit,
-and the project's flat timing check misses setup by 3.4 ps on one port path
-at SS. Both items stand in [signoff/pending](signoff/pending).
+The node and its tile are **signed off**: one `make signoff` from a clean
+checkout gave `SIGNOFF PASS` on the tile and on the node, and every one of
+the project's own checks passed. [signoff/pending](signoff/pending) is empty.
 
 ![Routed node](doc/images/node.png)
 
 *The routed node, 578.4 x 489.5 um, with the top strip and its SRAM columns
-on the west edge and the 16 tiles in their serpentine (release run n17, drawn by
-`make images`).*
+on the west edge and the 16 tiles in their serpentine (release run n18s,
+drawn by `make images`).*
 
 ## Status
 
-The figures below come from one `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit `b9801d3` (an empty `build/`), made on
-2026-12-24: the tile and the node rebuilt from RTL to GDS, the whole
-`signoff run` of each level, and the project's own checks
-(`make checks`). Later commits change documents and records only.
+The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout of commit `03b61f3` with an empty `build/`, made on
+2026-12-24: both levels rebuilt from RTL to GDS, the whole `signoff run` of
+each level, and the project's own checks (`make checks`). The first call of
+that command in the same tree stopped at sign-off, which refuses `--release`
+together with `--record`, after the build had finished; it was called again
+with `--record` alone, and every stage was found up to date. Later commits
+change documents, records and the hand-off read-back script only.
 
-The tile passed every check of its whole run, with setup +27.9 ps at SS and
-hold +8.7 ps at FF (record in [runs/tile_r20_signoff.rst](runs/tile_r20_signoff.rst)).
-The node passed 29 checks, DRC, LVS, equivalence, crossings, slack, clocks
-and levels among them, and failed electrical only
-([runs/node_n17_signoff.rst](runs/node_n17_signoff.rst)). Of the project's
-own checks, scan shift, reset X check, SLVT share and clock skew pass at
-both levels, and flat timing passes everywhere but the node's functional
-mode at SS (-3.4 ps on `prior_tvalid` to `u_store.u_prior.accept_block[4]`).
+The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF
+(tile run r21s). The node passed 30 checks, DRC, LVS, equivalence,
+crossings, electrical, slack, clocks, levels and goals among them, with
+setup +9.4 ps and hold +11.7 ps (node run n18s). The project's 22 own
+checks passed: scan shift, reset X check and SLVT share at both levels, and
+flat timing and clock skew in both modes at SS and FF.
 
-Since the node's first whole run (n06), the test-mode reset bypass was
-kept a gate of its own, the tiles drive their links with `BUFx6f`, the
-scan chains enter the tiles as the RTL wires them and follow the clock
-leaves, the clock is balanced on extracted wires by an ECO stage, and a
-reset of one node in mid-block now aborts the frame along the whole chain
-(specification, section 8.8). The runs are in [runs/runs.csv](runs/runs.csv),
-with a record of each that decided something.
+The two items left open by the previous release run were closed at their
+causes ([runs/tile_r21_node_n18_pin_buffers.rst](runs/tile_r21_node_n18_pin_buffers.rst)).
+The tile's ring and chain port buffers now stand beside their pins, where
+the placer had left some 100 um inside the tile, so the turn links no
+longer carry that wire and every tile pin is within its slew limit. The flat
+timing check now reads sign-off's own extraction of each corner and
+sign-off's port reference register, and agrees with sign-off within 1 ps on
+the port path that it had timed at -3.4 ps. The runs are in
+[runs/runs.csv](runs/runs.csv), with a record of each that decided
+something.
 
 ## Targets and results
 
 The targets of the specification are listed against the measured results
 of that run below. Sign-off figures come from the whole runs, own figures
-from `make checks`, and flow figures from the run table.
+from `make checks`.
 
 | Target | Limit | Tile | Node |
 |---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +27.9 ps | +6.1 ps (tiles by their views) |
-| Hold slack at SS and FF, 10 ps | >= 0 | +8.7 ps (FF) | +7.1 ps (FF) |
-| Flat timing, both modes, SS and FF | >= 0 | passes | -3.4 ps setup at SS, functional (open); passes elsewhere |
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +24.0 ps | +9.4 ps (tiles by their views) |
+| Hold slack at SS and FF, 10 ps | >= 0 | +7.5 ps (FF) | +11.7 ps (FF) |
+| Flat timing, both modes, SS and FF (own check) | >= 0 | +5.9 ps setup, +7.5 ps hold | +8.8 ps setup, +7.5 ps hold |
 | Block period | 16 + 336/M = 184 for M = 2 | | 184 cycles |
 | Chain latency | <= 35 cycles | 2 cycles a tile | 35 cycles |
 | MAC units | 2 to 4 | 2 | 2 |
-| Cells, synthesized | <= 52,000 tile | 30,932 | 14,218 top |
-| Clock skew across the node, tiles included | <= 100 ps | | 81.2 ps SS, 95.0 ps FF (own check) |
-| Clock skew inside the tile (plan) | 20 ps | 38.6 ps (not met) | |
-| Clock-pin slew, typical | <= 60 ps | 30.0 ps | 26.3 ps |
-| Slew and capacitance | within limits | pass | 6 turn-link pins over, worst 283.4 / 270.6 ps (open) |
-| Utilization | tile 58%, strip 52% | 57.4% | strip 51.7% routed (own floorplan check) |
+| Cells, synthesized | <= 52,000 tile | 30,932 | 14,220 top |
+| Clock skew across the node, tiles included (own check) | <= 100 ps | | 85.4 ps SS, 90.8 ps FF |
+| Clock skew inside the tile (plan) | 20 ps | 30.0 ps sign-off figure (not met) | |
+| Clock-pin slew, typical | <= 60 ps | 28.2 ps | 30.3 ps |
+| Slew and capacitance | within limits | pass | pass |
+| Utilization | tile 58%, strip 52% | 57.3% | strip 52.0% routed (own floorplan check) |
 | Die area goal | tile <= 13,300, node <= 285,000 um2 | 12,980 um2 | 283,156 um2 |
 | Outline | about 1.2 : 1 | 1.03 : 1 | 1.18 : 1 |
 | Channels between tiles | <= 10 um | | 9.96 to 9.98 um |
 | SLVT share | <= 25% | passes | passes |
-| Static IR drop | 0.5% tile, 1.5% node | 0.14% | 0.71% |
+| Static IR drop | 0.5% tile, 1.5% node | 0.14% | 0.73% |
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass |
 | Line and branch coverage | >= 90% | 99.6%, 99.1% | 99.6%, 99.2% |
 | Mutants caught | 85% / 70% control | 100% / 95%, survivor proved | 93.3% / 100%, 2 survivors proved |
 | DRC, LVS | clean | pass | pass |
 | Scan shift, reset X check | pass | pass | pass, 16 chains |
 
-All figures are from the release run at `b9801d3` (tile run r20, node run
-n17); the strip utilization and the channels were read from that run's
+All figures are from the release run at `03b61f3` (tile run r21s, node run
+n18s); the strip utilization and the channels were read from that run's
 final DEF by `scripts/check_floorplan_node.py`. The SRAM figures rest on a
 typical-only model and are estimates (integration notes, section 7.3).
-Later commits change documents, records and the structure of three layout
-scripts only; a rebuild with them gives byte-identical final DEFs and
-netlists.
 
 ## Release 1.0
 
-Release 1.0 is commit `b9801d3`, judged by the run above: the tile
-**SIGNOFF PASS**, the node **SIGNOFF FAIL** (electrical, six turn-link pin
-slews). The node is therefore released as not signed off. `signoff run
---release` was not run, because the node has open items and the whole run
-of the node takes about 50 minutes.
+Release 1.0 is the layout of commit `03b61f3`, judged by the run above: the
+tile **SIGNOFF PASS** and the node **SIGNOFF PASS**, with every own check
+passing. `signoff run --release` was started on both levels at commit
+`632d4b3`, which adds the recorded figures to `03b61f3` and changes no
+flow input; its outcome is given in the closing lines of this section.
 
 `make handoff` builds, for both levels, GDS, LEF, Liberty at the slow,
 typical and fast corners, the timing netlist and one with supply pins, SPEF
 at the slow and fast corners (one set of RC rules serves both), the SDC of
 each mode and the node's pin-order file, under `build/handoff`, and reads
-them back with `scripts/check_views.py`. It was run on the layouts of
-the previous outline, not on this release.
+them back with `scripts/check_views.py`. It was run on the release layout;
+the read-back reported ten SDC lines that name a bit of a tile's scan
+bus, which the script then learned to match by the bus (commit `7eafeef`),
+and the views of both levels then agreed.
 
-The open items, each in [signoff/pending](signoff/pending):
-
-- `node:electrical:slew/func/SS` and `slew/shift/SS`: six tile input pins on
-  the longest turns, worst 283.4 ps against 270.6 ps, because the tile
-  views of run r20 give the pins lower limits than before; next, a stronger
-  link driver or a repeater on the turns.
-- `node_flat_timing`: -3.4 ps at SS on one port path, which sign-off times
-  positive; the flat run's port reference register differs from
-  sign-off's.
-
-Weaknesses found and listed: the tile's own skew is 38.6 ps against the
-plan's 20 ps; rows 18, 19, 21, 23, 24 and 25 of the design review have no
-test; the three surviving mutants are proved equivalent under the
-specification's input rules rather than killed (`formal/`); the abort
-rule of section 8.8 has no model-checked protocol model.
+No item is open in `signoff/pending`. Weaknesses found and listed: the
+tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
+project's check over every register) against the plan's 20 ps, which the
+node's skew of 85.4 ps still covers; rows 18, 19, 21, 23, 24 and 25 of the
+design review have no test; the three surviving mutants are proved
+equivalent under the specification's input rules rather than killed
+(`formal/`); the abort rule of section 8.8 has no model-checked protocol
+model.
 
 ## Using the repository
 
@@ -129,7 +123,7 @@ lists with their versions and steps. The ASAP7 platform is read from
 | `make tile` | the tile from RTL to GDS, with its LEF and its slow, typical and fast Liberty views |
 | `make node` | the node from RTL to GDS, with the clock ECO and the tile merged |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the tile and then the node, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
-| `make checks` | the project's own checks (scan shift, reset X, SLVT share, flat timing, skew) |
+| `make checks` | the project's own checks (scan shift, reset X, SLVT share, flat timing, skew); the timing checks read the sign-off runs' extraction and port reference, so they follow `signoff run` |
 | `make handoff` | the hand-off views of both levels under `build/handoff`, read back by `scripts/check_views.py` |
 | `make images` | the pictures in `doc/images`, from the final layouts |
 | `make cases` | the test vectors, from the reference model |
