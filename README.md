@@ -87,18 +87,20 @@ typical-only model and are estimates (integration notes, section 7.3).
 
 Release 1.0 is the layout of commit `03b61f3`, judged by the run above: the
 tile **SIGNOFF PASS** and the node **SIGNOFF PASS**, with every own check
-passing. `signoff run --release` was started on both levels at commit
-`632d4b3`, which adds the recorded figures to `03b61f3` and changes no
-flow input; its outcome is given in the closing lines of this section.
+passing. `signoff run --release` was then run on both levels in the same
+tree at commit `632d4b3`, which adds the recorded figures to `03b61f3` and
+changes no flow input, and gave **SIGNOFF PASS** on the tile (29 checks,
+the record compared) and on the node (31 checks, the record compared).
 
 `make handoff` builds, for both levels, GDS, LEF, Liberty at the slow,
 typical and fast corners, the timing netlist and one with supply pins, SPEF
 at the slow and fast corners (one set of RC rules serves both), the SDC of
 each mode and the node's pin-order file, under `build/handoff`, and reads
-them back with `scripts/check_views.py`. It was run on the release layout;
-the read-back reported ten SDC lines that name a bit of a tile's scan
-bus, which the script then learned to match by the bus (commit `7eafeef`),
-and the views of both levels then agreed.
+them back with `scripts/check_views.py`. On the release layout, the
+script of `03b61f3` reported ten SDC lines that name a bit of a tile's scan
+bus. The script now matches such a bit by its bus (commit `7eafeef`), and
+`make handoff` at `632d4b3` in the release tree built every view of both
+levels and its read-back passed.
 
 No item is open in `signoff/pending`. Weaknesses found and listed: the
 tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
