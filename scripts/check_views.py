@@ -155,8 +155,8 @@ def check_sdc(view, path, ports, instances):
                 else:
                     if pins is None:
                         pins = [f'{i}/{p}' for i, (_, names) in instances.items() for p in names]
-                    hit = any(fnmatch.fnmatchcase(p, glob) or fnmatch.fnmatchcase(p, literal(f'{instance}/{bus}'))
-                              for p in pins)
+                    bus_glob = literal(f'{instance}/{bus}')
+                    hit = any(fnmatch.fnmatchcase(p, glob) or fnmatch.fnmatchcase(p, bus_glob) for p in pins)
             else:
                 hit = True
             if not hit:
