@@ -15,8 +15,8 @@ at sign-off, which writes the record only in a run of its own::
 
 ``make signoff SIGNOFF_ARGS=--record`` was then called in the same tree.
 Every flow stage was up to date, and both whole runs and the project's
-checks were made. The tile passed 28 checks and the node 30, as the last
-lines of each run show.
+checks were made. The tile passed 28 checks and the node 30. The last
+lines of the node's run and the verdict of each run follow.
 
 ::
 
