@@ -3,7 +3,7 @@
 # ============================================================================
 
 # SIMULATE and TIMING come from tools/checks.mk
-CHECK_DIR     ?= /var/cache/stilbite/checks
+CHECK_DIR     ?= $(CURDIR)/build/checks
 CHECK_PYTHON  ?= python3
 
 # ----------------------------------------------------------------------------
@@ -107,6 +107,7 @@ check-$(1)-tile-$(2)-$(3): check-tools
 check-$(1)-node-$(2)-$(3): check-tools
 	@mkdir -p $(CHECK_DIR)
 	@env TIMING_TOP=stilbite_node TIMING_NETLIST=$(NODE_NETLIST) TIMING_BLOCKS=$(TILE_NETLIST) \
+	    TIMING_WORK=$(CHECK_DIR) \
 	    TIMING_SPEF=$(call check_spef,NODE,$(3)) \
 	    TIMING_BLOCK_SPEFS=$(if $(call check_spef,TILE,$(3)),stilbite_tile=$(call check_spef,TILE,$(3))) \
 	    TIMING_BLOCK_MODULES=stilbite_tile \

@@ -28,7 +28,8 @@ includes. The simulator and the timer are reached through the make
 variables ``SIMULATE`` and ``TIMING`` of ``tools/checks.mk`` (see
 ``tools/README.rst``). The ASAP7 Liberty and LEF files are read from
 ``$FLOW_HOME/platforms/asap7`` at run time. Work files go to
-``CHECK_DIR`` (``/var/cache/stilbite/checks``), outside the repository.
+``CHECK_DIR`` (``build/checks``), so that checkouts on one machine keep
+their own.
 
 2 Targets
 =========
@@ -63,7 +64,7 @@ Variable           Default
 ``NODE_SPEF_FF``   ``SIGNOFF_OUT/node/parasitics/FF.spef`` where it exists
 ``NODE_REFERENCE`` ``SIGNOFF_OUT/node/timing``, holding ``MODE/CORNER/effective.sdc``
 ``TILE_DEF``       ``build/tile/final.def``, else ``build/tile/place.def``
-``CHECK_DIR``      ``/var/cache/stilbite/checks``
+``CHECK_DIR``      ``build/checks``
 =================  ==============================================================
 
 The timing scripts read sign-off's own extraction of each corner, so they

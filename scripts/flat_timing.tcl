@@ -229,7 +229,9 @@ if {[llength $flat_blocks]} {
     set text [read [set channel [open $sdc]]]
     close $channel
     set count [regsub -all {\mat_mean_arrival\M} $text at_top_mean_arrival text]
-    set flat_sdc "/tmp/flat_[pid]_[file tail $sdc]"
+    set work [setting TIMING_WORK $root/build/checks]
+    file mkdir $work
+    set flat_sdc "$work/flat_[pid]_[file tail $sdc]"
     set channel [open $flat_sdc w]
     puts $channel "# Flat copy of $sdc, port reference as sign-off chose it\n"
     puts -nonewline $channel [string map [list {[file dirname [info script]]} "\"[file dirname [file normalize $sdc]]\""] $text]

@@ -18,7 +18,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import CheckError, build_cell_models, finish, parse_netlist, port_directions  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-SCRATCH = Path(os.environ.get("CHECK_SCRATCH", "/var/cache/stilbite/checks"))
+SCRATCH = Path(os.environ.get("CHECK_SCRATCH", ROOT / "build" / "checks"))
 
 LEVELS = {
     "tile": {"top": "stilbite_tile", "bench": "tile_xcheck_tb", "outputs": 3},

@@ -14,7 +14,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SCRATCH = Path(os.environ.get("CHECK_SCRATCH", "/var/cache/stilbite/checks"))
+SCRATCH = Path(os.environ.get("CHECK_SCRATCH", ROOT / "build" / "checks"))
 NAME = "scan_shift"
 
 LEVELS = {
