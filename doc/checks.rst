@@ -17,6 +17,13 @@ measure: shifting through the scan chains, known control outputs after
 reset, the SLVT share, and timing and clock skew across the hierarchy with
 every tile flattened into the node.
 
+Two notes of the sign-off runs lead to these checks. Equivalence and the
+RTL comparison hold ``scan_en`` at 0, and ``test_mode`` too at the node, and
+leave ``scan_out`` uncompared, so the scan shift check is the only check of
+what the chains do in shift. The node's slack check times each tile by its
+Liberty view, so the flat timing check is the only one that times the paths
+across the tile boundary on both netlists together.
+
 Every check prints its figures and ends with one line, either
 ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on
 failure. A check that cannot run fails. A missing tool, file or report
@@ -52,20 +59,20 @@ LEVEL is ``tile`` or ``node``, MODE is ``func`` or ``shift`` and CORNER is
 
 The inputs are make variables with the defaults given in the next table.
 
-=================  ==============================================================
-Variable           Default
-=================  ==============================================================
-``TILE_NETLIST``   ``build/tile/final.v``, else ``build/tile/place.v``
-``NODE_NETLIST``   ``build/node/final.v``
-``SIGNOFF_OUT``    ``build/signoff``, the folder of both sign-off runs
-``TILE_SPEF_SS``   ``SIGNOFF_OUT/tile/parasitics/SS.spef`` where it exists
-``TILE_SPEF_FF``   ``SIGNOFF_OUT/tile/parasitics/FF.spef`` where it exists
-``NODE_SPEF_SS``   ``SIGNOFF_OUT/node/parasitics/SS.spef`` where it exists
-``NODE_SPEF_FF``   ``SIGNOFF_OUT/node/parasitics/FF.spef`` where it exists
-``NODE_REFERENCE`` ``SIGNOFF_OUT/node/timing``, holding ``MODE/CORNER/effective.sdc``
-``TILE_DEF``       ``build/tile/final.def``, else ``build/tile/place.def``
-``CHECK_DIR``      ``build/checks``
-=================  ==============================================================
+===================  ==============================================================
+Variable             Default
+===================  ==============================================================
+``TILE_NETLIST``     ``build/tile/final.v``, else ``build/tile/place.v``
+``NODE_NETLIST``     ``build/node/final.v``
+``SIGNOFF_OUT``      ``build/signoff``, the folder of both sign-off runs
+``TILE_SPEF_SS``     ``SIGNOFF_OUT/tile/parasitics/SS.spef`` where it exists
+``TILE_SPEF_FF``     ``SIGNOFF_OUT/tile/parasitics/FF.spef`` where it exists
+``NODE_SPEF_SS``     ``SIGNOFF_OUT/node/parasitics/SS.spef`` where it exists
+``NODE_SPEF_FF``     ``SIGNOFF_OUT/node/parasitics/FF.spef`` where it exists
+``NODE_REFERENCE``   ``SIGNOFF_OUT/node/timing``, holding ``MODE/CORNER/effective.sdc``
+``TILE_DEF``         ``build/tile/final.def``, else ``build/tile/place.def``
+``CHECK_DIR``        ``build/checks``
+===================  ==============================================================
 
 The timing scripts read sign-off's own extraction of each corner, so they
 run after ``signoff run`` of both levels, as ``make signoff`` orders them.

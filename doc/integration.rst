@@ -9,22 +9,19 @@ Stilbite-DET node: integration notes
 1 Design
 ========
 
-The node (``stilbite_node``) is an ASAP7 hard macro of 578.232 x 489.510 um
+The node (``stilbite_node``) is an ASAP7 hard macro of 578.448 x 489.510 um
 that runs at 1.0 GHz on ``core_clk`` and 500 MHz on ``fabric_clk``. All 821
 signal pins lie on M6 at its west edge, and its supplies are the M9 straps of
 its own mesh. The ports, protocols and resets are specified in the interface
 document, and the rules of the chain in the functional specification. This
 document gives what the chip needs to place, supply, clock and time the node.
 
-The figures below are read from the build tree, and each table names the file
-and the flow stage that it comes from. They describe the routed node in
-``build/node`` (run n16) and the tile in ``build/tile`` (run r19), except
-the clock skew and flat timing tables of sections 3.2 and 3.3, which come
-from the release run (tile run r21s, node run n18s, commit 03b61f3). The
-release layout differs from runs r19 and n16 in the tile's link budgets,
-in its port buffers, which stand beside their pins, and in the clock ECO's
-choices that follow from the new tile views; its outline is given in
-section 8.
+The measured figures below describe the release layout of commit 03b61f3,
+the node of run n18s with the tile of run r21s. Each table names the file
+or the check that it was read from, in that run's build tree
+(``build/node``, ``build/tile``), in its sign-off output
+(``build/signoff/node``, ``build/signoff/tile``) or in the output of the
+project's checks that followed sign-off.
 
 2 Outline and placement
 =======================
@@ -32,14 +29,14 @@ section 8.
 2.1 Outline
 -----------
 
-The outline and the pin edge are listed below (``build/node/final.def``,
-node final stage, ``build/node/stilbite_node.lef``, node views stage, and
-``build/node/pin_order.txt``).
+The outline and the pin edge of run n18s are listed below
+(``build/node/final.def``, node final stage, ``build/node/stilbite_node.lef``,
+node views stage, and ``build/node/pin_order.txt``).
 
 ===========================  =====================================
 Item                         Value
 ===========================  =====================================
-Outline                      578.232 x 489.510 um, 1.18 : 1
+Outline                      578.448 x 489.510 um, 1.18 : 1
 Signal pins                  821, west edge, M6
 Pin shape                    0.500 x 0.032 um, at the die edge
 Pin pitch                    0.512 um or more, 0.585 um mean
@@ -48,8 +45,9 @@ Obstruction                  M1 to M9 over the whole outline
 ===========================  =====================================
 
 The chip cannot route over the node on any layer, and it reaches every signal
-pin on M6 from the west. The node has no halo of its own. Its core stops
-0.54 um inside the die, so the chip's cells and wires may abut the outline.
+pin on M6 from the west. The node has no halo of its own. Its rows begin
+0.54 um inside the west, south and north edges and end 12.04 um inside the
+east edge, and the chip's cells and wires may abut the outline.
 
 2.2 Spine columns
 -----------------
@@ -69,8 +67,9 @@ nodes abut.
 The interfaces follow the spine's order from south to north: chain in, load,
 priors and chain out. The clock and reset of each domain sit next to its
 interfaces, and the test and status pins between priors and chain out. The
-groups are listed below (``build/node/pin_order.txt``, written from the
-DEF of the node floorplan stage, after which the ports do not move).
+groups of run n18s are listed below (``build/node/pin_order.txt``, written
+from the DEF of the node floorplan stage, after which the ports do not
+move).
 
 =============  =====  =====================================================  ==================
 Group          Pins   Ports                                                  y (um)
@@ -136,41 +135,42 @@ the port and reaches only scan inputs there.
 
 The insertion delay from each clock pin to the node's registers, tiles
 included, is carried by the clock tree path arcs of the node's Liberty views
-(``build/node/stilbite_node_slow.lib`` and ``_fast.lib``, node views stage).
-Their values for a clock-pin transition of 0 ps (rising edge) are listed
-below, from the minimum to the maximum arc, with the pin capacitance.
+(``build/node/stilbite_node_slow.lib`` and ``_fast.lib``, node views stage
+of run n18s). Their values for a clock-pin transition of 0 ps (rising edge)
+are listed below, from the minimum to the maximum arc, with the pin
+capacitance.
 
 ==============  ======  ===============  ========
 Clock           Corner  Insertion delay  Pin load
 ==============  ======  ===============  ========
-``core_clk``    SS      674 to 751 ps    4.5 fF
-``core_clk``    FF      384 to 455 ps    5.0 fF
-``fabric_clk``  SS      192 to 218 ps    6.0 fF
-``fabric_clk``  FF      104 to 121 ps    6.4 fF
+``core_clk``    SS      673 to 754 ps    4.5 fF
+``core_clk``    FF      375 to 458 ps    4.9 fF
+``fabric_clk``  SS      226 to 255 ps    7.4 fF
+``fabric_clk``  FF      126 to 142 ps    7.8 fF
 ==============  ======  ===============  ========
 
 A transition of 20 ps at the pin adds about 7 ps to the insertion delay at SS
 and 5 ps at FF (same tables).
 
-The node's own extracted arrivals are listed below by group
-(``build/node/eco_clock.rpt``, node ECO stage). The tile registers are
-estimated as the mean arrival at the tile clock pins plus the mean register
-latency of the tile's views. The budgets of section 3.1 count from the top
-register nearest the mean of the top registers of its clock.
+The arrivals on the flow's own extraction are listed below by group
+(``build/node/eco_clock.rpt``, node ECO stage of run n18s). The tile
+registers are estimated as the mean arrival at the tile clock pins plus the
+mean register latency of the tile's views. The budgets of section 3.1 count
+from the top register nearest the mean of the top registers of its clock.
 
 ======================  ======  ================  ========  ================  ========
 Group                   Pins    SS range (ps)     SS mean   FF range (ps)     FF mean
 ======================  ======  ================  ========  ================  ========
-Tile clock pins         16      446.3 to 449.5    448.1     284.6 to 288.6    286.8
-Top core registers      6,188   716.7 to 758.6    734.7     403.9 to 431.4    419.2
-Top fabric registers    1,059   237.3 to 244.4    241.1     122.6 to 130.8    127.1
-SRAM clock pins         10      716.5 to 752.3    732.5     406.8 to 436.8    420.8
-Tile registers          \-      \-                737.8     \-                445.2
+Tile clock pins         16      449.6 to 459.7    453.3     285.6 to 295.8    289.1
+Top core registers      6,188   714.6 to 764.6    734.5     393.8 to 436.0    409.9
+Top fabric registers    1,059   276.9 to 288.7    283.1     146.2 to 154.1    150.2
+SRAM clock pins         10      717.1 to 751.2    728.8     392.2 to 410.8    401.7
+Tile registers          \-      \-                736.6     \-                443.3
 ======================  ======  ================  ========  ================  ========
 
 The skew inside the node is allowed 100 ps across every register, tiles
 included. The project's skew check (project checks document, section 7)
-measured the figures below in the functional mode of the release run, on
+measured the figures below in the functional mode of run n18s, on
 sign-off's extraction. Both clocks pass, and the ``shift`` mode reads
 85.4 ps at SS and 90.7 ps at FF for ``core_clk``.
 
@@ -187,7 +187,7 @@ Clock           Registers  SS (ps)   FF (ps)   Limit
 The node's Liberty views time the top's paths with the tiles by their own
 views. A flat analysis of the routed node with both netlists and their
 parasitics (``scripts/flat_timing.tcl``) passes in both modes at both
-corners in the release run. It reads sign-off's extraction of each corner
+corners in run n18s. It reads sign-off's extraction of each corner
 and takes the port reference register that the node's sign-off chose
 (project checks document, section 6), not one among the tile registers,
 which arrive later. The worst slacks are listed below.
@@ -242,7 +242,7 @@ wires it, through the four tiles of that row, and then through a band of the
 top's flops to ``scan_out[i]``. The band holds the ``fabric_clk`` flops
 first, where it has any, then a ``DLLx1`` lockup latch on ``fabric_clk``,
 and then its ``core_clk`` flops. The last of these drives the port buffer of
-``scan_out[i]``. The chains are listed below.
+``scan_out[i]``. The chains of runs r21s and n18s are listed below.
 
 ==================  ==========================================================  ==========================
 Item                Value                                                       Source
@@ -291,35 +291,77 @@ Chain  Tiles       Tile   Tile    Band   Lockup   Length   Inverted
 =====  ==========  =====  ======  =====  =======  =======  ========
 
 The scan shift check (project checks document, section 3) passes on the
-final netlist of run n15 through all 16 chains. Every chain returns its
-pattern after exactly the length above, inverted where the table says so.
+final netlists of runs r21s and n18s through all 16 chains. Every chain
+returns its pattern after exactly the length above, inverted where the table
+says so.
 
 6 Supplies
 ==========
 
+6.1 Supply pins
+---------------
+
 The supplies are ``VDD`` and ``VSS`` at 0.70 V nominal (0.63 V at SS). Their
 pins are the M9 straps of the node's mesh, 27 for ``VDD`` and 27 for
 ``VSS``, each 1.6 um wide, running the height of the core on a 21.6 um pitch
-for each net (``build/node/stilbite_node.lef``, node views stage). The chip's
-grid must strap every one of them.
+for each net (``build/node/stilbite_node.lef``, node views stage of run
+n18s). The chip's grid must strap every one of them.
+
+6.2 Power
+---------
+
+Sign-off gives the node 256.3 mW at the typical corner (TT, 0.70 V, 25 C) in
+the functional mode (run n18s). The figure is the sum of the parts listed
+below (``build/signoff/node/report.json`` and
+``build/signoff/node/power/instances.tsv``, power check of run n18s, and
+``build/signoff/tile/report.json``, power check of run r21s).
+
+=========================  ============================  ======  ===========================================  =====
+Part                       Power                         Corner  Activity                                     Run
+=========================  ============================  ======  ===========================================  =====
+Top-level cells            7.50 mW                       TT      node testbench, run ``test=workload``,       n18s
+                                                                 3,029.5 ns
+16 tiles                   205.55 mW, 12.85 mW each      TT      tile testbench, run ``case=basic``,          r21s
+                                                                 486.5 ns
+10 SRAMs, Liberty model    28.29 mW, 2.83 mW each        TT      node testbench, run ``test=workload``        n18s
+10 SRAMs, added            15.00 mW, 1.5 mW each         \-      none, a fixed figure of the node's           n18s
+                                                                 sign-off configuration
+Node                       256.34 mW                                                                          n18s
+=========================  ============================  ======  ===========================================  =====
+
+The top-level row holds every cell outside the tiles and SRAMs, its clock
+tree included. Sign-off counts each tile at the figure of the tile's own
+run. That run took the first run of the tile testbench, because the tile's
+configuration names no workload, so the tiles' share, four fifths of the
+node's power, does not follow the node's workload. Both activities come from
+simulations without cell delays, and glitch power is left out. The two SRAM
+rows, 43.29 mW together, are estimates (section 7.3).
+
+6.3 Static drop
+---------------
 
 The static drop is allowed 2% of the supply in each rail from the M9 pins to
-the cells, shared as 1.5% in the node's top and 0.5% in the tile. The shares
-and the figures of the sign-off runs of tile run r10 and node run n06 are
-listed below. These runs judged the earlier outlines of 114.480 x 111.780 um
-and 570.078 x 487.350 um, and the drop of the final layout is reported by
-its own sign-off run.
+the cells, shared as 1.5% in the node's top and 0.5% in the tile. Sign-off
+computes it at 0.70 V from the power of section 6.2, with ideal supplies at
+the pins. The node is fed at its 27 straps of each net, with each tile
+drawing the 12.85 mW of run r21s and each SRAM 4.33 mW, and the tile is fed
+at its own 26 M6 pin shapes of each net. The worst drop of each rail is
+listed below (``build/signoff/node/report.json`` and
+``build/signoff/tile/report.json``, ir check).
 
-=========  =========  ===================  ===================================
-Level      Budget     Measured             Source
-=========  =========  ===================  ===================================
-Node top   1.5%       0.71% (4.97 mV)      ``build/signoff/node/report.json``
-Tile       0.5%       0.16% (1.12 mV)      ``build/signoff/tile/report.json``
-Node       2.0%       0.87% (sum)
-=========  =========  ===================  ===================================
+=========  =======  ================  ================  =====
+Level      Budget   ``VDD``           ``VSS``           Run
+=========  =======  ================  ================  =====
+Node top   1.5%     0.73% (5.09 mV)   0.67% (4.68 mV)   n18s
+Tile       0.5%     0.12% (0.84 mV)   0.14% (0.97 mV)   r21s
+Node       2.0%     0.85% (sum)       0.81% (sum)
+=========  =======  ================  ================  =====
 
-The node's figure assumes 1.5 mW for each SRAM and is an estimate (section
-7.3).
+The node's worst points lie at tiles ``u_tile_09`` (``VDD``) and
+``u_tile_14`` (``VSS``), and the tile's at a clock buffer. Each sum adds the
+worst point of both levels, which need not lie on one path, so it bounds the
+drop from above. The node's figures rest on the SRAM power of section 6.2
+and are estimates.
 
 7 Hand-off views
 ================
@@ -366,8 +408,8 @@ The checks made on the views, and what they leave out, are listed below.
 ====================  =========================================  =============================================
 View                  Checked                                    Not checked
 ====================  =========================================  =============================================
-GDS                   DRC and LVS pass in each level's sign-off  SRAM layouts, which the kit does not have
-                      run, for the file whose hash its report
+GDS                   DRC and LVS pass in each level's sign-off  SRAM layouts, which the kit does not have,
+                      run, for the file whose hash its report    and what section 8 lists for DRC and LVS
                       lists; top cell and size against the LEF
 LEF                   Size, pin names and pin shapes against     Antenna data, which the abstract lacks
                       the final DEF; supply pins
@@ -394,12 +436,60 @@ The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``, which
 have a typical timing view only and no layout. Their delays are derated by
 10% (twice the cells' OCV) at every corner. The figures that rest on that
 model are estimates: the node's setup and hold slack on paths through an
-SRAM, the node's power (253.7 mW on the layout of run n06, of which
-243.1 mW is the SRAM model's, in ``build/signoff/node/report.json``), and
-the static drop, which assumes 1.5 mW for each SRAM. No port path passes an
-SRAM, so the arcs of the node's Liberty views do not rest on the model.
+SRAM, the SRAMs' 43.29 mW of the node's power in section 6.2 (their
+Liberty power on the workload and the 1.5 mW for each that the sign-off
+configuration adds), and the static drop computed at that power. No port
+path passes an SRAM, so the arcs of the node's Liberty views do not rest on
+the model.
 
-8 Open items
+8 Sign-off coverage
+===================
+
+Every applicable check of both release runs passed, but several checks
+judge less than the whole design, and each says so in a note. The notes of
+runs r21s and n18s are summarized below (``build/signoff/tile/report.json``
+and ``build/signoff/node/report.json``). The ``--release`` runs of both
+levels at commit 632d4b3 printed the same notes.
+
+=============  ========================================  ==================================================
+Check          Tile (r21s)                               Node (n18s)
+=============  ========================================  ==================================================
+drc            36 of the die's 144 windows of 10 um,     569 of the die's 2,842 windows, a fifth. The SRAMs
+               the least sample that sign-off draws.     are taken as their LEF pins. 452,246 markers in
+               28,076 markers in 12 rules that stock     16 such rules are not judged.
+               blocks also break are not judged.
+lvs            No LVS deck for ASAP7. The GDS's metal    As for the tile. The SRAMs are taken as their LEF
+               and vias are traced to the cell pins,     pins, and the tiles are traced to their pins and
+               and no device is extracted.               not checked inside.
+equiv          ``scan_en`` held at 0, ``scan_out[3:0]``  ``scan_en`` and ``test_mode`` held at 0,
+               not compared.                             ``scan_out[15:0]`` not compared.
+rtl            As for equiv. 624 of 33,794 compare       As for equiv. Every compare point is proved, with
+               points (registers of the MAC units'       the tiles and SRAMs compared at their 9,614
+               products and of the soft mapper's         inputs.
+               arithmetic) rest on 64 random runs of
+               20,000 cycles.
+slack          \-                                        The tiles are timed by their Liberty views, not
+                                                         flat. Paths through an SRAM are estimates.
+power, ir      Glitch power is left out. The drop is     As for the tile. The SRAM power, and so the drop,
+               static, with ideal supplies.              are estimates (section 6).
+crossings      The ``shift`` mode is not searched.       The ``shift`` mode is not searched. ``scan_in`` is
+                                                         taken as static on its written reason. Gray
+                                                         coding, pulse widths and data stability are left
+                                                         to the testbench.
+exceptions     \-                                        The setup false path through the last tiles'
+                                                         ``scan_out`` pins (``constraints/node_func.sdc``,
+                                                         line 129) is not proved by sign-off.
+constrained    \-                                        ``core_rst_n`` and ``fabric_rst_n`` are bound by
+                                                         ``set_max_delay`` alone, with no port budget.
+=============  ========================================  ==================================================
+
+The deck has therefore run on about a quarter of the tile and a fifth of
+the node, and the rest of both layouts has not been through it. The
+scan paths that equivalence leaves out are shifted by the project's scan
+shift check, and the tiles' own paths are timed with the top by its flat
+timing check (project checks document, sections 3 and 6).
+
+9 Open items
 ============
 
 No item is open in ``signoff/pending`` after the release run from an

@@ -61,7 +61,7 @@ from `make checks`.
 | Block period | 16 + 336/M = 184 for M = 2 | | 184 cycles |
 | Chain latency | <= 35 cycles | 2 cycles a tile | 35 cycles |
 | MAC units | 2 to 4 | 2 | 2 |
-| Cells, synthesized | <= 52,000 tile | 30,932 | 14,220 top |
+| Cells, synthesized, buffers and ties aside | tile <= 52,000, top <= 30,000 | 30,927 | 14,218 top, 509,050 with the 16 tiles |
 | Clock skew across the node, tiles included (own check) | <= 100 ps | | 85.4 ps SS, 90.8 ps FF |
 | Clock skew inside the tile (plan) | 20 ps | 30.0 ps sign-off figure (not met) | |
 | Clock-pin slew, typical | <= 60 ps | 28.2 ps | 30.3 ps |
@@ -75,13 +75,45 @@ from `make checks`.
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass |
 | Line and branch coverage | >= 90% | 99.6%, 99.1% | 99.6%, 99.2% |
 | Mutants caught | 85% / 70% control | 100% / 95%, survivor proved | 93.3% / 100%, 2 survivors proved |
-| DRC, LVS | clean | pass | pass |
+| DRC, LVS | clean | pass, DRC on 36 of 144 windows | pass, DRC on 569 of 2,842 windows |
 | Scan shift, reset X check | pass | pass | pass, 16 chains |
 
+Several of the sign-off passes above judge less than the whole design, as
+the notes of their checks say (integration notes, section 8). DRC runs the
+deck on a sample of 10 um windows, 36 of the tile's 144 and 569 of the
+node's 2,842. LVS traces the GDS's metal and vias to the cell pins and
+extracts no device, because ASAP7 has no LVS deck, and at the node it takes
+the SRAMs and tiles by their pins. Equivalence and the RTL comparison hold
+`scan_en` at 0, and `test_mode` too at the node, and leave `scan_out`
+uncompared, so the scan paths rest on the project's scan shift check. In
+the tile, 624 of the RTL comparison's 33,794 points (registers of the MAC
+units' products and the soft mapper's arithmetic) rest on 64 random runs
+of 20,000 cycles. At the node every point is proved, with the tiles and
+SRAMs compared at their inputs.
+
 All figures are from the release run at `03b61f3` (tile run r21s, node run
-n18s); the strip utilization and the channels were read from that run's
-final DEF by `scripts/check_floorplan_node.py`. The SRAM figures rest on a
-typical-only model and are estimates (integration notes, section 7.3).
+n18s). The strip utilization and the channels were read from that run's
+final DEF by `scripts/check_floorplan_node.py`. The SRAM figures, the
+node's power of 256.3 mW and its static drop among them, rest on a
+typical-only model and are estimates (integration notes, sections 6 and
+7.3).
+
+The whole node holds 509,050 logic cells (`all_levels_cells` of node run
+n18s), which is sign-off's count of the synthesized netlists without
+buffers and ties, 14,218 in the top and 30,927 in each of the 16 tiles of
+run r21s. The requirements estimated about 431,000, from 26,000 cells for
+each tile and 15,000 for the top. The tile's first synthesis, with three
+MAC units, gave 35,932 cells, because about 10,000 of its registers (the
+share and result stores, the double-buffered soft symbols and channel
+column, and the stages of the 256-bit chain and ring words) do not scale
+with the unit count, while a MAC unit costs about 3,400 cells. `MAC_UNITS`
+was therefore set to 2, the count nearest the plan, for a block period of
+184 cycles (record of runs r01 to r03, and design review, row 1, for the
+third result slot). The planned size is corrected to about 31,000 cells for
+each tile and 509,000 for the node. The specification's limits of 52,000
+and 30,000 cells stay as they are and are met. The requirements' figure
+counts placed cells, of which the layouts hold 650,104 without fill, decaps
+and taps, mainly because of hold, repair, clock-tree and port buffers.
 
 ## Release 1.0
 
