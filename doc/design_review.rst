@@ -268,8 +268,12 @@ changed sections with the node RTL.
        of block 0. Block 0 needs about 860 cycles for M = 2
        (specification, section 8.8).
      - Model checks ``absorbed fall reaches no end`` and ``absorbed fall
-       aborts no node`` show the case. The watchdog has no test yet.
-     - Fixed, no test
+       aborts no node`` show the case. Node testbench, run ``aborts``, at
+       the ports: both neighbours held in reset, the node reset after it
+       has taken its CONFIG and block 0, then eight credits, eight words of
+       block 0 and no output until the controller's watch expires 2,048
+       cycles on, and after the reset of every node the frame bit exact.
+     - Fixed, ``aborts`` passed
    * - 19
      - The priors source presents beat 21 of block 5 when the abort drops
        ``prior_tready``. AXI4-Stream makes it hold that beat, which the node
@@ -281,8 +285,13 @@ changed sections with the node RTL.
        The abort lists the prior writer's beat position (0 to 47), its
        block and iteration positions and its written bits, which the frame
        reset already cleared in the RTL (specification, section 8.8).
-     - No test yet.
-     - Fixed, no test
+     - Node testbench, run ``aborts``, at the ports: the priors source
+       offers a beat in mid-block of the second iteration when the abort
+       drops ``prior_tready`` and holds it, the node does not take it, the
+       controller resets the source before the CONFIG, and the next frame
+       is bit exact. Without that source reset the frame differs from its
+       first word.
+     - Fixed, ``aborts`` passed
    * - 20
      - The slot count s was counted since reset, while an abort resets the
        tiles. The first block after a restart could name slot s mod 3 from
@@ -303,8 +312,13 @@ changed sections with the node RTL.
      - When ``chain_out_sender_up`` falls, that receiver drops a partly
        received block, and when the level rises it loads its pending
        credits with its free entries (specification, section 8.8).
-     - No test yet.
-     - Fixed, no test
+     - Node testbench, run ``credits``, at the ports: the node reset as the
+       last node while the controller's receiver holds the last four words
+       of one block and the first four of the next. The receiver drops the
+       four, keeps the others and reloads four credits, the node sends
+       exactly four words on them, and the words after the restart carry
+       the tags of block 0 from word 0.
+     - Fixed, ``credits`` passed
    * - 22
      - The specification started the abort one cycle before the passed
        level falls and granted no credit during an abort. The receiver's
@@ -327,8 +341,13 @@ changed sections with the node RTL.
        registered once more in the port.
      - Minor
      - The text gives both cycles (specification, section 9).
-     - No test yet.
-     - Fixed, no test
+     - Every node testbench run, at the ports: both levels rise at the
+       eighth core edge after ``core_rst_n`` rises, which is r + 2 behind
+       four synchronizer stages and two reset-tree registers. The bound
+       checker ``node_abort_checks``, on the RTL only because the ports do
+       not show cycle r: levels low inside in r, high inside in r + 1,
+       high at the ports in r + 2.
+     - Fixed, passed
    * - 24
      - An abort was said to close the frame in the same way as a CONFIG,
        which reads as clearing the ready bits and loading N, I and the
@@ -337,8 +356,14 @@ changed sections with the node RTL.
      - An abort closes the frame and restarts the counts, clears no ready
        bit and keeps N, I, the chain-head flag and the modulation codes
        (specification, section 8.4).
-     - No test yet.
-     - Fixed, no test
+     - Runs ``aborts`` and ``credits``, at the ports: the CONFIG after
+       every abort opens the frame as fast as the run's first CONFIG. The
+       bound checker ``node_abort_checks``, on the RTL only because the
+       next CONFIG replaces the kept values before the ports can show them:
+       N, I, the chain-head flag and the modulation codes unchanged, no
+       ready bit cleared and no frame open from the abort to the next
+       CONFIG, which applies as soon as the abort has ended.
+     - Fixed, passed
    * - 25
      - Each tile was said to hold ``chain_in_stop`` high in reset. The
        tile's chain stage drives it from its skid bit, which is low in
@@ -350,8 +375,11 @@ changed sections with the node RTL.
        and after an abort, and has nothing to issue until a CONFIG has been
        applied and a block's END word has returned (specification,
        section 9).
-     - No test yet.
-     - Fixed, no test
+     - The bound checker ``node_abort_checks``, over every node testbench
+       run on the RTL only, because a word lost inside the array has no
+       port of its own: no word into tile 0 in any cycle of its reset, and
+       none into tiles 1 to 15 from the second cycle of theirs.
+     - Fixed, passed
    * - 26
      - The node's crossing check followed the raw ``core_rst_n`` to 338 pins
        that are no flip-flop, among them SRAM enables and clock-gate
@@ -445,7 +473,11 @@ row 17 was seen to fail with a wait of 41, 42 and 44 cycles. The node
 testbench passed every run after the change (16 of 16 items), where run
 ``aborts`` had failed before it on a credit pulse with
 ``chain_in_receiver_up`` low. The node testbench's run ``aborts`` now
-covers rows 11, 20 and 22. Rows 18, 19, 21, 23, 24 and 25 have no test.
+covers rows 11, 18, 19, 20 and 22, run ``credits`` row 21, and every run
+row 23. Rows 23 to 25 also rest on assertions bound into the RTL
+(``make check-bind-node``), because the ports cannot show the state that
+they concern. These cases pass on the frozen RTL, and none needed a change
+of it.
 
 Rows 26 to 31 come from the first whole sign-off run of the node (run
 n06) and from the project's own checks on it. They were settled in the

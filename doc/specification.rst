@@ -664,9 +664,11 @@ of its neighbours. The upstream node sends the words of ``chain_in.hex``
 against the credits that it receives, the downstream node returns credits
 from a FIFO of eight entries, the load master runs on ``fabric_clk`` and the
 prior master on ``core_clk``. Both neighbours and the controller follow
-section 8.8 when a level falls. Every word on ``chain_out`` is compared bit
-for bit with ``chain_out.hex`` of the case (Stilbite-DET test vectors,
-section 2.2). A run is chosen with ``+test=NAME`` and seeded with
+section 8.8 when a level falls. The controller takes the node's two outer
+levels for the ends of the chain, resets the priors source before each
+resend and watches block 0 after it. Every word on ``chain_out`` is
+compared bit for bit with ``chain_out.hex`` of the case (Stilbite-DET test
+vectors, section 2.2). A run is chosen with ``+test=NAME`` and seeded with
 ``+seed=N``.
 
 The checks listed below act in every run.
@@ -682,18 +684,50 @@ Ports in reset        ``load_tready`` low within six fabric cycles of either res
                       core cycles of a core reset
 Link levels           both high from 20 cycles after a core reset, except the level
                       passed on by an abort
+Level rise            both levels high at the ports from the eighth core edge after
+                      ``core_rst_n`` rises and not before (four synchronizer stages,
+                      two reset-tree registers, r + 2), unless the release falls in
+                      the time step of a clock edge
 Abort levels          the passed level low at the port 3 cycles after the
                       neighbour's fall, for exactly 4 cycles
 Credits               never above eight at either end, credits only while both
                       levels are high, words only against a credit
 ``status_error``      set only by a cause in the stimulus
 Control outputs       never unknown after the first reset
+Block 0 watch         after a resend, the last word of block 0 on ``chain_out``
+                      within 2,048 cycles of its data, unless the run stalls the
+                      chain on purpose
+CONFIG after abort    after a resend, the frame open (``prior_tready`` high) no more
+                      than two cycles later, counted from the CONFIG beat, than in
+                      the run's first frame
 ====================  ==============================================================
 
 The sign-off command runs the testbench from a start state of zeros, and its
 gate-level runs from random start states. The runs with ``+start`` release
 the first reset after exactly 16 ns, so a run in the simulator's random
 two-state mode starts them from a random state.
+
+The assertions listed below watch state inside the node that the ports
+cannot show. They live in ``tb/node_abort_checks.sv``, which is bound into
+the RTL, and run on the RTL alone over every run of section 11.2 in
+``make check-bind-node``, a step of the landing checks. The sign-off bench
+drives only the ports, because it also runs on the netlists. Every run must
+report a tile reset and a level rise, and run ``aborts`` an abort with ready
+bits set and a CONFIG after it.
+
+====================  ==============================================================
+Assertion             Rule
+====================  ==============================================================
+Tile inputs           no word on the chain or ring input of tile 0 in any cycle of
+                      its reset, none into tiles 1 to 15 from the second cycle
+Levels after reset    low inside in the cycle r in which the tiles leave a core
+                      reset, high inside and low at the ports in r + 1, high at
+                      the ports in r + 2
+State kept by abort   N, I, the chain-head flag and the modulation codes as in the
+                      cycle before the abort, no ready bit cleared and no frame
+                      open until the next CONFIG, which applies as soon as the
+                      abort has ended
+====================  ==============================================================
 
 11.2 Runs
 ---------
@@ -726,11 +760,21 @@ Run                             Checks                                          
                                 the restart; ``prior_tready`` low until the next CONFIG; a
                                 reload of exactly eight credits; every source restarting
                                 in the first cycle; the frame after each kind of abort bit
-                                exact to its end
+                                exact to its end; both neighbours held in reset while the
+                                node, having taken its CONFIG and block 0, is reset, then
+                                eight credits and eight words of block 0 and no output
+                                until the controller's watch expires, every node reset and
+                                the frame bit exact; a prior beat in mid-block offered
+                                when ``prior_tready`` falls, held and not taken until the
+                                source is reset, and the next frame bit exact
 ``credits``                     eight credits at the start and none while the chain fills;  8.6, 8.7, 8.8
                                 long stalls and gaps; each neighbour leaving with words in
-                                the FIFO; restarts at rest; a ninth credit; a word at a
-                                full FIFO
+                                the FIFO; the node as the last node reset while the
+                                controller's receiver holds the last four words of one
+                                block and the first four of the next, which drops those
+                                four, reloads four credits and sees exactly four words
+                                tagged from block 0, word 0; restarts at rest; a ninth
+                                credit; a word at a full FIFO
 ``late_load``                   priors taken before any channel or sample, no chain word    7.2, 8.4
                                 before the data
 ``next_frame``                  a second CONFIG held until the first frame has left tile    8.4

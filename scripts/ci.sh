@@ -48,6 +48,7 @@ node_bench > "$out/node-bench.result" 2>&1 &
 node_bench_pid=$!
 
 step model        python3 model/test_model.py
+step node-bind    make -s check-bind-node
 step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
 step tile-place   make ci-tile-place
 step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile

@@ -26,6 +26,10 @@ module node_tb;
   localparam int     SWEEP_POINTS  = 12;
   localparam int     STALL_LIMIT   = 6000;
   localparam int     ERROR_LINES   = 12;
+  localparam int     END_WAIT      = 45;
+  localparam int     WATCH_CYCLES  = 2048;
+  localparam int     LEVEL_EDGES   = 8;
+  localparam int     CONFIG_SLACK  = 2;
   localparam longint RUN_CYCLES    = 30000;
 
   localparam int     POP_FREE      = 0;
@@ -227,6 +231,7 @@ module node_tb;
   int    first_bad_load;
   int    first_bad_prior;
   int    first_bad_chain;
+  int    block0_load_end;
 
   function automatic bit packet_good(logic [127:0] header, int length, bit closed);
     case (header[3:0])
@@ -250,6 +255,24 @@ module node_tb;
       position = load_beats[i][128] ? 0 : position + 1;
     end
     return -1;
+  endfunction
+
+  // Last beat of the first frame's CHANNEL and SAMPLES packets of block 0
+  function automatic int block0_packets_end();
+    int last = 0;
+    int position = 0;
+    bit found [2] = '{1'b0, 1'b0};
+    for (int i = 0; i < load_count; i++) begin
+      if (position == 0 && load_beats[i][8:4] == 5'd0 && (load_beats[i][3:0] == 4'd2 || load_beats[i][3:0] == 4'd3)) begin
+        int kind = (load_beats[i][3:0] == 4'd2) ? 0 : 1;
+        if (!found[kind]) begin
+          found[kind] = 1'b1;
+          if (packet_end(i) > last) last = packet_end(i);
+        end
+      end
+      position = load_beats[i][128] ? 0 : position + 1;
+    end
+    return last;
   endfunction
 
   // Frames, packet checks and expected errors from the load stream
@@ -297,6 +320,8 @@ module node_tb;
                       case_name, frame_count, prior_total, in_total, out_total));
       finish_fail();
     end
+
+    block0_load_end = block0_packets_end();
 
     first_bad_prior = -1;
     for (int i = 0; i < prior_count; i++) begin
@@ -500,6 +525,20 @@ module node_tb;
     end
   end
 
+  // Beat on offer when prior_tready last fell
+  logic prior_ready_seen   = 1'b0;
+  bit   prior_fall_offered = 1'b0;
+  int   prior_fall_beat    = -1;
+  bit   prior_hold_due     = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (prior_ready_seen === 1'b1 && prior_tready !== 1'b1) begin
+      prior_fall_offered = prior_tvalid === 1'b1;
+      prior_fall_beat    = prior_next;
+    end
+    prior_ready_seen = prior_tready;
+  end
+
   // ==========================================================================
   // Upstream sender (core_clk)
   // ==========================================================================
@@ -588,6 +627,17 @@ module node_tb;
   logic   ds_credit_next    = 1'b0;
   logic   ds_up_next        = 1'b0;
 
+  // As the controller's receiver behind the last node, the model keeps its
+  // own word position, drops a partly received block when
+  // chain_out_sender_up falls and keeps the words of finished blocks.
+  bit     ds_controller     = 1'b0;
+  logic   ds_sender_seen    = 1'b0;
+  int     ds_sequence       = -1;
+  int     ds_dropped        = -1;
+  int     ds_kept           = -1;
+  int     ds_reload         = -1;
+  bit     ds_freeze_due     = 1'b0;
+
   bit     out_check         = 1'b0;
   int     out_next          = 0;
   int     out_limit         = 0;
@@ -619,8 +669,13 @@ module node_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    bit link;
+    bit         link;
+    int         position;
+    logic [4:0] block;
+    int         partial;
     link = chain_out_receiver_up === 1'b1 && chain_out_sender_up === 1'b1;
+
+    if (ds_controller && ds_sequence < 0) ds_sequence = out_next;
 
     // Arrival
     if (checks_on && chain_out_valid !== 1'b0) begin
@@ -633,6 +688,13 @@ module node_tb;
       if (chain_out_receiver_up === 1'b1) begin
         ds_occupancy++;
         if (ds_occupancy > LINK_CREDITS) error("downstream FIFO overflow");
+      end
+      if (ds_controller) begin
+        position = ds_sequence % BLOCK_WORDS;
+        block    = 5'((ds_sequence / BLOCK_WORDS) % frame_blocks[0]);
+        if (chain_out_data[11:0] !== {block, 4'(position / 5), 3'(position % 5)})
+          error($sformatf("controller receiver: word %0d of block %0d carries tag %h", position, block, chain_out_data[11:0]));
+        ds_sequence++;
       end
       if (out_abandoned) begin
         if (cycle > out_grace_end)
@@ -656,11 +718,30 @@ module node_tb;
     end else begin
       ds_down_cycles = 0;
     end
+
+    // Partial block dropped by the controller's receiver
+    if (ds_controller && ds_sender_seen === 1'b1 && chain_out_sender_up !== 1'b1) begin
+      partial      = ds_sequence % BLOCK_WORDS;
+      ds_dropped   = (partial < ds_occupancy) ? partial : ds_occupancy;
+      ds_occupancy = ds_occupancy - ds_dropped;
+      ds_kept      = ds_occupancy;
+      ds_sequence  = 0;
+    end
+    ds_sender_seen = chain_out_sender_up;
+
     // A fall of chain_out_sender_up makes the downstream node abandon its
     // frame, which flushes its FIFO.
     if (chain_out_sender_up !== 1'b1) begin
       ds_outstanding = 0;
-      ds_occupancy = 0;
+      if (!ds_controller) ds_occupancy = 0;
+    end
+
+    // Stop popping with word 76 of a block the oldest held, so that the full
+    // FIFO holds the last four words of one block and the first four of the
+    // next
+    if (ds_freeze_due && ds_controller && ds_sequence >= 0 && (ds_sequence - ds_occupancy) % BLOCK_WORDS == BLOCK_WORDS - LINK_CREDITS / 2) begin
+      ds_mode       = POP_FROZEN;
+      ds_freeze_due = 1'b0;
     end
 
     // Pop, then restart, so a pop in the restart cycle is counted once
@@ -671,6 +752,7 @@ module node_tb;
     if (link && !ds_link) begin
       ds_pending = LINK_CREDITS - ds_occupancy;
       ds_outstanding = 0;
+      if (ds_controller) ds_reload = ds_pending;
     end
     ds_link = link;
 
@@ -835,6 +917,114 @@ module node_tb;
       error("prior master withdrew or changed a beat before its transfer");
     prior_waiting = core_rst_n && prior_tvalid === 1'b1 && prior_tready !== 1'b1;
     prior_offered = {prior_tlast, prior_tdata};
+  end
+
+  // Link levels after a core reset, at the port from the eighth core edge
+  // after core_rst_n rises: four synchronizer stages, the two registers of
+  // the tile reset tree, the level and the port register. A release in the
+  // time step of a clock edge may be taken at either edge, so it is skipped.
+  realtime core_fall_time = 0;
+  realtime core_edge_time = 0;
+  int      rise_edges     = -1;
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    rise_edges     = -1;
+  end
+
+  always @(posedge core_rst_n) begin
+    real held;
+    real phase;
+    held  = $realtime - core_fall_time;
+    phase = ($realtime - core_edge_time) / period_ns;
+    if ($realtime > 0 && held >= 16.0 * period_ns - 0.001 && phase > 0.0005 && phase < 0.9995)
+      rise_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (rise_edges >= 0) rise_edges++;
+  end
+
+  always @(negedge core_clk) begin
+    if (rise_edges >= 0) begin
+      if (chain_out_sender_up === 1'b1 || chain_in_receiver_up === 1'b1) begin
+        if (rise_edges != LEVEL_EDGES || chain_out_sender_up !== 1'b1 || chain_in_receiver_up !== 1'b1)
+          error($sformatf("chain_out_sender_up %b chain_in_receiver_up %b after core edge %0d of the release, expected both high from edge %0d",
+                          chain_out_sender_up, chain_in_receiver_up, rise_edges, LEVEL_EDGES));
+        rise_edges = -1;
+      end else if (rise_edges > LEVEL_EDGES) begin
+        error($sformatf("both link levels low %0d core edges after the release of core_rst_n", rise_edges));
+        rise_edges = -1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Controller
+  // ==========================================================================
+
+  // Watch on block 0 after every resend. It counts from the cycle in which
+  // every node has taken its CONFIG and block 0's packets and prior beats,
+  // the neighbours once they are up, and ends when block 0 has left.
+  bit     watch_armed    = 1'b0;
+  bit     watch_expected = 1'b0;
+  bit     watch_expired  = 1'b0;
+  longint watch_start    = -1;
+
+  function automatic bit block0_accepted();
+    return load_next > block0_load_end && prior_next >= BLOCK_BEATS && us_up && ds_up;
+  endfunction
+
+  function automatic void arm_watch();
+    watch_armed   = 1'b1;
+    watch_expired = 1'b0;
+    watch_start   = -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_armed) begin
+      if (out_check && !out_abandoned && out_next >= BLOCK_WORDS) begin
+        watch_armed = 1'b0;
+      end else if (watch_start < 0) begin
+        if (block0_accepted()) watch_start = cycle;
+      end else if (cycle - watch_start >= WATCH_CYCLES) begin
+        watch_armed   = 1'b0;
+        watch_expired = 1'b1;
+        if (watch_expected)
+          note($sformatf("block 0 has not left %0d cycles after its data was taken", WATCH_CYCLES));
+        else
+          error($sformatf("controller watch: block 0 has not left %0d cycles after its data was taken", WATCH_CYCLES));
+      end
+    end
+  end
+
+  // Cycles from the CONFIG beat to prior_tready. The first frame of a run
+  // sets the reference, and a frame after an abort must open as fast.
+  bit     config_timing    = 1'b0;
+  longint config_taken     = -1;
+  int     config_reference = -1;
+
+  function automatic void time_config();
+    config_timing = 1'b1;
+    config_taken  = -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (config_timing) begin
+      if (config_taken < 0) begin
+        if (load_next > frame_load_start[0]) config_taken = cycle;
+      end else if (prior_tready === 1'b1) begin
+        int latency;
+        latency = int'(cycle - config_taken);
+        config_timing = 1'b0;
+        if (config_reference < 0)
+          config_reference = latency;
+        else if (latency > config_reference + CONFIG_SLACK)
+          error($sformatf("CONFIG opened the frame %0d cycles after its beat, %0d after the first reset",
+                          latency, config_reference));
+      end
+    end
   end
 
   // ==========================================================================
@@ -1208,22 +1398,37 @@ module node_tb;
   endfunction
 
   // The sources of the abandoned frame stop. The load master ends its open
-  // packet, the priors source is reset and the upstream node sends nothing
-  // more of its own frame once it has seen the fall.
+  // packet and the upstream node sends nothing more of its own frame once it
+  // has seen the fall. The priors source knows nothing of the abort, so it
+  // holds the beat that it offers until the controller resets it.
   task automatic abandon_sources();
-    out_check      = 1'b0;
-    out_abandoned  = 1'b1;
-    out_grace_end  = cycle + LEVEL_DELAY + 3;
-    prior_limit    = prior_next;
-    prior_withdraw = 1'b1;
-    load_gap_left  = 0;
+    out_check          = 1'b0;
+    out_abandoned      = 1'b1;
+    out_grace_end      = cycle + LEVEL_DELAY + 3;
+    watch_armed        = 1'b0;
+    prior_fall_offered = 1'b0;
+    prior_fall_beat    = -1;
+    load_gap_left      = 0;
     if (load_tvalid === 1'b1 || !load_closed) load_limit = packet_end(load_next) + 1;
     else load_limit = load_next;
   endtask
 
-  // Every source starts the next frame from its first beat or word, so each
-  // offers a transfer in the first cycle after the restart.
+  // The controller resets the priors source and then resends, so every
+  // source starts the next frame from its first beat or word and offers a
+  // transfer in the first cycle after the restart.
   task automatic restart_sources();
+    if (prior_fall_offered) begin
+      if (prior_next != prior_fall_beat)
+        error($sformatf("prior beat %0d, offered when prior_tready fell, was taken with no frame open", prior_fall_beat));
+      else
+        note($sformatf("prior beat %0d of block %0d, iteration %0d, held from the fall of prior_tready to the source reset",
+                       prior_fall_beat % BLOCK_BEATS, (prior_fall_beat / BLOCK_BEATS) % frame_blocks[0],
+                       prior_fall_beat / (BLOCK_BEATS * frame_blocks[0])));
+    end else if (prior_hold_due) begin
+      error("no prior beat was on offer when prior_tready fell");
+    end
+    prior_hold_due = 1'b0;
+    prior_withdraw = 1'b1;
     prior_gap_left = 0;
     prior_next     = 0;
     prior_limit    = prior_count;
@@ -1241,6 +1446,27 @@ module node_tb;
     load_gap_left  = 0;
     load_next      = 0;
     load_limit     = load_count;
+    arm_watch();
+    if (config_reference >= 0) time_config();
+  endtask
+
+  // Both end levels high for END_WAIT cycles in a row, then the resend. The
+  // node's own outer levels stand in for the two ends of the chain, which
+  // the falls at the neighbours have already reached.
+  task automatic await_resend(longint start);
+    int high = 0;
+    while (out_abandoned) begin
+      @(posedge core_clk);
+      if (core_rst_n && cycle > start + LEVEL_DELAY + 2 && prior_tready !== 1'b0)
+        error($sformatf("prior_tready %b after the node abandoned its frame", prior_tready));
+      high = (chain_in_receiver_up === 1'b1 && chain_out_sender_up === 1'b1) ? high + 1 : 0;
+      if (high >= END_WAIT) restart_sources();
+      if (cycle - start > HOLD_LIMIT + 200) begin
+        error("the node's levels did not stay high after the abort");
+        dump_state();
+        finish_fail();
+      end
+    end
   endtask
 
   task automatic depart(int kind);
@@ -1275,23 +1501,20 @@ module node_tb;
         core_rst_n      = 1'b1;
         status_allowed  = 1'b0;
         status_reported = 1'b0;
-        restart_sources();
       end
     endcase
 
     // No frame is open until the next CONFIG, so prior_tready stays low
-    while (!levels_up() || kind != LEAVE_NODE && out_abandoned) begin
+    await_resend(start);
+    while (!levels_up()) begin
       @(posedge core_clk);
-      if (core_rst_n && cycle > start + LEVEL_DELAY + 2 && out_abandoned && prior_tready !== 1'b0)
-        error($sformatf("prior_tready %b after the node abandoned its frame", prior_tready));
-      if (levels_up() && out_abandoned) restart_sources();
       if (cycle - start > HOLD_LIMIT + 200) begin
         error("link levels did not come back after the abort");
         dump_state();
         finish_fail();
       end
     end
-    note($sformatf("link up again %0d cycles after the leave", cycle - start));
+    note($sformatf("link up again and the frame resent %0d cycles after the leave", cycle - start));
 
     // The next frame cannot pop a word this early, so every credit since the
     // link came up is part of the reload.
@@ -1337,12 +1560,119 @@ module node_tb;
       int order = (kind == 0) ? LEAVE_UPSTREAM : (kind == 1) ? LEAVE_DOWNSTREAM : LEAVE_NODE;
       credit_mark = credit_total - LINK_CREDITS;
       start_case();
+      if (kind == 0) time_config();
       leave(order, BLOCK_WORDS + 1, 1'b0);
       leave(order, BLOCK_WORDS + 41, 1'b0);
       leave(order, 2 * BLOCK_WORDS, 1'b0);
       leave(order, 2 * BLOCK_WORDS, 1'b1);
       finish_case();
     end
+
+    absorbed_reset();
+    held_prior_abort();
+  endtask
+
+  // Both neighbours go into reset and stay there while the controller
+  // resends. The node takes its CONFIG and block 0, and is then reset
+  // itself. Its falls meet levels that are already low, so it comes up
+  // without a frame and stalls the chain once the neighbours are up. The
+  // controller's watch on block 0 then resets every node and resends.
+  task automatic absorbed_reset();
+    longint start;
+
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    note("both neighbours enter reset");
+    start = cycle;
+    abandon_sources();
+    us_limit = us_next;
+    us_up    = 1'b0;
+    ds_up    = 1'b0;
+    await_resend(start);
+    watch_expected = 1'b1;
+
+    start = cycle;
+    while (load_next <= block0_load_end || prior_next < BLOCK_BEATS) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("the node did not take block 0 with both neighbours in reset");
+        dump_state();
+        finish_fail();
+      end
+    end
+    note("node reset alone, with its CONFIG and block 0 taken and both neighbours in reset");
+    #(period_ns * random_fraction());
+    status_allowed = 1'b1;
+    core_rst_n     = 1'b0;
+    #(reset_ns);
+    core_rst_n      = 1'b1;
+    status_allowed  = 1'b0;
+    status_reported = 1'b0;
+    wait_cycles(40);
+
+    // Eight words of block 0 fill the chain FIFO, and nothing more moves
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    wait_cycles(200);
+    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0)
+      error($sformatf("node without a frame granted %0d credits, took %0d words and sent %0d, expected 8, 8 and none",
+                      credit_total - credit_mark, us_next, out_next));
+    start = cycle;
+    while (!watch_expired) begin
+      @(posedge core_clk);
+      if (prior_tready !== 1'b0)
+        error($sformatf("prior_tready %b on a node that came up without a frame", prior_tready));
+      if (cycle - start > WATCH_CYCLES) begin
+        error("the controller's watch on block 0 did not expire on the stalled chain");
+        dump_state();
+        finish_fail();
+      end
+    end
+    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0 || status_error !== 1'b0)
+      error($sformatf("stalled chain moved: %0d credits, %0d words in, %0d out, status_error %b",
+                      credit_total - credit_mark, us_next, out_next, status_error));
+    watch_expected = 1'b0;
+
+    // Every node reset, then the frame again
+    us_up = 1'b0;
+    ds_up = 1'b0;
+    pulse_core_reset(1'b0);
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    arm_watch();
+    time_config();
+    finish_case();
+  endtask
+
+  // The priors source offers a beat in mid-block when the abort drops
+  // prior_tready, holds it until the controller resets it, and the frame
+  // after the abort must still be bit exact.
+  task automatic held_prior_abort();
+    longint start;
+
+    read_case("workload");
+    if (frame_iterations[0] < 2 || frame_head[0] != 0) begin
+      error("the held prior case needs a frame of two iterations with chain input");
+      finish_fail();
+    end
+    prior_gap_percent = 0;
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    start = cycle;
+    while (!(prior_tvalid === 1'b1 && prior_tready === 1'b1 && prior_next % BLOCK_BEATS >= 16 && prior_next % BLOCK_BEATS < 32)) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("no prior beat in mid-block after block 0 had left");
+        dump_state();
+        finish_fail();
+      end
+    end
+    prior_hold_due = 1'b1;
+    depart(LEAVE_UPSTREAM);
+    finish_case();
+    prior_gap_percent = 10;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1380,6 +1710,49 @@ module node_tb;
     us_up = 1'b1;
   endtask
 
+  // The node as the last node, reset while the controller's receiver holds
+  // the last words of one block and the first of the next. The receiver
+  // drops the partial block at the fall of chain_out_sender_up and grants
+  // its free entries when the level rises, and the node must send exactly
+  // that many words while the receiver pops nothing.
+  task automatic last_node_reset();
+    longint start;
+
+    ds_mode         = POP_FREE;
+    ds_pop_requests = 0;
+    ds_sequence     = -1;
+    ds_controller   = 1'b1;
+    ds_freeze_due   = 1'b1;
+    start = cycle;
+    while (ds_freeze_due || ds_occupancy < LINK_CREDITS) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("the controller's receiver never filled");
+        dump_state();
+        finish_fail();
+      end
+    end
+
+    ds_dropped = -1;
+    ds_kept    = -1;
+    ds_reload  = -1;
+    depart(LEAVE_NODE);
+    if (ds_dropped <= 0 || ds_kept <= 0)
+      error($sformatf("receiver held %0d words of the partial block and %0d of finished blocks at the fall, expected some of each",
+                      ds_dropped, ds_kept));
+    if (ds_reload != LINK_CREDITS - ds_kept)
+      error($sformatf("receiver loaded %0d credits with %0d entries free", ds_reload, LINK_CREDITS - ds_kept));
+    note($sformatf("receiver dropped %0d words of the partial block, kept %0d and loaded %0d credits",
+                   ds_dropped, ds_kept, ds_reload));
+
+    wait_output(ds_reload);
+    wait_cycles(100);
+    if (out_next != ds_reload)
+      error($sformatf("node sent %0d words on the %0d credits of the reload", out_next, ds_reload));
+    ds_mode       = POP_FREE;
+    ds_controller = 1'b0;
+  endtask
+
   task automatic run_credits();
     // Any frame of three blocks serves, as long as its stimulus holds no error
     read_case("late_load");
@@ -1389,6 +1762,7 @@ module node_tb;
     ds_mode = POP_FROZEN;
     ds_pop_requests = 0;
     start_case();
+    time_config();
     wait_output(LINK_CREDITS);
     wait_chain_in_quiet(120);
     if (out_next != LINK_CREDITS)
@@ -1420,6 +1794,7 @@ module node_tb;
     wait_output(out_next + 60);
     depart(LEAVE_DOWNSTREAM);
     wait_output(out_next + 60);
+    last_node_reset();
     ds_mode = POP_FREE;
     us_gap_percent = 0;
     finish_case();
