@@ -2,7 +2,7 @@
 # verify.mk  Model, vectors and testbench runs
 # ============================================================================
 
-.PHONY: model-check cases bench
+.PHONY: model-check model cases bench
 
 model-check:
 	python3 model/test_model.py
@@ -16,3 +16,32 @@ cases: model-check
 bench:
 	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/tile-bench
 	signoff run signoff/node.toml --only lock,design,bench --out build/signoff/node-bench
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+# Each Murphi model is compiled into its own checker and run with a fixed
+# thread count, so that a run repeats exactly. A checker that runs past five
+# minutes fails.
+MODELS        ?= $(wildcard model/protocol/*.m)
+MODEL_THREADS ?= 4
+MODEL_SECONDS ?= 300
+
+model:
+	@test -n "$(MODELS)" || { echo "model: no model found"; exit 1; }
+	@mkdir -p build/model
+	@status=0; \
+	for source in $(MODELS); do \
+	    name=$$(basename $$source .m); \
+	    rumur --threads $(MODEL_THREADS) --output build/model/$$name.c $$source \
+	        && gcc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread \
+	        && timeout $(MODEL_SECONDS) build/model/$$name > build/model/$$name.log 2>&1; \
+	    result=$$?; \
+	    states=$$(grep -o '[0-9]* states' build/model/$$name.log | tail -1); \
+	    if [ $$result -eq 0 ] && grep -q 'No error found' build/model/$$name.log; then \
+	        echo "pass  $$name  $$states"; \
+	    else \
+	        echo "FAIL  $$name  exit $$result, see build/model/$$name.log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

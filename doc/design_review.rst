@@ -96,8 +96,9 @@ changed sections with the node RTL.
        corner (architecture, section 10).
      - The tile constraints (150 ps budgets with about 35 ps of minimum
        delay at the fast corner), and flat timing of the node at the slow
-       and fast corners, hold included.
-     - Fixed, not yet run
+       and fast corners, hold included (release run n18s: +8.8 ps setup at
+       SS, +7.5 ps hold at FF).
+     - Fixed, passed
    * - 5
      - Zero priors for a first iteration arrive in about 48 core cycles,
        while the channel slots of 21 blocks take about 1,000 ns to load on
@@ -121,8 +122,9 @@ changed sections with the node RTL.
        channels to the mesh, at a pitch that leaves the port tracks over
        the priors column free (architecture, section 9).
      - The power-grid and IR checks of the node's sign-off run, and the CI
-       check for unconnected supplies.
-     - Fixed, not yet run
+       check for unconnected supplies (release run n18s: 0.73 % drop on
+       ``VDD``).
+     - Fixed, passed
    * - 7
      - Word 40 of block 5 arrives tagged as block 13. Block 5 never sees
        its 80th matching word, every later word mismatches, block 8 never
