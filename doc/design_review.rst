@@ -21,7 +21,8 @@ second reading of the corrected plan found five more cases.
 
 The findings are listed below. Rows 1 to 9 come from the first reading and
 rows 10 to 14 from the second. Rows 15 and 16 were found in the first
-layouts, and rows 26 to 31 in the first whole sign-off of the node. A
+layouts, and rows 26 to 31 in the first whole sign-off of the node. Row 32
+was found while the testbench case of row 18 was written. A
 fixed case is one for which the plan and the
 specification were corrected.
 
@@ -457,6 +458,22 @@ changed sections with the node RTL.
      - The tile's sign-off utilization and the project's floorplan check
        on the routed node.
      - Fixed, passed
+   * - 32
+     - Nodes 3 and 5 are held in reset after a resend. Node 4 accepts its
+       CONFIG and is reset before it has accepted the 48 prior beats of
+       block 0. Its falls meet levels that are already low, it comes up
+       without a frame and keeps ``prior_tready`` low, so block 0 is never
+       accepted by every node, the watch of section 8.8 never starts and
+       the chain stalls for good.
+     - Moderate
+     - Open. The controller's watch should start at the resend and count
+       2,048 cycles from the last transfer of block 0's data that any node
+       accepted, so that a node that stops accepting also ends the wait.
+       The node's RTL is not concerned.
+     - No test: with the rule as written the case stalls, so a run would
+       fail until the controller's rule is changed, and the protocol models
+       cannot reach it with three nodes (specification, section 12.3).
+     - Open
 
 3 Runs
 ======

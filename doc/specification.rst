@@ -547,11 +547,14 @@ clears the frame as if no CONFIG had been applied:
 The credit count of the sender is cleared by the level that falls on its
 link. The receiver sends no credit that it would decide in cycle t + 1,
 because that credit would leave together with the fall of
-``chain_in_receiver_up``. The abort keeps ``status_error``, the SRAM contents, the load parser
-with its packet state and ready bits, and N, I, the chain-head flag and the
-modulation codes, which have no effect until the next CONFIG replaces them. A CONFIG that
-waits at the parser, or comes during the abort, applies once the abort has
-ended, as after reset.
+``chain_in_receiver_up``. The abort keeps ``status_error``, the SRAM
+contents, the load parser with its packet state and ready bits, and N, I,
+the chain-head flag and the modulation codes. With no frame open, N, I and
+the modulation codes have no effect until the next CONFIG replaces them.
+A kept chain-head flag still makes the issue stage take and drop every word
+of the chain FIFO, as on any chain-head node. A CONFIG that waits at the
+parser, or comes during the abort, applies once the abort has ended, as
+after reset.
 
 The abort length is set by the link. The first register of the tile reset
 tree clears the top and the second the tiles, which need one cycle of
@@ -829,3 +832,140 @@ filter results, the order of CONFIG and END and the alternation of the
 parity are taken from sections 6.3 and 6.4 and are not proved. With the gap
 rule removed, the proof finds the expected counterexample.
 
+12 Protocol models
+==================
+
+The chain link's credits, levels and aborts (sections 8.6 and 8.8) are
+checked exhaustively by two Murphi models in ``model/protocol``, which
+``make model`` compiles and runs outside the landing checks. A model passes
+only when its checker reports no error within five minutes. The sizes, the
+results of the last run and what each model leaves out are given below.
+
+12.1 Message model
+------------------
+
+``chain_messages.m`` clocks a chain of three nodes and the controller's
+receiver at the last node's ``chain_out``, register by register as the RTL
+has them. The middle node has a neighbour on each side, so falls reach it
+from both directions and both neighbours can be in reset. A core reset of
+any node can be asserted or released in any cycle and lasts at least two
+cycles at the synchronizer's output. The head node may stall on any word of
+block 1. The controller follows section 8.8: it waits for both end levels,
+resends, watches block 0 and pulses every reset when a fall comes after a
+CONFIG.
+
+Each link has two FIFO entries and two credits. This is the smallest link
+on which a word and a credit are in flight together when a level falls or a
+node is reset, and on which a word arrives at a part-full FIFO while another
+leaves. With one entry the link holds a single token, and none of these
+cases can be reached. A block is two words and a frame two blocks, which
+keeps block 0, a partly received block and the tag check of every position.
+The resend wait is 3(n - 1) = 6 cycles. The watch is 24 cycles, because
+block 0 reaches the controller at most 17 cycles after the watch starts
+when no node is reset again.
+
+The properties listed below are checked.
+
+==========================================================  =========
+Property                                                    Kind
+==========================================================  =========
+Every word that a node issues or the controller receives    safety
+has its frame and position, none lost, duplicated or
+reordered while its link is up
+No word of an abandoned frame delivered after the restart   safety
+No word at a full FIFO and no credit at a full count while  safety
+the link is up
+Credits held, in flight and pending, with words in flight   safety
+and queued, never above the FIFO entries
+No credit while ``chain_in_receiver_up`` is low, no word    safety
+while ``chain_out_sender_up`` is low
+Every CONFIG finds its node with no open frame and no       safety
+other CONFIG
+The block 0 watch fires only after a new reset              safety
+From every state every abort ends, every node can reach     liveness
+block 0, word 0 of a new frame, and a frame can complete
+==========================================================  =========
+
+The last run passed with 352,608 states in 61 s on four threads. The model
+leaves out the 16 tiles, which are one register stopped by the sender's
+skid, and so the 35-cycle latency and the one-cycle-later tile reset. It
+leaves out the 80-word blocks, iterations, result slots, priors and load
+packets: a node's acceptance of its CONFIG stands for the CONFIG, channel,
+sample and prior beats of block 0. The controller's receiver takes a word in
+every cycle, only the head node stalls, and resets are asserted in at most
+one cycle of each controller wait, which keeps the run within five minutes.
+Three nodes cannot show the late second end fall of design review row 17 or
+the fall that reaches neither end of row 18, which need five nodes or more,
+so the watch is not needed at this size and those rows rest on the
+testbench.
+
+12.2 Pipeline model
+-------------------
+
+``link_pipeline.m`` follows one link cycle by cycle, from the exit
+register of tile 15 in the upstream node to the issue stage of the
+downstream node, with a FIFO of eight entries. It holds the sender's port
+registers, skid word, credit count and send condition, the receiver's port
+registers, FIFO count with the empty bypass, link-up registers and pending
+credits with their reload, and the abort and reset registers of both nodes.
+The free inputs are each node's synchronized core reset, the valid of
+tile 15, the take of the issue stage and the two levels that the nodes see
+from outside the link. Every word carries a sequence number and an age.
+
+The model checks that every word sent after the link has restarted reaches
+the issue stage once and in order, and that no word sent before an abort or
+core reset of either node reaches it after the receiver's frame reset. It
+checks that no word meets a full FIFO, that credits and words in flight,
+pending credits and occupied entries never add up to more than eight, and
+that no credit or word appears at a port while its level is low (design
+review row 22). Every abort counter must be back at zero in cycle t + 5, and
+the passed level must be low at the port in cycles t + 2 to t + 5 and high
+in cycle t + 6. From every state the link must be able to come back up with
+eight credits and an empty FIFO. The last run passed with 554,627 states in
+140 s on four threads.
+
+The model leaves out the reset synchronizer, the fabric domain, scan and
+clock gates, the word data, tags and mark bit, the issue stage's positions,
+the sender's word position and ``status_error``, whose two link causes are
+checked directly. Tile 15's exit register may present a word in any cycle
+after its tile reset, more often than the real array can.
+
+12.3 Results
+------------
+
+Neither model found a fault of the RTL or of sections 8.6 and 8.8. Each
+property was seen to fail on a small change of its model, for example an
+abort of three cycles, a credit granted on arrival or a sender count that a
+low ``receiver_up`` does not clear. The full-FIFO and ninth-credit checks
+failed only with the credit-sum invariant switched off, because that
+invariant fails one cycle earlier. In the message model the check of the
+resend wait fails only when the controller forgets a reset, and removing
+the watch still passes, because three nodes cannot reach the cases that
+need them. In the pipeline model a reload of eight, without its free-entry
+terms, also passes (third point below).
+
+The first four points below were settled by the models. The last was found
+while the testbench case of design review row 18 was written.
+
+* A synchronized core reset must last two cycles or more. After one cycle
+  ``core_up`` can rise while the tiles enter reset, and a credit granted
+  before the reset returns as a word after the reload. The 16 ns of
+  section 9 gives far more.
+* Four abort cycles are the least that work. With three, the word that the
+  upstream node sends in the cycle in which it registers the fall enters
+  the FIFO after the level is up again and is issued as word 0 of the next
+  frame.
+* At every credit reload the FIFO is empty and no word arrives or leaves,
+  so the reload of section 8.6 always grants eight. The free-entry terms of
+  the reload have no effect on what can be reached, and no credit can be
+  the ninth while both neighbours follow these rules.
+* The controller treats its own pulse of ``core_rst_n`` as a fall. It waits
+  3(n - 1) cycles of both end levels after the pulse and then resends
+  without a second pulse.
+* A node that is reset after it has accepted its CONFIG but before it has
+  accepted the 48 prior beats of block 0, while both of its neighbours are
+  held in reset, comes up without a frame and keeps ``prior_tready`` low.
+  Block 0 is then never accepted by every node, so the watch of section 8.8
+  never starts and the chain stalls. Neither model can reach this case at
+  its size, and no testbench run shows it. It is an open item of the
+  controller's rule (design review, row 32).
