@@ -492,9 +492,19 @@ timing check (project checks document, sections 3 and 6).
 9 Open items
 ============
 
-No item is open in ``signoff/pending`` after the release run from an
-empty build tree at commit 03b61f3 (tile run r21s, node run n18s), which
-gave SIGNOFF PASS on both levels with every project check passing. The
-tile of that run is 115.56 x 112.32 um and the node 578.45 x 489.51 um.
-The README gives the figures of that run and the weaknesses that stay
-listed, among them the tile's own skew above the plan's 20 ps.
+No item is open in ``signoff/pending`` after the release 1.1 run from an
+empty build tree at commit 3050aa4 (tile run r21s2, node run n18s2), which
+gave SIGNOFF PASS on both levels with every project check passing. Its
+layout is byte-identical to that of the release 1.0 runs r21s and n18s,
+whose figures this document quotes. The tile is 115.56 x 112.32 um and the
+node 578.45 x 489.51 um. The README gives the figures of that run and the
+weaknesses that stay listed, among them the tile's own skew above the
+plan's 20 ps.
+
+One open item concerns the chip's chain controller rather than the node.
+A node that is reset after it has accepted its CONFIG but before it has
+accepted the prior beats of block 0, while both of its neighbours are held
+in reset, comes up without a frame, and the controller's watch on block 0
+as section 8.8 of the specification words it never starts (design review,
+row 32). Until the rule is changed, a controller should also end its wait
+when no node has accepted a transfer of block 0's data for 2,048 cycles.

@@ -42,3 +42,5 @@ r21,2026-12-24,tile,0c39701,eco,2,,,,9.9,0.0,7.9,0,0,ring and chain port buffers
 n18,2026-12-24,node,0c39701,eco,2,,,,8.9,0.0,11.8,0,0,with the r21 tile no pin over its slew limit (--only electrical); sign-off slack +9.4 ps setup and +11.7 ps hold; flat timing on sign-off's extraction passes (+8.8 ps setup SS)
 r21s,2026-12-24,tile,03b61f3,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release run from an empty build tree: SIGNOFF PASS
 n18s,2026-12-24,node,03b61f3,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release run from an empty build tree: SIGNOFF PASS; every own check passes (flat timing +8.8 ps SS setup and +7.5 ps FF hold; skew 85.4/90.8 ps)
+r21s2,2026-12-24,tile,3050aa4,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.1 run from an empty build tree: SIGNOFF PASS; layout byte-identical to r21s
+n18s2,2026-12-24,node,3050aa4,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.1 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s

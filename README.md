@@ -8,9 +8,13 @@ The node is an ASAP7 hard macro at 1.0 GHz: 16 hardened tiles, one for each
 user, in a 4 x 4 serpentine, and a top strip with the load parser, the block
 sequencer, the ring injector and ten SRAMs.
 
-The node and its tile are **signed off**: one `make signoff` from a clean
-checkout gave `SIGNOFF PASS` on the tile and on the node, and every one of
-the project's own checks passed. [signoff/pending](signoff/pending) is empty.
+The node and its tile are **signed off** at release 1.1: one `make
+signoff` from a clean checkout of commit `3050aa4` gave `SIGNOFF PASS` on the
+tile and on the node, every one of the project's own checks passed, and
+`signoff run --release` then passed on both levels.
+[signoff/pending](signoff/pending) is empty. One open item of the chain
+controller's rule, which the node's RTL does not concern, is listed under
+release 1.1.
 
 ![Routed node](doc/images/node.png)
 
@@ -21,31 +25,22 @@ drawn by `make images`).*
 ## Status
 
 The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of commit `03b61f3` with an empty `build/`, made on
-2026-12-24: both levels rebuilt from RTL to GDS, the whole `signoff run` of
-each level, and the project's own checks (`make checks`). The first call of
-that command in the same tree stopped at sign-off, which refuses `--release`
-together with `--record`, after the build had finished; it was called again
-with `--record` alone, and every stage was found up to date. Later commits
-change documents, records and the hand-off read-back script only.
+clean checkout of commit `3050aa4` with an empty `build/`, made on 2026-12-24:
+both levels rebuilt from RTL to GDS, the whole `signoff run` of each level,
+and the project's own checks (`make checks`). The layout is that of release
+1.0: the rebuilt final DEF and GDS files of both levels are byte-identical
+to those of the release 1.0 runs r21s and n18s. The new runs are named
+r21s2 and n18s2.
 
-The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF
-(tile run r21s). The node passed 30 checks, DRC, LVS, equivalence,
-crossings, electrical, slack, clocks, levels and goals among them, with
-setup +9.4 ps and hold +11.7 ps (node run n18s). The project's 22 own
-checks passed: scan shift, reset X check and SLVT share at both levels, and
-flat timing and clock skew in both modes at SS and FF.
-
-The two items left open by the previous release run were closed at their
-causes ([runs/tile_r21_node_n18_pin_buffers.rst](runs/tile_r21_node_n18_pin_buffers.rst)).
-The tile's ring and chain port buffers now stand beside their pins, where
-the placer had left some 100 um inside the tile, so the turn links no
-longer carry that wire and every tile pin is within its slew limit. The flat
-timing check now reads sign-off's own extraction of each corner and
-sign-off's port reference register, and agrees with sign-off within 1 ps on
-the port path that it had timed at -3.4 ps. The runs are in
-[runs/runs.csv](runs/runs.csv), with a record of each that decided
-something.
+The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
+The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
+slack, clocks, levels and goals among them, with setup +9.4 ps and hold
++11.7 ps. The project's 22 own checks passed: scan shift, reset X check and
+SLVT share at both levels, and flat timing and clock skew in both modes at
+SS and FF. Both Murphi models of the chain link pass under `make model`
+(specification, section 12). The runs are in [runs/runs.csv](runs/runs.csv),
+with a record of each that decided something, and the release 1.1 run in
+[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst).
 
 ## Targets and results
 
@@ -91,8 +86,9 @@ units' products and the soft mapper's arithmetic) rest on 64 random runs
 of 20,000 cycles. At the node every point is proved, with the tiles and
 SRAMs compared at their inputs.
 
-All figures are from the release run at `03b61f3` (tile run r21s, node run
-n18s). The strip utilization and the channels were read from that run's
+All figures are from the release 1.1 run at `3050aa4` (tile run r21s2,
+node run n18s2), whose layout and figures equal those of the release 1.0
+run at `03b61f3` (runs r21s and n18s). The strip utilization and the channels were read from that run's
 final DEF by `scripts/check_floorplan_node.py`. The SRAM figures, the
 node's power of 256.3 mW and its static drop among them, rest on a
 typical-only model and are estimates (integration notes, sections 6 and
@@ -115,10 +111,68 @@ and 30,000 cells stay as they are and are met. The requirements' figure
 counts placed cells, of which the layouts hold 650,104 without fill, decaps
 and taps, mainly because of hold, repair, clock-tree and port buffers.
 
+## Release 1.1
+
+Release 1.1 is commit `3050aa4`, judged by the run above: the tile **SIGNOFF
+PASS** (28 checks) and the node **SIGNOFF PASS** (30 checks), with every
+own check passing. `signoff run --release` was then run on each level in the
+same tree and gave **SIGNOFF PASS** on the tile (29 checks) and on the
+node (31 checks), the record compared. There is no ECO: no model or test
+showed a fault of the release 1.0 RTL, so the RTL, the layout scripts and
+the layout are those of release 1.0. `make handoff` in the same tree built
+every view of both levels, and its read-back passed.
+
+What changed since release 1.0:
+
+- Two Murphi models of the chain link, under `make model` outside CI: a
+  message model of three nodes and the controller's receiver with links of
+  two entries (352,608 states, 61 s) and a cycle model of one link's
+  pipeline as the RTL has it (554,627 states, 140 s). Neither found a fault.
+  What they check, settle and leave out is in the specification, section 12.
+- A test for every row of the design review. Rows 18, 19 and 21 are cases
+  of the node testbench's runs `aborts` and `credits` at the ports, row 23
+  is checked at the ports in every run, and rows 23 to 25 also rest on
+  assertions bound into the RTL (`make check-bind-node`, a landing check),
+  because the ports cannot show the state that they concern. The
+  testbench's controller now follows section 8.8 in full, with the watch on
+  block 0. Every new check was seen to fail on a broken copy.
+- The own checks keep their work files under `build/checks`.
+- The integration notes give the release layout's figures with their runs,
+  the node's power by part and what each sign-off check left out, and the
+  release 1.0 record gives the worst setup and hold path of each level.
+
+Open items and weaknesses:
+
+- Design review row 32 (open): a node reset after it has accepted its
+  CONFIG but before it has accepted the prior beats of block 0, while both
+  of its neighbours are held in reset, comes up without a frame, so the
+  controller's watch on block 0 never starts and the chain stalls. The
+  cause is the controller's rule in section 8.8, which starts the watch
+  only once every node has accepted block 0's data. A watch that starts at
+  the resend and counts from the last accepted transfer is proposed. No run
+  shows the case, because it stalls under the rule as written, and the
+  models cannot reach it with three nodes.
+- The tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
+  project's check over every register) against the plan's 20 ps. The
+  node's skew of 85.4 ps at SS and 90.8 ps at FF stays within 100 ps.
+- The three surviving sign-off mutants are proved equivalent under the
+  specification's input rules rather than killed (`formal/`).
+- Model mutants that survive: in the pipeline model a credit reload of
+  eight without its free-entry terms, and a sender count without
+  saturation, because every reload finds the FIFO empty and no neighbour
+  that follows the rules sends a ninth credit. The message model needs five
+  nodes or more to reach the cases of review rows 17 and 18, which rest on
+  the testbench.
+- The tiles' 205.6 mW of the node's 256.3 mW come from the tile
+  testbench's first run, not from a workload, and the SRAMs' 43.3 mW are an
+  estimate (integration notes, section 6.2).
+- DRC runs on a sample of windows at both levels (see the note under the
+  targets table).
+
 ## Release 1.0
 
-Release 1.0 is the layout of commit `03b61f3`, judged by the run above: the
-tile **SIGNOFF PASS** and the node **SIGNOFF PASS**, with every own check
+Release 1.0 is the layout of commit `03b61f3`, judged by its own run (runs
+r21s and n18s): the tile **SIGNOFF PASS** and the node **SIGNOFF PASS**, with every own check
 passing. `signoff run --release` was then run on both levels in the same
 tree at commit `632d4b3`, which adds the recorded figures to `03b61f3` and
 changes no flow input, and gave **SIGNOFF PASS** on the tile (29 checks,
@@ -134,8 +188,8 @@ bus. The script now matches such a bit by its bus (commit `7eafeef`), and
 `make handoff` at `632d4b3` in the release tree built every view of both
 levels and its read-back passed.
 
-No item is open in `signoff/pending`. Weaknesses found and listed: the
-tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
+No item was open in `signoff/pending`. Weaknesses listed at that release:
+the tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
 project's check over every register) against the plan's 20 ps, which the
 node's skew of 85.4 ps still covers; rows 18, 19, 21, 23, 24 and 25 of the
 design review have no test; the three surviving mutants are proved
@@ -149,11 +203,13 @@ The project needs the sign-off command `signoff` (version 1.6d), Verilator,
 Yosys, OpenROAD, KLayout and ImageMagick, and the team's synthesis, layout,
 simulation and equivalence tools that [tools/README.rst](tools/README.rst)
 lists with their versions and steps. The ASAP7 platform is read from
-`$FLOW_HOME`.
+`$FLOW_HOME`. `make model` also needs the Murphi model checker rumur
+(Debian package `rumur`, version 2025.02.02) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: model self-check, bench, coverage and mutants at both levels, the tile flow with its floorplan check and equivalence proof, the node through placement with its floorplan check, and both levels' early sign-off |
+| `make ci` | the landing checks that `.ci/run` calls: model self-check, bench, coverage and mutants at both levels, the node bench with the RTL-only abort assertions bound in (`make check-bind-node`), the tile flow with its floorplan check and equivalence proof, the node through placement with its floorplan check, and both levels' early sign-off |
+| `make model` | the two Murphi models of the chain link (`model/protocol`, specification section 12), outside CI; each must pass within five minutes |
 | `make tile` | the tile from RTL to GDS, with its LEF and its slow, typical and fast Liberty views |
 | `make node` | the node from RTL to GDS, with the clock ECO and the tile merged |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the tile and then the node, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
