@@ -1210,19 +1210,24 @@ module node_tb;
     wait_load_idle();
   endtask
 
+  // Core reset alone for its minimum length
+  task automatic own_core_reset();
+    status_allowed = 1'b1;
+    core_rst_n     = 1'b0;
+    #(reset_ns);
+    core_rst_n      = 1'b1;
+    status_allowed  = 1'b0;
+    status_reported = 1'b0;
+  endtask
+
   // Core reset with every source idle
   task automatic quiet_core_reset();
     load_limit     = load_next;
     prior_limit    = prior_next;
     us_limit       = us_next;
     out_check      = 1'b0;
-    core_rst_n     = 1'b0;
-    status_allowed = 1'b1;
-    #(reset_ns);
-    core_rst_n      = 1'b1;
-    status_allowed  = 1'b0;
-    status_loose    = 1'b0;
-    status_reported = 1'b0;
+    own_core_reset();
+    status_loose   = 1'b0;
     wait_cycles(40);
   endtask
 
@@ -1495,12 +1500,7 @@ module node_tb;
       default: begin
         #(period_ns * random_fraction());
         us_limit       = us_next;
-        status_allowed = 1'b1;
-        core_rst_n     = 1'b0;
-        #(reset_ns);
-        core_rst_n      = 1'b1;
-        status_allowed  = 1'b0;
-        status_reported = 1'b0;
+        own_core_reset();
       end
     endcase
 
@@ -1603,12 +1603,7 @@ module node_tb;
     end
     note("node reset alone, with its CONFIG and block 0 taken and both neighbours in reset");
     #(period_ns * random_fraction());
-    status_allowed = 1'b1;
-    core_rst_n     = 1'b0;
-    #(reset_ns);
-    core_rst_n      = 1'b1;
-    status_allowed  = 1'b0;
-    status_reported = 1'b0;
+    own_core_reset();
     wait_cycles(40);
 
     // Eight words of block 0 fill the chain FIFO, and nothing more moves
