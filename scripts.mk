@@ -71,6 +71,40 @@ check-xcheck-node: check-tools
 	    $(if $(wildcard $(NODE_NETLIST)),--netlist $(NODE_NETLIST) --block $(TILE_NETLIST))
 
 # ----------------------------------------------------------------------------
+# RTL-only assertions of the node
+# ----------------------------------------------------------------------------
+# tb/node_abort_checks.sv is bound into the RTL, and every run of the node
+# bench is simulated with it. A run passes on exit 0 with BENCH PASS and the
+# checker's summary in its log.
+BIND_DIR   ?= $(CHECK_DIR)/node_bind
+BIND_FILES  = tb/models/icg_model.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+              tb/node_tb.sv tb/node_abort_checks.sv
+
+.PHONY: check-bind-node
+check-bind-node: check-tools
+	@mkdir -p $(BIND_DIR)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open("designs/node.json"))["files"] + sys.argv[1:]))' \
+	    $(BIND_FILES) > $(BIND_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/node.json"))["bench"]["plusargs"]))' \
+	    > $(BIND_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    log=$(BIND_DIR)/$$name.log; \
+	    $(SIMULATE) -f $(BIND_DIR)/files.f --top node_tb $$args < /dev/null > $$log 2>&1; \
+	    result=$$?; \
+	    summary=$$(grep '^node_abort_checks: ' $$log | cut -d' ' -f2-); \
+	    if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && [ -n "$$summary" ]; then \
+	        echo "pass  $$name  $$summary"; \
+	    else \
+	        echo "FAIL  $$name  exit $$result, see $$log"; \
+	        grep -m 3 -E 'ERROR|[Ee]rror|BENCH FAIL' $$log; \
+	        status=1; \
+	    fi; \
+	done < $(BIND_DIR)/runs.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Threshold voltage share
 # ----------------------------------------------------------------------------
 check-vt-tile:
