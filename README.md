@@ -30,7 +30,11 @@ both levels rebuilt from RTL to GDS, the whole `signoff run` of each level,
 and the project's own checks (`make checks`). The layout is that of release
 1.0: the rebuilt final DEF and GDS files of both levels are byte-identical
 to those of the release 1.0 runs r21s and n18s. The new runs are named
-r21s2 and n18s2.
+r21s2 and n18s2. Later commits change documents and records, move the
+bind-check rule into `scripts.mk` and give the node bench's three core-reset
+pulses one task. Neither change alters behaviour: at the last commit the 12
+node bench run logs equal the release run's but for the file path and line
+of `$finish`, and the bound checker's summaries are the same.
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
