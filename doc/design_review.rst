@@ -470,10 +470,14 @@ changed sections with the node RTL.
        2,048 cycles from the last transfer of block 0's data that any node
        accepted, so that a node that stops accepting also ends the wait.
        The node's RTL is not concerned.
-     - No test: with the rule as written the case stalls, so a run would
-       fail until the controller's rule is changed, and the protocol models
-       cannot reach it with three nodes (specification, section 12.3).
-     - Open
+     - Node testbench, run ``aborts``: both neighbours held in reset after
+       a resend, the node reset after its CONFIG and 8 to 31 prior beats of
+       block 0, then eight credits and eight words of block 0, no output,
+       and the controller's watch must expire, reset every node and resend.
+       With the watch of section 8.8 the run fails (``the controller's
+       watch on block 0 did not expire on the stalled chain``, seed 10,
+       the node reset after 32 prior beats).
+     - Open, ``aborts`` fails
 
 3 Runs
 ======

@@ -1569,6 +1569,7 @@ module node_tb;
     end
 
     absorbed_reset();
+    reset_before_priors();
     held_prior_abort();
   endtask
 
@@ -1630,6 +1631,76 @@ module node_tb;
     watch_expected = 1'b0;
 
     // Every node reset, then the frame again
+    us_up = 1'b0;
+    ds_up = 1'b0;
+    pulse_core_reset(1'b0);
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    arm_watch();
+    time_config();
+    finish_case();
+  endtask
+
+  // As above, but the node is reset after its CONFIG and before the last
+  // prior beat of block 0. It comes up without a frame and keeps
+  // prior_tready low, so block 0 is never taken by every node, and only the
+  // controller's watch can end the stall.
+  task automatic reset_before_priors();
+    longint start;
+    int     target;
+
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    note("both neighbours enter reset");
+    start = cycle;
+    abandon_sources();
+    us_limit = us_next;
+    us_up    = 1'b0;
+    ds_up    = 1'b0;
+    await_resend(start);
+    watch_expected = 1'b1;
+
+    target = 8 + random_below(24);
+    start = cycle;
+    while (load_next <= frame_load_start[0] || prior_next < target) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("the node did not take its CONFIG and the first prior beats with both neighbours in reset");
+        dump_state();
+        finish_fail();
+      end
+    end
+    #(period_ns * random_fraction());
+    own_core_reset();
+    if (prior_next >= BLOCK_BEATS)
+      error($sformatf("the node took all %0d prior beats of block 0 before its reset", BLOCK_BEATS));
+    note($sformatf("node reset alone after its CONFIG and %0d prior beats of block 0, both neighbours in reset",
+                   prior_next));
+    wait_cycles(40);
+
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    wait_cycles(200);
+    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0)
+      error($sformatf("node without a frame granted %0d credits, took %0d words and sent %0d, expected 8, 8 and none",
+                      credit_total - credit_mark, us_next, out_next));
+    start = cycle;
+    while (!watch_expired) begin
+      @(posedge core_clk);
+      if (prior_tready !== 1'b0)
+        error($sformatf("prior_tready %b on a node that came up without a frame", prior_tready));
+      if (cycle - start > 2 * WATCH_CYCLES) begin
+        error("the controller's watch on block 0 did not expire on the stalled chain");
+        dump_state();
+        finish_fail();
+      end
+    end
+    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0 || status_error !== 1'b0)
+      error($sformatf("stalled chain moved: %0d credits, %0d words in, %0d out, status_error %b",
+                      credit_total - credit_mark, us_next, out_next, status_error));
+    watch_expected = 1'b0;
+
     us_up = 1'b0;
     ds_up = 1'b0;
     pulse_core_reset(1'b0);
