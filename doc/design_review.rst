@@ -22,7 +22,10 @@ second reading of the corrected plan found five more cases.
 The findings are listed below. Rows 1 to 9 come from the first reading and
 rows 10 to 14 from the second. Rows 15 and 16 were found in the first
 layouts, and rows 26 to 31 in the first whole sign-off of the node. Row 32
-was found while the testbench case of row 18 was written. A
+was found while the testbench case of row 18 was written. Its fix changed
+the controller's rules in section 8.8, which were then read on their own by
+a reader who had only the requirements, the plan and sections 8.4 to 9.
+Rows 33 to 37 come from the cases worked through them. A
 fixed case is one for which the plan and the
 specification were corrected.
 
@@ -466,18 +469,96 @@ changed sections with the node RTL.
        accepted by every node, the watch of section 8.8 never starts and
        the chain stalls for good.
      - Moderate
-     - Open. The controller's watch should start at the resend and count
-       2,048 cycles from the last transfer of block 0's data that any node
-       accepted, so that a node that stops accepting also ends the wait.
-       The node's RTL is not concerned.
+     - The controller's watch counts from the resend and starts again
+       whenever any node accepts a transfer of block 0's data, so a node
+       that stops accepting also ends the wait (specification, section
+       8.8). The node's RTL is not concerned.
      - Node testbench, run ``aborts``: both neighbours held in reset after
-       a resend, the node reset after its CONFIG and 8 to 31 prior beats of
-       block 0, then eight credits and eight words of block 0, no output,
-       and the controller's watch must expire, reset every node and resend.
-       With the watch of section 8.8 the run fails (``the controller's
-       watch on block 0 did not expire on the stalled chain``, seed 10,
-       the node reset after 32 prior beats).
-     - Open, ``aborts`` fails
+       a resend, the node reset after its CONFIG and part of the prior
+       beats of block 0 (8 or more, fewer than 48), then eight credits and
+       eight words of block 0, no output,
+       the controller's watch expires, every node is reset and the frame
+       is bit exact. With the former watch the run failed (``the
+       controller's watch on block 0 did not expire on the stalled
+       chain``, seed 10, the node reset after 32 prior beats).
+     - Fixed, ``aborts`` passed
+   * - 33
+     - A fabric reset of node 9 alone loses the sample packet of block 2
+       from its load FIFO. No level falls, block 2's ready bit is never
+       set, node 9's chain FIFO fills and the chain stalls, and no rule of
+       the controller ended it.
+     - Serious
+     - The controller resets the node's load source with the fabric reset.
+       When the node had opened the frame, the source sends again every
+       packet that followed its CONFIG, and otherwise every node is reset
+       and the frame resent (specification, section 8.8). The node's RTL is
+       not concerned.
+     - Node testbench, runs ``resets``: the fabric reset alone at 12 points
+       of a load beat's crossing and once in mid-packet, each after the
+       CONFIG has opened the frame, then every packet after the CONFIG
+       again and the frame bit exact. The other branch is the core reset
+       of every node, which the same runs apply with both resets together.
+     - Fixed, passed
+   * - 34
+     - Nodes 3 and 5 leave their power-up reset late. Node 4 takes the
+       first CONFIG and 20 prior beats and is reset. Its falls meet low
+       levels, and the first frame was not a resend, so no watch ran and
+       the chain stalled as in row 32.
+     - Moderate
+     - After power-up the controller waits for both end levels as after a
+       fall, and sends the first frame as a resend with its watch
+       (specification, section 8.8).
+     - Every node testbench run arms the watch at power-up, and its block 0
+       watch check holds in every run. No run shows the late power-up of
+       the neighbours, because the case is that of row 32 once the first
+       frame is watched. The message model starts in the controller's wait.
+     - Fixed, passed
+   * - 35
+     - The first fix of row 32 counted block 0's beats alone. A load source
+       that sends the channel packets of every block before block 0's
+       samples, at one beat every six cycles, leaves more than 2,048 cycles
+       between block 0's beats on a healthy chain. The watch expired, reset
+       every node and resent the same stream, so the frame never
+       completed.
+     - Moderate
+     - The count starts again at every beat that any node accepts on its
+       load or priors port, and the sources may leave no gap of 1,000
+       cycles or more until block 0 has left the last node (specification,
+       section 8.8).
+     - Node testbench, run ``aborts``: a resend with a slow load source,
+       block 0's samples 4,470 cycles after its channel packet, and no
+       expiry. With a copy of the testbench whose watch counted block 0's
+       beats alone, the run failed (``controller watch: block 0 has not
+       left 2048 cycles``, cycle 28,990).
+     - Fixed, passed
+   * - 36
+     - The watch's reset pulse makes both ends fall before block 0 has left
+       the last node, which the rule answered with another pulse, so read
+       literally the resend never came. Read the other way, the priors
+       source was not reset, and a beat that it had held since node 4's
+       reset became beat 0 of block 0.
+     - Minor
+     - The falls of the controller's own pulse belong to the same abort.
+       After the pulse, of at least 16 ns, it waits for both levels,
+       resets the priors source and resends without a second pulse
+       (specification, section 8.8).
+     - Node testbench, run ``aborts``: after each watch expiry every node is
+       reset, the priors source starts again and the frame is bit exact.
+       The message model's controller takes its own pulse as a fall.
+     - Fixed, passed
+   * - 37
+     - Three statements were false or open: that a core reset of any node
+       makes both ends fall (not with a node in reset between), that a
+       repeated resend delays nothing (one resend after the held node is
+       up), and that the pulse depends on a CONFIG sent. A CONFIG presented
+       but not yet taken cannot be withdrawn, so with no pulse the node
+       applies it after the abort instead of the resent frame's.
+     - Minor
+     - The text is corrected, and the pulse depends on a CONFIG presented
+       (``load_tvalid`` high) to any node (specification, section 8.8).
+     - No test: the testbench's controller presents no next CONFIG when a
+       fall comes, and the wording needs none.
+     - Fixed
 
 3 Runs
 ======
@@ -506,3 +587,10 @@ Rows 26 to 31 come from the first whole sign-off run of the node (run
 n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
+
+Rows 32 to 37 were settled in the controller's rules of section 8.8 and
+in the testbench's model of the controller, and none changed the node's
+RTL. The runs of rows 32 and 35 failed before their changes, on the former
+watch and on a copy of the testbench with the first fix's count. The runs
+of rows 33 and 36 were already part of the testbench, whose controller
+acted as the corrected rules now say.

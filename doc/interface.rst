@@ -611,11 +611,11 @@ the tags and the credits.
      - Both counts run, or the count is loaded again. Each level stays low
        for four cycles after the fall that dropped it, and the frame logic
        is held until both counts have ended.
-   * - A credit that the receiver decides in cycle t + 1 of an abort passed
-       upstream
-     - The frame logic is not yet held, so the credit can leave in cycle
-       t + 2, together with the fall of ``chain_in_receiver_up``. The upstream
-       node registers both at once and does not count it.
+   * - A credit that the receiver would decide in cycle t + 1 of an abort
+       passed upstream
+     - It is not sent. The receiver holds back credits while its own level
+       is low inside the node, one cycle ahead of the port, so no credit
+       leaves while ``chain_in_receiver_up`` is low.
    * - A fall on a level that rises again within the abort
      - The abort runs its four cycles. The link restarts only once the
        node's own levels are high again and its frame logic is released.
@@ -792,10 +792,6 @@ drops, and a marked word whose tag matches leave it unchanged.
 =============
 
 Channel slots 21 to 31 can be written by a CHANNEL packet but are read by no
-frame, because a frame holds at most 21 blocks. The specification's section
-8.6 grants no credit while an abort runs, and its section 8.8 starts the
-abort one cycle before the passed level falls, but the receiver can still
-decide a credit in that first cycle (section 6.2). The upstream node ignores
-it, so the two ends stay in step. The budgets of
+frame, because a frame holds at most 21 blocks. The budgets of
 ``status_error``, the scan ports and the tile's ``core_rst_n`` are the
 project's choice and are given with the constraints.

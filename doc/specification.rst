@@ -572,9 +572,10 @@ its pending credits with its free entries.
 
 The chain's controller learns of an abort from two levels at the ends of
 the chain: ``chain_in_receiver_up`` of the first node and
-``chain_out_sender_up`` of the last node. A core reset of any node makes
-both of them fall, and an abort passed from a link makes at least one of
-them fall. In a chain of n nodes a core reset of node k reaches the first
+``chain_out_sender_up`` of the last node. A core reset of a node makes both
+of them fall, and an abort passed on from a link makes at least one of them
+fall, unless a node between it and that end is held in reset (see the watch
+below). In a chain of n nodes a core reset of node k reaches the first
 end 3k cycles and the last end 3(n - 1 - k) cycles after its own levels
 fall, so the two ends can fall up to 3(n - 1) cycles apart (45 for 16
 nodes). Between the two falls both levels can be high while the nodes
@@ -582,6 +583,8 @@ farther along have not yet aborted. After a fall of either level the
 controller therefore waits until both levels have been high for 3(n - 1)
 consecutive cycles of ``core_clk``, and starts the count again whenever
 either level is low. By then every abort that the fall caused has ended.
+After power-up the controller acts in the same way, so that the first frame
+is sent as a resend.
 
 The controller then resets the priors source. A source that presents a
 beat when ``prior_tready`` falls must hold it under AXI4-Stream rules, and
@@ -589,25 +592,50 @@ the node would take that beat as beat 0 of block 0. The controller then
 sends a CONFIG to every node, followed by the channel and sample packets of
 the frame's blocks, and the priors source starts again at iteration 0,
 block 0. A node that is still in reset takes its CONFIG when its load port
-comes up. Every node applies the first CONFIG that reaches its
-parser after the abort, so the controller must not have sent any other
-CONFIG since the aborted frame's, and every node must have applied that
-one. When the fall comes after the controller has sent the next frame's
-CONFIG to any node, or before block 0 of the latest frame has left the last
-node, the controller pulses ``core_rst_n`` of every node first, which also
-empties the load FIFOs.
+comes up. Every node applies the first CONFIG that reaches its parser after
+the abort, so the controller must not have presented any other CONFIG
+(``load_tvalid`` high) since the aborted frame's, and every node must have
+applied that one. A presented beat cannot be withdrawn. When the fall comes
+after the controller has presented the next frame's CONFIG to any node, or
+before block 0 of the latest frame has left the last node, the controller
+first pulses ``core_rst_n`` of every node for at least 16 ns, which also
+empties the load FIFOs. The falls that its own pulse causes belong to the
+same abort, so after the pulse it waits for both levels as above, resets
+the priors source and resends without a second pulse.
+
+A fabric reset of one node alone drops no link level, but the node loses
+the beats in its load FIFO and a CONFIG held at its parser (interface,
+section 7.2). The controller resets that node's load source with it. When
+the node had opened the current frame before the reset, that is when its
+``prior_tready`` has been high since its CONFIG was taken, the source then
+sends it again every packet that followed that CONFIG. These rewrite the
+same channel and sample data and set every ready bit of the frame.
+Otherwise the controller pulses ``core_rst_n`` of every node and resends
+the frame as above.
 
 A fall can also reach neither end. When a node is reset while both of its
 neighbours are held in reset, its own falls meet levels that are already
-low, and none is passed on. The node comes up without a frame, its chain
-FIFO fills with words of block 0 and the chain stalls. The controller
-therefore watches block 0 after every resend. When the last word of block 0
-has not left the last node 2,048 cycles of ``core_clk`` after every node has
-accepted its CONFIG, the channel and sample packets of block 0 and the 48
-prior beats of block 0, the controller pulses ``core_rst_n`` of every node
-and sends the frame again. For M = 2 block 0 needs about 860 of these
-cycles: about 215 until its END word has returned, 115 until its 80 words
-have left the first node, and 35 for each further node.
+low, and none is passed on. The node comes up without a frame and keeps
+``prior_tready`` low. Once the neighbours are up, its chain FIFO fills with
+words of block 0 and the chain stalls. The controller therefore watches
+block 0 after power-up and after every resend. It counts cycles of
+``core_clk`` from the resend and starts the count again whenever any node
+accepts a beat on its load or priors port. When the count reaches 2,048
+before the last word of block 0 has left the last node, the controller
+pulses ``core_rst_n`` of every node and goes on as after its own pulse
+above. The count does not wait for every node to take all of block 0,
+because a node that was reset before it had taken all of it never does. It
+does not count block 0's beats alone either, because the sources may send
+other blocks' packets between them. A stalled chain soon stops taking
+beats, because a node takes one frame's packets and the priors of a later
+iteration follow from the chain's results. The sources must leave no gap of
+1,000 cycles or more between two beats that a node can accept until block 0
+has left the last node, so that the watch expires only on a stall. For M =
+2 block 0 needs about 860 cycles after the last of its beats: about 215
+until its END word has returned, 115 until its 80 words have left the first
+node, and 35 for each further node. While a node is held in reset for
+longer, the watch expires and the resend repeats about every 2,100 cycles,
+which delays the frame by at most one resend after that node is up.
 
 9 Resets and test
 =================
@@ -669,7 +697,8 @@ from a FIFO of eight entries, the load master runs on ``fabric_clk`` and the
 prior master on ``core_clk``. Both neighbours and the controller follow
 section 8.8 when a level falls. The controller takes the node's two outer
 levels for the ends of the chain, resets the priors source before each
-resend and watches block 0 after it. Every word on ``chain_out`` is
+resend and watches block 0 after it and after power-up. After a fabric
+reset alone it sends again every packet that followed the CONFIG. Every word on ``chain_out`` is
 compared bit for bit with ``chain_out.hex`` of the case (Stilbite-DET test
 vectors, section 2.2). A run is chosen with ``+test=NAME`` and seeded with
 ``+seed=N``.
@@ -697,8 +726,9 @@ Credits               never above eight at either end, credits only while both
                       levels are high, words only against a credit
 ``status_error``      set only by a cause in the stimulus
 Control outputs       never unknown after the first reset
-Block 0 watch         after a resend, the last word of block 0 on ``chain_out``
-                      within 2,048 cycles of its data, unless the run stalls the
+Block 0 watch         after power-up and after a resend, the last word of block 0
+                      on ``chain_out`` within 2,048 cycles of the last beat that
+                      the node or a neighbour took, unless the run stalls the
                       chain on purpose
 CONFIG after abort    after a resend, the frame open (``prior_tready`` high) no more
                       than two cycles later, counted from the CONFIG beat, than in
@@ -767,9 +797,14 @@ Run                             Checks                                          
                                 node, having taken its CONFIG and block 0, is reset, then
                                 eight credits and eight words of block 0 and no output
                                 until the controller's watch expires, every node reset and
-                                the frame bit exact; a prior beat in mid-block offered
-                                when ``prior_tready`` falls, held and not taken until the
-                                source is reset, and the next frame bit exact
+                                the frame bit exact; the same with the node reset after
+                                its CONFIG and 8 or more, but not all, of block 0's prior
+                                beats; a prior beat in mid-block offered when
+                                ``prior_tready`` falls, held and not taken until the
+                                source is reset, and the next frame bit exact; a resend
+                                with a slow load source, block 0's samples more than
+                                2,048 cycles after its channel packet, and no watch
+                                expiry
 ``credits``                     eight credits at the start and none while the chain fills;  8.6, 8.7, 8.8
                                 long stalls and gaps; each neighbour leaving with words in
                                 the FIFO; the node as the last node reset while the
@@ -965,7 +1000,8 @@ while the testbench case of design review row 18 was written.
 * A node that is reset after it has accepted its CONFIG but before it has
   accepted the 48 prior beats of block 0, while both of its neighbours are
   held in reset, comes up without a frame and keeps ``prior_tready`` low.
-  Block 0 is then never accepted by every node, so the watch of section 8.8
-  never starts and the chain stalls. Neither model can reach this case at
-  its size, and no testbench run shows it. It is an open item of the
-  controller's rule (design review, row 32).
+  Block 0 was then never accepted by every node, so the watch, which
+  started only then, never started and the chain stalled. Neither model
+  reached this case at its size. The testbench's run ``aborts`` showed it,
+  and the watch of section 8.8 now counts from the resend (design review,
+  row 32).

@@ -30,7 +30,7 @@ module node_tb;
   localparam int     WATCH_CYCLES  = 2048;
   localparam int     LEVEL_EDGES   = 8;
   localparam int     CONFIG_SLACK  = 2;
-  localparam longint RUN_CYCLES    = 30000;
+  localparam longint RUN_CYCLES    = 40000;
 
   localparam int     POP_FREE      = 0;
   localparam int     POP_RANDOM    = 1;
@@ -964,37 +964,49 @@ module node_tb;
   // Controller
   // ==========================================================================
 
-  // Watch on block 0 after every resend. It counts from the cycle in which
-  // every node has taken its CONFIG and block 0's packets and prior beats,
-  // the neighbours once they are up, and ends when block 0 has left.
+  // Watch on block 0 after power-up and after every resend. It counts from
+  // the resend and starts again whenever a node takes a beat of the frame:
+  // a load or prior beat at the node, or the neighbours' data, which they
+  // take when they come up. It ends when block 0 has left.
   bit     watch_armed    = 1'b0;
   bit     watch_expected = 1'b0;
   bit     watch_expired  = 1'b0;
   longint watch_start    = -1;
+  int     watch_load     = 0;
+  int     watch_prior    = 0;
+  bit     watch_us_up    = 1'b0;
+  bit     watch_ds_up    = 1'b0;
 
-  function automatic bit block0_accepted();
-    return load_next > block0_load_end && prior_next >= BLOCK_BEATS && us_up && ds_up;
+  function automatic bit frame_transfer();
+    bit taken = load_next != watch_load || prior_next != watch_prior
+                || (us_up && !watch_us_up) || (ds_up && !watch_ds_up);
+    watch_load  = load_next;
+    watch_prior = prior_next;
+    watch_us_up = us_up;
+    watch_ds_up = ds_up;
+    return taken;
   endfunction
 
   function automatic void arm_watch();
     watch_armed   = 1'b1;
     watch_expired = 1'b0;
-    watch_start   = -1;
+    watch_start   = cycle;
+    void'(frame_transfer());
   endfunction
 
   always @(posedge core_clk) begin
     if (watch_armed) begin
       if (out_check && !out_abandoned && out_next >= BLOCK_WORDS) begin
         watch_armed = 1'b0;
-      end else if (watch_start < 0) begin
-        if (block0_accepted()) watch_start = cycle;
+      end else if (frame_transfer()) begin
+        watch_start = cycle;
       end else if (cycle - watch_start >= WATCH_CYCLES) begin
         watch_armed   = 1'b0;
         watch_expired = 1'b1;
         if (watch_expected)
-          note($sformatf("block 0 has not left %0d cycles after its data was taken", WATCH_CYCLES));
+          note($sformatf("block 0 has not left %0d cycles after the last beat that a node took", WATCH_CYCLES));
         else
-          error($sformatf("controller watch: block 0 has not left %0d cycles after its data was taken", WATCH_CYCLES));
+          error($sformatf("controller watch: block 0 has not left %0d cycles after the last beat that a node took", WATCH_CYCLES));
       end
     end
   end
@@ -1158,6 +1170,7 @@ module node_tb;
     endcase
     checks_on = 1'b1;
     $asserton;
+    arm_watch();
     wait_cycles(4);
   endtask
 
@@ -1571,6 +1584,7 @@ module node_tb;
     absorbed_reset();
     reset_before_priors();
     held_prior_abort();
+    slow_load_resend();
   endtask
 
   // Both neighbours go into reset and stay there while the controller
@@ -1739,6 +1753,53 @@ module node_tb;
     depart(LEAVE_UPSTREAM);
     finish_case();
     prior_gap_percent = 10;
+  endtask
+
+  // A resend with a slow load source. Block 0's samples come after the
+  // channel packets of the other blocks, more than a watch period after
+  // block 0's channel packet, while the node keeps taking beats. The watch
+  // must not expire, because the chain would finish.
+  task automatic slow_load_resend();
+    longint start;
+    int     channel_end;
+    int     samples_start;
+    longint channel_taken;
+
+    read_case("late_load");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    load_gap_percent = 100;
+    load_gap_max     = 80;
+    depart(LEAVE_UPSTREAM);
+
+    channel_end   = packet_end(first_packet_of_type(2, 0));
+    samples_start = first_packet_of_type(3, 0);
+    start = cycle;
+    while (load_next <= channel_end) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("the slow load source did not deliver block 0's channel packet");
+        dump_state();
+        finish_fail();
+      end
+    end
+    channel_taken = cycle;
+    while (load_next <= samples_start) begin
+      @(posedge core_clk);
+      if (cycle - channel_taken > 4 * WATCH_CYCLES) begin
+        error("the slow load source did not reach block 0's samples");
+        dump_state();
+        finish_fail();
+      end
+    end
+    if (cycle - channel_taken <= WATCH_CYCLES)
+      error($sformatf("block 0's samples came %0d cycles after its channel packet, expected more than %0d",
+                      cycle - channel_taken, WATCH_CYCLES));
+    note($sformatf("block 0's samples taken %0d cycles after its channel packet", cycle - channel_taken));
+    load_gap_percent = 10;
+    load_gap_max     = 1;
+    finish_case();
   endtask
 
   // --------------------------------------------------------------------------
