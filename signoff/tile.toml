@@ -88,6 +88,14 @@ names  = ["scan_lockup_*"]
 reason = "each scan chain leaves the tile through a lockup latch, so that the next tile's chain can take the data half a cycle later"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Activity of the sustained stream, six blocks over two iterations, as in
+# the node's workload. The node counts every tile at this run's figure.
+[power]
+workload = "case=stream"
+
+# ----------------------------------------------------------------------------
 # Faults in the project's own checks
 # ----------------------------------------------------------------------------
 # Each own check runs in the copy on one damaged input, with its work files
