@@ -11,7 +11,7 @@ node,exceptions,16
 node,hold_slack_ns,0.011709
 node,max_delays_ns,1
 node,period_ns,1
-node,power_mw,256.341
+node,power_mw,283.029
 node,setup_slack_ns,0.009362
 node,synth_cells,14220
 node,timed_endpoints,48540
@@ -24,7 +24,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.007493
 tile,period_ns,1
-tile,power_mw,12.847
+tile,power_mw,14.515
 tile,setup_slack_ns,0.024027
 tile,synth_cells,30932
 tile,timed_endpoints,45830
