@@ -310,32 +310,34 @@ n18s). The chip's grid must strap every one of them.
 6.2 Power
 ---------
 
-Sign-off gives the node 256.3 mW at the typical corner (TT, 0.70 V, 25 C) in
-the functional mode (run n18s). The figure is the sum of the parts listed
-below (``build/signoff/node/report.json`` and
-``build/signoff/node/power/instances.tsv``, power check of run n18s, and
-``build/signoff/tile/report.json``, power check of run r21s).
+Sign-off gives the node 283.0 mW at the typical corner (TT, 0.70 V, 25 C) in
+the functional mode (run n18s3 of release 1.2, on the layout of run n18s).
+The figure is the sum of the parts listed below
+(``build/signoff/node/report.json`` and
+``build/signoff/node/power/instances.tsv``, power check of run n18s3, and
+``build/signoff/tile/report.json``, power check of run r21s3).
 
 =========================  ============================  ======  ===========================================  =====
 Part                       Power                         Corner  Activity                                     Run
 =========================  ============================  ======  ===========================================  =====
-Top-level cells            7.50 mW                       TT      node testbench, run ``test=workload``,       n18s
+Top-level cells            7.50 mW                       TT      node testbench, run ``test=workload``,       n18s3
                                                                  3,029.5 ns
-16 tiles                   205.55 mW, 12.85 mW each      TT      tile testbench, run ``case=basic``,          r21s
-                                                                 486.5 ns
-10 SRAMs, Liberty model    28.29 mW, 2.83 mW each        TT      node testbench, run ``test=workload``        n18s
-10 SRAMs, added            15.00 mW, 1.5 mW each         \-      none, a fixed figure of the node's           n18s
+16 tiles                   232.24 mW, 14.515 mW each     TT      tile testbench, run ``case=stream``,         r21s3
+                                                                 1,222.5 ns
+10 SRAMs, Liberty model    28.29 mW, 2.83 mW each        TT      node testbench, run ``test=workload``        n18s3
+10 SRAMs, added            15.00 mW, 1.5 mW each         \-      none, a fixed figure of the node's           n18s3
                                                                  sign-off configuration
-Node                       256.34 mW                                                                          n18s
+Node                       283.03 mW                                                                          n18s3
 =========================  ============================  ======  ===========================================  =====
 
 The top-level row holds every cell outside the tiles and SRAMs, its clock
 tree included. Sign-off counts each tile at the figure of the tile's own
-run. That run took the first run of the tile testbench, because the tile's
-configuration names no workload, so the tiles' share, four fifths of the
-node's power, does not follow the node's workload. Both activities come from
-simulations without cell delays, and glitch power is left out. The two SRAM
-rows, 43.29 mW together, are estimates (section 7.3).
+run, whose configuration names the tile testbench's stream run: six blocks
+over two iterations, as in the node's workload. Until release 1.1 it took
+the first run (``case=basic``, two blocks, 486.5 ns), which gave 12.85 mW a
+tile and 256.3 mW for the node. Both activities come from simulations
+without cell delays, and glitch power is left out. The two SRAM rows, 43.29
+mW together, are estimates (section 7.3).
 
 6.3 Static drop
 ---------------
@@ -344,7 +346,7 @@ The static drop is allowed 2% of the supply in each rail from the M9 pins to
 the cells, shared as 1.5% in the node's top and 0.5% in the tile. Sign-off
 computes it at 0.70 V from the power of section 6.2, with ideal supplies at
 the pins. The node is fed at its 27 straps of each net, with each tile
-drawing the 12.85 mW of run r21s and each SRAM 4.33 mW, and the tile is fed
+drawing the 14.515 mW of run r21s3 and each SRAM 4.33 mW, and the tile is fed
 at its own 26 M6 pin shapes of each net. The worst drop of each rail is
 listed below (``build/signoff/node/report.json`` and
 ``build/signoff/tile/report.json``, ir check).
@@ -352,9 +354,9 @@ listed below (``build/signoff/node/report.json`` and
 =========  =======  ================  ================  =====
 Level      Budget   ``VDD``           ``VSS``           Run
 =========  =======  ================  ================  =====
-Node top   1.5%     0.73% (5.09 mV)   0.67% (4.68 mV)   n18s
-Tile       0.5%     0.12% (0.84 mV)   0.14% (0.97 mV)   r21s
-Node       2.0%     0.85% (sum)       0.81% (sum)
+Node top   1.5%     0.82% (5.75 mV)   0.76% (5.29 mV)   n18s3
+Tile       0.5%     0.12% (0.84 mV)   0.14% (0.97 mV)   r21s3
+Node       2.0%     0.94% (sum)       0.90% (sum)
 =========  =======  ================  ================  =====
 
 The node's worst points lie at tiles ``u_tile_09`` (``VDD``) and
@@ -492,19 +494,22 @@ timing check (project checks document, sections 3 and 6).
 9 Open items
 ============
 
-No item is open in ``signoff/pending`` after the release 1.1 run from an
-empty build tree at commit 3050aa4 (tile run r21s2, node run n18s2), which
+No item is open in ``signoff/pending`` after the release 1.2 run from an
+empty build tree at commit 3e6c335 (tile run r21s3, node run n18s3), which
 gave SIGNOFF PASS on both levels with every project check passing. Its
 layout is byte-identical to that of the release 1.0 runs r21s and n18s,
-whose figures this document quotes. The tile is 115.56 x 112.32 um and the
-node 578.45 x 489.51 um. The README gives the figures of that run and the
-weaknesses that stay listed, among them the tile's own skew above the
-plan's 20 ps.
+whose figures this document quotes except for the power and the static
+drop of section 6. The tile is 115.56 x 112.32 um and the node 578.45 x
+489.51 um. The README gives the figures of that run and the weaknesses that
+stay listed, among them the tile's own skew above the plan's 20 ps.
 
-One open item concerns the chip's chain controller rather than the node.
-A node that is reset after it has accepted its CONFIG but before it has
-accepted the prior beats of block 0, while both of its neighbours are held
-in reset, comes up without a frame, and the controller's watch on block 0
-as section 8.8 of the specification words it never starts (design review,
-row 32). Until the rule is changed, a controller should also end its wait
-when no node has accepted a transfer of block 0's data for 2,048 cycles.
+The chip's chain controller must follow the rules of section 8.8 of the
+specification as release 1.2 gives them. They changed after release 1.1:
+the controller treats power-up as a fall, its watch on block 0 counts from
+the resend and starts again at every beat that any node accepts, its own
+reset pulse belongs to the abort that it answers, and after a fabric reset
+of one node alone the load source sends that node again every packet that
+followed its CONFIG (design review, rows 32 to 37). A controller built to
+the rules of release 1.1 can stall the chain for good when a node is reset
+before it has taken block 0's priors while both of its neighbours are held
+in reset.
