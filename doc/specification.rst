@@ -615,8 +615,12 @@ the frame as above.
 
 A fall can also reach neither end. When a node is reset while both of its
 neighbours are held in reset, its own falls meet levels that are already
-low, and none is passed on. The node comes up without a frame and keeps
-``prior_tready`` low. Once the neighbours are up, its chain FIFO fills with
+low, and none is passed on. A node that is reset again after a release,
+before its own levels have risen, makes no fall either, and loses a CONFIG
+that it has taken in between. The node keeps ``load_tready`` low until its
+levels are up (section 9), so it cannot take a CONFIG in that window
+itself, but a controller must not count on it. Either node comes up
+without a frame and keeps ``prior_tready`` low. Once the neighbours are up, its chain FIFO fills with
 words of block 0 and the chain stalls. The controller therefore watches
 block 0 after power-up and after every resend. It counts cycles of
 ``core_clk`` from the resend and starts the count again whenever any node
@@ -650,7 +654,10 @@ configuration, the ready bits, the sequencer, the chain FIFO, the credits,
 every tile (through a register tree) and ``status_error``, and drops both
 link levels. When the tiles leave reset in cycle r, the levels are high
 inside the node from cycle r + 1 and at the ports from cycle r + 2, after
-the port register. The tile reset tree is driven by the core reset and by a
+the port register. ``load_tready`` rises after a core reset in the same
+cycle as the levels at the ports or later (8 to 10 cycles after the
+release in the testbench's runs, against 8 for the levels), because the
+release reaches the fabric side through its own synchronizer. The tile reset tree is driven by the core reset and by a
 link abort (section 8.8).
 Each reset must be held for at least 16 ns, which covers eight cycles of
 ``fabric_clk`` and the other domain's synchronizer. In ``test_mode`` the
@@ -720,6 +727,8 @@ Level rise            both levels high at the ports from the eighth core edge af
                       ``core_rst_n`` rises and not before (four synchronizer stages,
                       two reset-tree registers, r + 2), unless the release falls in
                       the time step of a clock edge
+Load after levels     after a core reset, ``load_tready`` low until a link level is
+                      high at the ports
 Abort levels          the passed level low at the port 3 cycles after the
                       neighbour's fall, for exactly 4 cycles
 Credits               never above eight at either end, credits only while both
@@ -870,8 +879,9 @@ rule removed, the proof finds the expected counterexample.
 12 Protocol models
 ==================
 
-The chain link's credits, levels and aborts (sections 8.6 and 8.8) are
-checked exhaustively by two Murphi models in ``model/protocol``, which
+The chain link's credits, levels and aborts (sections 8.6 and 8.8) and the
+controller's rules of section 8.8 are checked exhaustively by three Murphi
+models in ``model/protocol``, which
 ``make model`` compiles and runs outside the landing checks. A model passes
 only when its checker reports no error within five minutes. The sizes, the
 results of the last run and what each model leaves out are given below.
@@ -885,9 +895,10 @@ has them. The middle node has a neighbour on each side, so falls reach it
 from both directions and both neighbours can be in reset. A core reset of
 any node can be asserted or released in any cycle and lasts at least two
 cycles at the synchronizer's output. The head node may stall on any word of
-block 1. The controller follows section 8.8: it waits for both end levels,
-resends, watches block 0 and pulses every reset when a fall comes after a
-CONFIG.
+block 1. The controller follows section 8.8: it waits for both end levels
+after power-up and after every fall, resends, watches block 0 from the
+resend with its count started again at every CONFIG that a node takes, and
+pulses every reset when a fall comes after a CONFIG.
 
 Each link has two FIFO entries and two credits. This is the smallest link
 on which a word and a credit are in flight together when a level falls or a
@@ -896,8 +907,8 @@ leaves. With one entry the link holds a single token, and none of these
 cases can be reached. A block is two words and a frame two blocks, which
 keeps block 0, a partly received block and the tag check of every position.
 The resend wait is 3(n - 1) = 6 cycles. The watch is 24 cycles, because
-block 0 reaches the controller at most 17 cycles after the watch starts
-when no node is reset again.
+block 0 reaches the controller at most 17 cycles after the last CONFIG is
+taken when no node is reset again.
 
 The properties listed below are checked.
 
@@ -916,12 +927,20 @@ No credit while ``chain_in_receiver_up`` is low, no word    safety
 while ``chain_out_sender_up`` is low
 Every CONFIG finds its node with no open frame and no       safety
 other CONFIG
-The block 0 watch fires only after a new reset              safety
-From every state every abort ends, every node can reach     liveness
-block 0, word 0 of a new frame, and a frame can complete
+The block 0 watch fires only after a reset asserted since   safety
+the wait or held at the resend
+From a quiet point in any state, a frame completes within   progress
+two resends, and no state stops changing before it does
 ==========================================================  =========
 
-The last run passed with 352,608 states in 61 s on four threads. The model
+A reset that is free in every cycle can end any stall, and rumur's liveness
+asks only that a good state can be reached, so progress is checked from a
+quiet point instead. The point can be set in any state. After it no reset
+is asserted, a held reset is released at once and the head node does not
+stall, so the run from there is fixed. Two resends are allowed because a
+reset asserted just before the quiet point can spoil the first.
+
+The last run passed with 706,757 states in 15 s on four threads. The model
 leaves out the 16 tiles, which are one register stopped by the sender's
 skid, and so the 35-cycle latency and the one-cycle-later tile reset. It
 leaves out the 80-word blocks, iterations, result slots, priors and load
@@ -929,10 +948,11 @@ packets: a node's acceptance of its CONFIG stands for the CONFIG, channel,
 sample and prior beats of block 0. The controller's receiver takes a word in
 every cycle, only the head node stalls, and resets are asserted in at most
 one cycle of each controller wait, which keeps the run within five minutes.
-Three nodes cannot show the late second end fall of design review row 17 or
-the fall that reaches neither end of row 18, which need five nodes or more,
-so the watch is not needed at this size and those rows rest on the
-testbench.
+Its load port takes a CONFIG in the first cycle after a release, before the
+node's levels have risen, which the node does not do (section 9). Three
+nodes cannot show the late second end fall of design review row 17 or the
+held neighbours of rows 18 and 32, which need five nodes, and section 12.3
+covers them.
 
 12.2 Pipeline model
 -------------------
@@ -965,22 +985,88 @@ the sender's word position and ``status_error``, whose two link causes are
 checked directly. Tile 15's exit register may present a word in any cycle
 after its tile reset, more often than the real array can.
 
-12.3 Results
+12.3 Controller model
+---------------------
+
+``chain_control.m`` holds five nodes and the controller, with the levels,
+aborts and resets of each node register by register as in the message
+model. Five nodes are the fewest in which a node has two neighbours that
+are not chain ends, so that node 2 can be reset while nodes 1 and 3 are
+held in reset and its falls reach neither end. The words are left out. Each
+node has a frame state (no frame, CONFIG taken, part of block 0's data
+taken, all taken, block 0 sent on), and the sources have an offer state for
+each node. Block 0 crosses a node in one cycle, which stands for its
+processing and its 80 words, and only from a node that holds all of its
+data once block 0 has reached it. An abort or a core reset loses the
+node's frame and the block 0 held there. The controller follows section
+8.8, with the watch counted from the resend and started again at every
+transfer that any node takes.
+
+The resend wait is 3(n - 1) = 12 cycles. The watch is six cycles, because
+without a new reset block 0 leaves the last node at most n + 1 cycles
+after the last transfer, the extra cycle coming from a node whose levels
+are still rising at the resend. The model checks that every CONFIG finds
+its node with no open frame and no other CONFIG, that every transfer finds
+the node expecting it, that block 0 reaches the controller once a frame,
+that the watch fires only after a reset asserted since the resend or held
+at it, and progress from a quiet point as in section 12.1. The last run
+passed with 4,551,758 states in 38 s on four threads.
+
+To stay within five minutes a reset is asserted or released only while
+every other node is steady, so one wave of falls or rises crosses the chain
+at a time, and a node takes each transfer in the first cycle in which it
+can, so a reset can land after any one transfer but the sources are not
+freely paced. The latency of the load FIFO is left out. With crossing waves
+the checker passed 34 million states in five minutes, and with freely paced
+sources 20 million, without finishing.
+
+12.4 Results
 ------------
 
-Neither model found a fault of the RTL or of sections 8.6 and 8.8. Each
-property was seen to fail on a small change of its model, for example an
-abort of three cycles, a credit granted on arrival or a sender count that a
-low ``receiver_up`` does not clear. The full-FIFO and ninth-credit checks
-failed only with the credit-sum invariant switched off, because that
-invariant fails one cycle earlier. In the message model the check of the
-resend wait fails only when the controller forgets a reset, and removing
-the watch still passes, because three nodes cannot reach the cases that
-need them. In the pipeline model a reload of eight, without its free-entry
-terms, also passes (third point below).
+No model found a fault of the RTL. Each property of the message and
+pipeline models was seen to fail on a small change of its model, for
+example an abort of three cycles, a credit granted on arrival or a sender
+count that a low ``receiver_up`` does not clear. The full-FIFO and
+ninth-credit checks failed only with the credit-sum invariant switched off,
+because that invariant fails one cycle earlier. In the pipeline model a
+reload of eight, without its free-entry terms, also passes (third point
+below).
 
-The first four points below were settled by the models. The last was found
-while the testbench case of design review row 18 was written.
+The controller's rules failed in the models as they stood at release 1.1.
+The changes that were tried on the controller model in the run of this
+section are listed below with their results. Each changed copy was kept
+out of the repository.
+
+==================================================  ========================================
+Change                                              Result
+==================================================  ========================================
+Watch of release 1.1, started once every node       no frame: a node reset again before
+holds all of block 0                                its levels rise, and with resets only
+                                                    in steady nodes row 32 (nodes 1 and 3
+                                                    held, node 2 reset after its CONFIG,
+                                                    block 0 stopped at node 2)
+No watch                                            no frame: the same two cases, and row
+                                                    18 with resets only in nodes that
+                                                    have nothing on offer
+Watch of five cycles                                watch fires without a reset
+Resend wait of 7 cycles (8 to 11 pass)              CONFIG to a node with an open frame
+No reset pulse for a fall before block 0 has left   CONFIG to a node with an open frame
+Next CONFIG sent when block 0 arrives               CONFIG to a node with an open frame
+Block 0 passed on twice by one node                 block 0 received twice
+Offer kept after the last transfer                  transfer that the node does not expect
+One resend allowed after the quiet point            no frame within the bound
+==================================================  ========================================
+
+The message model's progress check also fails without the watch, where the
+liveness properties of release 1.1 passed, because a free reset could end
+the stall. Its case is node 1 released in the cycle of the resend, taking
+its CONFIG and reset again before its levels have risen, so no fall is
+made. The node itself keeps ``load_tready`` low until its levels are up
+(section 9), which the testbench checks after every core reset, and the
+watch ends the stall in any case.
+
+The points below were settled by the models, but for the last, which was
+found while the testbench case of design review row 18 was written.
 
 * A synchronized core reset must last two cycles or more. After one cycle
   ``core_up`` can rise while the tiles enter reset, and a credit granted
@@ -997,11 +1083,12 @@ while the testbench case of design review row 18 was written.
 * The controller treats its own pulse of ``core_rst_n`` as a fall. It waits
   3(n - 1) cycles of both end levels after the pulse and then resends
   without a second pulse.
+* A node that is reset again after a release, before its levels have risen,
+  makes no fall and loses a CONFIG taken in between (section 8.8).
 * A node that is reset after it has accepted its CONFIG but before it has
   accepted the 48 prior beats of block 0, while both of its neighbours are
   held in reset, comes up without a frame and keeps ``prior_tready`` low.
   Block 0 was then never accepted by every node, so the watch, which
-  started only then, never started and the chain stalled. Neither model
-  reached this case at its size. The testbench's run ``aborts`` showed it,
-  and the watch of section 8.8 now counts from the resend (design review,
-  row 32).
+  started only then, never started and the chain stalled. The testbench's
+  run ``aborts`` showed it first, and the controller model reaches it. The
+  watch of section 8.8 now counts from the resend (design review, row 32).

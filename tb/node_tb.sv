@@ -941,6 +941,22 @@ module node_tb;
       rise_edges = 0;
   end
 
+  // Load port after the levels. A node that took a CONFIG beat before its
+  // levels rose could be reset again without a fall, so after a core reset
+  // load_tready must wait for the link levels.
+  bit levels_pending = 1'b0;
+
+  always @(posedge core_rst_n) levels_pending = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (levels_pending && core_rst_n === 1'b1) begin
+      if (chain_out_sender_up === 1'b1 || chain_in_receiver_up === 1'b1)
+        levels_pending = 1'b0;
+      else if (load_tready === 1'b1 && checks_on)
+        error("load_tready high after a core reset before the link levels");
+    end
+  end
+
   always @(posedge core_clk) begin
     core_edge_time = $realtime;
     if (rise_edges >= 0) rise_edges++;

@@ -99,6 +99,8 @@ type
 var
   node       : array [NodeId] of Node;
   controller : Controller;
+  quiet      : boolean;
+  attempts   : 0..2;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -450,6 +452,12 @@ end;
 -- ----------------------------------------------------------------------------
 procedure send_config();
 begin
+  if quiet then
+    if attempts = 2 then
+      error "no frame completed within two resends";
+    end;
+    attempts := attempts + 1;
+  end;
   for i : NodeId do
     if node[i].config != NO_CONFIG then
       error "CONFIG sent to a node that holds an older one";
@@ -467,7 +475,10 @@ begin
   controller.mode := ACCEPTING;
   undefine controller.wait;
   controller.reset_first := false;
-  undefine controller.watch;
+  controller.watch := 0;
+  if exists i : NodeId do node[i].reset != 0 endexists then
+    controller.late_reset := true;
+  end;
   controller.received := 0;
 end;
 
@@ -483,7 +494,8 @@ end;
 
 -- The receiver of the last chain_out takes a word in every cycle. Words
 -- that come while the controller waits to resend are dropped unchecked.
-procedure advance_controller(last_word : Word; last_level : boolean; ends_high : boolean);
+procedure advance_controller(last_word : Word; last_level : boolean; ends_high : boolean;
+                             accepted : boolean);
 var
   word_valid : boolean;
   word       : Word;
@@ -529,15 +541,16 @@ begin
   else
     if !ends_high then
       start_wait(controller.mode != RUNNING);
-    elsif controller.mode = ACCEPTING then
-      if forall i : NodeId do node[i].config != AT_SOURCE endforall then
+    elsif controller.mode = ACCEPTING | controller.mode = WATCHING then
+      if controller.mode = ACCEPTING
+         & forall i : NodeId do node[i].config != AT_SOURCE endforall then
         controller.mode := WATCHING;
-        controller.watch := 0;
       end;
-    elsif controller.mode = WATCHING then
       if controller.received >= BLOCK_WORDS then
         controller.mode := RUNNING;
         undefine controller.watch;
+      elsif accepted then
+        controller.watch := 0;
       elsif controller.watch + 1 < WATCH_CYCLES then
         controller.watch := controller.watch + 1;
       else
@@ -549,6 +562,9 @@ begin
         undefine controller.received;
       end;
     elsif complete then
+      if quiet then
+        attempts := 0;
+      end;
       send_config();
     end;
   end;
@@ -582,6 +598,8 @@ begin
   clear_receiver(controller.rx);
   controller.rx.level := true;
   start_wait(false);
+  quiet := false;
+  undefine attempts;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -593,12 +611,17 @@ end;
 ruleset resets : Mask; go : boolean do
   rule "cycle"
     forall i : NodeId do
-      !chosen(resets, i)
-      | (node[i].reset != 1 & controller.mode != PULSING
-         & (node[i].reset != 0 | controller.mode != WAITING | !controller.late_reset))
+      (!chosen(resets, i)
+       | (node[i].reset != 1 & controller.mode != PULSING
+          & (node[i].reset != 0 | controller.mode != WAITING | !controller.late_reset)
+          & (!quiet | node[i].reset = RESET_CYCLES)))
+      & (!quiet | chosen(resets, i) | node[i].reset != RESET_CYCLES
+         | controller.mode = PULSING)
     endforall
     & (!go | (has_frame(node[0]) & node[0].issued >= BLOCK_WORDS
               & node[0].issued < FRAME_WORDS))
+    & (!quiet | go = (has_frame(node[0]) & node[0].issued >= BLOCK_WORDS
+                     & node[0].issued < FRAME_WORDS))
   ==>
   var
     asserted   : boolean;
@@ -610,6 +633,8 @@ ruleset resets : Mask; go : boolean do
     last_level : boolean;
     ends_high  : boolean;
     pulse      : boolean;
+    offered    : array [NodeId] of boolean;
+    accepted   : boolean;
   begin
     asserted := exists i : NodeId do chosen(resets, i) & node[i].reset = 0 endexists;
     pulse := controller.mode = PULSING;
@@ -636,10 +661,12 @@ ruleset resets : Mask; go : boolean do
     ends_high := node[0].rx.level & last_level;
 
     for i : NodeId do
+      offered[i] := node[i].config = AT_SOURCE;
       advance_node(node[i], i = 0, pulse, chosen(resets, i), go, in_word[i],
                    in_level[i], out_credit[i], out_level[i]);
     end;
-    advance_controller(last_word, last_level, ends_high);
+    accepted := exists i : NodeId do offered[i] & node[i].config != AT_SOURCE endexists;
+    advance_controller(last_word, last_level, ends_high, accepted);
 
     if asserted & !pulse then
       controller.late_reset := true;
@@ -673,17 +700,16 @@ invariant "no word while sender_up is low"
     !held(node[i].tx.out) | node[i].tx.level
   endforall;
 
-liveness "every abort ends and every level comes up"
-  forall i : NodeId do
-    node[i].reset = 0 & node[i].forward = 0 & node[i].backward = 0
-    & node[i].rx.level & node[i].tx.level
-  endforall;
+-- A free reset can end any stall, so progress is checked from a quiet
+-- point, which can be set in any state. After it no reset is asserted, a
+-- held reset is released at once and the head node never stalls, so the
+-- run from there is fixed. A frame must then complete within two resends,
+-- and a state that no longer changes is reported as a deadlock.
+rule "quiet point"
+  !quiet
+==>
+begin
+  quiet := true;
+  attempts := 0;
+end;
 
-liveness "every node at block 0, word 0 of a new frame"
-  (controller.mode = ACCEPTING | controller.mode = WATCHING)
-  & forall i : NodeId do
-      has_frame(node[i]) & node[i].issued = 0
-    endforall;
-
-liveness "a frame completes"
-  !isundefined(controller.received) & controller.received = FRAME_WORDS;
