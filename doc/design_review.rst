@@ -480,8 +480,10 @@ changed sections with the node RTL.
        the controller's watch expires, every node is reset and the frame
        is bit exact. With the former watch the run failed (``the
        controller's watch on block 0 did not expire on the stalled
-       chain``, seed 10, the node reset after 32 prior beats).
-     - Fixed, ``aborts`` passed
+       chain``, seed 10, the node reset after 32 prior beats). The
+       controller model of five nodes fails on the case with the former
+       watch and passes with the new one (specification, section 12.3).
+     - Fixed, ``aborts`` passed, model passed
    * - 33
      - A fabric reset of node 9 alone loses the sample packet of block 2
        from its load FIFO. No level falls, block 2's ready bit is never

@@ -44,3 +44,5 @@ r21s,2026-12-24,tile,03b61f3,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release
 n18s,2026-12-24,node,03b61f3,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release run from an empty build tree: SIGNOFF PASS; every own check passes (flat timing +8.8 ps SS setup and +7.5 ps FF hold; skew 85.4/90.8 ps)
 r21s2,2026-12-24,tile,3050aa4,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.1 run from an empty build tree: SIGNOFF PASS; layout byte-identical to r21s
 n18s2,2026-12-24,node,3050aa4,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.1 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s
+r21s3,2026-12-25,tile,3e6c335,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.2 run from an empty build tree: SIGNOFF PASS; layout byte-identical to r21s; power from the stream run (14.52 mW)
+n18s3,2026-12-25,node,3e6c335,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.2 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s; power 283.0 mW

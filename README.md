@@ -8,13 +8,12 @@ The node is an ASAP7 hard macro at 1.0 GHz: 16 hardened tiles, one for each
 user, in a 4 x 4 serpentine, and a top strip with the load parser, the block
 sequencer, the ring injector and ten SRAMs.
 
-The node and its tile are **signed off** at release 1.1: one `make
-signoff` from a clean checkout of commit `3050aa4` gave `SIGNOFF PASS` on the
+The node and its tile are **signed off** at release 1.2: one `make
+signoff` from a clean checkout of commit `3e6c335` gave `SIGNOFF PASS` on the
 tile and on the node, every one of the project's own checks passed, and
 `signoff run --release` then passed on both levels.
-[signoff/pending](signoff/pending) is empty. One open item of the chain
-controller's rule, which the node's RTL does not concern, is listed under
-release 1.1.
+[signoff/pending](signoff/pending) is empty. The weaknesses that stay
+listed are under release 1.2.
 
 ![Routed node](doc/images/node.png)
 
@@ -25,26 +24,30 @@ drawn by `make images`).*
 ## Status
 
 The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of commit `3050aa4` with an empty `build/`, made on 2026-12-24:
-both levels rebuilt from RTL to GDS, the whole `signoff run` of each level,
-and the project's own checks (`make checks`). The layout is that of release
-1.0: the rebuilt final DEF and GDS files of both levels are byte-identical
-to those of the release 1.0 runs r21s and n18s. The new runs are named
-r21s2 and n18s2. Later commits change documents and records, move the
-bind-check rule into `scripts.mk` and give the node bench's three core-reset
-pulses one task. Neither change alters behaviour: at the last commit the 12
-node bench run logs equal the release run's but for the file path and line
-of `$finish`, and the bound checker's summaries are the same.
+clean checkout of commit `3e6c335` with an empty `build/`, made on
+2026-12-25: both levels rebuilt from RTL to GDS, the whole `signoff run` of
+each level, and the project's own checks (`make checks`). The layout is that
+of release 1.0: the rebuilt final DEF, GDS and netlist files of both levels
+are byte-identical to those of release 1.1 and of the release 1.0 runs r21s
+and n18s. The new runs are named r21s3 and n18s3. Later commits add the
+recorded figures, a five-node model of the controller's rules, a progress
+check of the message model and one testbench check (`load_tready` after
+the link levels), and change documents and records. They change no RTL and
+no layout script. At the last commit the node's bench passed 16 of 16 items
+on the RTL and 24 of 24 gate-level runs on the release netlists
+(`signoff run --only lock,design,bench,gatesim`), and `make
+check-bind-node` passed every run.
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
 slack, clocks, levels and goals among them, with setup +9.4 ps and hold
 +11.7 ps. The project's 22 own checks passed: scan shift, reset X check and
 SLVT share at both levels, and flat timing and clock skew in both modes at
-SS and FF. Both Murphi models of the chain link pass under `make model`
-(specification, section 12). The runs are in [runs/runs.csv](runs/runs.csv),
-with a record of each that decided something, and the release 1.1 run in
-[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst).
+SS and FF. The three Murphi models of the chain link and its controller
+pass under `make model` (specification, section 12). The runs are in
+[runs/runs.csv](runs/runs.csv), with a record of each that decided
+something, and the release 1.2 run in
+[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst).
 
 ## Targets and results
 
@@ -70,7 +73,7 @@ from `make checks`.
 | Outline | about 1.2 : 1 | 1.03 : 1 | 1.18 : 1 |
 | Channels between tiles | <= 10 um | | 9.96 to 9.98 um |
 | SLVT share | <= 25% | passes | passes |
-| Static IR drop | 0.5% tile, 1.5% node | 0.14% | 0.73% |
+| Static IR drop | 0.5% tile, 1.5% node | 0.14% | 0.82% |
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass |
 | Line and branch coverage | >= 90% | 99.6%, 99.1% | 99.6%, 99.2% |
 | Mutants caught | 85% / 70% control | 100% / 95%, survivor proved | 93.3% / 100%, 2 survivors proved |
@@ -90,11 +93,13 @@ units' products and the soft mapper's arithmetic) rest on 64 random runs
 of 20,000 cycles. At the node every point is proved, with the tiles and
 SRAMs compared at their inputs.
 
-All figures are from the release 1.1 run at `3050aa4` (tile run r21s2,
-node run n18s2), whose layout and figures equal those of the release 1.0
-run at `03b61f3` (runs r21s and n18s). The strip utilization and the channels were read from that run's
+All figures are from the release 1.2 run at `3e6c335` (tile run r21s3,
+node run n18s3), whose layout and figures equal those of the release 1.0
+run at `03b61f3` (runs r21s and n18s) but for the power and the static
+drop. The strip utilization and the channels were read from that run's
 final DEF by `scripts/check_floorplan_node.py`. The SRAM figures, the
-node's power of 256.3 mW and its static drop among them, rest on a
+node's power of 283.0 mW (TT, tiles on the tile testbench's stream run,
+the top on the node's workload) and its static drop among them, rest on a
 typical-only model and are estimates (integration notes, sections 6 and
 7.3).
 
@@ -115,9 +120,74 @@ and 30,000 cells stay as they are and are met. The requirements' figure
 counts placed cells, of which the layouts hold 650,104 without fill, decaps
 and taps, mainly because of hold, repair, clock-tree and port buffers.
 
+## Release 1.2
+
+Release 1.2 is commit `3e6c335`, judged by the run above: the tile **SIGNOFF
+PASS** (28 checks) and the node **SIGNOFF PASS** (30 checks), with every
+own check passing. `signoff run --release` was then run on each level in the
+same tree at `f1088e8`, which adds the recorded figures, and gave **SIGNOFF
+PASS** on the tile (29 checks) and on the node (31 checks), the record
+compared. There is no ECO: the RTL, the layout scripts and the layout are
+those of release 1.0. `make handoff` in the same tree built every view of
+both levels, and its read-back passed.
+
+What changed since release 1.1:
+
+- The chain controller's rules (specification, section 8.8, design review
+  rows 32 to 37). The watch on block 0 runs after power-up and after every
+  resend, counts from the resend and starts again at every beat that any
+  node accepts, so a node reset before it has taken block 0's priors while
+  both neighbours are held in reset no longer stalls the chain for good.
+  The controller's own reset pulse belongs to the abort that it answers,
+  and after a fabric reset of one node alone the load source sends that
+  node again every packet that followed its CONFIG. A controller built to
+  the rules of release 1.1 can stall the chain (integration notes, section
+  9).
+- The node testbench's controller follows these rules, and run `aborts`
+  gained the case of row 32, which failed with the former watch, and a
+  resend with a slow load source, which failed with a count of block 0's
+  beats alone.
+- A five-node Murphi model of the controller's rules, which fails on row 32
+  with the former watch and passes with the new one (4,551,758 states,
+  38 s). The message model checks progress from a quiet point instead of
+  liveness with free resets, under which a stall that only a reset ends had
+  passed. It now fails without the watch and passes with it (706,757
+  states, 15 s).
+- The tile's power comes from its stream run, six blocks over two
+  iterations, instead of its first run: 14.52 mW a tile and 283.0 mW for the
+  node, with the node top's static drop at 0.82 %.
+- The interface's chain-link table no longer says that a credit can leave
+  together with the fall of `chain_in_receiver_up` (row 22).
+
+Open items and weaknesses:
+
+- The tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
+  project's check over every register) against the plan's 20 ps. The
+  node's skew of 85.4 ps at SS and 90.8 ps at FF stays within 100 ps.
+- The three surviving sign-off mutants are proved equivalent under the
+  specification's input rules rather than killed (`formal/`).
+- Model mutants that survive: in the pipeline model a credit reload of
+  eight without its free-entry terms, and a sender count without
+  saturation, because every reload finds the FIFO empty and no neighbour
+  that follows the rules sends a ninth credit.
+- The controller model lets one wave of falls cross the chain at a time and
+  takes each transfer as soon as it can, and the message model lets its
+  load port take a CONFIG in the first cycle after a release, which the node
+  does not do. Crossing waves and freely paced sources ran past five
+  minutes (specification, section 12.3).
+- Row 34 (the first frame after power-up) and row 37 (a presented next
+  CONFIG) have no testbench run of their own (design review).
+- The node's power rests on the tiles' stream run and the node's workload
+  at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
+  (integration notes, section 6.2).
+- DRC runs on a sample of windows at both levels (see the note under the
+  targets table).
+
 ## Release 1.1
 
-Release 1.1 is commit `3050aa4`, judged by the run above: the tile **SIGNOFF
+Release 1.1 is commit `3050aa4`, judged by its own run from an empty build
+tree (tile run r21s2, node run n18s2, record
+[runs/release_1_1_signoff.rst](runs/release_1_1_signoff.rst)): the tile **SIGNOFF
 PASS** (28 checks) and the node **SIGNOFF PASS** (30 checks), with every
 own check passing. `signoff run --release` was then run on each level in the
 same tree and gave **SIGNOFF PASS** on the tile (29 checks) and on the
@@ -147,7 +217,7 @@ What changed since release 1.0:
 
 Open items and weaknesses:
 
-- Design review row 32 (open): a node reset after it has accepted its
+- Design review row 32 (open at release 1.1, fixed in release 1.2): a node reset after it has accepted its
   CONFIG but before it has accepted the prior beats of block 0, while both
   of its neighbours are held in reset, comes up without a frame, so the
   controller's watch on block 0 never starts and the chain stalls. The
@@ -213,7 +283,7 @@ lists with their versions and steps. The ASAP7 platform is read from
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: model self-check, bench, coverage and mutants at both levels, the node bench with the RTL-only abort assertions bound in (`make check-bind-node`), the tile flow with its floorplan check and equivalence proof, the node through placement with its floorplan check, and both levels' early sign-off |
-| `make model` | the two Murphi models of the chain link (`model/protocol`, specification section 12), outside CI; each must pass within five minutes |
+| `make model` | the three Murphi models of the chain link and its controller (`model/protocol`, specification section 12), outside CI; each must pass within five minutes |
 | `make tile` | the tile from RTL to GDS, with its LEF and its slow, typical and fast Liberty views |
 | `make node` | the node from RTL to GDS, with the clock ECO and the tile merged |
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the tile and then the node, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
