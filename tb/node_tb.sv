@@ -1597,85 +1597,19 @@ module node_tb;
       finish_case();
     end
 
-    absorbed_reset();
-    reset_before_priors();
+    absorbed_reset(1'b0);
+    absorbed_reset(1'b1);
     held_prior_abort();
     slow_load_resend();
   endtask
 
   // Both neighbours go into reset and stay there while the controller
-  // resends. The node takes its CONFIG and block 0, and is then reset
-  // itself. Its falls meet levels that are already low, so it comes up
-  // without a frame and stalls the chain once the neighbours are up. The
-  // controller's watch on block 0 then resets every node and resends.
-  task automatic absorbed_reset();
-    longint start;
-
-    credit_mark = credit_total - LINK_CREDITS;
-    start_case();
-    wait_output(BLOCK_WORDS);
-    note("both neighbours enter reset");
-    start = cycle;
-    abandon_sources();
-    us_limit = us_next;
-    us_up    = 1'b0;
-    ds_up    = 1'b0;
-    await_resend(start);
-    watch_expected = 1'b1;
-
-    start = cycle;
-    while (load_next <= block0_load_end || prior_next < BLOCK_BEATS) begin
-      @(posedge core_clk);
-      if (cycle - start > STALL_LIMIT) begin
-        error("the node did not take block 0 with both neighbours in reset");
-        dump_state();
-        finish_fail();
-      end
-    end
-    note("node reset alone, with its CONFIG and block 0 taken and both neighbours in reset");
-    #(period_ns * random_fraction());
-    own_core_reset();
-    wait_cycles(40);
-
-    // Eight words of block 0 fill the chain FIFO, and nothing more moves
-    us_up = 1'b1;
-    ds_up = 1'b1;
-    wait_cycles(200);
-    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0)
-      error($sformatf("node without a frame granted %0d credits, took %0d words and sent %0d, expected 8, 8 and none",
-                      credit_total - credit_mark, us_next, out_next));
-    start = cycle;
-    while (!watch_expired) begin
-      @(posedge core_clk);
-      if (prior_tready !== 1'b0)
-        error($sformatf("prior_tready %b on a node that came up without a frame", prior_tready));
-      if (cycle - start > WATCH_CYCLES) begin
-        error("the controller's watch on block 0 did not expire on the stalled chain");
-        dump_state();
-        finish_fail();
-      end
-    end
-    if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0 || status_error !== 1'b0)
-      error($sformatf("stalled chain moved: %0d credits, %0d words in, %0d out, status_error %b",
-                      credit_total - credit_mark, us_next, out_next, status_error));
-    watch_expected = 1'b0;
-
-    // Every node reset, then the frame again
-    us_up = 1'b0;
-    ds_up = 1'b0;
-    pulse_core_reset(1'b0);
-    us_up = 1'b1;
-    ds_up = 1'b1;
-    arm_watch();
-    time_config();
-    finish_case();
-  endtask
-
-  // As above, but the node is reset after its CONFIG and before the last
-  // prior beat of block 0. It comes up without a frame and keeps
-  // prior_tready low, so block 0 is never taken by every node, and only the
-  // controller's watch can end the stall.
-  task automatic reset_before_priors();
+  // resends. The node takes its CONFIG and either all of block 0 or only
+  // part of its prior beats, and is then reset itself. Its falls meet
+  // levels that are already low, so it comes up without a frame and stalls
+  // the chain once the neighbours are up. Only the controller's watch on
+  // block 0 can end the stall, by resetting every node and resending.
+  task automatic absorbed_reset(bit before_priors);
     longint start;
     int     target;
 
@@ -1691,24 +1625,26 @@ module node_tb;
     await_resend(start);
     watch_expected = 1'b1;
 
-    target = 8 + random_below(24);
+    target = before_priors ? 8 + random_below(24) : BLOCK_BEATS;
     start = cycle;
-    while (load_next <= frame_load_start[0] || prior_next < target) begin
+    while (load_next <= frame_load_start[0] || prior_next < target
+           || (!before_priors && load_next <= block0_load_end)) begin
       @(posedge core_clk);
       if (cycle - start > STALL_LIMIT) begin
-        error("the node did not take its CONFIG and the first prior beats with both neighbours in reset");
+        error("the node did not take its CONFIG and block 0's beats with both neighbours in reset");
         dump_state();
         finish_fail();
       end
     end
     #(period_ns * random_fraction());
     own_core_reset();
-    if (prior_next >= BLOCK_BEATS)
+    if (before_priors && prior_next >= BLOCK_BEATS)
       error($sformatf("the node took all %0d prior beats of block 0 before its reset", BLOCK_BEATS));
-    note($sformatf("node reset alone after its CONFIG and %0d prior beats of block 0, both neighbours in reset",
-                   prior_next));
+    note($sformatf("node reset alone after its CONFIG, %0d prior beats and %0d load beats, both neighbours in reset",
+                   prior_next, load_next));
     wait_cycles(40);
 
+    // Eight words of block 0 fill the chain FIFO, and nothing more moves
     us_up = 1'b1;
     ds_up = 1'b1;
     wait_cycles(200);
@@ -1731,6 +1667,7 @@ module node_tb;
                       credit_total - credit_mark, us_next, out_next, status_error));
     watch_expected = 1'b0;
 
+    // Every node reset, then the frame again
     us_up = 1'b0;
     ds_up = 1'b0;
     pulse_core_reset(1'b0);
