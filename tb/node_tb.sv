@@ -1651,12 +1651,15 @@ module node_tb;
     if (credit_total - credit_mark != LINK_CREDITS || us_next != LINK_CREDITS || out_next != 0)
       error($sformatf("node without a frame granted %0d credits, took %0d words and sent %0d, expected 8, 8 and none",
                       credit_total - credit_mark, us_next, out_next));
+    // The node may still take load beats here, each of which restarts the
+    // watch, so the bound also runs from the last beat. The extra cycle
+    // covers the order of this loop and the watch at one clock edge.
     start = cycle;
     while (!watch_expired) begin
       @(posedge core_clk);
       if (prior_tready !== 1'b0)
         error($sformatf("prior_tready %b on a node that came up without a frame", prior_tready));
-      if (cycle - start > 2 * WATCH_CYCLES) begin
+      if (cycle - start > WATCH_CYCLES && cycle - watch_start > WATCH_CYCLES + 1) begin
         error("the controller's watch on block 0 did not expire on the stalled chain");
         dump_state();
         finish_fail();
