@@ -29,6 +29,7 @@ const
   RESET_CYCLES : 2;
   RESEND_WAIT  : 6;
   WATCH_CYCLES : 24;
+  ATTEMPTS     : 2;
 
 type
   NodeId     : 0..NODES - 1;
@@ -100,7 +101,7 @@ var
   node       : array [NodeId] of Node;
   controller : Controller;
   quiet      : boolean;
-  attempts   : 0..2;
+  attempts   : 0..ATTEMPTS;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -453,7 +454,7 @@ end;
 procedure send_config();
 begin
   if quiet then
-    if attempts = 2 then
+    if attempts = ATTEMPTS then
       error "no frame completed within two resends";
     end;
     attempts := attempts + 1;
