@@ -30,7 +30,7 @@ module node_tb;
   localparam int     WATCH_CYCLES  = 2048;
   localparam int     LEVEL_EDGES   = 8;
   localparam int     CONFIG_SLACK  = 2;
-  localparam longint RUN_CYCLES    = 40000;
+  localparam longint RUN_CYCLES    = 50000;
 
   localparam int     POP_FREE      = 0;
   localparam int     POP_RANDOM    = 1;
@@ -63,6 +63,7 @@ module node_tb;
   bit     status_loose     = 1'b0;
   bit     status_reported  = 1'b0;
   bit     unknown_reported = 1'b0;
+  bit     neighbours_late  = 1'b0;
 
   // ==========================================================================
   // Clocks and resets
@@ -1134,11 +1135,11 @@ module node_tb;
     load_limit = 0;
     prior_next  = 0;
     prior_limit = 0;
-    us_up    = 1'b1;
+    us_up    = !neighbours_late;
     us_count = 0;
     us_next  = 0;
     us_limit = 0;
-    ds_up          = 1'b1;
+    ds_up          = !neighbours_late;
     ds_occupancy   = 0;
     ds_pending     = 0;
     ds_outstanding = 0;
@@ -1580,6 +1581,7 @@ module node_tb;
     us_gap_percent    = 0;
     ds_mode           = POP_FREE;
     abort_checks      = 1'b1;
+    late_power_up();
 
     // Each kind at words 0, 40 and 79 of block 1 and between blocks 1 and 2,
     // then the frame after the last abort runs to its end. Block 0 has left
@@ -1601,17 +1603,14 @@ module node_tb;
     absorbed_reset(1'b1);
     held_prior_abort();
     slow_load_resend();
+    presented_config_abort();
   endtask
 
   // Both neighbours go into reset and stay there while the controller
   // resends. The node takes its CONFIG and either all of block 0 or only
-  // part of its prior beats, and is then reset itself. Its falls meet
-  // levels that are already low, so it comes up without a frame and stalls
-  // the chain once the neighbours are up. Only the controller's watch on
-  // block 0 can end the stall, by resetting every node and resending.
+  // part of its prior beats, and is then reset itself.
   task automatic absorbed_reset(bit before_priors);
     longint start;
-    int     target;
 
     credit_mark = credit_total - LINK_CREDITS;
     start_case();
@@ -1623,9 +1622,47 @@ module node_tb;
     us_up    = 1'b0;
     ds_up    = 1'b0;
     await_resend(start);
-    watch_expected = 1'b1;
+    watched_stall(before_priors ? 8 + random_below(24) : BLOCK_BEATS);
+  endtask
 
-    target = before_priors ? 8 + random_below(24) : BLOCK_BEATS;
+  // Both neighbours leave their power-up reset late. After power-up the
+  // controller waits for both end levels as after a fall and sends the
+  // first frame as a resend, with its watch.
+  task automatic late_power_up();
+    longint start = cycle;
+    int     high  = 0;
+
+    while (high < END_WAIT) begin
+      @(posedge core_clk);
+      high = (chain_in_receiver_up === 1'b1 && chain_out_sender_up === 1'b1) ? high + 1 : 0;
+      if (cycle - start > HOLD_LIMIT + 200) begin
+        error("the node's levels did not rise after power-up");
+        dump_state();
+        finish_fail();
+      end
+    end
+    if (us_up || ds_up) begin
+      error("the late power-up case needs both neighbours in reset from power-up on");
+      finish_fail();
+    end
+    note("first frame sent with both neighbours still in their power-up reset");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    arm_watch();
+    watched_stall(20);
+  endtask
+
+  // The node has taken its CONFIG and target prior beats of block 0 while
+  // both neighbours are held in reset, and is then reset itself. Its falls
+  // meet levels that are already low, so it comes up without a frame and
+  // stalls the chain once the neighbours are up. Only the controller's
+  // watch on block 0 can end the stall, by resetting every node and
+  // resending.
+  task automatic watched_stall(int target);
+    longint start;
+    bit     before_priors = target < BLOCK_BEATS;
+
+    watch_expected = 1'b1;
     start = cycle;
     while (load_next <= frame_load_start[0] || prior_next < target
            || (!before_priors && load_next <= block0_load_end)) begin
@@ -1670,10 +1707,62 @@ module node_tb;
                       credit_total - credit_mark, us_next, out_next, status_error));
     watch_expected = 1'b0;
 
-    // Every node reset, then the frame again
+    // Both resets of every node, with the load sources, then the frame again
     us_up = 1'b0;
     ds_up = 1'b0;
-    pulse_core_reset(1'b0);
+    pulse_core_reset(1'b1);
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    arm_watch();
+    time_config();
+    finish_case();
+  endtask
+
+  // The next frame's CONFIG is presented while the node is in its own core
+  // reset, so the port cannot take it, and the node's falls reach the
+  // controller. The controller cannot withdraw the beat, so it pulses both
+  // resets of every node, which resets the load sources too, and resends
+  // the frame and then the next one.
+  task automatic presented_config_abort();
+    longint start;
+
+    read_case("next_frame");
+    if (frame_count < 2 || frame_head[0] != 0 || frame_head[1] != 0) begin
+      error("the presented CONFIG case needs two frames with chain input");
+      finish_fail();
+    end
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    load_limit = frame_load_start[1];
+    wait_output(BLOCK_WORDS + 1);
+    wait_load_idle();
+
+    #(period_ns * random_fraction());
+    status_allowed = 1'b1;
+    core_rst_n     = 1'b0;
+    start = cycle;
+    while (load_tready !== 1'b0) begin
+      @(posedge fabric_clk);
+      if (cycle - start > 20) begin
+        error("load_tready stayed high in the node's core reset");
+        finish_fail();
+      end
+    end
+    load_limit = frame_load_start[1] + 1;
+    while (load_tvalid !== 1'b1) begin
+      @(posedge fabric_clk);
+      if (cycle - start > 40) begin
+        error("the load source did not present the next CONFIG");
+        finish_fail();
+      end
+    end
+    note($sformatf("node reset with the next frame's CONFIG presented, %0d chain_out words compared", out_next));
+
+    // The node's falls reach the controller, which pulses at once
+    wait_cycles(4);
+    us_up = 1'b0;
+    ds_up = 1'b0;
+    pulse_core_reset(1'b1);
     us_up = 1'b1;
     ds_up = 1'b1;
     arm_watch();
@@ -2139,8 +2228,10 @@ module node_tb;
 
     // The design's own assertions see random state until the first reset
     // has passed its synchronizers and the tile reset tree.
+    // Run aborts starts with both neighbours still in their power-up reset
     $assertoff;
     clocks_on = 1'b1;
+    neighbours_late = test_name == "aborts";
     initial_reset();
 
     case (test_name)
