@@ -25,9 +25,9 @@ layouts, and rows 26 to 31 in the first whole sign-off of the node. Row 32
 was found while the testbench case of row 18 was written. Its fix changed
 the controller's rules in section 8.8, which were then read on their own by
 a reader who had only the requirements, the plan and sections 8.4 to 9.
-Rows 33 to 37 come from the cases worked through them. A
-fixed case is one for which the plan and the
-specification were corrected.
+Rows 33 to 37 come from the cases worked through them, and row 38 was found
+while the testbench case of row 37 was written. A fixed case is one for
+which the plan and the specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -510,10 +510,14 @@ changed sections with the node RTL.
      - After power-up the controller waits for both end levels as after a
        fall, and sends the first frame as a resend with its watch
        (specification, section 8.8).
-     - Every node testbench run arms the watch at power-up, and its block 0
-       watch check holds in every run. No run shows the late power-up of
-       the neighbours, because the case is that of row 32 once the first
-       frame is watched. The message model starts in the controller's wait.
+     - Node testbench, run ``aborts``, whose neighbours leave their
+       power-up reset late: the first frame sent with its watch, the node
+       reset after its CONFIG and 20 prior beats, the watch expires, every
+       node is reset and the frame is bit exact. With a copy of the
+       testbench that armed no watch at power-up, the run failed (``the
+       controller's watch on block 0 did not expire on the stalled
+       chain``, seed 10, cycle 2,423). Every other run arms the watch at
+       power-up, and the message model starts in the controller's wait.
      - Fixed, passed
    * - 35
      - The first fix of row 32 counted block 0's beats alone. A load source
@@ -558,9 +562,30 @@ changed sections with the node RTL.
      - Minor
      - The text is corrected, and the pulse depends on a CONFIG presented
        (``load_tvalid`` high) to any node (specification, section 8.8).
-     - No test: the testbench's controller presents no next CONFIG when a
-       fall comes, and the wording needs none.
-     - Fixed
+     - Node testbench, run ``aborts``: the next frame's CONFIG presented
+       during a core reset of the node, then the pulse of row 38 and both
+       frames bit exact. The wording needs no test.
+     - Fixed, passed
+   * - 38
+     - The pulse of row 37 was of ``core_rst_n`` alone. Node 4 is in its own
+       core reset when the controller presents the next frame's CONFIG, so
+       the port cannot take it. The pulse empties the load FIFOs, but the
+       source still presents the beat, and node 4 takes it once it is up
+       and opens the next frame in place of the resent one. A resent
+       frame's CONFIG that a node in reset has not taken is taken twice in
+       the same way.
+     - Moderate
+     - The controller's pulse is of ``core_rst_n`` and ``fabric_rst_n`` of
+       every node together, and resets every load source with them, so no
+       presented beat outlives it (specification, section 8.8). The node's
+       RTL is not concerned.
+     - Node testbench, run ``aborts``: the case above, then both frames bit
+       exact. With a copy of the testbench whose pulse left the load source
+       running, the run failed (``controller watch: block 0 has not left
+       2048 cycles after the last beat that a node took``, seed 10, cycle
+       38,292). A copy of the controller model whose pulse keeps a CONFIG
+       offered to a node in reset fails (specification, section 12.4).
+     - Fixed, ``aborts`` passed, model passed
 
 3 Runs
 ======
@@ -590,9 +615,11 @@ n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
 
-Rows 32 to 37 were settled in the controller's rules of section 8.8 and
+Rows 32 to 38 were settled in the controller's rules of section 8.8 and
 in the testbench's model of the controller, and none changed the node's
-RTL. The runs of rows 32 and 35 failed before their changes, on the former
-watch and on a copy of the testbench with the first fix's count. The runs
+RTL. The runs of rows 32, 34, 35 and 38 failed before their changes, on
+the former watch, on a copy of the testbench without the power-up watch,
+on a copy with the first fix's count and on a copy whose pulse left the
+load source running. The runs
 of rows 33 and 36 were already part of the testbench, whose controller
 acted as the corrected rules now say.

@@ -504,12 +504,16 @@ drop of section 6. The tile is 115.56 x 112.32 um and the node 578.45 x
 stay listed, among them the tile's own skew above the plan's 20 ps.
 
 The chip's chain controller must follow the rules of section 8.8 of the
-specification as release 1.2 gives them. They changed after release 1.1:
-the controller treats power-up as a fall, its watch on block 0 counts from
-the resend and starts again at every beat that any node accepts, its own
-reset pulse belongs to the abort that it answers, and after a fabric reset
-of one node alone the load source sends that node again every packet that
+specification as they now stand. They changed after release 1.1: the
+controller treats power-up as a fall, its watch on block 0 counts from the
+resend and starts again at every beat that any node accepts, its own reset
+pulse belongs to the abort that it answers, and after a fabric reset of one
+node alone the load source sends that node again every packet that
 followed its CONFIG (design review, rows 32 to 37). A controller built to
 the rules of release 1.1 can stall the chain for good when a node is reset
 before it has taken block 0's priors while both of its neighbours are held
-in reset.
+in reset. After release 1.2 the pulse itself changed (row 38). It is of
+``core_rst_n`` and ``fabric_rst_n`` of every node together and resets
+every load source, because after a pulse of ``core_rst_n`` alone a node
+takes the beat that its source still presents, and a next frame's CONFIG
+presented during a node's reset then opens the wrong frame.

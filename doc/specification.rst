@@ -595,13 +595,18 @@ block 0. A node that is still in reset takes its CONFIG when its load port
 comes up. Every node applies the first CONFIG that reaches its parser after
 the abort, so the controller must not have presented any other CONFIG
 (``load_tvalid`` high) since the aborted frame's, and every node must have
-applied that one. A presented beat cannot be withdrawn. When the fall comes
-after the controller has presented the next frame's CONFIG to any node, or
-before block 0 of the latest frame has left the last node, the controller
-first pulses ``core_rst_n`` of every node for at least 16 ns, which also
-empties the load FIFOs. The falls that its own pulse causes belong to the
-same abort, so after the pulse it waits for both levels as above, resets
-the priors source and resends without a second pulse.
+applied that one. A presented beat cannot be withdrawn while its source
+runs. When the fall comes after the controller has presented the next
+frame's CONFIG to any node, or before block 0 of the latest frame has left
+the last node, the controller first pulses ``core_rst_n`` and
+``fabric_rst_n`` of every node together for at least 16 ns and resets every
+load source with them. The pulse empties the load FIFOs, and the source
+reset withdraws a beat that is still presented. After a pulse of
+``core_rst_n`` alone the node would take that beat once its levels are up,
+so a next frame's CONFIG would open the wrong frame and a CONFIG of the
+resent frame would be taken twice. The falls that its own pulse causes
+belong to the same abort, so after the pulse it waits for both levels as
+above, resets the priors source and resends without a second pulse.
 
 A fabric reset of one node alone drops no link level, but the node loses
 the beats in its load FIFO and a CONFIG held at its parser (interface,
@@ -610,7 +615,7 @@ the node had opened the current frame before the reset, that is when its
 ``prior_tready`` has been high since its CONFIG was taken, the source then
 sends it again every packet that followed that CONFIG. These rewrite the
 same channel and sample data and set every ready bit of the frame.
-Otherwise the controller pulses ``core_rst_n`` of every node and resends
+Otherwise the controller pulses both resets of every node and resends
 the frame as above.
 
 A fall can also reach neither end. When a node is reset while both of its
@@ -619,27 +624,28 @@ low, and none is passed on. A node that is reset again after a release,
 before its own levels have risen, makes no fall either, and loses a CONFIG
 that it has taken in between. The node keeps ``load_tready`` low until its
 levels are up (section 9), so it cannot take a CONFIG in that window
-itself, but a controller must not count on it. Either node comes up
-without a frame and keeps ``prior_tready`` low. Once the neighbours are up, its chain FIFO fills with
-words of block 0 and the chain stalls. The controller therefore watches
-block 0 after power-up and after every resend. It counts cycles of
-``core_clk`` from the resend and starts the count again whenever any node
-accepts a beat on its load or priors port. When the count reaches 2,048
-before the last word of block 0 has left the last node, the controller
-pulses ``core_rst_n`` of every node and goes on as after its own pulse
-above. The count does not wait for every node to take all of block 0,
-because a node that was reset before it had taken all of it never does. It
-does not count block 0's beats alone either, because the sources may send
-other blocks' packets between them. A stalled chain soon stops taking
-beats, because a node takes one frame's packets and the priors of a later
-iteration follow from the chain's results. The sources must leave no gap of
-1,000 cycles or more between two beats that a node can accept until block 0
-has left the last node, so that the watch expires only on a stall. For M =
-2 block 0 needs about 860 cycles after the last of its beats: about 215
-until its END word has returned, 115 until its 80 words have left the first
-node, and 35 for each further node. While a node is held in reset for
-longer, the watch expires and the resend repeats about every 2,100 cycles,
-which delays the frame by at most one resend after that node is up.
+itself, but a controller must not count on it. Either node comes up without
+a frame and keeps ``prior_tready`` low. Once the neighbours are up, its
+chain FIFO fills with words of block 0 and the chain stalls. The controller
+therefore watches block 0 after power-up and after every resend. It counts
+cycles of ``core_clk`` from the resend and starts the count again whenever
+any node accepts a beat on its load or priors port. When the count reaches
+2,048 before the last word of block 0 has left the last node, the
+controller pulses both resets of every node, with the load sources, and
+goes on as after its own pulse above. The count does not wait for every
+node to take all of block 0, because a node that was reset before it had
+taken all of it never does. It does not count block 0's beats alone either,
+because the sources may send other blocks' packets between them. A stalled
+chain soon stops taking beats, because a node takes one frame's packets and
+the priors of a later iteration follow from the chain's results. The
+sources must leave no gap of 1,000 cycles or more between two beats that a
+node can accept until block 0 has left the last node, so that the watch
+expires only on a stall. For M = 2 block 0 needs about 860 cycles after the
+last of its beats: about 215 until its END word has returned, 115 until its
+80 words have left the first node, and 35 for each further node. While a
+node is held in reset for longer, the watch expires and the resend repeats
+about every 2,100 cycles, which delays the frame by at most one resend
+after that node is up.
 
 9 Resets and test
 =================
@@ -898,7 +904,8 @@ cycles at the synchronizer's output. The head node may stall on any word of
 block 1. The controller follows section 8.8: it waits for both end levels
 after power-up and after every fall, resends, watches block 0 from the
 resend with its count started again at every CONFIG that a node takes, and
-pulses every reset when a fall comes after a CONFIG.
+pulses every reset when a fall comes after a CONFIG. Its pulse also resets
+the load sources, so a CONFIG that a source presents is withdrawn.
 
 Each link has two FIFO entries and two credits. This is the smallest link
 on which a word and a credit are in flight together when a level falls or a
@@ -1000,7 +1007,8 @@ processing and its 80 words, and only from a node that holds all of its
 data once block 0 has reached it. An abort or a core reset loses the
 node's frame and the block 0 held there. The controller follows section
 8.8, with the watch counted from the resend and started again at every
-transfer that any node takes.
+transfer that any node takes, and its pulse withdraws what the sources
+offer.
 
 The resend wait is 3(n - 1) = 12 cycles. The watch is six cycles, because
 without a new reset block 0 leaves the last node at most n + 1 cycles
@@ -1032,10 +1040,11 @@ because that invariant fails one cycle earlier. In the pipeline model a
 reload of eight, without its free-entry terms, also passes (third point
 below).
 
-The controller's rules failed in the models as they stood at release 1.1.
-The changes that were tried on the controller model in the run of this
-section are listed below with their results. Each changed copy was kept
-out of the repository.
+The controller's rules failed in the models as they stood at release 1.1,
+and the pulse of release 1.2 fails in the controller model as the last row
+of the table below shows. The changes that were tried on the controller
+model in the run of this section are listed below with their results. Each
+changed copy was kept out of the repository.
 
 ==================================================  ========================================
 Change                                              Result
@@ -1055,6 +1064,10 @@ Next CONFIG sent when block 0 arrives               CONFIG to a node with an ope
 Block 0 passed on twice by one node                 block 0 received twice
 Offer kept after the last transfer                  transfer that the node does not expect
 One resend allowed after the quiet point            no frame within the bound
+Pulse that keeps a CONFIG offered to a node in      CONFIG to a node with an open frame
+reset (``core_rst_n`` alone)                        (node 3, reset after the resend before
+                                                    it took its CONFIG, takes it after the
+                                                    pulse, and then the resent one)
 ==================================================  ========================================
 
 The message model's progress check also fails without the watch, where the
@@ -1065,8 +1078,9 @@ made. The node itself keeps ``load_tready`` low until its levels are up
 (section 9), which the testbench checks after every core reset, and the
 watch ends the stall in any case.
 
-The points below were settled by the models, but for the last, which was
-found while the testbench case of design review row 18 was written.
+The points below were settled by the models, but for two. The pulse's
+source reset was found while the testbench case of design review row 37
+was written, and the last point while that of row 18 was written.
 
 * A synchronized core reset must last two cycles or more. After one cycle
   ``core_up`` can rise while the tiles enter reset, and a credit granted
@@ -1080,9 +1094,15 @@ found while the testbench case of design review row 18 was written.
   so the reload of section 8.6 always grants eight. The free-entry terms of
   the reload have no effect on what can be reached, and no credit can be
   the ninth while both neighbours follow these rules.
-* The controller treats its own pulse of ``core_rst_n`` as a fall. It waits
-  3(n - 1) cycles of both end levels after the pulse and then resends
-  without a second pulse.
+* The controller treats its own pulse as a fall. It waits 3(n - 1) cycles
+  of both end levels after the pulse and then resends without a second
+  pulse.
+* The pulse must reset the load sources with ``fabric_rst_n``. A pulse of
+  ``core_rst_n`` alone leaves a beat that a source presents at the port,
+  and the node takes it after the pulse. The controller model fails so
+  when its pulse keeps a CONFIG offered to a node in reset, and the
+  testbench's run ``aborts`` shows the case of a next frame's CONFIG
+  presented during a node's core reset (design review, row 38).
 * A node that is reset again after a release, before its levels have risen,
   makes no fall and loses a CONFIG taken in between (section 8.8).
 * A node that is reset after it has accepted its CONFIG but before it has

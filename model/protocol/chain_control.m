@@ -219,7 +219,8 @@ begin
   n.frame_up := !core_reset & !abort;
   n.tiles_up := frame_up;
 
-  -- Core reset of the next cycle, which also empties the load FIFO
+  -- Reset of the next cycle. The controller's pulse takes both resets and
+  -- the load sources, which withdraws a CONFIG that is still offered.
   if pulse then
     n.reset := 1;
     undefine n.offer;

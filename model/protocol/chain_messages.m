@@ -392,7 +392,8 @@ begin
     undefine n.issued;
   end;
 
-  -- Load port and parser
+  -- Load port and parser. The pulse also resets the load source, so it
+  -- withdraws a CONFIG that is still presented.
   if pulse | (core_reset & n.config = AT_PARSER) then
     n.config := NO_CONFIG;
   elsif n.config = AT_SOURCE & !core_reset then
