@@ -1660,6 +1660,8 @@ module node_tb;
   // resending.
   task automatic watched_stall(int target);
     longint start;
+    longint last_beat;
+    int     beats;
     bit     before_priors = target < BLOCK_BEATS;
 
     watch_expected = 1'b1;
@@ -1691,12 +1693,18 @@ module node_tb;
     // The node may still take load beats here, each of which restarts the
     // watch, so the bound also runs from the last beat. The extra cycle
     // covers the order of this loop and the watch at one clock edge.
-    start = cycle;
+    start     = cycle;
+    last_beat = cycle;
+    beats     = load_next + prior_next;
     while (!watch_expired) begin
       @(posedge core_clk);
+      if (load_next + prior_next != beats) begin
+        beats     = load_next + prior_next;
+        last_beat = cycle;
+      end
       if (prior_tready !== 1'b0)
         error($sformatf("prior_tready %b on a node that came up without a frame", prior_tready));
-      if (cycle - start > WATCH_CYCLES && cycle - watch_start > WATCH_CYCLES + 1) begin
+      if (cycle - start > WATCH_CYCLES && cycle - last_beat > WATCH_CYCLES + 1) begin
         error("the controller's watch on block 0 did not expire on the stalled chain");
         dump_state();
         finish_fail();
@@ -1809,6 +1817,8 @@ module node_tb;
     int     channel_end;
     int     samples_start;
     longint channel_taken;
+    int     gap_percent = load_gap_percent;
+    int     gap_max     = load_gap_max;
 
     read_case("late_load");
     credit_mark = credit_total - LINK_CREDITS;
@@ -1842,8 +1852,8 @@ module node_tb;
       error($sformatf("block 0's samples came %0d cycles after its channel packet, expected more than %0d",
                       cycle - channel_taken, WATCH_CYCLES));
     note($sformatf("block 0's samples taken %0d cycles after its channel packet", cycle - channel_taken));
-    load_gap_percent = 10;
-    load_gap_max     = 1;
+    load_gap_percent = gap_percent;
+    load_gap_max     = gap_max;
     finish_case();
   endtask
 
