@@ -30,7 +30,7 @@ module node_tb;
   localparam int     WATCH_CYCLES  = 2048;
   localparam int     LEVEL_EDGES   = 8;
   localparam int     CONFIG_SLACK  = 2;
-  localparam longint RUN_CYCLES    = 50000;
+  localparam longint RUN_CYCLES    = 60000;
 
   localparam int     POP_FREE      = 0;
   localparam int     POP_RANDOM    = 1;
@@ -1017,6 +1017,9 @@ module node_tb;
         watch_armed = 1'b0;
       end else if (frame_transfer()) begin
         watch_start = cycle;
+      end else if (ds_controller && ds_occupancy >= LINK_CREDITS) begin
+        // Held while the controller's own receiver has no free entry
+        watch_start++;
       end else if (cycle - watch_start >= WATCH_CYCLES) begin
         watch_armed   = 1'b0;
         watch_expired = 1'b1;
@@ -1329,6 +1332,30 @@ module node_tb;
     fabric_rst_n = 1'b1;
   endtask
 
+  // The controller's answer to a fabric reset of the node alone. A prior
+  // beat of the frame whose CONFIG was presented last shows that the CONFIG
+  // has been applied, and the source then sends every packet after it
+  // again. Otherwise the CONFIG may have been lost at the parser, so both
+  // resets of every node are pulsed and the case is sent again.
+  task automatic fabric_reset_alone(output bit resent);
+    int last = 0;
+    for (int f = 1; f < frame_count; f++)
+      if (load_next > frame_load_start[f] || (load_next == frame_load_start[f] && load_tvalid === 1'b1)) last = f;
+    resent = prior_next > frame_prior_start[last];
+    if (resent) begin
+      pulse_fabric_reset(frame_load_start[last] + 1);
+    end else begin
+      note($sformatf("fabric reset alone before a prior beat of frame %0d was taken, so every node is reset", last));
+      fabric_rst_n = 1'b0;
+      us_up = 1'b0;
+      ds_up = 1'b0;
+      pulse_core_reset(1'b1);
+      us_up = 1'b1;
+      ds_up = 1'b1;
+      arm_watch();
+    end
+  endtask
+
   // Middle of each interval between rising edges of the two clocks, in
   // core periods from a fabric edge, with delta the distance to the next
   // core edge. Three intervals fall in each fabric cycle.
@@ -1354,6 +1381,7 @@ module node_tb;
 
   task automatic run_resets();
     int beat;
+    bit resent;
 
     read_case("small");
     load_gap_percent  = 10;
@@ -1375,9 +1403,15 @@ module node_tb;
         delta  = next_core_edge_delta();
         offset = sweep_offset(point, delta);
         #(period_ns * offset);
-        if (together == 1) pulse_core_reset(1'b1);
-        else if (seed % 2 == 1) pulse_core_reset(1'b0);
-        else pulse_fabric_reset(first_packet_of_type(2, 0));
+        if (together == 1) begin
+          pulse_core_reset(1'b1);
+        end else if (seed % 2 == 1) begin
+          pulse_core_reset(1'b0);
+        end else begin
+          fabric_reset_alone(resent);
+          if (!resent)
+            error("the fabric reset case needs a frame that the node has opened");
+        end
         finish_case();
       end
     end
@@ -1387,7 +1421,9 @@ module node_tb;
       start_case_config_first();
       wait_load_transfer(middle_channel_beat());
       #(period_ns * (4.0 * random_fraction()));
-      pulse_fabric_reset(first_packet_of_type(2, 0));
+      fabric_reset_alone(resent);
+      if (!resent)
+        error("the fabric reset case needs a frame that the node has opened");
       finish_case();
     end else begin
       start_case();
@@ -1604,6 +1640,8 @@ module node_tb;
     held_prior_abort();
     slow_load_resend();
     presented_config_abort();
+    held_config_fabric_reset();
+    second_frame_abort();
   endtask
 
   // Both neighbours go into reset and stay there while the controller
@@ -1857,6 +1895,68 @@ module node_tb;
     finish_case();
   endtask
 
+  // The node takes the next frame's CONFIG while its frame still takes
+  // priors, so prior_tready is high after the CONFIG was taken although the
+  // CONFIG waits at the parser. A fabric reset of the node alone loses it.
+  // No prior beat of the next frame has been taken, so the controller
+  // pulses both resets of every node and sends both frames again.
+  task automatic held_config_fabric_reset();
+    longint start;
+    int     beats;
+    bit     resent;
+
+    read_case("next_frame");
+    if (frame_count < 2 || frame_head[0] != 0 || frame_head[1] != 0) begin
+      error("the held CONFIG case needs two frames with chain input");
+      finish_fail();
+    end
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_load_transfer(frame_load_start[1]);
+    beats = prior_next;
+    start = cycle;
+    while (prior_next == beats) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("no prior beat of the first frame after the node took the second CONFIG");
+        dump_state();
+        finish_fail();
+      end
+    end
+    if (prior_next > frame_prior_start[1])
+      error("the first frame's priors had all been taken when the second CONFIG was");
+    note($sformatf("fabric reset with the second CONFIG taken and prior beat %0d of the first frame taken after it", prior_next - 1));
+    #(period_ns * random_fraction());
+    fabric_reset_alone(resent);
+    if (resent)
+      error("the controller judged the second frame opened before any of its prior beats");
+    time_config();
+    finish_case();
+  endtask
+
+  // The node has finished the first frame and sends the second when the
+  // downstream node is reset. The first frame's last block may not have
+  // reached the controller, and the second frame's CONFIG has been
+  // presented, so the controller pulses both resets of every node and
+  // resends from the first frame.
+  task automatic second_frame_abort();
+    read_case("next_frame");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(frame_out_start[1] + 1);
+    #(period_ns * random_fraction());
+    note($sformatf("downstream node reset with %0d words of the second frame sent", out_next - frame_out_start[1]));
+    ds_up = 1'b0;
+    wait_cycles(12);
+    us_up = 1'b0;
+    pulse_core_reset(1'b1);
+    us_up = 1'b1;
+    ds_up = 1'b1;
+    arm_watch();
+    time_config();
+    finish_case();
+  endtask
+
   // --------------------------------------------------------------------------
   // Credits and link levels
   // --------------------------------------------------------------------------
@@ -1927,10 +2027,14 @@ module node_tb;
     note($sformatf("receiver dropped %0d words of the partial block, kept %0d and loaded %0d credits",
                    ds_dropped, ds_kept, ds_reload));
 
+    // The receiver stays full for longer than a watch period, which holds
+    // the controller's watch
     wait_output(ds_reload);
-    wait_cycles(100);
+    wait_cycles(WATCH_CYCLES + 500);
     if (out_next != ds_reload)
       error($sformatf("node sent %0d words on the %0d credits of the reload", out_next, ds_reload));
+    if (ds_occupancy != LINK_CREDITS)
+      error($sformatf("controller's receiver holds %0d words, expected eight", ds_occupancy));
     ds_mode       = POP_FREE;
     ds_controller = 1'b0;
   endtask
