@@ -26,8 +26,10 @@ was found while the testbench case of row 18 was written. Its fix changed
 the controller's rules in section 8.8, which were then read on their own by
 a reader who had only the requirements, the plan and sections 8.4 to 9.
 Rows 33 to 37 come from the cases worked through them, and row 38 was found
-while the testbench case of row 37 was written. A fixed case is one for
-which the plan and the specification were corrected.
+while the testbench case of row 37 was written. The rules with the fix of
+row 38 were read once more in the same way, and rows 39 to 43 come from
+that reading. A fixed case is one for which the plan and the specification
+were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -586,6 +588,75 @@ changed sections with the node RTL.
        38,292). A copy of the controller model whose pulse keeps a CONFIG
        offered to a node in reset fails (specification, section 12.4).
      - Fixed, ``aborts`` passed, model passed
+   * - 39
+     - A node had opened its frame, for the rule on a fabric reset alone,
+       when its ``prior_tready`` had been high since its CONFIG was taken.
+       Node 1 takes frame 2's CONFIG while frame 1 still takes its priors,
+       so the test holds while the CONFIG waits at the parser. A fabric
+       reset of node 1 alone loses it, the source sends only the packets
+       after it, frame 2's data overwrites frame 1's slots while frame 1
+       runs, and node 1 never opens frame 2.
+     - Serious
+     - The node has opened the frame whose CONFIG was presented last to it
+       once it has accepted a prior beat of that frame. Otherwise the
+       controller pulses both resets of every node and resends
+       (specification, section 8.8). The node's RTL is not concerned.
+     - Node testbench, run ``aborts``: a fabric reset alone after the node
+       took the second frame's CONFIG and a prior beat of the first frame
+       after it, then the pulse and both frames bit exact. With a copy of
+       the testbench that sent only the packets after the second CONFIG,
+       the run failed (word 80 of the first frame differs, seed 10, cycle
+       38,560). Runs ``resets`` take the same decision, and their fabric
+       resets must find the frame opened.
+     - Fixed, passed
+   * - 40
+     - After a pulse the rules resent "the frame". The first node has
+       applied frame 2's CONFIG and works on its block 0 while frame 1's
+       last block is at node 9 when node 12 is reset. The controller's
+       receiver drops the partial block, and a resend of frame 2 alone
+       loses frame 1's result.
+     - Moderate
+     - The resend starts with the oldest frame whose last block has not
+       reached the controller, and the later frames follow in order
+       (specification, section 8.8).
+     - Node testbench, run ``aborts``: the downstream node reset after the
+       node has sent two words of the second frame, then the pulse and
+       both frames bit exact. No run at one node can fail on the former
+       wording, because a resend of frame 2 alone is bit exact at the node
+       and the first frame's block is lost at the controller.
+     - Fixed, passed
+   * - 41
+     - The watch counts while the controller's receiver withholds credits.
+       With complete blocks held from before an abort and a solver that
+       does not drain them, block 0 cannot leave the last node, and the
+       watch pulses a chain that would finish.
+     - Minor
+     - The count is held while the controller's receiver has no free entry
+       (specification, section 8.8).
+     - Node testbench, run ``credits``: the node as the last node is
+       reset, and the receiver stays full for 2,548 cycles after the words
+       of the reload, with no expiry and the frame bit exact. With a copy of the testbench whose watch was not
+       held, the run failed (``controller watch: block 0 has not left 2048
+       cycles after the last beat that a node took``, seed 1, cycle
+       5,047).
+     - Fixed, passed
+   * - 42
+     - The resend was said to repeat about every 2,100 cycles while a node
+       is held in reset. Each repeat comes only after the other nodes have
+       taken the frame's beats and 2,048 cycles more, and with an end node
+       held there is no resend at all.
+     - Minor
+     - The text is corrected (specification, section 8.8).
+     - No test: wording.
+     - Fixed
+   * - 43
+     - A node reset again before its levels rise was said to lose a CONFIG
+       taken in between, and the next sentence said that it cannot take one.
+     - Minor
+     - The text says that it would lose such a CONFIG, which the node does
+       not take in that window (specification, section 8.8).
+     - No test: wording.
+     - Fixed
 
 3 Runs
 ======
@@ -615,11 +686,12 @@ n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
 
-Rows 32 to 38 were settled in the controller's rules of section 8.8 and
+Rows 32 to 43 were settled in the controller's rules of section 8.8 and
 in the testbench's model of the controller, and none changed the node's
-RTL. The runs of rows 32, 34, 35 and 38 failed before their changes, on
-the former watch, on a copy of the testbench without the power-up watch,
-on a copy with the first fix's count and on a copy whose pulse left the
-load source running. The runs
+RTL. The runs of rows 32, 34, 35, 38, 39 and 41 failed before their
+changes, on the former watch, on a copy of the testbench without the
+power-up watch, on a copy with the first fix's count, on a copy whose
+pulse left the load source running, on a copy that judged the frame
+opened by ``prior_tready`` and on a copy whose watch was not held. The runs
 of rows 33 and 36 were already part of the testbench, whose controller
 acted as the corrected rules now say.

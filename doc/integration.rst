@@ -516,4 +516,10 @@ in reset. After release 1.2 the pulse itself changed (row 38). It is of
 ``core_rst_n`` and ``fabric_rst_n`` of every node together and resets
 every load source, because after a pulse of ``core_rst_n`` alone a node
 takes the beat that its source still presents, and a next frame's CONFIG
-presented during a node's reset then opens the wrong frame.
+presented during a node's reset then opens the wrong frame. Three rules
+followed (rows 39 to 41). For a fabric reset of one node alone, the node
+has opened a frame only once it has accepted a prior beat of it, since
+``prior_tready`` is high for the current frame while the next CONFIG
+waits. A resend starts with the oldest frame whose last block has not
+reached the controller. The watch on block 0 is held while the
+controller's receiver has no free entry.

@@ -591,7 +591,10 @@ beat when ``prior_tready`` falls must hold it under AXI4-Stream rules, and
 the node would take that beat as beat 0 of block 0. The controller then
 sends a CONFIG to every node, followed by the channel and sample packets of
 the frame's blocks, and the priors source starts again at iteration 0,
-block 0. A node that is still in reset takes its CONFIG when its load port
+block 0. The resend starts with the oldest frame whose last block has not
+reached the controller, and the later frames follow in order, because the
+first nodes of the chain may already work on a later frame while the last
+block of an earlier one is still on its way. A node that is still in reset takes its CONFIG when its load port
 comes up. Every node applies the first CONFIG that reaches its parser after
 the abort, so the controller must not have presented any other CONFIG
 (``load_tvalid`` high) since the aborted frame's, and every node must have
@@ -611,41 +614,49 @@ above, resets the priors source and resends without a second pulse.
 A fabric reset of one node alone drops no link level, but the node loses
 the beats in its load FIFO and a CONFIG held at its parser (interface,
 section 7.2). The controller resets that node's load source with it. When
-the node had opened the current frame before the reset, that is when its
-``prior_tready`` has been high since its CONFIG was taken, the source then
-sends it again every packet that followed that CONFIG. These rewrite the
-same channel and sample data and set every ready bit of the frame.
-Otherwise the controller pulses both resets of every node and resends
-the frame as above.
+the node has accepted a prior beat of the frame whose CONFIG was the last
+presented to it, that CONFIG has been applied, because a frame's priors
+are accepted only once its CONFIG has opened it (section 8.4). The source
+then sends the node again every packet that followed that CONFIG. These
+rewrite the same channel and sample data and set every ready bit of the
+frame. Otherwise the CONFIG may have been waiting at the parser and is
+lost, so the controller pulses both resets of every node and resends as
+above. ``prior_tready`` does not tell the two apart, because it is high
+for the priors of the current frame while the next CONFIG waits.
 
 A fall can also reach neither end. When a node is reset while both of its
 neighbours are held in reset, its own falls meet levels that are already
 low, and none is passed on. A node that is reset again after a release,
-before its own levels have risen, makes no fall either, and loses a CONFIG
-that it has taken in between. The node keeps ``load_tready`` low until its
-levels are up (section 9), so it cannot take a CONFIG in that window
-itself, but a controller must not count on it. Either node comes up without
-a frame and keeps ``prior_tready`` low. Once the neighbours are up, its
-chain FIFO fills with words of block 0 and the chain stalls. The controller
-therefore watches block 0 after power-up and after every resend. It counts
-cycles of ``core_clk`` from the resend and starts the count again whenever
-any node accepts a beat on its load or priors port. When the count reaches
-2,048 before the last word of block 0 has left the last node, the
-controller pulses both resets of every node, with the load sources, and
-goes on as after its own pulse above. The count does not wait for every
-node to take all of block 0, because a node that was reset before it had
-taken all of it never does. It does not count block 0's beats alone either,
-because the sources may send other blocks' packets between them. A stalled
-chain soon stops taking beats, because a node takes one frame's packets and
-the priors of a later iteration follow from the chain's results. The
-sources must leave no gap of 1,000 cycles or more between two beats that a
-node can accept until block 0 has left the last node, so that the watch
-expires only on a stall. For M = 2 block 0 needs about 860 cycles after the
-last of its beats: about 215 until its END word has returned, 115 until its
-80 words have left the first node, and 35 for each further node. While a
-node is held in reset for longer, the watch expires and the resend repeats
-about every 2,100 cycles, which delays the frame by at most one resend
-after that node is up.
+before its own levels have risen, makes no fall either, and would lose a
+CONFIG taken in between. The node keeps ``load_tready`` low until its
+levels are up (section 9), so it takes none in that window, but a
+controller must not count on it. Either node comes up without a frame and
+keeps ``prior_tready`` low. Once the neighbours are up, its chain FIFO
+fills with words of block 0 and the chain stalls. The controller therefore
+watches block 0 after power-up and after every resend. It counts cycles of
+``core_clk`` from the resend and starts the count again whenever any node
+accepts a beat on its load or priors port. The count is held while the
+controller's receiver has no free entry, because the controller's own
+back-pressure, and not a stall, then keeps block 0 in the last node. When
+the count reaches 2,048 before the last word of block 0 has left the last
+node, the controller pulses both resets of every node, with the load
+sources, and goes on as after its own pulse above. The count does not wait
+for every node to take all of block 0, because a node that was reset before
+it had taken all of it never does. It does not count block 0's beats alone
+either, because the sources may send other blocks' packets between them. A
+stalled chain soon stops taking beats, because a node takes one frame's
+packets and the priors of a later iteration follow from the chain's
+results. The sources must leave no gap of 1,000 cycles or more between two
+beats that a node can accept until block 0 has left the last node, so that
+the watch expires only on a stall. For M = 2 block 0 needs about 860 cycles
+after the last of its beats: about 215 until its END word has returned, 115
+until its 80 words have left the first node, and 35 for each further node.
+While a node between the ends is held in reset for longer, the resend
+repeats. Each repeat comes 2,048 cycles after the last beat that the other
+nodes accept, with the pulse and the wait after it, so its period depends
+on the frame and the sources. This delays the frame by at most one resend
+after that node is up. While an end node is held in reset, its level keeps
+the controller waiting, and no resend is made.
 
 9 Resets and test
 =================
@@ -1027,6 +1038,13 @@ can, so a reset can land after any one transfer but the sources are not
 freely paced. The latency of the load FIFO is left out. With crossing waves
 the checker passed 34 million states in five minutes, and with freely paced
 sources 20 million, without finishing.
+
+Neither the message model nor the controller model holds a fabric reset,
+a controller's receiver that runs out of free entries, or a second frame
+in flight. The rules for these (the frame that a node has opened, the
+count held by the receiver, and the frame that a resend starts with) rest
+on the testbench's runs ``resets``, ``aborts`` and ``credits`` (design
+review, rows 39 to 41).
 
 12.4 Results
 ------------
