@@ -229,6 +229,8 @@ module node_tb;
   int    frame_in_start    [MAX_FRAMES];
   int    frame_out_start   [MAX_FRAMES];
 
+  int    resend_frame;
+
   int    first_bad_load;
   int    first_bad_prior;
   int    first_bad_chain;
@@ -378,15 +380,21 @@ module node_tb;
     $readmemh({dir, "/chain_in.hex"}, chain_in_words);
     $readmemh({dir, "/chain_out.hex"}, chain_out_words);
     parse_case();
+    resend_frame = 0;
   endtask
+
+  function automatic int frame_of_output(int index);
+    int f = 0;
+    while (f + 1 < frame_count && index >= frame_out_start[f + 1]) f++;
+    return f;
+  endfunction
 
   // Frame, iteration, block and position of an output word
   function automatic string describe_word(int index);
-    int f = 0;
+    int f = frame_of_output(index);
     int local_index;
     int sequence_number;
     int position_in_block;
-    while (f + 1 < frame_count && index >= frame_out_start[f + 1]) f++;
     local_index = index - frame_out_start[f];
     sequence_number = local_index / BLOCK_WORDS;
     position_in_block = local_index % BLOCK_WORDS;
@@ -443,7 +451,7 @@ module node_tb;
           load_gap_left--;
           load_valid_next = 1'b0;
           load_data_next  = {$urandom, $urandom, $urandom, $urandom};
-        end else if (load_next < load_limit) begin
+        end else if (load_next < load_limit && !(config_hold && load_next >= hold_beat)) begin
           load_valid_next = 1'b1;
           load_data_next  = load_beats[load_next][127:0];
           load_last_next  = load_beats[load_next][128];
@@ -638,6 +646,9 @@ module node_tb;
   int     ds_kept           = -1;
   int     ds_reload         = -1;
   bit     ds_freeze_due     = 1'b0;
+  int     ds_freeze_word    = 0;
+  int     ds_queue          [$];
+  int     ds_delivered      = 0;
 
   bit     out_check         = 1'b0;
   int     out_next          = 0;
@@ -671,12 +682,17 @@ module node_tb;
 
   always @(posedge core_clk) begin
     bit         link;
+    int         frame;
     int         position;
     logic [4:0] block;
     int         partial;
     link = chain_out_receiver_up === 1'b1 && chain_out_sender_up === 1'b1;
 
-    if (ds_controller && ds_sequence < 0) ds_sequence = out_next;
+    if (ds_controller && ds_sequence < 0) begin
+      ds_sequence  = out_next;
+      ds_delivered = out_next;
+      ds_queue.delete();
+    end
 
     // Arrival
     if (checks_on && chain_out_valid !== 1'b0) begin
@@ -689,10 +705,12 @@ module node_tb;
       if (chain_out_receiver_up === 1'b1) begin
         ds_occupancy++;
         if (ds_occupancy > LINK_CREDITS) error("downstream FIFO overflow");
+        if (ds_controller) ds_queue.push_back(ds_sequence);
       end
       if (ds_controller) begin
-        position = ds_sequence % BLOCK_WORDS;
-        block    = 5'((ds_sequence / BLOCK_WORDS) % frame_blocks[0]);
+        frame    = frame_of_output(ds_sequence);
+        position = (ds_sequence - frame_out_start[frame]) % BLOCK_WORDS;
+        block    = 5'(((ds_sequence - frame_out_start[frame]) / BLOCK_WORDS) % frame_blocks[frame]);
         if (chain_out_data[11:0] !== {block, 4'(position / 5), 3'(position % 5)})
           error($sformatf("controller receiver: word %0d of block %0d carries tag %h", position, block, chain_out_data[11:0]));
         ds_sequence++;
@@ -720,13 +738,17 @@ module node_tb;
       ds_down_cycles = 0;
     end
 
-    // Partial block dropped by the controller's receiver
+    // The controller's receiver drops the words of the frame that will be
+    // resent and keeps those of finished frames
     if (ds_controller && ds_sender_seen === 1'b1 && chain_out_sender_up !== 1'b1) begin
-      partial      = ds_sequence % BLOCK_WORDS;
+      frame        = frame_of_output(ds_sequence);
+      partial      = ds_sequence - frame_out_start[frame];
       ds_dropped   = (partial < ds_occupancy) ? partial : ds_occupancy;
       ds_occupancy = ds_occupancy - ds_dropped;
       ds_kept      = ds_occupancy;
-      ds_sequence  = 0;
+      ds_sequence  = frame_out_start[frame];
+      repeat (ds_dropped) void'(ds_queue.pop_back());
+      if (ds_kept == 0) ds_delivered = frame_out_start[frame];
     end
     ds_sender_seen = chain_out_sender_up;
 
@@ -737,17 +759,22 @@ module node_tb;
       if (!ds_controller) ds_occupancy = 0;
     end
 
-    // Stop popping with word 76 of a block the oldest held, so that the full
-    // FIFO holds the last four words of one block and the first four of the
-    // next
-    if (ds_freeze_due && ds_controller && ds_sequence >= 0 && (ds_sequence - ds_occupancy) % BLOCK_WORDS == BLOCK_WORDS - LINK_CREDITS / 2) begin
+    // Stop popping with a given word the oldest held
+    if (ds_freeze_due && ds_controller && ds_sequence >= 0 && ds_sequence - ds_occupancy == ds_freeze_word) begin
       ds_mode       = POP_FROZEN;
       ds_freeze_due = 1'b0;
     end
 
-    // Pop, then restart, so a pop in the restart cycle is counted once
+    // Pop, then restart, so a pop in the restart cycle is counted once. The
+    // controller's receiver hands every word of a frame on once and in order.
     if (ds_occupancy > 0 && ds_pop_now()) begin
       ds_occupancy--;
+      if (ds_controller) begin
+        int index = ds_queue.pop_front();
+        if (index != ds_delivered)
+          error($sformatf("controller's receiver handed on word %0d where word %0d was due", index, ds_delivered));
+        ds_delivered = index + 1;
+      end
       if (link && ds_link) ds_pending++;
     end
     if (link && !ds_link) begin
@@ -1004,17 +1031,29 @@ module node_tb;
     return taken;
   endfunction
 
+  // After power-up and after every resend no later frame's CONFIG is
+  // presented until block 0 has left
+  bit     config_hold    = 1'b0;
+  int     hold_beat      = 0;
+
+  function automatic void hold_next_config();
+    config_hold = resend_frame + 1 < frame_count;
+    if (config_hold) hold_beat = frame_load_start[resend_frame + 1];
+  endfunction
+
   function automatic void arm_watch();
     watch_armed   = 1'b1;
     watch_expired = 1'b0;
     watch_start   = cycle;
     void'(frame_transfer());
+    hold_next_config();
   endfunction
 
   always @(posedge core_clk) begin
     if (watch_armed) begin
-      if (out_check && !out_abandoned && out_next >= BLOCK_WORDS) begin
+      if (out_check && !out_abandoned && out_next >= frame_out_start[resend_frame] + BLOCK_WORDS) begin
         watch_armed = 1'b0;
+        config_hold = 1'b0;
       end else if (frame_transfer()) begin
         watch_start = cycle;
       end else if (ds_controller && ds_occupancy >= LINK_CREDITS) begin
@@ -1045,7 +1084,7 @@ module node_tb;
   always @(posedge core_clk) begin
     if (config_timing) begin
       if (config_taken < 0) begin
-        if (load_next > frame_load_start[0]) config_taken = cycle;
+        if (load_next > frame_load_start[resend_frame]) config_taken = cycle;
       end else if (prior_tready === 1'b1) begin
         int latency;
         latency = int'(cycle - config_taken);
@@ -1119,7 +1158,7 @@ module node_tb;
 
   task automatic wait_load_idle();
     longint start = cycle;
-    while (load_next < load_limit || load_tvalid === 1'b1) begin
+    while ((load_next < load_limit && !(config_hold && load_next >= hold_beat)) || load_tvalid === 1'b1) begin
       @(posedge fabric_clk);
       if (cycle - start > STALL_LIMIT) begin
         error($sformatf("load beats up to %0d of case %s were never taken", load_limit, case_name));
@@ -1195,6 +1234,8 @@ module node_tb;
   endtask
 
   task automatic start_case();
+    config_hold = 1'b0;
+    if (watch_armed) hold_next_config();
     load_next   = 0;
     load_limit  = load_count;
     prior_next  = 0;
@@ -1289,10 +1330,10 @@ module node_tb;
     out_check      = 1'b0;
     status_allowed = 1'b1;
     us_limit       = us_next;
-    prior_next     = 0;
+    prior_next     = frame_prior_start[resend_frame];
     prior_limit    = prior_count;
     if (with_fabric) begin
-      load_next  = 0;
+      load_next  = frame_load_start[resend_frame];
       load_limit = load_count;
     end else if (load_tvalid === 1'b1 || !load_closed) begin
       load_limit = packet_end(load_next) + 1;
@@ -1307,15 +1348,15 @@ module node_tb;
     status_allowed = 1'b0;
     status_loose   = 1'b0;
     status_reported = 1'b0;
-    us_next   = 0;
+    us_next   = frame_in_start[resend_frame];
     us_limit  = chain_in_count;
-    out_next  = 0;
+    out_next  = frame_out_start[resend_frame];
     out_limit = chain_out_count;
     out_check = 1'b1;
 
     if (!with_fabric) begin
       wait_load_idle();
-      load_next  = 0;
+      load_next  = frame_load_start[resend_frame];
       load_limit = load_count;
     end
   endtask
@@ -1501,13 +1542,13 @@ module node_tb;
     prior_hold_due = 1'b0;
     prior_withdraw = 1'b1;
     prior_gap_left = 0;
-    prior_next     = 0;
+    prior_next     = frame_prior_start[resend_frame];
     prior_limit    = prior_count;
     us_gap_left    = 0;
-    us_next        = 0;
+    us_next        = frame_in_start[resend_frame];
     us_limit       = chain_in_count;
     out_abandoned  = 1'b0;
-    out_next       = 0;
+    out_next       = frame_out_start[resend_frame];
     out_limit      = chain_out_count;
     out_check      = 1'b1;
     if (load_next < load_limit || load_tvalid === 1'b1) begin
@@ -1515,7 +1556,7 @@ module node_tb;
       wait_load_idle();
     end
     load_gap_left  = 0;
-    load_next      = 0;
+    load_next      = frame_load_start[resend_frame];
     load_limit     = load_count;
     arm_watch();
     if (config_reference >= 0) time_config();
@@ -1607,17 +1648,18 @@ module node_tb;
   endtask
 
   task automatic run_aborts();
-    read_case("late_load");
-    if (frame_count != 1 || frame_blocks[0] < 3 || frame_head[0] != 0 || case_expects_error()) begin
-      error("the abort run needs one frame of three or more blocks with chain input and no error");
-      finish_fail();
-    end
     load_gap_percent  = 10;
     prior_gap_percent = 10;
     us_gap_percent    = 0;
     ds_mode           = POP_FREE;
     abort_checks      = 1'b1;
     late_power_up();
+
+    read_case("late_load");
+    if (frame_count != 1 || frame_blocks[0] < 3 || frame_head[0] != 0 || case_expects_error()) begin
+      error("the abort run needs one frame of three or more blocks with chain input and no error");
+      finish_fail();
+    end
 
     // Each kind at words 0, 40 and 79 of block 1 and between blocks 1 and 2,
     // then the frame after the last abort runs to its end. Block 0 has left
@@ -1641,6 +1683,7 @@ module node_tb;
     slow_load_resend();
     presented_config_abort();
     held_config_fabric_reset();
+    resent_config_fabric_reset();
     second_frame_abort();
   endtask
 
@@ -1665,10 +1708,18 @@ module node_tb;
 
   // Both neighbours leave their power-up reset late. After power-up the
   // controller waits for both end levels as after a fall and sends the
-  // first frame as a resend, with its watch.
+  // first frame as a resend, with its watch. The second frame's CONFIG
+  // waits until block 0 has left, so the node, which comes up without a
+  // frame after its reset, cannot apply it.
   task automatic late_power_up();
     longint start = cycle;
     int     high  = 0;
+
+    read_case("next_frame");
+    if (frame_count < 2 || frame_head[0] != 0 || frame_head[1] != 0) begin
+      error("the late power-up case needs two frames with chain input");
+      finish_fail();
+    end
 
     while (high < END_WAIT) begin
       @(posedge core_clk);
@@ -1934,6 +1985,37 @@ module node_tb;
     finish_case();
   endtask
 
+  // After an abort the node has taken prior beats of the frame, which is
+  // resent. A fabric reset of the node alone comes while the resent CONFIG
+  // crosses the load FIFO. Only prior beats taken since that CONFIG was
+  // presented count, and there are none, so the controller pulses both
+  // resets of every node.
+  task automatic resent_config_fabric_reset();
+    longint start;
+    bit     resent;
+
+    read_case("late_load");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    start = cycle;
+    abandon_sources();
+    us_limit = us_next;
+    us_up    = 1'b0;
+    wait_cycles(20 + random_below(24));
+    us_up = 1'b1;
+    await_resend(start);
+    wait_load_transfer(frame_load_start[0]);
+    #(period_ns * 2.0 * random_fraction());
+    note($sformatf("fabric reset alone while the resent CONFIG crosses, %0d prior beats taken since the resend",
+                   prior_next - frame_prior_start[0]));
+    fabric_reset_alone(resent);
+    if (resent)
+      error("the controller judged the resent frame opened by prior beats taken before the resend");
+    time_config();
+    finish_case();
+  endtask
+
   // The node has finished the first frame and sends the second when the
   // downstream node is reset. The first frame's last block may not have
   // reached the controller, and the second frame's CONFIG has been
@@ -1992,18 +2074,37 @@ module node_tb;
     us_up = 1'b1;
   endtask
 
-  // The node as the last node, reset while the controller's receiver holds
-  // the last words of one block and the first of the next. The receiver
-  // drops the partial block at the fall of chain_out_sender_up and grants
-  // its free entries when the level rises, and the node must send exactly
-  // that many words while the receiver pops nothing.
-  task automatic last_node_reset();
+  // The node as the last node, reset while the controller's receiver is
+  // full and holds the eight words from offset words after the start of the
+  // second frame on. At the fall of
+  // chain_out_sender_up the receiver keeps the words of finished frames and
+  // drops those of the frame that will be resent, and it grants its free
+  // entries when the level rises. The node must send exactly that many
+  // words while the receiver pops nothing. The receiver then stays full,
+  // once for longer than a watch period, which holds the controller's
+  // watch. Before block 0 of the frame has left, the controller pulses both
+  // resets of every node, and otherwise the node's own reset aborts.
+  task automatic last_node_reset(int offset, bit long_hold);
     longint start;
+    int     first_word;
+    int     frame;
+    int     kept;
 
+    read_case("next_frame");
+    if (frame_count < 2 || frame_head[0] != 0 || frame_head[1] != 0) begin
+      error("the last node case needs two frames with chain input");
+      finish_fail();
+    end
+    first_word = frame_out_start[1] + offset;
+    frame      = frame_of_output(first_word + LINK_CREDITS);
+    kept  = frame_out_start[frame] > first_word ? frame_out_start[frame] - first_word : 0;
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
     ds_mode         = POP_FREE;
     ds_pop_requests = 0;
     ds_sequence     = -1;
     ds_controller   = 1'b1;
+    ds_freeze_word  = first_word;
     ds_freeze_due   = 1'b1;
     start = cycle;
     while (ds_freeze_due || ds_occupancy < LINK_CREDITS) begin
@@ -2015,27 +2116,49 @@ module node_tb;
       end
     end
 
-    ds_dropped = -1;
-    ds_kept    = -1;
-    ds_reload  = -1;
-    depart(LEAVE_NODE);
-    if (ds_dropped <= 0 || ds_kept <= 0)
-      error($sformatf("receiver held %0d words of the partial block and %0d of finished blocks at the fall, expected some of each",
-                      ds_dropped, ds_kept));
+    ds_dropped   = -1;
+    ds_kept      = -1;
+    ds_reload    = -1;
+    resend_frame = frame;
+    #(period_ns * random_fraction());
+    note($sformatf("last node reset with words %0d to %0d in the receiver", first_word, first_word + LINK_CREDITS - 1));
+    if (first_word + LINK_CREDITS < frame_out_start[frame] + BLOCK_WORDS) begin
+      us_up = 1'b0;
+      pulse_core_reset(1'b1);
+      us_up = 1'b1;
+      arm_watch();
+      time_config();
+    end else begin
+      depart(LEAVE_NODE);
+    end
+    if (ds_dropped != LINK_CREDITS - kept || ds_kept != kept)
+      error($sformatf("receiver dropped %0d words of the resent frame and kept %0d of finished frames, expected %0d and %0d",
+                      ds_dropped, ds_kept, LINK_CREDITS - kept, kept));
+    start = cycle;
+    while (ds_reload < 0) begin
+      @(posedge core_clk);
+      if (cycle - start > HOLD_LIMIT + 200) begin
+        error("the link to the controller's receiver did not come up after the reset");
+        dump_state();
+        finish_fail();
+      end
+    end
     if (ds_reload != LINK_CREDITS - ds_kept)
       error($sformatf("receiver loaded %0d credits with %0d entries free", ds_reload, LINK_CREDITS - ds_kept));
-    note($sformatf("receiver dropped %0d words of the partial block, kept %0d and loaded %0d credits",
+    note($sformatf("receiver dropped %0d words of the resent frame, kept %0d and loaded %0d credits",
                    ds_dropped, ds_kept, ds_reload));
 
-    // The receiver stays full for longer than a watch period, which holds
-    // the controller's watch
-    wait_output(ds_reload);
-    wait_cycles(WATCH_CYCLES + 500);
-    if (out_next != ds_reload)
-      error($sformatf("node sent %0d words on the %0d credits of the reload", out_next, ds_reload));
+    wait_output(frame_out_start[frame] + ds_reload);
+    wait_cycles(long_hold ? WATCH_CYCLES + 500 : 100);
+    if (out_next != frame_out_start[frame] + ds_reload)
+      error($sformatf("node sent %0d words on the %0d credits of the reload", out_next - frame_out_start[frame], ds_reload));
     if (ds_occupancy != LINK_CREDITS)
       error($sformatf("controller's receiver holds %0d words, expected eight", ds_occupancy));
-    ds_mode       = POP_FREE;
+    ds_mode = POP_FREE;
+    finish_case();
+    wait_cycles(20);
+    if (ds_delivered != chain_out_count)
+      error($sformatf("controller's receiver handed on %0d of %0d words", ds_delivered, chain_out_count));
     ds_controller = 1'b0;
   endtask
 
@@ -2080,10 +2203,11 @@ module node_tb;
     wait_output(out_next + 60);
     depart(LEAVE_DOWNSTREAM);
     wait_output(out_next + 60);
-    last_node_reset();
     ds_mode = POP_FREE;
     us_gap_percent = 0;
     finish_case();
+    last_node_reset(-LINK_CREDITS / 2, 1'b1);
+    last_node_reset(BLOCK_WORDS - LINK_CREDITS / 2, 1'b0);
 
     // Restarts at either end with no frame open
     downstream_restart();
