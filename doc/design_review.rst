@@ -28,8 +28,9 @@ a reader who had only the requirements, the plan and sections 8.4 to 9.
 Rows 33 to 37 come from the cases worked through them, and row 38 was found
 while the testbench case of row 37 was written. The rules with the fix of
 row 38 were read once more in the same way, and rows 39 to 43 come from
-that reading. A fixed case is one for which the plan and the specification
-were corrected.
+that reading. Rows 44 to 49 come from a third reading of the rules with the
+fixes of rows 39 to 43. A fixed case is one for which the plan and the
+specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -319,13 +320,16 @@ changed sections with the node RTL.
      - Minor
      - When ``chain_out_sender_up`` falls, that receiver drops a partly
        received block, and when the level rises it loads its pending
-       credits with its free entries (specification, section 8.8).
+       credits with its free entries (specification, section 8.8). Row 47
+       widens the drop to every word of a frame that is resent.
      - Node testbench, run ``credits``, at the ports: the node reset as the
        last node while the controller's receiver holds the last four words
-       of one block and the first four of the next. The receiver drops the
-       four, keeps the others and reloads four credits, the node sends
-       exactly four words on them, and the words after the restart carry
-       the tags of block 0 from word 0.
+       of the first frame and the first four of the second. The receiver
+       drops the second frame's four, keeps the others and reloads four
+       credits, the node sends exactly four words on them, and the words
+       after the restart carry the tags of the second frame's block 0 from
+       word 0. A second case holds eight words of the second frame, which
+       are all dropped.
      - Fixed, ``credits`` passed
    * - 22
      - The specification started the abort one cycle before the passed
@@ -657,6 +661,87 @@ changed sections with the node RTL.
        not take in that window (specification, section 8.8).
      - No test: wording.
      - Fixed
+   * - 44
+     - The test of row 39 also counted prior beats taken before a resend.
+       After an abort a node has taken prior beats of frame F, the
+       resent CONFIG F is in its load FIFO, and a fabric reset of the node
+       alone loses it. The controller took F as opened and sent only the
+       packets after the CONFIG, so the node never opened F.
+     - Serious
+     - Only a prior beat accepted since the controller last presented the
+       CONFIG counts (specification, section 8.8).
+     - Node testbench, run ``aborts``: a fabric reset alone while the
+       resent CONFIG crosses the load FIFO, then the pulse and the frame
+       bit exact. With a copy that sent only the packets after the CONFIG,
+       the run failed (``controller watch: block 0 has not left 2048
+       cycles after the last beat that a node took``, seed 10, cycle
+       43,824).
+     - Fixed, passed
+   * - 45
+     - A node reset without a fall, while both neighbours are held in
+       reset, came up without a frame, took the rest of frame F's packets
+       and then the next frame's CONFIG, which applied at once. It took F's
+       prior beats as the next frame's and passed block 0 on with the wrong
+       data, so the watch ended without a resend.
+     - Serious
+     - After power-up and after every resend the controller presents no
+       CONFIG of a later frame until block 0 of the resent frame has left
+       the last node. The node then stalls block 0, and the watch ends the
+       stall (specification, section 8.8).
+     - Node testbench, run ``aborts``: the late power-up case of row 34
+       with two frames, the second CONFIG held back, the watch expires and
+       both frames are bit exact. With a copy that did not hold the second
+       CONFIG back, the run failed (``prior_tready 1 on a node that came
+       up without a frame``, seed 10, cycle 375).
+     - Fixed, passed
+   * - 46
+     - The pulse was decided when the fall arrived, but the sources ran on
+       during the wait. Node 14's source presents CONFIG L + 1 five cycles
+       after node 0's fall has reached the controller, node 14 applies it
+       when its abort ends, and the resent CONFIG L waits behind it.
+     - Moderate
+     - From the first fall that it sees until the resend the controller
+       presents no CONFIG, so the CONFIGs presented before that fall decide
+       the pulse (specification, section 8.8).
+     - The testbench's controller presents nothing between a fall and the
+       resend in every abort of runs ``aborts`` and ``credits``. A CONFIG
+       presented at a node's reset is the case of row 38, which run
+       ``aborts`` shows. No separate run.
+     - Fixed
+   * - 47
+     - The controller's receiver dropped only a partly received block at a
+       fall. Complete blocks of the frame that is resent stayed in it and
+       were handed on after the fall, followed by the resent frame from
+       block 0.
+     - Minor
+     - The receiver drops every word of a frame whose last block it has not
+       received, and keeps the words of finished frames (specification,
+       section 8.8).
+     - Node testbench, run ``credits``, whose controller's receiver checks
+       that it hands every word on once and in order: the second case of
+       row 21. With a copy that dropped the partial block alone and the
+       drop count unchecked, the run failed (``controller's receiver handed
+       on word 320 where word 400 was due``, seed 1, cycle 10,031).
+     - Fixed, passed
+   * - 48
+     - ``load_tready`` was said to rise no earlier than the link levels
+       after a core reset. The two come through separate synchronizers with
+       0 to 2 ns between them, and a core-side synchronizer that resolves a
+       cycle late reverses the order.
+     - Minor
+     - The text says that the order is not guaranteed, and the controller
+       does not count on it (specification, sections 8.8 and 9).
+     - The testbench checks the simulated order after every core reset. No
+       RTL simulation can show a late resolving synchronizer.
+     - Fixed
+   * - 49
+     - The period of repeated resends ignored the count held by a full
+       receiver (row 41).
+     - Minor
+     - The text counts the cycles that the watch counts (specification,
+       section 8.8).
+     - No test: wording.
+     - Fixed
 
 3 Runs
 ======
@@ -686,12 +771,10 @@ n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
 
-Rows 32 to 43 were settled in the controller's rules of section 8.8 and
+Rows 32 to 49 were settled in the controller's rules of section 8.8 and
 in the testbench's model of the controller, and none changed the node's
-RTL. The runs of rows 32, 34, 35, 38, 39 and 41 failed before their
-changes, on the former watch, on a copy of the testbench without the
-power-up watch, on a copy with the first fix's count, on a copy whose
-pulse left the load source running, on a copy that judged the frame
-opened by ``prior_tready`` and on a copy whose watch was not held. The runs
+RTL. The runs of rows 32, 34, 35, 38, 39, 41, 44, 45 and 47 failed before
+their changes, each on the former watch or on a copy of the testbench with
+the former rule, as the rows say. The runs
 of rows 33 and 36 were already part of the testbench, whose controller
 acted as the corrected rules now say.

@@ -512,14 +512,24 @@ node alone the load source sends that node again every packet that
 followed its CONFIG (design review, rows 32 to 37). A controller built to
 the rules of release 1.1 can stall the chain for good when a node is reset
 before it has taken block 0's priors while both of its neighbours are held
-in reset. After release 1.2 the pulse itself changed (row 38). It is of
-``core_rst_n`` and ``fabric_rst_n`` of every node together and resets
-every load source, because after a pulse of ``core_rst_n`` alone a node
-takes the beat that its source still presents, and a next frame's CONFIG
-presented during a node's reset then opens the wrong frame. Three rules
-followed (rows 39 to 41). For a fabric reset of one node alone, the node
-has opened a frame only once it has accepted a prior beat of it, since
-``prior_tready`` is high for the current frame while the next CONFIG
-waits. A resend starts with the oldest frame whose last block has not
-reached the controller. The watch on block 0 is held while the
-controller's receiver has no free entry.
+in reset.
+
+After release 1.2 the rules changed again (rows 38 to 49), and a
+controller built to the rules of release 1.2 can deliver a frame computed
+with the wrong CONFIG or mixed data. The rules that changed are listed
+below.
+
+* Every reset pulse of the controller is of ``core_rst_n`` and
+  ``fabric_rst_n`` of every node together and resets every load source, so
+  that no presented beat outlives it.
+* From the first fall that it sees until the resend the controller presents
+  no CONFIG, and after power-up and after every resend it presents no CONFIG
+  of a later frame until block 0 of the resent frame has left the last node.
+* A resend starts with the oldest frame whose last block has not reached the
+  controller.
+* For a fabric reset of one node alone, the node has opened a frame only
+  once it has accepted a prior beat of it since the controller last
+  presented its CONFIG.
+* The watch on block 0 is held while the controller's receiver has no free
+  entry, and at a fall the receiver drops every word of a frame that is
+  resent.

@@ -566,74 +566,86 @@ level fell, and four cycles keep the link down until it has been dropped.
 After the abort the link restarts with the credit reload of section 8.6,
 with the FIFO empty, and the next CONFIG opens a frame at block 0, word 0.
 The receiver of the last node's ``chain_out`` belongs to the controller and
-must act in the same way. When ``chain_out_sender_up`` falls it drops the
-words of a partly received block, and when the level rises again it loads
-its pending credits with its free entries.
+must act in the same way. When ``chain_out_sender_up`` falls it drops every
+word that it holds of a frame whose last block it has not received, because
+that frame is resent from its start, and keeps the words of finished
+frames. When the level rises again it loads its pending credits with its
+free entries. A word that it has handed on before the fall is replaced by
+the resent frame's word at the same position.
 
 The chain's controller learns of an abort from two levels at the ends of
 the chain: ``chain_in_receiver_up`` of the first node and
 ``chain_out_sender_up`` of the last node. A core reset of a node makes both
 of them fall, and an abort passed on from a link makes at least one of them
 fall, unless a node between it and that end is held in reset (see the watch
-below). In a chain of n nodes a core reset of node k reaches the first
-end 3k cycles and the last end 3(n - 1 - k) cycles after its own levels
-fall, so the two ends can fall up to 3(n - 1) cycles apart (45 for 16
-nodes). Between the two falls both levels can be high while the nodes
-farther along have not yet aborted. After a fall of either level the
-controller therefore waits until both levels have been high for 3(n - 1)
-consecutive cycles of ``core_clk``, and starts the count again whenever
-either level is low. By then every abort that the fall caused has ended.
-After power-up the controller acts in the same way, so that the first frame
-is sent as a resend.
+below). In a chain of n nodes a core reset of node k reaches the first end
+3k cycles and the last end 3(n - 1 - k) cycles after its own levels fall,
+so the two ends can fall up to 3(n - 1) cycles apart (45 for 16 nodes).
+Between the two falls both levels can be high while the nodes farther along
+have not yet aborted. After a fall of either level the controller therefore
+waits until both levels have been high for 3(n - 1) consecutive cycles of
+``core_clk``, and starts the count again whenever either level is low. By
+then every abort that the fall caused has ended. From the first fall that
+it sees until the resend, it presents no CONFIG to any node, so the CONFIGs
+presented before that fall decide whether it pulses (below). After power-up
+the controller acts in the same way, so that the first frame is sent as a
+resend.
 
-The controller then resets the priors source. A source that presents a
-beat when ``prior_tready`` falls must hold it under AXI4-Stream rules, and
-the node would take that beat as beat 0 of block 0. The controller then
-sends a CONFIG to every node, followed by the channel and sample packets of
-the frame's blocks, and the priors source starts again at iteration 0,
-block 0. The resend starts with the oldest frame whose last block has not
-reached the controller, and the later frames follow in order, because the
-first nodes of the chain may already work on a later frame while the last
-block of an earlier one is still on its way. A node that is still in reset takes its CONFIG when its load port
-comes up. Every node applies the first CONFIG that reaches its parser after
-the abort, so the controller must not have presented any other CONFIG
-(``load_tvalid`` high) since the aborted frame's, and every node must have
-applied that one. A presented beat cannot be withdrawn while its source
-runs. When the fall comes after the controller has presented the next
-frame's CONFIG to any node, or before block 0 of the latest frame has left
-the last node, the controller first pulses ``core_rst_n`` and
-``fabric_rst_n`` of every node together for at least 16 ns and resets every
-load source with them. The pulse empties the load FIFOs, and the source
-reset withdraws a beat that is still presented. After a pulse of
-``core_rst_n`` alone the node would take that beat once its levels are up,
-so a next frame's CONFIG would open the wrong frame and a CONFIG of the
-resent frame would be taken twice. The falls that its own pulse causes
-belong to the same abort, so after the pulse it waits for both levels as
-above, resets the priors source and resends without a second pulse.
+The controller then resets the priors source. A source that presents a beat
+when ``prior_tready`` falls must hold it under AXI4-Stream rules, and the
+node would take that beat as beat 0 of block 0. The controller then sends a
+CONFIG to every node, followed by the channel and sample packets of the
+frame's blocks, and the priors source starts again at iteration 0, block 0.
+The resend starts with the oldest frame whose last block has not reached
+the controller, and the later frames follow in order, because the first
+nodes of the chain may already work on a later frame while the last block
+of an earlier one is still on its way. After power-up and after every
+resend, the controller presents no CONFIG of a later frame to any node
+until block 0 of the resent frame has left the last node. A node that lost
+its frame without a fall then stalls block 0, which the watch below ends,
+and cannot apply the later frame's CONFIG in its place. A node that is
+still in reset takes its CONFIG when its load port comes up. Every node
+applies the first CONFIG that reaches its parser after the abort, so the
+controller must not have presented any other CONFIG (``load_tvalid`` high)
+since the aborted frame's, and every node must have applied that one. A
+presented beat cannot be withdrawn while its source runs. When the fall
+comes after the controller has presented the next frame's CONFIG to any
+node, or before block 0 of the latest frame has left the last node, the
+controller first pulses ``core_rst_n`` and ``fabric_rst_n`` of every node
+together for at least 16 ns and resets every load source with them. The
+pulse empties the load FIFOs, and the source reset withdraws a beat that is
+still presented. After a pulse of ``core_rst_n`` alone the node would take
+that beat once its levels are up, so a next frame's CONFIG would open the
+wrong frame and a CONFIG of the resent frame would be taken twice. The
+falls that its own pulse causes belong to the same abort, so after the
+pulse it waits for both levels as above, resets the priors source and
+resends without a second pulse.
 
 A fabric reset of one node alone drops no link level, but the node loses
 the beats in its load FIFO and a CONFIG held at its parser (interface,
 section 7.2). The controller resets that node's load source with it. When
 the node has accepted a prior beat of the frame whose CONFIG was the last
-presented to it, that CONFIG has been applied, because a frame's priors
-are accepted only once its CONFIG has opened it (section 8.4). The source
-then sends the node again every packet that followed that CONFIG. These
-rewrite the same channel and sample data and set every ready bit of the
-frame. Otherwise the CONFIG may have been waiting at the parser and is
-lost, so the controller pulses both resets of every node and resends as
-above. ``prior_tready`` does not tell the two apart, because it is high
-for the priors of the current frame while the next CONFIG waits.
+presented to it, since the controller presented that CONFIG, the CONFIG has
+been applied, because a frame's priors are accepted only once its CONFIG
+has opened it (section 8.4). The source then sends the node again every
+packet that followed that CONFIG. These rewrite the same channel and sample
+data and set every ready bit of the frame. Otherwise the CONFIG may have
+been waiting at the parser and is lost, so the controller pulses both
+resets of every node and resends as above. ``prior_tready`` does not tell
+the two apart, because it is high for the priors of the current frame while
+the next CONFIG waits.
 
 A fall can also reach neither end. When a node is reset while both of its
 neighbours are held in reset, its own falls meet levels that are already
 low, and none is passed on. A node that is reset again after a release,
 before its own levels have risen, makes no fall either, and would lose a
-CONFIG taken in between. The node keeps ``load_tready`` low until its
-levels are up (section 9), so it takes none in that window, but a
-controller must not count on it. Either node comes up without a frame and
-keeps ``prior_tready`` low. Once the neighbours are up, its chain FIFO
-fills with words of block 0 and the chain stalls. The controller therefore
-watches block 0 after power-up and after every resend. It counts cycles of
+CONFIG taken in between. In the testbench's runs the node keeps
+``load_tready`` low until its levels are up, but the two come from separate
+synchronizers and the order is not guaranteed (section 9), so a controller
+must not count on it. Either node comes up without a frame and keeps
+``prior_tready`` low. Once the neighbours are up, its chain FIFO fills with
+words of block 0 and the chain stalls. The controller therefore watches
+block 0 after power-up and after every resend. It counts cycles of
 ``core_clk`` from the resend and starts the count again whenever any node
 accepts a beat on its load or priors port. The count is held while the
 controller's receiver has no free entry, because the controller's own
@@ -652,11 +664,11 @@ the watch expires only on a stall. For M = 2 block 0 needs about 860 cycles
 after the last of its beats: about 215 until its END word has returned, 115
 until its 80 words have left the first node, and 35 for each further node.
 While a node between the ends is held in reset for longer, the resend
-repeats. Each repeat comes 2,048 cycles after the last beat that the other
-nodes accept, with the pulse and the wait after it, so its period depends
-on the frame and the sources. This delays the frame by at most one resend
-after that node is up. While an end node is held in reset, its level keeps
-the controller waiting, and no resend is made.
+repeats. Each repeat comes once the count has reached 2,048 after the last
+beat that the other nodes accept, with the pulse and the wait after it, so
+its period depends on the frame and the sources. This delays the frame by
+at most one resend after that node is up. While an end node is held in
+reset, its level keeps the controller waiting, and no resend is made.
 
 9 Resets and test
 =================
@@ -665,20 +677,22 @@ Each reset is synchronized into its own domain and into the other one. The
 synchronizer clears its first two stages asynchronously and follows them
 with two plain stages, so that every register sees the assertion
 synchronously. Either reset clears both pointers of the load FIFO, their
-synchronized copies and the parser's packet state. ``load_tready`` stays low
-until both domains are out of reset. A core reset also clears the
+synchronized copies and the parser's packet state. ``load_tready`` stays
+low until both domains are out of reset. A core reset also clears the
 configuration, the ready bits, the sequencer, the chain FIFO, the credits,
 every tile (through a register tree) and ``status_error``, and drops both
 link levels. When the tiles leave reset in cycle r, the levels are high
 inside the node from cycle r + 1 and at the ports from cycle r + 2, after
-the port register. ``load_tready`` rises after a core reset in the same
-cycle as the levels at the ports or later (8 to 10 cycles after the
-release in the testbench's runs, against 8 for the levels), because the
-release reaches the fabric side through its own synchronizer. The tile reset tree is driven by the core reset and by a
-link abort (section 8.8).
-Each reset must be held for at least 16 ns, which covers eight cycles of
-``fabric_clk`` and the other domain's synchronizer. In ``test_mode`` the
-synchronizers pass the port level straight through.
+the port register. ``load_tready`` rises after a core reset 8 to 10 cycles
+after the release in the testbench's runs, against 8 for the levels,
+because the release reaches the fabric side through its own synchronizer.
+The testbench checks this order after every core reset. It is not
+guaranteed, because a core-side synchronizer that resolves a cycle late can
+make the levels rise after ``load_tready``. The tile reset tree is driven
+by the core reset and by a link abort (section 8.8). Each reset must be
+held for at least 16 ns, which covers eight cycles of ``fabric_clk`` and
+the other domain's synchronizer. In ``test_mode`` the synchronizers pass
+the port level straight through.
 
 When ``core_rst_n`` alone is pulsed in mid-packet, the fabric side keeps a
 packet-open bit and discards the rest of the interrupted packet through
@@ -1040,11 +1054,12 @@ the checker passed 34 million states in five minutes, and with freely paced
 sources 20 million, without finishing.
 
 Neither the message model nor the controller model holds a fabric reset,
-a controller's receiver that runs out of free entries, or a second frame
-in flight. The rules for these (the frame that a node has opened, the
-count held by the receiver, and the frame that a resend starts with) rest
-on the testbench's runs ``resets``, ``aborts`` and ``credits`` (design
-review, rows 39 to 41).
+a controller's receiver that holds words or runs out of free entries, or a
+second frame in flight. The rules for these (the frame that a node has
+opened, the count held by the receiver, the words that the receiver drops,
+the frame that a resend starts with and the later frame's CONFIG held back
+after a resend) rest on the testbench's runs ``resets``, ``aborts`` and
+``credits`` (design review, rows 39 to 41 and 44 to 47).
 
 12.4 Results
 ------------
