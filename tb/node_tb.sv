@@ -683,6 +683,7 @@ module node_tb;
   always @(posedge core_clk) begin
     bit         link;
     int         frame;
+    int         handed;
     int         position;
     logic [4:0] block;
     int         partial;
@@ -770,10 +771,10 @@ module node_tb;
     if (ds_occupancy > 0 && ds_pop_now()) begin
       ds_occupancy--;
       if (ds_controller) begin
-        int index = ds_queue.pop_front();
-        if (index != ds_delivered)
-          error($sformatf("controller's receiver handed on word %0d where word %0d was due", index, ds_delivered));
-        ds_delivered = index + 1;
+        handed = ds_queue.pop_front();
+        if (handed != ds_delivered)
+          error($sformatf("controller's receiver handed on word %0d where word %0d was due", handed, ds_delivered));
+        ds_delivered = handed + 1;
       end
       if (link && ds_link) ds_pending++;
     end
