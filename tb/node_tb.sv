@@ -30,7 +30,7 @@ module node_tb;
   localparam int     WATCH_CYCLES  = 2048;
   localparam int     LEVEL_EDGES   = 8;
   localparam int     CONFIG_SLACK  = 2;
-  localparam longint RUN_CYCLES    = 60000;
+  localparam longint RUN_CYCLES    = 70000;
 
   localparam int     POP_FREE      = 0;
   localparam int     POP_RANDOM    = 1;
@@ -1513,7 +1513,8 @@ module node_tb;
   // The sources of the abandoned frame stop. The load master ends its open
   // packet and the upstream node sends nothing more of its own frame once it
   // has seen the fall. The priors source knows nothing of the abort, so it
-  // holds the beat that it offers until the controller resets it.
+  // holds the beat that it offers until the controller resets it. The watch
+  // stops at the fall and starts again at the resend.
   task automatic abandon_sources();
     out_check          = 1'b0;
     out_abandoned      = 1'b1;
@@ -1686,6 +1687,8 @@ module node_tb;
     held_config_fabric_reset();
     resent_config_fabric_reset();
     second_frame_abort();
+    hidden_fall_resend();
+    held_reset_during_watch();
   endtask
 
   // Both neighbours go into reset and stay there while the controller
@@ -2036,6 +2039,80 @@ module node_tb;
     us_up = 1'b1;
     ds_up = 1'b1;
     arm_watch();
+    time_config();
+    finish_case();
+  endtask
+
+  // Block 0 has left when the downstream node is reset and held, so the
+  // frame is resent without a pulse, and the node takes its CONFIG and part
+  // of block 0's beats. A node beyond the held one is then reset. Its fall
+  // reaches the controller but not this node, whose frame stays open.
+  // Block 0 has not left since the resend, so the controller pulses both
+  // resets of every node instead of sending the node its CONFIG again.
+  task automatic hidden_fall_resend();
+    longint start;
+
+    read_case("late_load");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    note("downstream node held in reset after block 0 has left");
+    start = cycle;
+    abandon_sources();
+    ds_up = 1'b0;
+    await_resend(start);
+    start = cycle;
+    while (load_next <= frame_load_start[0] || prior_next < 8) begin
+      @(posedge core_clk);
+      if (cycle - start > STALL_LIMIT) begin
+        error("the node did not take the resent CONFIG and block 0's priors");
+        dump_state();
+        finish_fail();
+      end
+    end
+    note($sformatf("a node beyond the held one is reset, %0d prior beats taken since the resend", prior_next));
+    us_up = 1'b0;
+    pulse_core_reset(1'b1);
+    us_up = 1'b1;
+    arm_watch();
+    wait_cycles(100);
+    ds_up = 1'b1;
+    time_config();
+    finish_case();
+  endtask
+
+  // The node is held in core reset for 3,000 cycles while the watch runs
+  // after a resend. The controller stops its watch at the fall, and block 0
+  // has not left since the resend, so it pulses both resets of the other
+  // nodes and the load sources at once and resends when the node is up.
+  task automatic held_reset_during_watch();
+    longint start;
+
+    read_case("late_load");
+    credit_mark = credit_total - LINK_CREDITS;
+    start_case();
+    wait_output(BLOCK_WORDS);
+    depart(LEAVE_UPSTREAM);
+    if (!watch_armed || out_next >= BLOCK_WORDS)
+      error("the held reset case needs a watch that runs after a resend");
+    note("node held in core reset for 3,000 cycles while the watch runs");
+    status_allowed = 1'b1;
+    core_rst_n     = 1'b0;
+    us_limit       = us_next;
+    abandon_sources();
+    load_limit     = load_next;
+    us_up          = 1'b0;
+    ds_up          = 1'b0;
+    fabric_rst_n   = 1'b0;
+    #(reset_ns);
+    fabric_rst_n   = 1'b1;
+    us_up          = 1'b1;
+    ds_up          = 1'b1;
+    wait_cycles(3000);
+    core_rst_n      = 1'b1;
+    status_allowed  = 1'b0;
+    status_reported = 1'b0;
+    await_resend(cycle);
     time_config();
     finish_case();
   endtask
