@@ -29,7 +29,8 @@ Rows 33 to 37 come from the cases worked through them, and row 38 was found
 while the testbench case of row 37 was written. The rules with the fix of
 row 38 were read once more in the same way, and rows 39 to 43 come from
 that reading. Rows 44 to 49 come from a third reading of the rules with the
-fixes of rows 39 to 43. A fixed case is one for which the plan and the
+fixes of rows 39 to 43, and rows 50 to 52 from a fourth reading with the
+fixes of rows 44 to 49. A fixed case is one for which the plan and the
 specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
@@ -742,6 +743,49 @@ changed sections with the node RTL.
        section 8.8).
      - No test: wording.
      - Fixed
+   * - 50
+     - The pulse was due before block 0 "of the latest frame" had left, which
+       a resend did not restart. Block 0 of F has left when node 7 is held
+       in reset, and F is resent without a pulse. Node 12 is then reset, and
+       its fall stops at node 7, so nodes 0 to 6 keep F open. No pulse
+       follows, and the next resend gives them a second CONFIG F and
+       restarts the priors under their open frame.
+     - Serious
+     - The pulse is due before block 0 of the latest frame has left since
+       that frame's CONFIG was last presented (specification, section 8.8).
+     - Node testbench, run ``aborts``: the downstream node held after block
+       0 has left, the resend, a fall beyond it after the node has taken its
+       CONFIG and 8 prior beats, then the pulse and the frame bit exact.
+       With a copy that resent the CONFIG and restarted the priors without a
+       pulse, the run failed (``status_error set with no error cause in the
+       stimulus``, seed 10, cycle 46,379).
+     - Fixed, passed
+   * - 51
+     - A controller's receiver with more entries than eight loaded all its
+       free entries as credits after a rise, and credits nine and on set
+       ``status_error`` at the last node.
+     - Minor
+     - The receiver loads no more than eight and never has more than eight
+       credits granted and unused (specification, section 8.8).
+     - No run: the testbench's receiver has eight entries. Run ``credits``
+       shows that a ninth credit sets ``status_error``.
+     - Fixed
+   * - 52
+     - Nothing stopped the watch during the wait after a fall. With node 0
+       held in reset for 10,000 cycles, the count reached 2,048 and the
+       controller pulsed, and a watch that fired on every count at or above
+       2,048 pulsed in every wait, so the levels never stayed high and no
+       resend came.
+     - Minor
+     - The count stops at the first fall that the controller sees and
+       starts again at the next resend (specification, section 8.8).
+     - Node testbench, run ``aborts``: the node held in core reset for
+       3,000 cycles while the watch runs after a resend, then the resend
+       and the frame bit exact. With a copy whose watch ran on through the
+       fall, the run failed (``controller watch: block 0 has not left 2048
+       cycles after the last beat that a node took``, seed 10, cycle
+       50,077).
+     - Fixed, passed
 
 3 Runs
 ======
@@ -771,10 +815,10 @@ n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
 
-Rows 32 to 49 were settled in the controller's rules of section 8.8 and
-in the testbench's model of the controller, and none changed the node's
-RTL. The runs of rows 32, 34, 35, 38, 39, 41, 44, 45 and 47 failed before
-their changes, each on the former watch or on a copy of the testbench with
-the former rule, as the rows say. The runs
-of rows 33 and 36 were already part of the testbench, whose controller
-acted as the corrected rules now say.
+Rows 32 to 52 were settled in the controller's rules of section 8.8 and in
+the testbench's model of the controller, and none changed the node's RTL.
+The runs of rows 32, 34, 35, 38, 39, 41, 44, 45, 47, 50 and 52 failed
+before their changes, each on the former watch or on a copy of the
+testbench with the former rule, as the rows say. The runs of rows 33 and 36
+were already part of the testbench, whose controller acted as the corrected
+rules now say.

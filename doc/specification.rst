@@ -570,8 +570,10 @@ must act in the same way. When ``chain_out_sender_up`` falls it drops every
 word that it holds of a frame whose last block it has not received, because
 that frame is resent from its start, and keeps the words of finished
 frames. When the level rises again it loads its pending credits with its
-free entries. A word that it has handed on before the fall is replaced by
-the resent frame's word at the same position.
+free entries, but with no more than eight, and it never has more than eight
+credits granted and unused, because the sender counts to eight and takes a
+ninth credit as an error (section 8.6). A word that it has handed on before
+the fall is replaced by the resent frame's word at the same position.
 
 The chain's controller learns of an abort from two levels at the ends of
 the chain: ``chain_in_receiver_up`` of the first node and
@@ -610,16 +612,17 @@ controller must not have presented any other CONFIG (``load_tvalid`` high)
 since the aborted frame's, and every node must have applied that one. A
 presented beat cannot be withdrawn while its source runs. When the fall
 comes after the controller has presented the next frame's CONFIG to any
-node, or before block 0 of the latest frame has left the last node, the
-controller first pulses ``core_rst_n`` and ``fabric_rst_n`` of every node
-together for at least 16 ns and resets every load source with them. The
-pulse empties the load FIFOs, and the source reset withdraws a beat that is
-still presented. After a pulse of ``core_rst_n`` alone the node would take
-that beat once its levels are up, so a next frame's CONFIG would open the
-wrong frame and a CONFIG of the resent frame would be taken twice. The
-falls that its own pulse causes belong to the same abort, so after the
-pulse it waits for both levels as above, resets the priors source and
-resends without a second pulse.
+node, or before block 0 of the latest frame has left the last node since
+that frame's CONFIG was last presented, the controller first pulses
+``core_rst_n`` and ``fabric_rst_n`` of every node together for at least 16
+ns and resets every load source with them. The pulse empties the load
+FIFOs, and the source reset withdraws a beat that is still presented. After
+a pulse of ``core_rst_n`` alone the node would take that beat once its
+levels are up, so a next frame's CONFIG would open the wrong frame and a
+CONFIG of the resent frame would be taken twice. The falls that its own
+pulse causes belong to the same abort, so after the pulse it waits for both
+levels as above, resets the priors source and resends without a second
+pulse.
 
 A fabric reset of one node alone drops no link level, but the node loses
 the beats in its load FIFO and a CONFIG held at its parser (interface,
@@ -647,8 +650,10 @@ must not count on it. Either node comes up without a frame and keeps
 words of block 0 and the chain stalls. The controller therefore watches
 block 0 after power-up and after every resend. It counts cycles of
 ``core_clk`` from the resend and starts the count again whenever any node
-accepts a beat on its load or priors port. The count is held while the
-controller's receiver has no free entry, because the controller's own
+accepts a beat on its load or priors port. The count stops at the first
+fall that the controller sees and starts again at the next resend, so a
+node held in reset during the wait causes no pulse. The count is held while
+the controller's receiver has no free entry, because the controller's own
 back-pressure, and not a stall, then keeps block 0 in the last node. When
 the count reaches 2,048 before the last word of block 0 has left the last
 node, the controller pulses both resets of every node, with the load
