@@ -649,6 +649,7 @@ module node_tb;
   int     ds_freeze_word    = 0;
   int     ds_queue          [$];
   int     ds_delivered      = 0;
+  bit     ds_waiting        = 1'b0;
 
   bit     out_check         = 1'b0;
   int     out_next          = 0;
@@ -768,6 +769,7 @@ module node_tb;
 
     // Pop, then restart, so a pop in the restart cycle is counted once. The
     // controller's receiver hands every word of a frame on once and in order.
+    ds_waiting = 1'b0;
     if (ds_occupancy > 0 && ds_pop_now()) begin
       ds_occupancy--;
       if (ds_controller) begin
@@ -777,6 +779,8 @@ module node_tb;
         ds_delivered = handed + 1;
       end
       if (link && ds_link) ds_pending++;
+    end else if (ds_occupancy > 0) begin
+      ds_waiting = ds_controller;
     end
     if (link && !ds_link) begin
       ds_pending = LINK_CREDITS - ds_occupancy;
@@ -1057,8 +1061,8 @@ module node_tb;
         config_hold = 1'b0;
       end else if (frame_transfer()) begin
         watch_start = cycle;
-      end else if (ds_controller && ds_occupancy >= LINK_CREDITS) begin
-        // Held while the controller's own receiver has no free entry
+      end else if (ds_waiting) begin
+        // Held while a word waits at the controller's own receiver
         watch_start++;
       end else if (cycle - watch_start >= WATCH_CYCLES) begin
         watch_armed   = 1'b0;
