@@ -29,8 +29,9 @@ Rows 33 to 37 come from the cases worked through them, and row 38 was found
 while the testbench case of row 37 was written. The rules with the fix of
 row 38 were read once more in the same way, and rows 39 to 43 come from
 that reading. Rows 44 to 49 come from a third reading of the rules with the
-fixes of rows 39 to 43, and rows 50 to 52 from a fourth reading with the
-fixes of rows 44 to 49. A fixed case is one for which the plan and the
+fixes of rows 39 to 43, rows 50 to 52 from a fourth reading with the
+fixes of rows 44 to 49, and rows 53 to 56 from a fifth reading with the
+fixes of rows 50 to 52. A fixed case is one for which the plan and the
 specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
@@ -786,6 +787,53 @@ changed sections with the node RTL.
        cycles after the last beat that a node took``, seed 10, cycle
        50,077).
      - Fixed, passed
+   * - 53
+     - The link was said to be up at the receiver while both levels are
+       high and no abort runs. After a fall registered in cycle t the
+       abort ends in cycle t + 5, while the frame logic is still held by the
+       reset that the abort started. A receiver built from the text reloads
+       its credits in t + 5, the frame reset clears them, and the link
+       stays up with no credit granted. The RTL opens the link only with
+       its frame logic out of reset.
+     - Moderate
+     - The link is up while both levels are high and the frame logic is out
+       of reset, no earlier than cycle t + 6 (specification, section 8.6).
+     - Node testbench, runs ``aborts`` and ``credits``, which check after
+       every restart that the node grants exactly eight credits, and the
+       pipeline model, whose registers are the RTL's. No run shows a
+       receiver built from the former text, since the RTL never was one.
+     - Fixed, passed
+   * - 54
+     - The watch count was held while the controller's receiver has no free
+       entry. A receiver with more than eight entries (row 51) that holds
+       eight words it does not take has free entries but grants no credit,
+       so block 0 stays in the last node, the count runs on and the
+       controller pulses every node with no stall in the chain.
+     - Moderate
+     - The count is held in every cycle in which a word waits at the output
+       of the controller's receiver and is not taken (specification, section
+       8.8).
+     - Node testbench: the controller model holds the count on a waiting
+       word, and run ``credits`` holds its receiver full. No run tells the
+       two rules apart, because the testbench's receiver has eight entries.
+     - Fixed, passed
+   * - 55
+     - A beat presented through a pulse of ``core_rst_n`` alone was said to
+       be taken once the node's levels are up. It is taken once its load
+       port is up, and row 48 gives no order between the two.
+     - Minor
+     - The text names the load port (specification, section 8.8).
+     - No test: wording.
+     - Fixed
+   * - 56
+     - The pulse was due whenever the next frame's CONFIG had been presented
+       to any node, also after a pulse had withdrawn it.
+     - Minor
+     - The pulse is due when the next frame's CONFIG was presented since the
+       controller's last pulse (specification, section 8.8).
+     - No test: wording. The testbench's controller presents no later
+       CONFIG between a pulse and the resend's block 0 (row 45).
+     - Fixed
 
 3 Runs
 ======
@@ -815,7 +863,7 @@ n06) and from the project's own checks on it. They were settled in the
 layout scripts and constraints, and one of them in the reset
 synchronizer's RTL.
 
-Rows 32 to 52 were settled in the controller's rules of section 8.8 and in
+Rows 32 to 56 were settled in the controller's rules of section 8.8 and in
 the testbench's model of the controller, and none changed the node's RTL.
 The runs of rows 32, 34, 35, 38, 39, 41, 44, 45, 47, 50 and 52 failed
 before their changes, each on the former watch or on a copy of the

@@ -514,7 +514,7 @@ the rules of release 1.1 can stall the chain for good when a node is reset
 before it has taken block 0's priors while both of its neighbours are held
 in reset.
 
-After release 1.2 the rules changed again (rows 38 to 52), and a
+After release 1.2 the rules changed again (rows 38 to 56), and a
 controller built to the rules of release 1.2 can deliver a frame computed
 with the wrong CONFIG or mixed data. The rules that changed are listed
 below.
@@ -532,8 +532,10 @@ below.
   presented its CONFIG.
 * The pulse is due for a fall before block 0 of the latest frame has left
   since that frame's CONFIG was last presented, so a second abort during a
-  resend is pulsed.
+  resend is pulsed, and for a fall after the next frame's CONFIG was
+  presented since the controller's last pulse.
 * The watch on block 0 stops at a fall and starts again at the resend, and
-  it is held while the controller's receiver has no free entry.
+  it is held in every cycle in which a word waits at the output of the
+  controller's receiver and is not taken.
 * At a fall the receiver drops every word of a frame that is resent, and it
   never has more than eight credits granted and unused.

@@ -471,19 +471,22 @@ of reset, except while a link abort passes a fall on through that level
 (section 8.8). A credit is a one-cycle pulse on ``credit``, and a word is a
 one-cycle pulse on ``valid``.
 
-The link is up at the receiver while both levels are high and no abort
-runs. The node as a receiver grants credits only while the link is up, and
-never in the cycle before its ``chain_in_receiver_up`` falls, so no credit
-leaves while that level is low. When the link comes up after it was down, it
-loads its pending credits with the free entries left after that cycle's
-arrivals and departures, and a word leaving in that cycle adds nothing more. After that, each word that leaves
-the FIFO adds one pending credit, and pending credits are sent one a cycle.
-Words that leave the FIFO while the link is down add nothing, because
-they are counted at the restart. A word that arrives while the link is down
-is dropped and sets no error, because its sender may have sent it before the
-fall reached it. A word that arrives while the link is up is lost, and sets
-``status_error``, when the FIFO holds eight words at the start of that
-cycle.
+The link is up at the receiver while both levels are high and its frame
+logic is out of reset. After an abort on a fall registered in cycle t
+(section 8.8) it comes up no earlier than cycle t + 6, the first cycle
+after the frame reset, so the reload is not cleared by that reset. The node
+as a receiver grants credits only while the link is up, and never in the
+cycle before its ``chain_in_receiver_up`` falls, so no credit leaves while
+that level is low. When the link comes up after it was down, it loads its
+pending credits with the free entries left after that cycle's arrivals and
+departures, and a word leaving in that cycle adds nothing more. After that,
+each word that leaves the FIFO adds one pending credit, and pending credits
+are sent one a cycle. Words that leave the FIFO while the link is down add
+nothing, because they are counted at the restart. A word that arrives while
+the link is down is dropped and sets no error, because its sender may have
+sent it before the fall reached it. A word that arrives while the link is
+up is lost, and sets ``status_error``, when the FIFO holds eight words at
+the start of that cycle.
 
 The node as a sender holds its credit count at zero while
 ``chain_out_receiver_up`` or its own ``chain_out_sender_up`` is low, adds one
@@ -612,17 +615,17 @@ controller must not have presented any other CONFIG (``load_tvalid`` high)
 since the aborted frame's, and every node must have applied that one. A
 presented beat cannot be withdrawn while its source runs. When the fall
 comes after the controller has presented the next frame's CONFIG to any
-node, or before block 0 of the latest frame has left the last node since
-that frame's CONFIG was last presented, the controller first pulses
-``core_rst_n`` and ``fabric_rst_n`` of every node together for at least 16
-ns and resets every load source with them. The pulse empties the load
-FIFOs, and the source reset withdraws a beat that is still presented. After
-a pulse of ``core_rst_n`` alone the node would take that beat once its
-levels are up, so a next frame's CONFIG would open the wrong frame and a
-CONFIG of the resent frame would be taken twice. The falls that its own
-pulse causes belong to the same abort, so after the pulse it waits for both
-levels as above, resets the priors source and resends without a second
-pulse.
+node since its last pulse, or before block 0 of the latest frame has left
+the last node since that frame's CONFIG was last presented, the controller
+first pulses ``core_rst_n`` and ``fabric_rst_n`` of every node together for
+at least 16 ns and resets every load source with them. The pulse empties
+the load FIFOs, and the source reset withdraws a beat that is still
+presented. After a pulse of ``core_rst_n`` alone the node would take that
+beat once its load port is up, so a next frame's CONFIG would open the
+wrong frame and a CONFIG of the resent frame would be taken twice. The
+falls that its own pulse causes belong to the same abort, so after the
+pulse it waits for both levels as above, resets the priors source and
+resends without a second pulse.
 
 A fabric reset of one node alone drops no link level, but the node loses
 the beats in its load FIFO and a CONFIG held at its parser (interface,
@@ -652,28 +655,31 @@ block 0 after power-up and after every resend. It counts cycles of
 ``core_clk`` from the resend and starts the count again whenever any node
 accepts a beat on its load or priors port. The count stops at the first
 fall that the controller sees and starts again at the next resend, so a
-node held in reset during the wait causes no pulse. The count is held while
-the controller's receiver has no free entry, because the controller's own
-back-pressure, and not a stall, then keeps block 0 in the last node. When
-the count reaches 2,048 before the last word of block 0 has left the last
-node, the controller pulses both resets of every node, with the load
-sources, and goes on as after its own pulse above. The count does not wait
-for every node to take all of block 0, because a node that was reset before
-it had taken all of it never does. It does not count block 0's beats alone
-either, because the sources may send other blocks' packets between them. A
-stalled chain soon stops taking beats, because a node takes one frame's
-packets and the priors of a later iteration follow from the chain's
-results. The sources must leave no gap of 1,000 cycles or more between two
-beats that a node can accept until block 0 has left the last node, so that
-the watch expires only on a stall. For M = 2 block 0 needs about 860 cycles
-after the last of its beats: about 215 until its END word has returned, 115
-until its 80 words have left the first node, and 35 for each further node.
-While a node between the ends is held in reset for longer, the resend
-repeats. Each repeat comes once the count has reached 2,048 after the last
-beat that the other nodes accept, with the pulse and the wait after it, so
-its period depends on the frame and the sources. This delays the frame by
-at most one resend after that node is up. While an end node is held in
-reset, its level keeps the controller waiting, and no resend is made.
+node held in reset during the wait causes no pulse. The count is held in
+every cycle in which a word waits at the output of the controller's
+receiver and is not taken, because the controller's own back-pressure, and
+not a stall, then keeps block 0 in the last node. A receiver with more than
+eight entries may still have free entries then, so a full receiver is not
+the test. When the count reaches 2,048 before the last word of block 0 has
+left the last node, the controller pulses both resets of every node, with
+the load sources, and goes on as after its own pulse above. The count does
+not wait for every node to take all of block 0, because a node that was
+reset before it had taken all of it never does. It does not count block 0's
+beats alone either, because the sources may send other blocks' packets
+between them. A stalled chain soon stops taking beats, because a node takes
+one frame's packets and the priors of a later iteration follow from the
+chain's results. The sources must leave no gap of 1,000 cycles or more
+between two beats that a node can accept until block 0 has left the last
+node, so that the watch expires only on a stall. For M = 2 block 0 needs
+about 860 cycles after the last of its beats: about 215 until its END word
+has returned, 115 until its 80 words have left the first node, and 35 for
+each further node. While a node between the ends is held in reset for
+longer, the resend repeats. Each repeat comes once the count has reached
+2,048 after the last beat that the other nodes accept, with the pulse and
+the wait after it, so its period depends on the frame and the sources. This
+delays the frame by at most one resend after that node is up. While an end
+node is held in reset, its level keeps the controller waiting, and no
+resend is made.
 
 9 Resets and test
 =================
