@@ -46,3 +46,5 @@ r21s2,2026-12-24,tile,3050aa4,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,releas
 n18s2,2026-12-24,node,3050aa4,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.1 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s
 r21s3,2026-12-25,tile,3e6c335,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.2 run from an empty build tree: SIGNOFF PASS; layout byte-identical to r21s; power from the stream run (14.52 mW)
 n18s3,2026-12-25,node,3e6c335,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.2 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s; power 283.0 mW
+r21s4,2026-12-25,tile,05681f6,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.3 run from an empty build tree: SIGNOFF PASS; every figure equals r21s3
+n18s4,2026-12-25,node,05681f6,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.3 run from an empty build tree: SIGNOFF PASS; every figure and own check equals n18s3
