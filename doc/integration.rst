@@ -494,12 +494,13 @@ timing check (project checks document, sections 3 and 6).
 9 Open items
 ============
 
-No item is open in ``signoff/pending`` after the release 1.2 run from an
-empty build tree at commit 3e6c335 (tile run r21s3, node run n18s3), which
-gave SIGNOFF PASS on both levels with every project check passing. Its
-layout is byte-identical to that of the release 1.0 runs r21s and n18s,
-whose figures this document quotes except for the power and the static
-drop of section 6. The tile is 115.56 x 112.32 um and the node 578.45 x
+No item is open in ``signoff/pending`` after the release 1.3 run from an
+empty build tree at commit 05681f6 (tile run r21s4, node run n18s4), which
+gave SIGNOFF PASS on both levels with every project check passing and
+every figure of the release 1.2 run at commit 3e6c335 (runs r21s3 and
+n18s3). That layout is byte-identical to the one of the release 1.0 runs
+r21s and n18s, whose figures this document quotes except for the power and
+the static drop of section 6. The tile is 115.56 x 112.32 um and the node 578.45 x
 489.51 um. The README gives the figures of that run and the weaknesses that
 stay listed, among them the tile's own skew above the plan's 20 ps.
 

@@ -8,12 +8,12 @@ The node is an ASAP7 hard macro at 1.0 GHz: 16 hardened tiles, one for each
 user, in a 4 x 4 serpentine, and a top strip with the load parser, the block
 sequencer, the ring injector and ten SRAMs.
 
-The node and its tile are **signed off** at release 1.2: one `make
-signoff` from a clean checkout of commit `3e6c335` gave `SIGNOFF PASS` on the
+The node and its tile are **signed off** at release 1.3: one `make
+signoff` from a clean checkout of commit `05681f6` gave `SIGNOFF PASS` on the
 tile and on the node, every one of the project's own checks passed, and
 `signoff run --release` then passed on both levels.
 [signoff/pending](signoff/pending) is empty. The weaknesses that stay
-listed are under release 1.2.
+listed are under release 1.3.
 
 ![Routed node](doc/images/node.png)
 
@@ -24,19 +24,12 @@ drawn by `make images`).*
 ## Status
 
 The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of commit `3e6c335` with an empty `build/`, made on
+clean checkout of commit `05681f6` with an empty `build/`, made on
 2026-12-25: both levels rebuilt from RTL to GDS, the whole `signoff run` of
 each level, and the project's own checks (`make checks`). The layout is that
-of release 1.0: the rebuilt final DEF, GDS and netlist files of both levels
-are byte-identical to those of release 1.1 and of the release 1.0 runs r21s
-and n18s. The new runs are named r21s3 and n18s3. Later commits add the
-recorded figures, a five-node model of the controller's rules, a progress
-check of the message model and one testbench check (`load_tready` after
-the link levels), and change documents and records. They change no RTL and
-no layout script. At the last commit the node's bench passed 16 of 16 items
-on the RTL and 24 of 24 gate-level runs on the release netlists
-(`signoff run --only lock,design,bench,gatesim`), and `make
-check-bind-node` passed every run.
+of release 1.0, and every figure equals that of the release 1.2 runs r21s3
+and n18s3. The new runs are named r21s4 and n18s4. Later commits change
+only this file and the run records.
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
@@ -46,8 +39,8 @@ SLVT share at both levels, and flat timing and clock skew in both modes at
 SS and FF. The three Murphi models of the chain link and its controller
 pass under `make model` (specification, section 12). The runs are in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
-something, and the release 1.2 run in
-[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst).
+something, and the release 1.3 run in
+[runs/release_1_3_signoff.rst](runs/release_1_3_signoff.rst).
 
 ## Targets and results
 
@@ -93,10 +86,11 @@ units' products and the soft mapper's arithmetic) rest on 64 random runs
 of 20,000 cycles. At the node every point is proved, with the tiles and
 SRAMs compared at their inputs.
 
-All figures are from the release 1.2 run at `3e6c335` (tile run r21s3,
-node run n18s3), whose layout and figures equal those of the release 1.0
-run at `03b61f3` (runs r21s and n18s) but for the power and the static
-drop. The strip utilization and the channels were read from that run's
+All figures are from the release 1.3 run at `05681f6` (tile run r21s4,
+node run n18s4), whose figures equal those of the release 1.2 run at
+`3e6c335` (runs r21s3 and n18s3). Its layout is that of the release 1.0 run
+at `03b61f3` (runs r21s and n18s), whose figures differ only in the power
+and the static drop. The strip utilization and the channels were read from that run's
 final DEF by `scripts/check_floorplan_node.py`. The SRAM figures, the
 node's power of 283.0 mW (TT, tiles on the tile testbench's stream run,
 the top on the node's workload) and its static drop among them, rest on a
@@ -120,9 +114,76 @@ and 30,000 cells stay as they are and are met. The requirements' figure
 counts placed cells, of which the layouts hold 650,104 without fill, decaps
 and taps, mainly because of hold, repair, clock-tree and port buffers.
 
+## Release 1.3
+
+Release 1.3 is commit `05681f6`, judged by the run above: the tile **SIGNOFF
+PASS** (28 checks) and the node **SIGNOFF PASS** (30 checks), with every
+own check passing. `signoff run --release` was then run on each level in
+the same tree and at the same commit, since the record that the run wrote
+equals the committed one, and gave **SIGNOFF PASS** on the tile (29 checks) and on the node (31 checks), the
+record compared. There is no ECO: the RTL, the layout scripts and the
+layout are those of release 1.0. `make handoff` in the same tree built
+every view of both levels, and its read-back passed.
+
+What changed since release 1.2:
+
+- The chain controller's rules (specification, sections 8.6, 8.8 and 9,
+  design review rows 38 to 56), found by the testbench's cases and by four
+  more readings of the rules. Every reset pulse of the controller is of
+  both resets of every node with the load sources, no later CONFIG is
+  presented until block 0 of a resent frame has left, a resend starts with
+  the oldest unfinished frame, the receiver drops every word of a resent
+  frame, and the watch on block 0 stops at a fall and is held while a word
+  waits untaken at the controller's receiver. A controller built to the
+  rules of release 1.2 can deliver a frame computed with the wrong CONFIG
+  or mixed data (integration notes, section 9).
+- The node testbench's controller follows these rules. Run `aborts` gained
+  the first frame with both neighbours powered up late (row 34), a next
+  CONFIG presented during a node reset (rows 37 and 38), fabric resets of
+  one node before and after its frame opened, second aborts during a
+  resend, a fall hidden behind a held neighbour, and a node held in reset
+  while the watch runs. Run `credits` checks that the controller's
+  receiver hands every word on once and in order. The design review's rows
+  say which cases were seen to fail on a copy of the testbench with the
+  former rule, and why the others cannot.
+- `load_tready` is no longer said to rise after the link levels, since
+  their synchronizers give no order (row 48).
+
+Open items and weaknesses:
+
+- The tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
+  project's check over every register) against the plan's 20 ps. The
+  node's skew of 85.4 ps at SS and 90.8 ps at FF stays within 100 ps.
+- The three surviving sign-off mutants are proved equivalent under the
+  specification's input rules rather than killed (`formal/`).
+- Model mutants that survive: in the pipeline model a credit reload of
+  eight without its free-entry terms, and a sender count without
+  saturation, because every reload finds the FIFO empty and no neighbour
+  that follows the rules sends a ninth credit.
+- The controller model lets one wave of falls cross the chain at a time and
+  takes each transfer as soon as it can, and the message model lets its
+  load port take a CONFIG in the first cycle after a release, which the node
+  does not do. Crossing waves and freely paced sources ran past five
+  minutes (specification, section 12.3). The models leave out fabric
+  resets, a controller's receiver that holds words, and a second frame in
+  flight, whose rules rest on the testbench.
+- Rows 51, 53 and 54 have no run that tells the former rule from the new
+  one, because the testbench's receiver has eight entries and the RTL
+  already opened its link as row 53 now says.
+- The order of `load_tready` and the link levels after a core reset is not
+  guaranteed, and no RTL simulation can show a late resolving synchronizer
+  (row 48).
+- The node's power rests on the tiles' stream run and the node's workload
+  at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
+  (integration notes, section 6.2).
+- DRC runs on a sample of windows at both levels (see the note under the
+  targets table).
+
 ## Release 1.2
 
-Release 1.2 is commit `3e6c335`, judged by the run above: the tile **SIGNOFF
+Release 1.2 is commit `3e6c335`, judged by its own run from an empty build
+tree (tile run r21s3, node run n18s3, record
+[runs/release_1_2_signoff.rst](runs/release_1_2_signoff.rst)): the tile **SIGNOFF
 PASS** (28 checks) and the node **SIGNOFF PASS** (30 checks), with every
 own check passing. `signoff run --release` was then run on each level in the
 same tree at `f1088e8`, which adds the recorded figures, and gave **SIGNOFF
@@ -159,7 +220,7 @@ What changed since release 1.1:
 - The interface's chain-link table no longer says that a credit can leave
   together with the fall of `chain_in_receiver_up` (row 22).
 
-Open items and weaknesses:
+Open items and weaknesses at that release:
 
 - The tile's own skew is 30.0 ps by sign-off's figure (47.7 ps at SS by the
   project's check over every register) against the plan's 20 ps. The
@@ -176,7 +237,8 @@ Open items and weaknesses:
   does not do. Crossing waves and freely paced sources ran past five
   minutes (specification, section 12.3).
 - Row 34 (the first frame after power-up) and row 37 (a presented next
-  CONFIG) have no testbench run of their own (design review).
+  CONFIG) have no testbench run of their own (design review). Both have
+  runs in release 1.3.
 - The node's power rests on the tiles' stream run and the node's workload
   at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
   (integration notes, section 6.2).
@@ -215,7 +277,7 @@ What changed since release 1.0:
   the node's power by part and what each sign-off check left out, and the
   release 1.0 record gives the worst setup and hold path of each level.
 
-Open items and weaknesses:
+Open items and weaknesses at that release:
 
 - Design review row 32 (open at release 1.1, fixed in release 1.2): a node reset after it has accepted its
   CONFIG but before it has accepted the prior beats of block 0, while both
