@@ -650,6 +650,7 @@ module node_tb;
   int     ds_queue          [$];
   int     ds_delivered      = 0;
   bit     ds_waiting        = 1'b0;
+  int     ds_entries        = LINK_CREDITS;
 
   bit     out_check         = 1'b0;
   int     out_next          = 0;
@@ -706,7 +707,7 @@ module node_tb;
         ds_outstanding--;
       if (chain_out_receiver_up === 1'b1) begin
         ds_occupancy++;
-        if (ds_occupancy > LINK_CREDITS) error("downstream FIFO overflow");
+        if (ds_occupancy > ds_entries) error("downstream FIFO overflow");
         if (ds_controller) ds_queue.push_back(ds_sequence);
       end
       if (ds_controller) begin
@@ -778,12 +779,13 @@ module node_tb;
           error($sformatf("controller's receiver handed on word %0d where word %0d was due", handed, ds_delivered));
         ds_delivered = handed + 1;
       end
-      if (link && ds_link) ds_pending++;
+      if (link && ds_link && ds_pending + ds_outstanding < LINK_CREDITS) ds_pending++;
     end else if (ds_occupancy > 0) begin
       ds_waiting = ds_controller;
     end
     if (link && !ds_link) begin
-      ds_pending = LINK_CREDITS - ds_occupancy;
+      ds_pending = ds_entries - ds_occupancy;
+      if (ds_pending > LINK_CREDITS) ds_pending = LINK_CREDITS;
       ds_outstanding = 0;
       if (ds_controller) ds_reload = ds_pending;
     end
@@ -799,8 +801,8 @@ module node_tb;
       ds_pending--;
       ds_outstanding++;
     end
-    if (ds_occupancy + ds_pending + ds_outstanding > LINK_CREDITS)
-      error("downstream model holds more than eight credits");
+    if (ds_pending + ds_outstanding > LINK_CREDITS || ds_occupancy + ds_pending + ds_outstanding > ds_entries)
+      error("downstream model holds more than eight credits or more than its free entries");
     ds_up_next = ds_up;
   end
 
@@ -2156,21 +2158,22 @@ module node_tb;
     us_up = 1'b1;
   endtask
 
-  // The node as the last node, reset while the controller's receiver is
-  // full and holds the eight words from offset words after the start of the
-  // second frame on. At the fall of
-  // chain_out_sender_up the receiver keeps the words of finished frames and
-  // drops those of the frame that will be resent, and it grants its free
-  // entries when the level rises. The node must send exactly that many
-  // words while the receiver pops nothing. The receiver then stays full,
-  // once for longer than a watch period, which holds the controller's
-  // watch. Before block 0 of the frame has left, the controller pulses both
-  // resets of every node, and otherwise the node's own reset aborts.
+  // The node as the last node, reset while the controller's receiver
+  // holds the eight words from offset words after the start of the second
+  // frame on and takes none. At the fall of chain_out_sender_up the receiver
+  // keeps the words of finished frames and drops those of the frame that
+  // will be resent, and it grants its free entries, eight at most, when the
+  // level rises. The node must send exactly that many words while the
+  // receiver pops nothing. The words then wait untaken, once for longer
+  // than a watch period, which holds the controller's watch. Before block 0
+  // of the frame has left, the controller pulses both resets of every node,
+  // and otherwise the node's own reset aborts.
   task automatic last_node_reset(int offset, bit long_hold);
     longint start;
     int     first_word;
     int     frame;
     int     kept;
+    int     reload;
 
     read_case("next_frame");
     if (frame_count < 2 || frame_head[0] != 0 || frame_head[1] != 0) begin
@@ -2225,8 +2228,10 @@ module node_tb;
         finish_fail();
       end
     end
-    if (ds_reload != LINK_CREDITS - ds_kept)
-      error($sformatf("receiver loaded %0d credits with %0d entries free", ds_reload, LINK_CREDITS - ds_kept));
+    reload = ds_entries - ds_kept;
+    if (reload > LINK_CREDITS) reload = LINK_CREDITS;
+    if (ds_reload != reload)
+      error($sformatf("receiver loaded %0d credits with %0d entries free", ds_reload, ds_entries - ds_kept));
     note($sformatf("receiver dropped %0d words of the resent frame, kept %0d and loaded %0d credits",
                    ds_dropped, ds_kept, ds_reload));
 
@@ -2234,8 +2239,8 @@ module node_tb;
     wait_cycles(long_hold ? WATCH_CYCLES + 500 : 100);
     if (out_next != frame_out_start[frame] + ds_reload)
       error($sformatf("node sent %0d words on the %0d credits of the reload", out_next - frame_out_start[frame], ds_reload));
-    if (ds_occupancy != LINK_CREDITS)
-      error($sformatf("controller's receiver holds %0d words, expected eight", ds_occupancy));
+    if (ds_occupancy != ds_kept + ds_reload)
+      error($sformatf("controller's receiver holds %0d words, expected %0d", ds_occupancy, ds_kept + ds_reload));
     ds_mode = POP_FREE;
     finish_case();
     wait_cycles(20);
@@ -2290,6 +2295,12 @@ module node_tb;
     finish_case();
     last_node_reset(-LINK_CREDITS / 2, 1'b1);
     last_node_reset(BLOCK_WORDS - LINK_CREDITS / 2, 1'b0);
+
+    // A controller's receiver of 16 entries loads no more than eight
+    // credits, and its held words hold the watch with entries still free
+    ds_entries = 2 * LINK_CREDITS;
+    last_node_reset(-LINK_CREDITS / 2, 1'b1);
+    ds_entries = LINK_CREDITS;
 
     // Restarts at either end with no frame open
     downstream_restart();
