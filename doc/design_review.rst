@@ -768,9 +768,15 @@ changed sections with the node RTL.
      - Minor
      - The receiver loads no more than eight and never has more than eight
        credits granted and unused (specification, section 8.8).
-     - No run: the testbench's receiver has eight entries. Run ``credits``
-       shows that a ninth credit sets ``status_error``.
-     - Fixed
+     - Node testbench, run ``credits``: the node as the last node reset
+       with a controller's receiver of 16 entries that holds four words,
+       which loads eight credits with 12 entries free, then the frame bit
+       exact. With a copy of the testbench that loaded every free entry,
+       the run failed (``receiver loaded 12 credits with 12 entries
+       free``, seed 1, cycle 11,777), and with its credit bound check also
+       removed the node set ``status_error`` (``status_error set with no
+       error cause in the stimulus``, cycle 11,787).
+     - Fixed, passed
    * - 52
      - Nothing stopped the watch during the wait after a fall. With node 0
        held in reset for 10,000 cycles, the count reached 2,048 and the
@@ -813,9 +819,12 @@ changed sections with the node RTL.
      - The count is held in every cycle in which a word waits at the output
        of the controller's receiver and is not taken (specification, section
        8.8).
-     - Node testbench: the controller model holds the count on a waiting
-       word, and run ``credits`` holds its receiver full. No run tells the
-       two rules apart, because the testbench's receiver has eight entries.
+     - Node testbench, run ``credits``: in the case of row 51 the
+       16-entry receiver holds 12 words untaken for longer than a watch
+       period, with no expiry, then the frame bit exact. With a copy of the
+       testbench whose watch was held only by a full receiver, the run
+       failed (``controller watch: block 0 has not left 2048 cycles after
+       the last beat that a node took``, seed 1, cycle 14,085).
      - Fixed, passed
    * - 55
      - A beat presented through a pulse of ``core_rst_n`` alone was said to
@@ -865,8 +874,8 @@ synchronizer's RTL.
 
 Rows 32 to 56 were settled in the controller's rules of section 8.8 and in
 the testbench's model of the controller, and none changed the node's RTL.
-The runs of rows 32, 34, 35, 38, 39, 41, 44, 45, 47, 50 and 52 failed
-before their changes, each on the former watch or on a copy of the
+The runs of rows 32, 34, 35, 38, 39, 41, 44, 45, 47, 50, 51, 52 and 54
+failed before their changes, each on the former watch or on a copy of the
 testbench with the former rule, as the rows say. The runs of rows 33 and 36
 were already part of the testbench, whose controller acted as the corrected
 rules now say.
