@@ -28,8 +28,14 @@ clean checkout of commit `05681f6` with an empty `build/`, made on
 2026-12-25: both levels rebuilt from RTL to GDS, the whole `signoff run` of
 each level, and the project's own checks (`make checks`). The layout is that
 of release 1.0, and every figure equals that of the release 1.2 runs r21s3
-and n18s3. The new runs are named r21s4 and n18s4. Later commits change
-only this file and the run records.
+and n18s3. The new runs are named r21s4 and n18s4. Later commits add one
+testbench case, the last node reset with a controller's receiver of 16
+entries (design review, rows 51 and 54), and change documents and run
+records. They change no RTL and no layout script. At commit `784f59b`
+the node's bench passed 16 of 16 items on the RTL and 24 of 24 gate-level
+runs on the release netlists (`signoff run --only
+lock,design,bench,gatesim`). The mutant check was not run again on the
+new case.
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
@@ -169,7 +175,8 @@ Open items and weaknesses:
   flight, whose rules rest on the testbench.
 - Rows 51, 53 and 54 have no run that tells the former rule from the new
   one, because the testbench's receiver has eight entries and the RTL
-  already opened its link as row 53 now says.
+  already opened its link as row 53 now says. A later commit adds the runs
+  of rows 51 and 54 (see the status above), and row 53 still has none.
 - The order of `load_tready` and the link levels after a core reset is not
   guaranteed, and no RTL simulation can show a late resolving synchronizer
   (row 48).
