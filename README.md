@@ -34,8 +34,9 @@ entries (design review, rows 51 and 54), and change documents and run
 records. They change no RTL and no layout script. At commit `784f59b`
 the node's bench passed 16 of 16 items on the RTL and 24 of 24 gate-level
 runs on the release netlists (`signoff run --only
-lock,design,bench,gatesim`). The mutant check was not run again on the
-new case.
+lock,design,bench,gatesim`), and at commit `ce50fad` the node's mutant
+check passed with the two survivors of release 1.1 (`signoff run --only
+lock,design,bench,mutants`).
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
