@@ -451,7 +451,7 @@ module node_tb;
           load_gap_left--;
           load_valid_next = 1'b0;
           load_data_next  = {$urandom, $urandom, $urandom, $urandom};
-        end else if (load_next < load_limit && !(config_hold && load_next >= hold_beat)) begin
+        end else if (load_beat_due()) begin
           load_valid_next = 1'b1;
           load_data_next  = load_beats[load_next][127:0];
           load_last_next  = load_beats[load_next][128];
@@ -1043,6 +1043,10 @@ module node_tb;
   bit     config_hold    = 1'b0;
   int     hold_beat      = 0;
 
+  function automatic bit load_beat_due();
+    return load_next < load_limit && !(config_hold && load_next >= hold_beat);
+  endfunction
+
   function automatic void hold_next_config();
     config_hold = resend_frame + 1 < frame_count;
     if (config_hold) hold_beat = frame_load_start[resend_frame + 1];
@@ -1165,7 +1169,7 @@ module node_tb;
 
   task automatic wait_load_idle();
     longint start = cycle;
-    while ((load_next < load_limit && !(config_hold && load_next >= hold_beat)) || load_tvalid === 1'b1) begin
+    while (load_beat_due() || load_tvalid === 1'b1) begin
       @(posedge fabric_clk);
       if (cycle - start > STALL_LIMIT) begin
         error($sformatf("load beats up to %0d of case %s were never taken", load_limit, case_name));
