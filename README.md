@@ -36,7 +36,10 @@ the node's bench passed 16 of 16 items on the RTL and 24 of 24 gate-level
 runs on the release netlists (`signoff run --only
 lock,design,bench,gatesim`), and at commit `ce50fad` the node's mutant
 check passed with the two survivors of release 1.1 (`signoff run --only
-lock,design,bench,mutants`).
+lock,design,bench,mutants`). Commit `13b2ca6` joins two copies of one
+load-source condition in the testbench into a function. After it, the
+node's bench passed 16 of 16 items again (`signoff run --only
+lock,design,bench`), and the runs ended in the same cycles as before.
 
 The tile passed 28 checks with setup +24.0 ps at SS and hold +7.5 ps at FF.
 The node passed 30 checks, DRC, LVS, equivalence, crossings, electrical,
