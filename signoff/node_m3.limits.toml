@@ -1,0 +1,79 @@
+# Stilbite-DET node with three MAC units per tile: limits of the specification
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling of twice the planned 15,000 cells of the top level
+cells = 30000
+
+[limits]
+size_ratio = 1.0
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram_256x64 = 1.5
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["fabric_clk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["chain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["prior_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["load_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+# Three MAC units in every tile, so a block every 16 + 336 / 3 = 128 cycles
+[[goal]]
+figure = "bench_mac_units"
+min = 3
+max = 3
+
+[[goal]]
+figure = "bench_block_cycles"
+max = 128
+
+[[goal]]
+figure = "block_period_ratio"
+value = "bench_block_cycles / (16 + 336 / bench_mac_units)"
+max = 1.0
+
+[[goal]]
+figure = "bench_chain_latency_cycles"
+max = 35
+
+# Outline: tiles with three MAC units at 58% and the top strip at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 309000
