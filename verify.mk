@@ -7,11 +7,12 @@
 model-check:
 	python3 model/test_model.py
 
-# Vectors for the package's unit count, plus two cases for the other counts
+# Vectors of each design's unit count, plus two tile cases for four units
 cases: model-check
-	python3 model/gen_cases.py --quiet
-	for units in 2 3 4; do python3 model/gen_cases.py --mac-units $$units --cases basic,stream --tile-only --quiet; done
 	python3 scripts/write_designs.py
+	python3 model/gen_cases.py --design designs/node.json --quiet
+	python3 model/gen_cases.py --design designs/node_m3.json --quiet
+	python3 model/gen_cases.py --design designs/node.json --mac-units 4 --cases basic,stream --tile-only --quiet
 
 bench:
 	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/tile-bench

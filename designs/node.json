@@ -1,6 +1,7 @@
 {
   "top": "stilbite_node",
   "files": [
+    "rtl/units/mac2/stilbite_units_pkg.sv",
     "rtl/common/stilbite_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",

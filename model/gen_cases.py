@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import os
 import random
@@ -417,13 +418,13 @@ def frame_upstream(rng, frame, scale=0.5):
     return upstream_words(rng, [b for _, b in model.frame_order(frame)], scale)
 
 
-def node_cases(mac_units):
+def node_cases(mac_units, folder=""):
     summary = {}
 
     def run(name, seed, build):
         rng = random.Random(seed)
         frames, chain_in = build(rng)
-        summary[name] = write_node_case("node_" + name, mac_units, frames, chain_in)
+        summary[name] = write_node_case(os.path.join(folder, "node_" + name), mac_units, frames, chain_in)
 
     def workload(rng):
         frame = random_frame(rng, 6, 2, 0)
@@ -491,26 +492,49 @@ def node_cases(mac_units):
 # Main
 # ============================================================================
 
-def package_mac_units():
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    with open(os.path.join(root, "rtl", "common", "stilbite_pkg.sv")) as package:
+def design_mac_units(design_path):
+    """MAC_UNITS of the units package that the design's file list names."""
+    with open(os.path.join(ROOT, design_path)) as design_file:
+        files = json.load(design_file)["files"]
+    packages = [name for name in files if name.endswith("stilbite_units_pkg.sv")]
+    if len(packages) != 1:
+        raise SystemExit("%s names %d units packages, not one" % (design_path, len(packages)))
+    with open(os.path.join(ROOT, packages[0])) as package:
         found = re.search(r"parameter\s+int\s+MAC_UNITS\s*=\s*(\d+)", package.read())
+    if not found:
+        raise SystemExit("%s sets no MAC_UNITS" % packages[0])
     return int(found.group(1))
 
 
+def design_variant(design_path):
+    """The part of the level's name after tile or node, such as m3."""
+    level = os.path.splitext(os.path.basename(design_path))[0]
+    return level.partition("_")[2]
+
+
 def main():
-    design_units = package_mac_units()
     parser = argparse.ArgumentParser(description="Write the Stilbite-DET test vectors")
-    parser.add_argument("--mac-units", type=int, default=design_units, choices=(2, 3, 4))
+    parser.add_argument("--design", default="designs/node.json",
+                        help="design whose units package gives MAC_UNITS")
+    parser.add_argument("--mac-units", type=int, choices=(2, 3, 4),
+                        help="tile cases for another unit count, named tile_<case>_m<N>")
     parser.add_argument("--tile-only", action="store_true")
     parser.add_argument("--node-only", action="store_true")
     parser.add_argument("--cases", default="", help="comma-separated tile cases (default all)")
     parser.add_argument("--quiet", action="store_true")
     args = parser.parse_args()
 
-    suffix = "" if args.mac_units == design_units else "_m%d" % args.mac_units
+    design_units = design_mac_units(args.design)
+    variant = design_variant(args.design)
+    mac_units = design_units if args.mac_units is None else args.mac_units
+    if mac_units != design_units:
+        suffix = "_m%d" % mac_units
+    else:
+        suffix = "_" + variant if variant else ""
+    node_folder = variant if mac_units == design_units else None
+
     if not args.node_only:
-        for name, (cycles, changed, events) in tile_cases(args.mac_units, suffix, [name for name in args.cases.split(",") if name]).items():
+        for name, (cycles, changed, events) in tile_cases(mac_units, suffix, [name for name in args.cases.split(",") if name]).items():
             if args.quiet:
                 continue
             print("tile_%-16s %5d ring cycles, %3d chain words changed" % (name, cycles, changed))
@@ -518,8 +542,8 @@ def main():
                 missing = [key for key in REACHABLE if key not in events]
                 print("    events: %s" % " ".join("%s=%d" % item for item in sorted(events.items())))
                 print("    not hit: %s" % (" ".join(missing) if missing else "none"))
-    if not args.node_only and args.mac_units == design_units or args.node_only:
-        for name, (load, prior, chain_in, chain_out, marked) in node_cases(args.mac_units).items():
+    if not args.tile_only and node_folder is not None:
+        for name, (load, prior, chain_in, chain_out, marked) in node_cases(mac_units, node_folder).items():
             if not args.quiet:
                 print("node_%-16s load %4d, prior %4d, chain_in %4d, chain_out %4d, marked %s"
                       % (name, load, prior, chain_in, chain_out, marked))

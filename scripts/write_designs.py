@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# write_designs.py  Writes designs/tile.json and designs/node.json
+# write_designs.py  Writes the tile and node designs of each unit count
 # ============================================================================
 import json
 import pathlib
@@ -12,11 +12,18 @@ def sources(folder):
     return sorted(str(path.relative_to(root)) for path in (root / folder).glob("*.sv"))
 
 
-common = ["rtl/common/stilbite_pkg.sv"] + [
-    name for name in sources("rtl/common") if not name.endswith("stilbite_pkg.sv")
-]
-tile_files = common + sources("rtl/tile")
-node_files = tile_files + sources("rtl/node")
+def common(units):
+    return [f"rtl/units/mac{units}/stilbite_units_pkg.sv", "rtl/common/stilbite_pkg.sv"] + [
+        name for name in sources("rtl/common") if not name.endswith("stilbite_pkg.sv")
+    ]
+
+
+def tile_files(units):
+    return common(units) + sources("rtl/tile")
+
+
+def node_files(units):
+    return tile_files(units) + sources("rtl/node")
 
 tile_runs = [
     "+case=basic",
@@ -35,7 +42,7 @@ tile_runs = [
 
 tile = {
     "top": "stilbite_tile",
-    "files": tile_files,
+    "files": tile_files(2),
     "inc": [],
     "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
     "reset": {"port": "core_rst_n", "active": "low", "sync": True},
@@ -74,7 +81,7 @@ node_runs = [
 
 node = {
     "top": "stilbite_node",
-    "files": node_files,
+    "files": node_files(2),
     "inc": [],
     "clocks": [
         {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
@@ -100,7 +107,27 @@ node = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-for name, design in (("tile", tile), ("node", node)):
+# ----------------------------------------------------------------------------
+# Three MAC units
+# ----------------------------------------------------------------------------
+# The same runs on the vectors for three units: tile cases named
+# tile_<case>_m3, node cases in the folder m3.
+def with_units(design, files, runs):
+    derived = json.loads(json.dumps(design))
+    derived["files"] = files
+    derived["bench"]["plusargs"] = runs
+    return derived
+
+
+def tile_run_m3(run):
+    case, _, rest = run.partition(" ")
+    return " ".join([case + "_m3"] + ([rest] if rest else []))
+
+
+tile_m3 = with_units(tile, tile_files(3), [tile_run_m3(run) for run in tile_runs])
+node_m3 = with_units(node, node_files(3), [run + " +cases=tests/cases/m3" for run in node_runs])
+
+for name, design in (("tile", tile), ("node", node), ("tile_m3", tile_m3), ("node_m3", node_m3)):
     path = root / "designs" / f"{name}.json"
     path.write_text(json.dumps(design, indent=2) + "\n")
     print(f"wrote {path.relative_to(root)}")

@@ -7,7 +7,7 @@ package stilbite_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  parameter int MAC_UNITS = 2;
+  parameter int MAC_UNITS = stilbite_units_pkg::MAC_UNITS;
 
   localparam int USERS        = 16;
   localparam int ANTENNAS     = 8;
