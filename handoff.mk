@@ -3,8 +3,8 @@
 # ============================================================================
 
 HANDOFF      := build/handoff
-HANDOFF_TILE := $(HANDOFF)/tile
-HANDOFF_NODE := $(HANDOFF)/node
+HANDOFF_TILE := $(HANDOFF)/tile$(SUFFIX)
+HANDOFF_NODE := $(HANDOFF)/node$(SUFFIX)
 LIB_CORNERS  := slow typical fast
 SPEF_CORNERS := slow fast
 SDC_MODES    := func shift
@@ -17,7 +17,7 @@ HANDOFF_NODE_VIEWS := $(addprefix $(HANDOFF_NODE)/stilbite_node, \
 .PHONY: handoff handoff-tile handoff-node
 
 handoff: handoff-tile handoff-node
-	python3 scripts/check_views.py $(HANDOFF)
+	python3 scripts/check_views.py $(HANDOFF) $(if $(VARIANT),--variant $(VARIANT))
 
 handoff-tile: $(HANDOFF_TILE_VIEWS)
 
@@ -34,7 +34,7 @@ NODE_OUTPUTS := $(addprefix $(NODE)/,final.odb final.def final.gds final.v final
                 stilbite_node.lef $(LIB_CORNERS:%=stilbite_node_%.lib))
 
 $(TILE_OUTPUTS) $(NODE_OUTPUTS):
-	@echo "handoff: $@ is missing; build it with make $(if $(filter $@,$(TILE_OUTPUTS)),tile,node) first" >&2
+	@echo "handoff: $@ is missing; build it with make $(if $(VARIANT),VARIANT=$(VARIANT) )$(if $(filter $@,$(TILE_OUTPUTS)),tile,node) first" >&2
 	@exit 1
 
 # A view is taken only when it is newer than every database and view that it

@@ -7,7 +7,7 @@ include tools/tools_node.mk
 SDC_NODE       := constraints/node_func.sdc
 SDC_NODE_SHIFT := constraints/node_shift.sdc
 SDC_NODE_FLOW  := constraints/node_flow.sdc
-NODE           := build/node
+NODE           := build/node$(SUFFIX)
 TILE_LEF       ?= $(TILE)/stilbite_tile.lef
 TILE_SLOW_LIB  := $(TILE)/stilbite_tile_slow.lib
 TILE_FAST_LIB  := $(TILE)/stilbite_tile_fast.lib
@@ -19,7 +19,7 @@ TILE_FAST_LIBS ?= $(wildcard $(TILE_FAST_LIB))
 # ----------------------------------------------------------------------------
 # Node sources
 # ----------------------------------------------------------------------------
-NODE_SOURCES ?= rtl/common/stilbite_pkg.sv \
+NODE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
                 $(filter-out rtl/common/stilbite_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(if $(TILE_LIBS),,rtl/tile/stilbite_tile.sv) \
                 $(sort $(wildcard rtl/node/*.sv))

@@ -10,22 +10,22 @@ CHECK_PYTHON  ?= python3
 # Inputs
 # ----------------------------------------------------------------------------
 # The final netlists are taken once they exist, the placed tile until then.
-TILE_NETLIST  ?= $(firstword $(wildcard build/tile/final.v) build/tile/place.v)
-NODE_NETLIST  ?= build/node/final.v
+TILE_NETLIST  ?= $(firstword $(wildcard $(TILE)/final.v) $(TILE)/place.v)
+NODE_NETLIST  ?= $(NODE)/final.v
 # The parasitics are sign-off's own, one extraction for each corner. The
 # flow's single extraction put the node's clock wires up to 12 ps off and
 # turned one port path 19 ps worse than sign-off timed it.
 SIGNOFF_OUT   ?= build/signoff
-TILE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/tile/parasitics/SS.spef)
-TILE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/tile/parasitics/FF.spef)
-NODE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/node/parasitics/SS.spef)
-NODE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/node/parasitics/FF.spef)
+TILE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/tile$(SUFFIX)/parasitics/SS.spef)
+TILE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/tile$(SUFFIX)/parasitics/FF.spef)
+NODE_SPEF_SS  ?= $(wildcard $(SIGNOFF_OUT)/node$(SUFFIX)/parasitics/SS.spef)
+NODE_SPEF_FF  ?= $(wildcard $(SIGNOFF_OUT)/node$(SUFFIX)/parasitics/FF.spef)
 
 # Without a SPEF the tile is timed on placement estimates from its DEF
-TILE_DEF      ?= $(firstword $(wildcard build/tile/final.def build/tile/place.def))
+TILE_DEF      ?= $(firstword $(wildcard $(TILE)/final.def $(TILE)/place.def))
 
 # The node's flat run takes its port reference from sign-off's effective SDC
-NODE_REFERENCE ?= $(SIGNOFF_OUT)/node/timing
+NODE_REFERENCE ?= $(SIGNOFF_OUT)/node$(SUFFIX)/timing
 
 CHECK_MODES   := func shift
 CHECK_CORNERS := ss ff
@@ -51,23 +51,24 @@ check-tools:
 # ----------------------------------------------------------------------------
 check-scan-tile: check-tools
 	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
-	    $(CHECK_PYTHON) scripts/scan_shift.py --level tile --netlist $(TILE_NETLIST)
+	    $(CHECK_PYTHON) scripts/scan_shift.py --level tile --name scan_shift_tile$(SUFFIX) --netlist $(TILE_NETLIST)
 
 check-scan-node: check-tools
 	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
-	    $(CHECK_PYTHON) scripts/scan_shift.py --level node --netlist $(NODE_NETLIST) --block $(TILE_NETLIST)
+	    $(CHECK_PYTHON) scripts/scan_shift.py --level node --name scan_shift_node$(SUFFIX) --netlist $(NODE_NETLIST) --block $(TILE_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Reset from X
 # ----------------------------------------------------------------------------
 check-xcheck-tile: check-tools
 	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
-	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level tile --netlist $(TILE_NETLIST)
+	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level tile --name reset_xcheck_tile$(SUFFIX) \
+	    --design designs/tile$(SUFFIX).json --netlist $(TILE_NETLIST)
 
 # The node netlist is simulated once it exists, the RTL always.
 check-xcheck-node: check-tools
 	SIMULATE="$(SIMULATE)" CHECK_SCRATCH=$(CHECK_DIR) \
-	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level node \
+	    $(CHECK_PYTHON) scripts/reset_xcheck.py --level node --name reset_xcheck_node$(SUFFIX) --design designs/node$(SUFFIX).json \
 	    $(if $(wildcard $(NODE_NETLIST)),--netlist $(NODE_NETLIST) --block $(TILE_NETLIST))
 
 # ----------------------------------------------------------------------------
@@ -76,16 +77,16 @@ check-xcheck-node: check-tools
 # tb/node_abort_checks.sv is bound into the RTL, and every run of the node
 # bench is simulated with it. A run passes on exit 0 with BENCH PASS and the
 # checker's summary in its log.
-BIND_DIR   ?= $(CHECK_DIR)/node_bind
+BIND_DIR   ?= $(CHECK_DIR)/node$(SUFFIX)_bind
 BIND_FILES  = tb/models/icg_model.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
               tb/node_tb.sv tb/node_abort_checks.sv
 
 .PHONY: check-bind-node
 check-bind-node: check-tools
 	@mkdir -p $(BIND_DIR)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open("designs/node.json"))["files"] + sys.argv[1:]))' \
+	@python3 -c 'import json, sys; print("\n".join(json.load(open("designs/node$(SUFFIX).json"))["files"] + sys.argv[1:]))' \
 	    $(BIND_FILES) > $(BIND_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/node.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/node$(SUFFIX).json"))["bench"]["plusargs"]))' \
 	    > $(BIND_DIR)/runs.txt
 	@status=0; \
 	while read -r args; do \
@@ -108,10 +109,10 @@ check-bind-node: check-tools
 # Threshold voltage share
 # ----------------------------------------------------------------------------
 check-vt-tile:
-	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_tile $(TILE_NETLIST)
+	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_tile$(SUFFIX) $(TILE_NETLIST)
 
 check-vt-node:
-	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_node $(NODE_NETLIST) $(TILE_NETLIST)
+	$(CHECK_PYTHON) scripts/vt_share.py --name vt_share_node$(SUFFIX) $(NODE_NETLIST) $(TILE_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock skew
@@ -135,8 +136,9 @@ check-$(1)-tile-$(2)-$(3): check-tools
 	@env TIMING_TOP=stilbite_tile TIMING_NETLIST=$(TILE_NETLIST) \
 	    TIMING_SPEF=$(call check_spef,TILE,$(3)) $(if $(call check_spef,TILE,$(3)),,TIMING_DEF=$(TILE_DEF)) \
 	    TIMING_SDC=constraints/tile_$(2).sdc TIMING_CORNER=$(call check_corner,$(3)) \
-	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_tile_$(2)_$(3).log 2>&1; \
-	    $(call check_verdict,$(CHECK_DIR)/$(1)_tile_$(2)_$(3).log,$(4)_tile_$(2)_$(3))
+	    TIMING_CHECK_NAME=$(4)_tile$(SUFFIX)_$(2)_$(3) \
+	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_tile$(SUFFIX)_$(2)_$(3).log 2>&1; \
+	    $(call check_verdict,$(CHECK_DIR)/$(1)_tile$(SUFFIX)_$(2)_$(3).log,$(4)_tile$(SUFFIX)_$(2)_$(3))
 
 check-$(1)-node-$(2)-$(3): check-tools
 	@mkdir -p $(CHECK_DIR)
@@ -147,8 +149,9 @@ check-$(1)-node-$(2)-$(3): check-tools
 	    TIMING_BLOCK_MODULES=stilbite_tile \
 	    TIMING_REFERENCE=$(NODE_REFERENCE)/$(2)/$(call check_corner,$(3))/effective.sdc \
 	    TIMING_SDC=constraints/node_$(2).sdc TIMING_CORNER=$(call check_corner,$(3)) \
-	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_node_$(2)_$(3).log 2>&1; \
-	    $(call check_verdict,$(CHECK_DIR)/$(1)_node_$(2)_$(3).log,$(4)_node_$(2)_$(3))
+	    TIMING_CHECK_NAME=$(4)_node$(SUFFIX)_$(2)_$(3) \
+	    $(TIMING) scripts/$(4).tcl > $(CHECK_DIR)/$(1)_node$(SUFFIX)_$(2)_$(3).log 2>&1; \
+	    $(call check_verdict,$(CHECK_DIR)/$(1)_node$(SUFFIX)_$(2)_$(3).log,$(4)_node$(SUFFIX)_$(2)_$(3))
 
 .PHONY: check-$(1)-tile-$(2)-$(3) check-$(1)-node-$(2)-$(3)
 endef

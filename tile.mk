@@ -8,10 +8,10 @@ SDC_SHARED  := constraints/tile_common.tcl constraints/tile_shift.sdc
 # ----------------------------------------------------------------------------
 # Tile sources
 # ----------------------------------------------------------------------------
-TILE_SOURCES ?= rtl/common/stilbite_pkg.sv \
+TILE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
                 $(filter-out rtl/common/stilbite_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(wildcard rtl/tile/*.sv))
-TILE        := build/tile
+TILE        := build/tile$(SUFFIX)
 TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE))
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-image tile-check tile-equiv \

@@ -170,7 +170,7 @@ def check_sdc(view, path, ports, instances):
 # --------------------------------------------------------------------------
 # One level
 # --------------------------------------------------------------------------
-def check_level(level, folder, build):
+def check_level(level, folder, build, suffix=''):
     design = f'stilbite_{level}'
     base = os.path.join(folder, design)
     names = ['.gds', '.lef', '.v', '_lvs.v'] + [f'_{c}.lib' for c in LIB_CORNERS] + \
@@ -185,7 +185,7 @@ def check_level(level, folder, build):
 
     # Abstract against the final DEF
     width, height, lef_pins = read_lef(base + '.lef', design)
-    units, die, def_pins = read_def(os.path.join(build, level, 'final.def'))
+    units, die, def_pins = read_def(os.path.join(build, level + suffix, 'final.def'))
     die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
     if abs(width - die_width) > TOLERANCE or abs(height - die_height) > TOLERANCE:
         fault('lef', f'{design} is {width} x {height} um, the final DEF {die_width} x {die_height} um')
@@ -294,18 +294,20 @@ def main():
     parser.add_argument('folder', nargs='?', default='build/handoff')
     parser.add_argument('--build', default='build', help='build tree with each level\'s final DEF')
     parser.add_argument('--level', choices=('tile', 'node'), action='append')
+    parser.add_argument('--variant', default='', help='derivative such as m3, whose folders are tile_m3 and node_m3')
     args = parser.parse_args()
 
+    suffix = f'_{args.variant}' if args.variant else ''
     for level in args.level or ('tile', 'node'):
         try:
-            check_level(level, os.path.join(args.folder, level), args.build)
+            check_level(level, os.path.join(args.folder, level + suffix), args.build, suffix)
         except (OSError, ValueError, AttributeError) as error:
             fault(level, f'cannot be read: {error}')
     for line in faults:
         print(f'check_views: {line}')
     if faults:
         sys.exit(f'check_views: {len(faults)} mismatch{"es" if len(faults) > 1 else ""}')
-    print(f'check_views: {", ".join(args.level or ("tile", "node"))} views agree')
+    print(f'check_views: {", ".join(level + suffix for level in args.level or ("tile", "node"))} views agree')
 
 
 if __name__ == '__main__':

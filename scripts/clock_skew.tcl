@@ -7,6 +7,7 @@ set skew_limit 100.0
 set mode [file rootname [file tail [expr {[info exists ::env(TIMING_SDC)] ? $::env(TIMING_SDC) : ""}]]]
 set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
 set check_name clock_skew_${mode}_[string tolower $corner]
+if {[info exists ::env(TIMING_CHECK_NAME)]} { set check_name $::env(TIMING_CHECK_NAME) }
 set load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 

@@ -33,7 +33,9 @@ set sdc      [setting TIMING_SDC]
 set corner   [setting TIMING_CORNER SS]
 set def      [setting TIMING_DEF]
 set mode     [file rootname [file tail $sdc]]
-if {![info exists check_name]} {
+if {[info exists ::env(TIMING_CHECK_NAME)]} {
+    set check_name $::env(TIMING_CHECK_NAME)
+} elseif {![info exists check_name]} {
     set check_name flat_timing_${mode}_[string tolower $corner]
 }
 

@@ -59,8 +59,8 @@ def run_bench(label, files, bench, simulator, work, timeout, outputs):
         raise CheckError(f"{label}: the bench gave no verdict")
 
 
-def rtl_files(level, source_root):
-    design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
+def rtl_files(design_path, source_root):
+    design = json.loads((ROOT / design_path).read_text())
     files = [source_root / path for path in design["files"]]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--netlist", help="netlist of the level, simulated after the RTL")
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block inside")
+    parser.add_argument("--design", default=None, help="design file with the RTL list (default designs/LEVEL.json)")
     parser.add_argument("--source-root", default=str(ROOT), help="folder that the design's RTL paths start from")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""))
     parser.add_argument("--timeout", type=int, default=600)
@@ -94,7 +95,7 @@ def main():
                 raise CheckError(f"no file {path}")
 
         # RTL
-        files = rtl_files(args.level, Path(args.source_root).resolve()) + [icg] + rams + [bench]
+        files = rtl_files(args.design or f"designs/{args.level}.json", Path(args.source_root).resolve()) + [icg] + rams + [bench]
         run_bench("rtl", files, setup["bench"], args.simulator, work / "rtl", args.timeout, setup["outputs"])
 
         # Netlist
