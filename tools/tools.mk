@@ -5,6 +5,14 @@
 # ----------------------------------------------------------------------------
 # Threads and cores
 # ----------------------------------------------------------------------------
+# The derivative's tile runs beside the tile on the other cores, at a thread
+# count of its own, so that either repeats exactly.
+THREADS_m3 ?= 7
+CORES_m3   ?= 8-14
+ifeq ($(VARIANT),m3)
+override THREADS := $(THREADS_m3)
+override CORES   := $(CORES_m3)
+endif
 THREADS ?= 8
 CORES   ?= 0-7
 PIN     := taskset -c $(CORES)

@@ -5,6 +5,11 @@
 # ----------------------------------------------------------------------------
 # Threads and cores
 # ----------------------------------------------------------------------------
+# The derivative's node runs beside the node on the other cores
+NODE_CORES_m3 ?= 0-5
+ifeq ($(VARIANT),m3)
+override NODE_CORES := $(NODE_CORES_m3)
+endif
 NODE_THREADS ?= 6
 NODE_CORES   ?= 8-13
 NODE_PIN     := env THREADS=$(NODE_THREADS) taskset -c $(NODE_CORES)
