@@ -36,7 +36,7 @@ CHECK_CORNERS := ss ff
 
 checks: checks-tile checks-node
 
-checks-tile: check-scan-tile check-xcheck-tile check-vt-tile \
+checks-tile: tile-check-final check-scan-tile check-xcheck-tile check-vt-tile \
              $(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),check-timing-tile-$(m)-$(c) check-skew-tile-$(m)-$(c)))
 
 checks-node: check-scan-node check-xcheck-node check-vt-node \

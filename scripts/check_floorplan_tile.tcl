@@ -1,11 +1,14 @@
 # ============================================================================
-# check_floorplan_tile.tcl  Placed tile against floorplan and scan targets
+# check_floorplan_tile.tcl  Tile against floorplan and scan targets
 # ============================================================================
 
 source [file join [file dirname [info script]] ../flow/common/load.tcl]
 
+# The placed tile by default, the routed one with CHECK_STAGE=final
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+
 load_technology
-read_db $build/place.odb
+read_db $build/$stage.odb
 load_constraints
 
 set block    [ord::get_db_block]
@@ -30,11 +33,27 @@ set core [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-check_setup -verbose > $build/check_setup.rpt
-set channel [open $build/check_setup.rpt]
-set unconstrained [string trim [read $channel]]
+# The spare cells that the tree stage adds are unclocked by design, so a
+# warning that lists only spare pins is dropped on the routed tile.
+set setup_report [expr {$stage eq "final" ? "check_setup_final.rpt" : "check_setup.rpt"}]
+check_setup -verbose > $build/$setup_report
+set channel [open $build/$setup_report]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-result constrained [expr {$unconstrained eq ""}] "[llength [split $unconstrained \n]] lines in check_setup.rpt"
+set unconstrained {}
+set warning {}
+set pins {}
+foreach line [concat $lines [list "Warning: end"]] {
+    if {[string match "Warning:*" $line]} {
+        set spare_only [expr {[llength $pins] && [llength [lsearch -all -not -glob $pins spare_*]] == 0}]
+        if {$warning ne "" && !($stage eq "final" && $spare_only)} { lappend unconstrained $warning {*}$pins }
+        set warning $line
+        set pins {}
+    } elseif {[string trim $line] ne ""} {
+        lappend pins [string trim $line]
+    }
+}
+result constrained [expr {![llength $unconstrained]}] "[llength $unconstrained] lines in $setup_report"
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
@@ -60,7 +79,32 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / $core_area}]
 set aspect [expr {[$die dx] / double([$die dy])}]
-result utilization [expr {$utilization <= 0.60}] [format "%.1f%% of %.0f um2 (plan 58%% after tree and repair)" [expr {100 * $utilization}] $core_area]
+
+# The routed tile is held to 58% within 3 points. Before the tree and
+# repair, the floorplan's own plan is held to that band instead: the
+# synthesized cells, the scan swap and the growth allowance from its
+# report, over the core of this database.
+set target 0.58
+set band   0.03
+if {$stage eq "final"} {
+    result utilization [expr {abs($utilization - $target) <= $band}] \
+        [format "%.1f%% of %.0f um2 routed (58%% within 3 points)" [expr {100 * $utilization}] $core_area]
+} else {
+    set plan {}
+    set channel [open $build/floorplan.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} { dict set plan {*}$line }
+    }
+    close $channel
+    foreach key {synthesized_area_um2 scan_swap_area_um2 growth_plan} {
+        if {![dict exists $plan $key]} { error "floorplan.rpt has no $key" }
+    }
+    set planned [expr {([dict get $plan synthesized_area_um2] + [dict get $plan scan_swap_area_um2]) \
+                       * (1 + [dict get $plan growth_plan]) / $core_area}]
+    result utilization [expr {abs($planned - $target) <= $band && $utilization <= $target + $band}] \
+        [format "%.1f%% planned after tree and repair (58%% within 3 points), %.1f%% placed, of %.0f um2" \
+             [expr {100 * $planned}] [expr {100 * $utilization}] $core_area]
+}
 result aspect [expr {abs($aspect - 1.03) <= 0.03}] [format "%.3f, die %.2f x %.2f um" $aspect [um [$die dx]] [um [$die dy]]]
 result slvt_share [expr {$slvt <= 0.25 * $cells}] [format "%.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 result keep_out [expr {$outside_core == 0}] "$outside_core cells outside the core"
@@ -243,6 +287,7 @@ result scan_enable_tree [expr {$enables >= $scan_flops && $largest <= 64}] \
 
 set plain 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^(DFF|DHL)} [[$inst getMaster] getName]]} { incr plain }
 }
 result scan_flops [expr {$plain == 0}] "$plain registers without scan"

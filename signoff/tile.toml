@@ -154,3 +154,12 @@ build   = "make -s --eval='fault-pin: ; env $(TILE_ENV) $(LAYOUT) tests/faults/m
 command = "make -s -o tile-place tile-check"
 says    = "FAIL  1 pins off their edge"
 needs   = ["build/tile/place.odb"]
+
+# A tile floorplanned for 40%, as a half-empty outline would be, fails the
+# utilization band of the floorplan check.
+[[fault]]
+name    = "floorplan_tile_utilization"
+build   = "sed -i 's/^set utilization  0.58/set utilization  0.40/' flow/tile/floorplan.tcl && make -s tile-place"
+command = "make -s -o tile-place tile-check"
+says    = "utilization            FAIL"
+needs   = ["build/tile/synth.v"]

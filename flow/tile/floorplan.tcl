@@ -58,6 +58,7 @@ puts $report [format "core_um               %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um                %.3f %.3f" $die_width $die_height]
 puts $report [format "aspect                %.3f" [expr {$die_width / $die_height}]]
 puts $report [format "utilization_plan      %.3f" $utilization]
+puts $report [format "growth_plan           %.3f" $growth]
 close $report
 
 # ----------------------------------------------------------------------------
