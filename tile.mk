@@ -12,7 +12,8 @@ TILE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
                 $(filter-out rtl/common/stilbite_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(wildcard rtl/tile/*.sv))
 TILE        := build/tile$(SUFFIX)
-TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE))
+TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE)) \
+               $(if $(filter m3,$(VARIANT)),TILE_HOLD_PADDING=exact)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-image tile-check tile-check-final tile-equiv \
         tile-abstract tile-cts tile-route tile-eco tile-final tile-views tile-equiv-final ci-tile-place clean-tile

@@ -271,6 +271,52 @@ proc scan_keep_off_end {order patterns} {
     return $order
 }
 
+# The latch by the scan output takes the clock of the segment's last flop.
+# A latch more than 30 um from that flop's leaf buffer is clocked late on
+# the long leaf wire (two chains of the three-unit tile: 61 and 75 um, 70 ps
+# after the mean), so the flops of the segment's leaf nearest to the latch
+# then end the segment instead.
+set ::scan_latch_leaf_reach 30.0
+
+proc scan_leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc scan_distance {a b} {
+    lassign [scan_location $a] ax ay
+    lassign [scan_location $b] bx by
+    expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}
+}
+
+proc scan_end_near_latch {order latch} {
+    set last_leaf [[[lindex $order end] findITerm CLK] getNet]
+    set driver [scan_leaf_driver $last_leaf]
+    if {$driver eq "" || [scan_distance $driver $latch] <= $::scan_latch_leaf_reach} { return $order }
+    set nearest ""
+    set best 1e30
+    foreach flop $order {
+        set leaf [[$flop findITerm CLK] getNet]
+        set leaf_driver [scan_leaf_driver $leaf]
+        if {$leaf_driver eq ""} continue
+        set distance [scan_distance $leaf_driver $latch]
+        if {$distance < $best} {
+            set best $distance
+            set nearest [$leaf getName]
+        }
+    }
+    set kept {}
+    set moved {}
+    foreach flop $order {
+        if {[[[$flop findITerm CLK] getNet] getName] eq $nearest} { lappend moved $flop } else { lappend kept $flop }
+    }
+    puts [format "scan: %s ends on leaf %s, %.1f um away, in place of one %.1f um away" \
+              [$latch getName] $nearest $best [scan_distance $driver $latch]]
+    concat $kept $moved
+}
+
 proc scan_reorder_by_leaf {{keep_off_end {}}} {
     set block [ord::get_db_block]
     set flops {}
@@ -326,6 +372,9 @@ proc scan_reorder_by_leaf {{keep_off_end {}}} {
 
         # A lockup latch at the end hangs on the leaf of the last flop
         lassign $end kind object
+        if {$kind eq "iterm" && [regexp {^(DLL|DHL)} [[[$object getInst] getMaster] getName]]} {
+            set order [scan_keep_off_end [scan_end_near_latch $order [$object getInst]] $keep_off_end]
+        }
         if {$kind eq "iterm" && [regexp {^(DLL|DHL)} [[[$object getInst] getMaster] getName]]} {
             set latch_clock [[$object getInst] findITerm CLK]
             $latch_clock disconnect
