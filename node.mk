@@ -37,7 +37,7 @@ NODE_LEFS     = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(abspath $(TILE_LEF))
 NODE_CELL_GDS = $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: node node-synth node-floorplan node-place node-image node-check node-cts node-route \
+.PHONY: node node-synth node-floorplan node-place node-image node-check node-check-floorplan node-cts node-route \
         node-eco node-final node-gds node-views ci-node-place clean-node
 
 node: node-views
@@ -128,6 +128,10 @@ node-check: node-place
 	@grep -h "^check" $(NODE)/check.log
 	@! grep -H -E "STA-036[0-9]|STA-0473" $(NODE)/floorplan.log $(NODE)/place.log $(NODE)/check.log \
 	    || (echo "check: a constraint matches nothing" >&2; false)
+	@$(MAKE) --no-print-directory node-check-floorplan
+
+# The floorplan script alone, on the placed DEF, without remaking it
+node-check-floorplan:
 	@python3 scripts/check_floorplan_node.py $(NODE)/place.def --lef $(TILE_LEF) \
 	    $(foreach lef,$(filter-out %tech_1x_201209.lef %stilbite_tile.lef,$(NODE_LEFS)),--lef $(lef))
 
