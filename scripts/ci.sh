@@ -47,6 +47,41 @@ node_bench() {
 node_bench > "$out/node-bench.result" 2>&1 &
 node_bench_pid=$!
 
+# The three-unit levels run beside the rest on cores of their own: their
+# benches, then the tile's placement, its equivalence and early checks.
+derivative() {
+  local started=$SECONDS
+  local status=0
+  for level in tile_m3 node_m3; do
+    if verdict signoff run signoff/$level.toml --only lock,design,bench -j 2 \
+         --out build/ci/signoff-$level > "$out/$level-bench.log" 2>&1; then
+      echo "pass  $level-bench  $((SECONDS - started)) s"
+    else
+      echo "FAIL  $level-bench  $((SECONDS - started)) s"
+      tail -n 30 "$out/$level-bench.log"
+      status=1
+    fi
+  done
+  if make VARIANT=m3 ci-tile-place > "$out/tile_m3-place.log" 2>&1; then
+    echo "pass  tile_m3-place  $((SECONDS - started)) s"
+  else
+    echo "FAIL  tile_m3-place  $((SECONDS - started)) s"
+    tail -n 30 "$out/tile_m3-place.log"
+    status=1
+  fi
+  if verdict signoff run signoff/tile_m3.toml --early build/tile_m3/place.def \
+       --out build/ci/early-tile_m3 > "$out/tile_m3-early.log" 2>&1; then
+    echo "pass  tile_m3-early  $((SECONDS - started)) s"
+  else
+    echo "FAIL  tile_m3-early  $((SECONDS - started)) s"
+    tail -n 30 "$out/tile_m3-early.log"
+    status=1
+  fi
+  return $status
+}
+derivative > "$out/derivative.result" 2>&1 &
+derivative_pid=$!
+
 step model        python3 model/test_model.py
 step node-bind    make -s check-bind-node
 step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
@@ -54,6 +89,7 @@ step tile-place   make ci-tile-place
 step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile
 # The node is placed against the routed tile's abstract and timing views
 step tile-views   make tile-views
+step tile-check-final make tile-check-final
 step node-place   make ci-node-place
 step node-early   verdict signoff run signoff/node.toml --early build/node/place.def --out build/ci/early-node
 
@@ -63,6 +99,11 @@ else
   failed=$((failed + 1))
 fi
 cat "$out/node-bench.result"
+
+wait $derivative_pid
+passed=$((passed + $(grep -c '^pass' "$out/derivative.result")))
+failed=$((failed + $(grep -c '^FAIL' "$out/derivative.result")))
+cat "$out/derivative.result"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
