@@ -11,7 +11,9 @@ Stilbite-DET: project checks
 
 Stilbite-DET is checked at two levels, the tile (``stilbite_tile``) and the
 node (``stilbite_node``, with sixteen tile instances ``u_tile_00`` to
-``u_tile_15`` and ten SRAMs). Sign-off judges most of what the design must
+``u_tile_15`` and ten SRAMs), in each of its two designs: with two MAC
+units (levels ``tile`` and ``node``) and with three (levels ``tile_m3`` and
+``node_m3``). Sign-off judges most of what the design must
 meet. The checks in this document cover the few targets that it does not
 measure: shifting through the scan chains, known control outputs after
 reset, the SLVT share, and timing and clock skew across the hierarchy with
@@ -42,7 +44,10 @@ their own.
 =========
 
 The make targets are listed below. ``checks`` runs them all, and
-``checks-tile`` and ``checks-node`` run one level.
+``checks-tile`` and ``checks-node`` run one level. Every target checks the
+two-unit design, and with ``VARIANT=m3`` the three-unit one, whose check
+names carry the level's name (``flat_timing_tile_m3_func_ss``, for
+example). ``make checks_m3`` runs all of them for ``VARIANT=m3``.
 
 ==================================  =====================================  ===========
 Target                              Script                                 Time
@@ -52,10 +57,16 @@ Target                              Script                                 Time
 ``check-vt-tile``, ``-node``        ``scripts/vt_share.py``                10 s
 ``check-timing-LEVEL-MODE-CORNER``  ``scripts/flat_timing.tcl``            35 s
 ``check-skew-LEVEL-MODE-CORNER``    ``scripts/clock_skew.tcl``             35 s
+``tile-check-final``                ``scripts/check_floorplan_tile.tcl``   5 s
 ==================================  =====================================  ===========
 
 LEVEL is ``tile`` or ``node``, MODE is ``func`` or ``shift`` and CORNER is
 ``ss`` or ``ff``. The times are those of the node on this machine.
+``tile-check-final`` runs the tile's floorplan check of the landing checks
+on the routed tile, whose utilization must lie within 3 points of 58 %. On
+the placed tile the same script holds the floorplan's own plan to that
+band: the synthesized cells, the scan swap and the growth allowance that
+the floorplan report lists, over the core.
 
 The inputs are make variables with the defaults given in the next table.
 
@@ -64,6 +75,8 @@ Variable             Default
 ===================  ==============================================================
 ``TILE_NETLIST``     ``build/tile/final.v``, else ``build/tile/place.v``
 ``NODE_NETLIST``     ``build/node/final.v``
+``VARIANT``          empty, or ``m3`` for ``build/tile_m3``, ``build/node_m3`` and
+                     the folders ``tile_m3`` and ``node_m3`` of the sign-off runs
 ``SIGNOFF_OUT``      ``build/signoff``, the folder of both sign-off runs
 ``TILE_SPEF_SS``     ``SIGNOFF_OUT/tile/parasitics/SS.spef`` where it exists
 ``TILE_SPEF_FF``     ``SIGNOFF_OUT/tile/parasitics/FF.spef`` where it exists
@@ -257,6 +270,7 @@ Tile   SLVT share   every buffer and inverter swapped to SLVT          ``SLVT sh
 Tile   flat timing  setup uncertainty of 80 ps left at the SDC's end   ``setup WNS``                            2 s
 Tile   clock skew   largest leaf clock buffer swapped to a delay cell  ``ps over 100.0 ps``                     5 s
 Tile   floorplan    ``chain_out_valid`` placed on the west edge        ``FAIL  1 pins off their edge``          2 s
+Tile   floorplan    tile floorplanned for 40 % utilization             ``utilization            FAIL``          20 s
 Node   scan shift   scan input of one top flop cut and tied low        ``reaches no scan input, latch or ...``  5 s
 Node   scan shift   scan enable of one top flop tied low               ``chains wrong``                         13 s
 Node   reset X      sticky ``status_error`` register without reset     ``unknown samples of the control ...``   1 s
@@ -269,4 +283,7 @@ shift simulation. The netlist damages are made by
 ``tests/faults/damage_netlist.py``. The tile's pin is moved in
 ``place.odb`` by ``tests/faults/move_tile_pin.tcl``, run through the layout
 tool's make variable, and the floorplan check then runs as its own stage
-with ``make -o tile-place tile-check``.
+with ``make -o tile-place tile-check``. The utilization fault edits the
+floorplan's target in the copy and places the tile again. The levels
+``tile_m3`` and ``node_m3`` carry the same faults on their own netlists and
+layouts, with their commands run for ``VARIANT=m3``.

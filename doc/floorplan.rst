@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 578.232 x 489.510 um. Sixteen hardened tiles
+The node is a rectangle of 578.448 x 489.510 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -20,7 +20,7 @@ southern row.
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
 name and master, and derive every size from the abstracts and a few named
 parameters. The sizes below follow from the tile abstract of the tile flow
-(115.506 x 112.320 um) and the ASAP7 SRAM abstracts.
+(115.560 x 112.320 um) and the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -47,13 +47,13 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 115.506 + 3 x 10                         492.024 um
+Array width            4 x 115.560 + 3 x 10                         492.240 um
 Array height           4 x 112.320 + 3 x 10                         479.280 um
 Die height             479.280 + 2 x 5, rounded to rows             489.510 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
 Strip width            (11,938 + 4,400) / (0.52 x 489.510)          64.206 um
-Die width              64.206 + 10 + 492.024 + 12, rounded          578.232 um
-Width to height        578.232 / 489.510                            1.181
+Die width              64.206 + 10 + 492.240 + 12, rounded          578.448 um
+Width to height        578.448 / 489.510                            1.182
 Strip utilization      (11,938 + 4,400) / (64.206 x 489.510)        52.0 %
 =====================  ===========================================  ============
 
@@ -61,7 +61,7 @@ The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-The ratio of 1.181 lies inside the band of 1.15 to 1.25, a little short of
+The ratio of 1.182 lies inside the band of 1.15 to 1.25, a little short of
 the 1.2 that the specification aims at. A ratio of 1.2 would need a strip
 of about 73 um, whose utilization of 45 % falls outside the 52 % target of
 section 10. The target utilization is therefore kept, and the ratio follows
@@ -362,17 +362,17 @@ next table and exits with 1 if one is missed. The results are those of
 ==============  ==============================================================  ==================
 Item            Rule                                                            Placed result
 ==============  ==============================================================  ==================
-outline         width to height from 1.15 to 1.25                               1.181
-utilization     SRAMs and cells over the strip, 52 % within 3 points            49.9 %
+outline         width to height from 1.15 to 1.25                               1.182
+utilization     SRAMs and cells over the strip, 52 % within 3 points            49.8 %
 macros          16 tiles in serpentine, MY in rows 2 and 4, priors MY on the    pass
                 west edge, channel and sample column R0 against the gap
-channels        every channel between tiles at most 10 um                       9.966 to 9.984 um
+channels        every channel between tiles at most 10 um                       9.960 to 9.984 um
 pins            every signal port on the west edge, in the order of section 6   pass
 layers          signal pins and wires on M7 or below, supply pins on M9         pass
 ==============  ==============================================================  ==================
 
 On the routed node (``build/node/final.def``) the same script passes every
-row, with the strip at 51.9 % (4,367 um2 of cells) and signal wires on M1
+row, with the strip at 52.0 % (4,416 um2 of cells) and signal wires on M1
 to M7.
 
 ``make ci-node-place`` runs synthesis, the floorplan and placement, then
@@ -381,3 +381,153 @@ functional constraints and fails on an unconstrained endpoint, a
 constraint that matches nothing, a macro that is unplaced, outside the
 core, off the manufacturing grid or overlapping another, an unconnected
 supply pin or an illegal cell.
+
+11 Node with three MAC units
+============================
+
+The node with three MAC units in each tile (levels ``tile_m3`` and
+``node_m3``) is laid out by the same scripts and named parameters as the
+two-unit node. Only the tile abstract changes, and every size below follows
+from it and from the measured cell areas of the first three-unit flow runs,
+r22 for the tile and n19 for the node (``build/tile_m3/floorplan.rpt`` and
+``build/node_m3/floorplan.rpt``). The outline limits of the derivative are a
+tile die of at most 14,500 um2, a node die of at most 309,000 um2, a width to
+height of about 1.2 (1.15 to 1.25 in the check of section 10), channels of
+at most 10 um and the strip at 52 %.
+
+11.1 Tile outline
+-----------------
+
+The tile floorplan sizes the core for the synthesized cells and their scan
+twins at 58 % utilization, with 15 % allowed for the clock tree, repair and
+link drivers, an aspect of 1.03, an even number of rows of 0.270 um, sites
+of 0.054 um and a margin of 1.080 um around the core. The sizes of run r22
+are derived in the next table.
+
+=====================  ===========================================  ============
+Size                   Derivation                                   Value
+=====================  ===========================================  ============
+Synthesized cells      netlist after synthesis                      6,021.4 um2
+Scan swap              SDFH over DFFHQN on every register           837.3 um2
+Core area              (6,021.4 + 837.3) x 1.15 / 0.58              13,599.1 um2
+Core width             sqrt(13,599.1 x 1.03) = 118.352, rounded     118.368 um
+                       to 2,192 sites
+Rows                   13,599.1 / 118.368 / 0.270 = 425.5,          426
+                       rounded up to an even count
+Core height            426 x 0.270                                  115.020 um
+Die width              118.368 + 2 x 1.080                          120.528 um
+Die height             115.020 + 2 x 1.080                          117.180 um
+Die area               120.528 x 117.180                            14,123.5 um2
+Width to height        120.528 / 117.180                            1.029
+=====================  ===========================================  ============
+
+The die lies 377 um2 inside its limit. After the ECO stage the tile holds
+7,717 um2 of cells, 12.5 % above the synthesized and scan area and within
+the 15 % allowed, which fills 56.7 % of the core.
+
+11.2 Node outline
+-----------------
+
+The node takes the parameters of section 2 unchanged. The channels, the gap
+and the margins keep their widths, because the ports and the 515 wires of
+each turn are the same. The top's RTL differs only in the template constants
+of the sequencer, and its placed cells (3,659 um2 against 3,700 um2) keep
+the logic area of 4,400 um2. The SRAMs are the same ten macros. The derived
+sizes are listed below, with heights rounded up to whole rows and widths to
+whole sites.
+
+=====================  ===========================================  ============
+Size                   Derivation                                   Value
+=====================  ===========================================  ============
+Array width            4 x 120.528 + 3 x 10                         512.112 um
+Array height           4 x 117.180 + 3 x 10                         498.720 um
+Die height             498.720 + 2 x 5 = 508.720, rounded to rows   508.950 um
+SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
+Strip width            (11,938 + 4,400) / (0.52 x 508.950)          61.776 um
+                       = 61.734, rounded
+Die width              61.776 + 10 + 512.112 + 12 = 595.888,        595.890 um
+                       rounded
+Width to height        595.890 / 508.950                            1.171
+Strip utilization      (11,938 + 4,400) / (61.776 x 508.950)        52.0 %
+Die area               595.890 x 508.950                            303,278 um2
+Array origin           x 61.776 + 10, y (508.950 - 498.720) / 2     71.776, 5.115
+=====================  ===========================================  ============
+
+The die lies 5,722 um2 inside its limit. The taller array makes the strip
+narrower for the same area, and the ratio falls to 1.171, inside the band
+but further from 1.2 than in the two-unit node. A ratio of 1.2 would need a
+strip of 76.6 um at 41.9 % utilization, so the 52 % target is kept, as in
+section 2.
+
+The limits leave little room for a larger tile. With the parameters above,
+a synthesized and scan area of 7,000 um2 (2.1 % above run r22) still gives a
+tile of 121.716 x 118.260 um and a node of 308,014 um2. A little more adds
+two rows to the tile, and the node grows to 309,171 um2, over its limit,
+while the tile alone would stay within 14,500 um2 up to about 7,040 um2.
+
+11.3 Placed node
+----------------
+
+The placed node of run n19 (``build/node_m3/place.def``) gives the results
+listed below. The floorplan check must be given the three-unit tile abstract
+(``--lef build/tile_m3/stilbite_tile.lef``, as the node's check stage does),
+because it reads the two-unit abstract by default and then measures
+channels of 14.8 um.
+
+==================  ===================================================
+Item                Placed result
+==================  ===================================================
+outline             595.890 x 508.950 um, ratio 1.171
+utilization         49.6 % (3,659 um2 of cells in the strip)
+channels            9.972 to 9.984 um
+west gap            9.960 um
+east margin         12.066 um
+row, column pitch   q = 127.152 um, p = 130.512 um
+H-tree              643.3 um from the root to every tile pin
+==================  ===================================================
+
+The H-tree length equals 1.5 q + 2 q + p + p/2 + 2.5 um, as in section 8.
+The priors column stands at y 85.82 to 423.26 um and the channel and
+sample column at y 64.51 to 444.91 um, and the logic between them is
+27.80 um wide, against 30.23 um in the two-unit node. The turns between
+rows are about 5 um longer than in the two-unit node. Their pin slew on a
+routed three-unit node and the static drop of section 7, whose tile power
+is not known for three units, have not been checked.
+
+The 821 ports lie on 6,835 free M6 tracks at a mean pitch of 0.607 um, in
+the order of section 6. Their spans on the west edge are given in the next
+table (``build/node_m3/pin_order.txt``).
+
+=============  =====  ==================
+Group          Pins   y (um)
+=============  =====  ==================
+Chain in       260    5.0 to 165.2
+Fabric         2      165.7 to 166.2
+Load           131    166.8 to 243.7
+Core           2      244.8 to 245.4
+Priors         131    245.9 to 322.3
+Test, status   35     322.8 to 343.1
+Chain out      260    343.6 to 502.9
+=============  =====  ==================
+
+11.4 Comparison
+---------------
+
+The two outlines are compared in the next table. The two-unit figures are
+those of ``build/tile/floorplan.rpt`` and ``build/node/floorplan.rpt``.
+Their tile is 115.560 um wide, one site more than section 1 gives, and the
+two-unit die is then 578.448 um wide with a ratio of 1.182.
+
+======================  ====================  ====================  ========
+Figure                  Two units             Three units           Change
+======================  ====================  ====================  ========
+Synthesized cells       5,485.7 um2           6,021.4 um2           +9.8 %
+Scan swap               808.7 um2             837.3 um2             +3.5 %
+Tile core               113.400 x 110.160 um  118.368 x 115.020 um
+Tile die                115.560 x 112.320 um  120.528 x 117.180 um
+Tile die area           12,979.7 um2          14,123.5 um2          +8.8 %
+Strip width             64.206 um             61.776 um             -3.8 %
+Node die                578.448 x 489.510 um  595.890 x 508.950 um
+Node die area           283,156 um2           303,278 um2           +7.1 %
+Width to height         1.182                 1.171
+======================  ====================  ====================  ========

@@ -19,9 +19,12 @@ user, both summed over its own eight antennas.
 The node contains 16 copies of one hardened tile (``stilbite_tile``, one tile
 for each user, instances ``u_tile_00`` to ``u_tile_15`` in ring order) and a
 top level (``stilbite_node``) with 10 SRAMs. The sizing parameter is
-``MAC_UNITS`` (M) in ``stilbite_pkg``, the number of complex MAC units in each
-tile. It may be 2, 3 or 4, and the block period is then
-P = 16 + 336 / M cycles (184, 128 or 100).
+``MAC_UNITS`` (M), the number of complex MAC units in each tile, which
+``stilbite_pkg`` takes from the units package that a design's file list
+names (``rtl/units/mac2`` or ``rtl/units/mac3``). It may be 2, 3 or 4, and
+the block period is then P = 16 + 336 / M cycles (184, 128 or 100). The
+node of releases 1.0 to 1.3 has two units, and the node of section 13 has
+three.
 
 Every number below is exact. The reference model in ``model/`` computes the
 same integers, so the RTL is compared with it bit for bit.
@@ -1156,3 +1159,230 @@ was written, and the last point while that of row 18 was written.
   started only then, never started and the chain stalled. The testbench's
   run ``aborts`` showed it first, and the controller model reaches it. The
   watch of section 8.8 now counts from the resend (design review, row 32).
+
+13 Node with three MAC units
+============================
+
+The derivative node has three complex MAC units in every tile
+(``MAC_UNITS`` = 3) and gives 1.44 times the throughput of the two-unit
+node. It is built from the same RTL as the levels ``tile_m3`` and
+``node_m3``, which take ``MAC_UNITS`` from the units package in
+``rtl/units/mac3`` in place of the one in ``rtl/units/mac2``, and
+``stilbite_pkg`` derives every dependent constant from it. The ports, their
+order and budgets, the clocks, the SRAMs, the word and packet formats and
+the chain latency are those of the two-unit node. The larger outlines are
+derived in Stilbite-DET node: floorplan, section 11.
+
+13.1 Schedule
+-------------
+
+With M = 3 the jobs of section 6.3 take g = ceil(16 / 3) = 6 and
+c = ceil(8 / 3) = 3 cycles. The users and antennas of each unit are listed
+below, one entry for each step of a job.
+
+=====  ====================================  =====================
+Unit   G and W jobs, users in steps 0 to 5   S and F jobs, antennas
+                                             in steps 0 to 2
+=====  ====================================  =====================
+0      0, 3, 6, 9, 12, 15                    0, 3, 6
+1      1, 4, 7, 10, 13, idle                 1, 4, 7
+2      2, 5, 8, 11, 14, idle                 2, 5, idle
+=====  ====================================  =====================
+
+In the last step of a G or W job only user 15 is left, and units 1 and 2
+are idle. In the last step of an S or F job unit 2 is idle. A block takes
+8 g + 12 c + g + 12 c = 126 cycles of the units for its 336 complex
+operations, which fill 89 % of the 378 issue slots.
+
+The template of section 7.1 follows with
+T1 = 3 + 8 x 6 + max(3 + 3, 12 x 3 + 6 - 36) = 57, where both terms of the
+maximum are 6. RESID2 falls in cycles 92 to 125, TE is the first free cycle
+at or after 92 + 12 x 3 + 6 = 134, and the block period is
+P = 16 + 336 / 3 = 128. These are the values of the row M = 3 of the table
+in section 7.1. At the bounds of section 6.4 the words and jobs of one block
+fall in the cycles listed below, counted from the block's CONFIG word as
+each tile sees it.
+
+==========  ============================  ==========================================
+Word, job   Cycles                        Set by
+==========  ============================  ==========================================
+CONFIG      0                             block start
+CHAN(a, h)  1 + 6 a + h (1 to 44)         template
+PRIOR       3 to 6, 9 to 12 and so on to  the first 24 free cycles, 3 to 5, 9 to 12
+            33 to 36                      and so on to 39 when the previous block
+                                          started P cycles earlier
+G(a)        3 + 6 a to 8 + 6 a (3 to 50)  CHAN(a, 1) and the previous G job
+S(n)        51 + 3 n to 53 + 3 n          G(7), xs(n) ready by cycle 47
+            (51 to 86)
+RESID1(n)   57 + 3 n (57 to 90)           last S(n) issue plus 4
+W           87 to 92                      S(11), vbar ready by cycle 49
+RESID2(n)   92 + 3 n (92 to 125)          RESID1(n) plus the ring lap of 35
+F(n)        93 + 3 n to 95 + 3 n          RESID2(n) and the previous F job
+            (93 to 128)
+END         134                           last F issue plus 6
+==========  ============================  ==========================================
+
+The units issue without a gap from cycle 3 to cycle 128. The G(0) job of a
+block that starts at P can issue in cycle 131, one cycle after its
+CHAN(0, 1) word, and the units are idle for two cycles a block. The last
+RESID2 word leaves the injector before the next CONFIG word in cycle 128,
+and the END word falls in cycle 6 of the next block, which no CONFIG or CHAN
+word takes. A block that is not ready at cycle 128 starts in cycle 135 or
+later (section 7.2). A block that misses the period therefore loses at least
+seven cycles.
+
+13.2 Rates
+----------
+
+The transfers that one block needs on each interface are listed below
+against what the interface carries in 128 core cycles. A load beat takes
+two core cycles, because ``fabric_clk`` runs at 500 MHz.
+
+==========  ====================================  =============  ======
+Interface   Transfers a block                     In 128 cycles  Use
+==========  ====================================  =============  ======
+Priors      48 beats                              128 beats      37.5 %
+Load        44 beats (CHANNEL 25, SAMPLES 19)     64 beats       68.8 %
+Chain link  80 words                              128 words      62.5 %
+Ring        66 words                              128 words      51.6 %
+==========  ====================================  =============  ======
+
+The prior writer takes a beat in every cycle and writes it in the next. A
+write that meets an injector read of the priors group waits one cycle, and
+the port then loses at most two cycles. ``prior_tready`` also drops for one
+cycle after the last beat of a block. A block's 48 beats therefore take at
+most 48 + 1 + 2 x 12 = 73 cycles when the source offers a beat in every
+cycle.
+
+The eight entries of the load FIFO cover the round trip of its pointers, and
+the port can take a beat in every fabric cycle. A block's CHANNEL and
+SAMPLES packets then take 88 core cycles. The parser needs 44 cycles to
+write them and waits for at most 20 more, one for each channel and sample
+read of a block, and it empties the FIFO faster than the port fills it. In a
+frame that is loaded while it runs, block b of iteration 0 starts only once
+both of its packets are written. A source that sends the frame's packets
+back to back has block b written about 88 (b + 1) core cycles after the
+CONFIG beat, plus the few cycles of the crossing. This gains 40 cycles on
+the block period with every block, and iteration 0 keeps the period once
+block 0 has started, provided that the priors keep pace. A slower source
+must still average 44 beats in 64 fabric cycles, against 44 in 92 for two
+units. Below that rate iteration 0 runs at the pace of the load, with the
+seven-cycle loss of section 13.1 at every late block. The later iterations
+take no load beats.
+
+The END word of block b reaches the ring return in cycle 168 (TE + 34). When
+the block's chain words wait in the chain FIFO, they enter the issue register
+in cycles 170 to 249, and the END word of block b + 1 returns in cycle 296,
+which leaves the issue stage 48 cycles a block to spare. A credit that the
+sender takes in cycle 0 passes the stages listed below.
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+1      sender's ``chain_out_valid``, the word on the link
+2      receiver's port register, from which the issue stage takes the word
+3      receiver's pending credits
+4      receiver's ``chain_in_credit``, the credit on the link
+5      sender's credit port register, the credit counted at the clock edge
+6      the credit can be taken again
+=====  ==================================================================
+
+Five credits are in the loop, and at one word a cycle the sender's count
+settles at three. Eight credits therefore sustain a word in every cycle, and
+a block's 80 words need 80 of its 128 cycles on each link.
+
+13.3 Memories
+-------------
+
+The sequencer reads a group for each ring word that needs it (CHAN half 0,
+RESID1 and PRIOR half 0), and each read covers all macros of the group. The
+reads and writes of one block are listed below. The group cycles count each
+read and each write cycle once.
+
+=========  ==========  ==============================  ======  ==========
+Group      Reads       Writes                          Group   Each macro
+                                                       cycles  R + W
+=========  ==========  ==============================  ======  ==========
+Channel    8           24 CHANNEL beats, one macro     32      8 + 8
+                       each
+Samples    12          18 SAMPLES beats, two macros    30      12 + 12
+                       each
+Priors     12          48 prior beats, one macro each  60      12 + 12
+=========  ==========  ==============================  ======  ==========
+
+The priors group, the busiest, is used in 60 of the 128 cycles. No group is
+read in two consecutive cycles, because the channel reads come 6 cycles
+apart, the sample reads 3 and the prior reads at least 2. A write that waits
+for a read is therefore made in the next cycle, and the load and priors
+ports keep the rates of section 13.2.
+
+13.4 Chain latency
+------------------
+
+The latency of section 10 stays 35 cycles. Its stages are the input port
+register, the issue register, the entry and exit registers of the 16 tiles
+and the output port register, and none of them depends on ``MAC_UNITS``.
+Neither does the ring lap of 35 cycles.
+
+13.5 Result slots
+-----------------
+
+Each tile holds three result slots (section 6.5), and block b + 3 starts
+only after the chain words of block b have left tile 15 (section 7.2). At
+the period block b + 3 starts in cycle 384 after block b. When block b's
+chain words wait in the chain FIFO, or on a chain-head node, the last of
+them leaves tile 15 in cycle 281, and block b + 3 could start from cycle
+283. The rule holds back no block as long as the last chain word of block b
+is on ``chain_in`` by cycle 348. The issue stage could take that word from
+cycle 247 on, which leaves a margin of 101 cycles, against 227 for two
+units. A later word delays block b + 3 by at least seven cycles (section
+13.1), and by the word's own lateness when that is more.
+
+Each node adds 35 cycles to the chain, and node k, counted from the head,
+issues the words of block b at least 35k cycles after the head does. When
+all nodes start block 0 together, the nodes from k = 3 on hold block 3 back
+once, to about 283 + 35k cycles after block 0, and keep the period from
+there. With two units the first node held back is node 7.
+
+For the watch of section 8.8, block 0 needs about 815 cycles after the last
+of its beats: about 175 until its END word has returned, 115 until its 80
+words have left the first node, and 35 for each further node. The watch of
+2,048 cycles and the gap rule of 1,000 cycles stay as they are.
+
+13.6 Ports and figures
+----------------------
+
+No port, register, word format or packet field depends on ``MAC_UNITS``. In
+the RTL the parameter sizes only the MAC units and their operand and result
+paths inside the tile (``stilbite_tile``, ``tile_scheduler``,
+``complex_mac``, ``share_store``, ``tile_result_store`` and ``filter_sum``)
+and the template constants g, c, P, T1 and TE of ``block_sequencer``. The
+tile ports, the node ports and the state listed in Stilbite-DET node:
+interface, sections 2 to 4, are the same for both unit counts, and so are
+the result slots, the slot count s, both FIFOs, the credits and the abort
+timing. For the same stimulus the words on ``chain_out`` are bit for bit
+those of the two-unit node, because the Gram and filter sums are exact
+before rounding (section 4). What a user sees change is listed below.
+
+=================================  =========  ===========  =======================
+Item                               Two units  Three units  Given in
+=================================  =========  ===========  =======================
+``FIGURE block_cycles``            184        128          section 10
+``FIGURE mac_units``               2          3            section 10
+``FIGURE chain_latency_cycles``    35         35           section 10
+``MAC_UNITS`` in ``params.hex``    2          3            Stilbite-DET test
+                                                           vectors, section 2
+Block 0 through 16 nodes           about 860  about 815    sections 8.8 and 13.5
+Outline and port heights           \-         \-           Stilbite-DET node:
+                                                           floorplan, section 11
+=================================  =========  ===========  =======================
+
+The unit count is the second value of a tile case's ``params.hex`` and the
+fourth of a node case's. The node cases of the three-unit design lie in the
+folder ``m3`` of the test vectors and differ from the two-unit ones only in
+that value. The node testbench takes the unit count from the case and uses
+it only in run ``workload``, where it expects the blocks of the second
+iteration P apart. A three-unit case run on a two-unit node fails that run
+alone. The tile testbench compares the value with the package and stops on a
+mismatch. The mutant proofs of section 11.3 have not been run for three
+units.
