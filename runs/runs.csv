@@ -48,3 +48,7 @@ r21s3,2026-12-25,tile,3e6c335,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,releas
 n18s3,2026-12-25,node,3e6c335,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.2 run from an empty build tree: SIGNOFF PASS; layout byte-identical to n18s; every own check passes with the figures of n18s; power 283.0 mW
 r21s4,2026-12-25,tile,05681f6,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 1.3 run from an empty build tree: SIGNOFF PASS; every figure equals r21s3
 n18s4,2026-12-25,node,05681f6,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 1.3 run from an empty build tree: SIGNOFF PASS; every figure and own check equals n18s3
+r22,2026-12-25,tile_m3,fab5eca,signoff,3,34646,11485,7667,22.3,0.0,7.4,0,0,first three-unit layout: every layout check passes; flow reads -0.8 ps on scan_out[2] (lockup latch 61 um from its leaf) and the flat timing fault's clean run fails
+r23,2026-12-25,tile_m3,b34c30a,final,3,34646,11485,,8.0,0.0,7.3,0,,lockup latches on their nearest leaf; ECO hold repair pads exit paths that met hold (ring_out_data[7] setup 67.8 to 14.5 ps)
+r24,2026-12-25,tile_m3,b34c30a,signoff,3,34646,11485,7642,34.2,0.0,7.3,0,0,exact hold repair at the ECO stage: 28 checks pass, record not yet written
+n19,2026-12-25,node_m3,fab5eca,final,3,,,,13.5,0.0,6.4,,,first three-unit node on the r22 tile: die 595.890 x 508.950 um (ratio 1.171)
