@@ -13,7 +13,7 @@ TILE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
                 $(sort $(wildcard rtl/tile/*.sv))
 TILE        := build/tile$(SUFFIX)
 TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE)) \
-               $(if $(filter m3,$(VARIANT)),TILE_HOLD_PADDING=exact)
+               $(if $(filter m3,$(VARIANT)),TILE_HOLD_PADDING=exact TILE_ASPECT=1.06)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-image tile-check tile-check-final tile-equiv \
         tile-abstract tile-cts tile-route tile-eco tile-final tile-views tile-equiv-final ci-tile-place clean-tile
@@ -116,8 +116,9 @@ tile-check: tile-place
 	@! grep -H -E "STA-036[0-9]|STA-0473" $(TILE)/floorplan.log $(TILE)/place.log $(TILE)/check.log \
 	    || (echo "check: a constraint matches nothing" >&2; false)
 
-# The routed tile against the same targets, its utilization measured
-tile-check-final: tile-eco
+# The routed tile against the same targets, its utilization measured. It
+# reads the final database as it stands and never starts a flow stage.
+tile-check-final:
 	@$(STAGE) $(TILE)/check_final.stamp $(TILE)/check_final.log \
 	    $(TILE)/final.odb $(TILE)/floorplan.rpt $(FLOW_COMMON) scripts/check_floorplan_tile.tcl -- \
 	    env $(TILE_ENV) CHECK_STAGE=final $(LAYOUT) scripts/check_floorplan_tile.tcl

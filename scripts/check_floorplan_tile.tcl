@@ -105,7 +105,15 @@ if {$stage eq "final"} {
         [format "%.1f%% planned after tree and repair (58%% within 3 points), %.1f%% placed, of %.0f um2" \
              [expr {100 * $planned}] [expr {100 * $utilization}] $core_area]
 }
-result aspect [expr {abs($aspect - 1.03) <= 0.03}] [format "%.3f, die %.2f x %.2f um" $aspect [um [$die dx]] [um [$die dy]]]
+# The aspect target is the floorplan's own, 1.03 for the tile of two units
+set aspect_plan 1.03
+set channel [open $build/floorplan.rpt]
+foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "aspect_plan"} { set aspect_plan [lindex $line 1] }
+}
+close $channel
+result aspect [expr {abs($aspect - $aspect_plan) <= 0.03}] \
+    [format "%.3f, die %.2f x %.2f um (plan %.2f)" $aspect [um [$die dx]] [um [$die dy]] $aspect_plan]
 result slvt_share [expr {$slvt <= 0.25 * $cells}] [format "%.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 result keep_out [expr {$outside_core == 0}] "$outside_core cells outside the core"
 

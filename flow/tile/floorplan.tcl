@@ -37,6 +37,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         set scan_area [expr {$scan_area + [$twin_master getWidth] * [$twin_master getHeight] / 1e6 - $area}]
     }
 }
+# The node's outline follows from the tile's. The three-unit tile is made
+# 1.06 wide (TILE_ASPECT), which brings its node from 1.171 to 1.20 : 1
+# with the strip at 52% (design review, row 58).
+if {[info exists ::env(TILE_ASPECT)]} { set aspect $::env(TILE_ASPECT) }
+
 set core_area [expr {($cell_area + $scan_area) * (1 + $growth) / $utilization}]
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set rows        [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
@@ -59,6 +64,7 @@ puts $report [format "die_um                %.3f %.3f" $die_width $die_height]
 puts $report [format "aspect                %.3f" [expr {$die_width / $die_height}]]
 puts $report [format "utilization_plan      %.3f" $utilization]
 puts $report [format "growth_plan           %.3f" $growth]
+puts $report [format "aspect_plan           %.3f" $aspect]
 close $report
 
 # ----------------------------------------------------------------------------
