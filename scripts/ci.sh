@@ -48,7 +48,8 @@ node_bench > "$out/node-bench.result" 2>&1 &
 node_bench_pid=$!
 
 # The three-unit levels run beside the rest on cores of their own: their
-# benches, then the tile's placement, its equivalence and early checks.
+# benches, the tile's placement with its equivalence and early checks, and
+# the node's placement on the routed tile with its early check.
 derivative() {
   local started=$SECONDS
   local status=0
@@ -75,6 +76,22 @@ derivative() {
   else
     echo "FAIL  tile_m3-early  $((SECONDS - started)) s"
     tail -n 30 "$out/tile_m3-early.log"
+    status=1
+  fi
+  if make VARIANT=m3 tile-views > "$out/tile_m3-views.log" 2>&1 \
+       && make VARIANT=m3 ci-node-place > "$out/node_m3-place.log" 2>&1; then
+    echo "pass  node_m3-place  $((SECONDS - started)) s"
+  else
+    echo "FAIL  node_m3-place  $((SECONDS - started)) s"
+    tail -n 30 "$out/tile_m3-views.log" "$out/node_m3-place.log" 2>/dev/null
+    status=1
+  fi
+  if verdict signoff run signoff/node_m3.toml --early build/node_m3/place.def \
+       --out build/ci/early-node_m3 > "$out/node_m3-early.log" 2>&1; then
+    echo "pass  node_m3-early  $((SECONDS - started)) s"
+  else
+    echo "FAIL  node_m3-early  $((SECONDS - started)) s"
+    tail -n 30 "$out/node_m3-early.log"
     status=1
   fi
   return $status
