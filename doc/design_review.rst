@@ -31,8 +31,11 @@ row 38 were read once more in the same way, and rows 39 to 43 come from
 that reading. Rows 44 to 49 come from a third reading of the rules with the
 fixes of rows 39 to 43, rows 50 to 52 from a fourth reading with the
 fixes of rows 44 to 49, and rows 53 to 56 from a fifth reading with the
-fixes of rows 50 to 52. A fixed case is one for which the plan and the
-specification were corrected.
+fixes of rows 50 to 52. Rows 57 to 65 come from a reading of the
+specification's section on the node with three MAC units and its
+floorplan by a reader who had only the requirements and those sections,
+and who worked the 128-cycle block through them. A fixed case is one for
+which the plan and the specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -843,6 +846,113 @@ changed sections with the node RTL.
      - No test: wording. The testbench's controller presents no later
        CONFIG between a pulse and the resend's block 0 (row 45).
      - Fixed
+   * - 57
+     - The three-unit schedule gave the earliest start of block b + 3 as
+       cycle 283, two cycles after block b's last chain word leaves tile
+       15. The sequencer starts in that cycle, but the CONFIG word of block
+       b + 3 reaches the ring four cycles later, in cycle 287. The bound on
+       the last upstream word of block b was therefore 344, not 348, and
+       the margin 97 cycles, not 101 (223 for two units, not 227).
+     - Minor
+     - The specification, section 13.5, counts both figures from the
+       CONFIG words on the ring and gives 287, 344, 97 and 223, and
+       287 + 35k for the nodes that hold block 3 back.
+     - No testbench run reaches the bound, and the locked testbench
+       cannot present a late upstream word at a chosen cycle. A
+       stand-alone simulation of ``block_sequencer`` and
+       ``frame_accounting`` with three units, outside the repository,
+       started block 3 in cycle 384 with the last word of block 0 on
+       ``chain_in`` in cycle 344, and in cycle 391 with it in cycles 345
+       to 348.
+     - Fixed
+   * - 58
+     - With the tile's aspect of 1.03 the three-unit node came to
+       595.890 x 508.950 um, 1.171 : 1, within the check's range but short
+       of the 1.2 : 1 that the node is planned at, while the floorplan
+       offered only a wider strip at 41.9 % as the way to 1.2. A tile of
+       aspect 1.06 (122.202 x 115.560 um) gives a node of 603.342 x
+       502.470 um, 1.2008 : 1, with the strip at 52 %.
+     - Minor
+     - The three-unit tile is floorplanned at aspect 1.06
+       (``TILE_ASPECT``), and the tile's floorplan check holds the aspect
+       that the floorplan report gives within 0.03. The two-unit tile
+       keeps 1.03.
+     - The node's floorplan check (outline row) and the tile's aspect row
+       on the layouts of release 2.0 (floorplan, section 11).
+     - Fixed
+   * - 59
+     - Three mutants of the three-unit tile survive the sign-off mutant
+       check (13, 90 and 103), and the specification listed only the
+       survivor of the two-unit tile. Survivors 13 and 103 hold the share
+       registers that take the last share of a MAC unit for an RE (antenna
+       5 of unit 2 and antenna 6 of unit 0). The RESID1 word reads them
+       four cycles after the last S issue, and the unit's next share comes
+       a cycle after that read, so a register that loads in every cycle
+       shows nothing at the ports.
+     - Moderate
+     - The specification, section 11.3, lists the survivors of both
+       designs with the rules under which each is proved equivalent.
+     - The mutant proofs in ``formal/tile``, run for three units.
+     - Fixed
+   * - 60
+     - The landing checks ran only lock, design and bench of the
+       three-unit node, with no early sign-off and no mutants, and the
+       node's floorplan check, given the two-unit tile's abstract by
+       default, failed on the three-unit node's placement (channels of
+       14.8 um).
+     - Moderate
+     - The node's floorplan fault of ``node_m3`` runs the check through
+       ``node-check-floorplan``, which names the level's own abstract. The
+       README lists the steps of the three-unit levels that only ``make
+       signoff`` runs.
+     - ``make ci`` and ``make signoff`` (README, status).
+     - Fixed
+   * - 61
+     - The floorplan kept the top logic at 4,400 um2 for the three-unit
+       strip, a figure of cells after the tree, repair and routing. The
+       routed three-unit node of run n20 held 4,597 um2 of cells in its
+       strip, 52.6 %.
+     - Minor
+     - The floorplan, section 11, gives the routed figure. The layout of
+       release 2.0, with the tile of row 58, holds 4,370 um2 (51.9 %), so
+       the parameter is kept.
+     - The node's floorplan check on the routed DEF of release 2.0.
+     - Fixed
+   * - 62
+     - The floorplan said that the slew at the turn pins of a routed
+       three-unit node had not been checked, while the routed node's own
+       report of slew, capacitance and fanout was empty.
+     - Minor
+     - The floorplan gives the routed result.
+     - Sign-off electrical of ``node_m3``.
+     - Fixed
+   * - 63
+     - The floorplan's comparison said the two-unit tile was one site
+       wider than section 1 gives, where both give 115.560 um.
+     - Minor
+     - The clause is removed.
+     - No test: wording.
+     - Fixed
+   * - 64
+     - The margin of the b + 3 rule was given only on the upstream side.
+       Until the downstream node takes its first word of block b, this
+       node can pass on only eight words on credits and one in the skid
+       register, so a downstream node that starts block b more than about
+       134 cycles later (about 260 for two units) holds block b + 3 back.
+     - Minor
+     - The specification, section 13.5, gives the downstream margin.
+     - No testbench run reaches it, for the reason of row 57.
+     - Fixed
+   * - 65
+     - The specification gave the three-unit node 1.44 times the
+       throughput of the two-unit node. That holds for the block rate only,
+       because the turnaround between frames, about 240 cycles, does not
+       scale. A frame of 21 blocks gains about 1.40 over one iteration.
+     - Minor
+     - The specification, section 13, says that 1.44 is the block rate
+       and gives the gain of a frame.
+     - The node testbench's workload run (``FIGURE block_cycles 128``).
+     - Fixed
 
 3 Runs
 ======
@@ -879,3 +989,7 @@ failed before their changes, each on the former watch or on a copy of the
 testbench with the former rule, as the rows say. The runs of rows 33 and 36
 were already part of the testbench, whose controller acted as the corrected
 rules now say.
+
+Rows 57 to 65 were settled in the specification's section 13, the
+floorplan's section 11 and the three-unit tile's floorplan setting, before
+the layout of release 2.0. None changed the RTL.

@@ -387,22 +387,26 @@ supply pin or an illegal cell.
 
 The node with three MAC units in each tile (levels ``tile_m3`` and
 ``node_m3``) is laid out by the same scripts and named parameters as the
-two-unit node. Only the tile abstract changes, and every size below follows
-from it and from the measured cell areas of the first three-unit flow runs,
-r22 for the tile and n19 for the node (``build/tile_m3/floorplan.rpt`` and
-``build/node_m3/floorplan.rpt``). The outline limits of the derivative are a
-tile die of at most 14,500 um2, a node die of at most 309,000 um2, a width to
-height of about 1.2 (1.15 to 1.25 in the check of section 10), channels of
-at most 10 um and the strip at 52 %.
+two-unit node. Only the tile abstract and the tile's aspect change, and
+every size below follows from them and from the measured cell areas of the
+layout of release 2.0, run r25 for the tile and n21 for the node
+(``build/tile_m3/floorplan.rpt`` and ``build/node_m3/floorplan.rpt``). The
+outline limits of the derivative are a tile die of at most 14,500 um2, a
+node die of at most 309,000 um2, a width to height of about 1.2 (1.15 to
+1.25 in the check of section 10), channels of at most 10 um and the strip
+at 52 %.
 
 11.1 Tile outline
 -----------------
 
 The tile floorplan sizes the core for the synthesized cells and their scan
 twins at 58 % utilization, with 15 % allowed for the clock tree, repair and
-link drivers, an aspect of 1.03, an even number of rows of 0.270 um, sites
-of 0.054 um and a margin of 1.080 um around the core. The sizes of run r22
-are derived in the next table.
+link drivers, an aspect of 1.06, an even number of rows of 0.270 um, sites
+of 0.054 um and a margin of 1.080 um around the core. The aspect of 1.06 is
+set for the three-unit tile only (``TILE_ASPECT`` in ``tile.mk``), because
+the wider tile brings the node to 1.2 : 1 with the strip still at 52 %
+(design review, row 58, and section 11.2). The two-unit tile keeps 1.03.
+The sizes of run r25 are derived in the next table.
 
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
@@ -410,20 +414,24 @@ Size                   Derivation                                   Value
 Synthesized cells      netlist after synthesis                      6,021.4 um2
 Scan swap              SDFH over DFFHQN on every register           837.3 um2
 Core area              (6,021.4 + 837.3) x 1.15 / 0.58              13,599.1 um2
-Core width             sqrt(13,599.1 x 1.03) = 118.352, rounded     118.368 um
-                       to 2,192 sites
-Rows                   13,599.1 / 118.368 / 0.270 = 425.5,          426
+Core width             sqrt(13,599.1 x 1.06) = 120.063, rounded     120.042 um
+                       to 2,223 sites
+Rows                   13,599.1 / 120.042 / 0.270 = 419.6,          420
                        rounded up to an even count
-Core height            426 x 0.270                                  115.020 um
-Die width              118.368 + 2 x 1.080                          120.528 um
-Die height             115.020 + 2 x 1.080                          117.180 um
-Die area               120.528 x 117.180                            14,123.5 um2
-Width to height        120.528 / 117.180                            1.029
+Core height            420 x 0.270                                  113.400 um
+Die width              120.042 + 2 x 1.080                          122.202 um
+Die height             113.400 + 2 x 1.080                          115.560 um
+Die area               122.202 x 115.560                            14,121.7 um2
+Width to height        122.202 / 115.560                            1.057
 =====================  ===========================================  ============
 
-The die lies 377 um2 inside its limit. After the ECO stage the tile holds
-7,717 um2 of cells, 12.5 % above the synthesized and scan area and within
-the 15 % allowed, which fills 56.7 % of the core.
+The die lies 378 um2 inside its limit. Its width to height falls a little
+below the aspect of 1.06, because the width is rounded down to whole sites,
+the rows are rounded up to an even count and the margin adds the same
+2.160 um to both sides. After the ECO stage the tile holds
+7,705 um2 of cells without fill (``build/tile_m3/final.def``), 12.3 % above
+the synthesized and scan area and within the 15 % allowed. They fill
+56.6 % of the core of 13,612.8 um2.
 
 11.2 Node outline
 -----------------
@@ -431,83 +439,86 @@ the 15 % allowed, which fills 56.7 % of the core.
 The node takes the parameters of section 2 unchanged. The channels, the gap
 and the margins keep their widths, because the ports and the 515 wires of
 each turn are the same. The top's RTL differs only in the template constants
-of the sequencer, and its placed cells (3,659 um2 against 3,700 um2) keep
-the logic area of 4,400 um2. The SRAMs are the same ten macros. The derived
-sizes are listed below, with heights rounded up to whole rows and widths to
-whole sites.
+of the sequencer, and its routed cells (4,370 um2 against 4,416 um2 in the
+two-unit node) keep the logic area of 4,400 um2. The routed strip is 51.9 %
+full (``build/node_m3/final.def``). The SRAMs are the same ten macros. The
+derived sizes are listed below, with heights rounded up to whole rows and
+widths to whole sites.
 
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 120.528 + 3 x 10                         512.112 um
-Array height           4 x 117.180 + 3 x 10                         498.720 um
-Die height             498.720 + 2 x 5 = 508.720, rounded to rows   508.950 um
+Array width            4 x 122.202 + 3 x 10                         518.808 um
+Array height           4 x 115.560 + 3 x 10                         492.240 um
+Die height             492.240 + 2 x 5 = 502.240, rounded to rows   502.470 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 4,400) / (0.52 x 508.950)          61.776 um
-                       = 61.734, rounded
-Die width              61.776 + 10 + 512.112 + 12 = 595.888,        595.890 um
+Strip width            (11,938 + 4,400) / (0.52 x 502.470)          62.532 um
+                       = 62.530, rounded
+Die width              62.532 + 10 + 518.808 + 12 = 603.340,        603.342 um
                        rounded
-Width to height        595.890 / 508.950                            1.171
-Strip utilization      (11,938 + 4,400) / (61.776 x 508.950)        52.0 %
-Die area               595.890 x 508.950                            303,278 um2
-Array origin           x 61.776 + 10, y (508.950 - 498.720) / 2     71.776, 5.115
+Width to height        603.342 / 502.470                            1.201
+Strip utilization      (11,938 + 4,400) / (62.532 x 502.470)        52.0 %
+Die area               603.342 x 502.470                            303,161 um2
+Array origin           x 62.532 + 10, y (502.470 - 492.240) / 2     72.532, 5.115
 =====================  ===========================================  ============
 
-The die lies 5,722 um2 inside its limit. The taller array makes the strip
-narrower for the same area, and the ratio falls to 1.171, inside the band
-but further from 1.2 than in the two-unit node. A ratio of 1.2 would need a
-strip of 76.6 um at 41.9 % utilization, so the 52 % target is kept, as in
-section 2.
+The die lies 5,839 um2 inside its limit. A taller array makes the strip
+narrower for the same area and lowers the ratio. With the tile at 1.03
+(120.528 x 117.180 um) the node came to 595.890 x 508.950 um, 1.171 : 1,
+and only a strip of 76.6 um at 41.9 % would have reached 1.2. The aspect
+of 1.06 instead widens the tile by 31 sites and takes 6 rows off it, which
+makes the array 6.696 um wider and 6.480 um lower. The ratio then comes to
+1.201 with the strip at its target.
 
-The limits leave little room for a larger tile. With the parameters above,
-a synthesized and scan area of 7,000 um2 (2.1 % above run r22) still gives a
-tile of 121.716 x 118.260 um and a node of 308,014 um2. A little more adds
-two rows to the tile, and the node grows to 309,171 um2, over its limit,
-while the tile alone would stay within 14,500 um2 up to about 7,040 um2.
+The limits leave little room for a larger tile. With the parameters above
+and the aspect of 1.06, a synthesized and scan area of 7,000 um2 (2.1 %
+above run r25) still gives a tile of 123.444 x 116.640 um and a node of
+308,039 um2. At about 7,006 um2 the tile takes two more rows
+(123.498 x 117.180 um), and the node grows to 309,325 um2, over its limit,
+while the tile alone would stay within 14,500 um2 up to about 7,033 um2.
 
 11.3 Placed node
 ----------------
 
-The placed node of run n19 (``build/node_m3/place.def``) gives the results
-listed below. The floorplan check must be given the three-unit tile abstract
-(``--lef build/tile_m3/stilbite_tile.lef``, as the node's check stage does),
-because it reads the two-unit abstract by default and then measures
-channels of 14.8 um.
+The placed node of run n21 (``build/node_m3/place.def``) gives the results
+listed below, as ``make VARIANT=m3 node-check-floorplan`` reports them.
 
 ==================  ===================================================
 Item                Placed result
 ==================  ===================================================
-outline             595.890 x 508.950 um, ratio 1.171
-utilization         49.6 % (3,659 um2 of cells in the strip)
-channels            9.972 to 9.984 um
-west gap            9.960 um
-east margin         12.066 um
-row, column pitch   q = 127.152 um, p = 130.512 um
-H-tree              643.3 um from the root to every tile pin
+outline             603.342 x 502.470 um, ratio 1.201
+utilization         50.0 % (3,779 um2 of cells in the strip)
+channels            9.960 to 9.990 um
+west gap            9.978 um
+east margin         12.036 um
+row, column pitch   q = 125.520 um, p = 132.192 um
+H-tree              640.1 um from the root to every tile pin
 ==================  ===================================================
 
 The H-tree length equals 1.5 q + 2 q + p + p/2 + 2.5 um, as in section 8.
-The priors column stands at y 85.82 to 423.26 um and the channel and
-sample column at y 64.51 to 444.91 um, and the logic between them is
-27.80 um wide, against 30.23 um in the two-unit node. The turns between
-rows are about 5 um longer than in the two-unit node. Their pin slew on a
-routed three-unit node and the static drop of section 7, whose tile power
-is not known for three units, have not been checked.
+The priors column stands at y 82.61 to 420.05 um and the channel and
+sample column at y 61.25 to 441.65 um, and the logic between them is
+28.55 um wide, against 30.23 um in the two-unit node. The turns between
+rows are about 3 um longer than in the two-unit node. The routed node's
+report of slew, capacitance and fanout violators
+(``build/node_m3/final_drv.rpt``) is empty, so the turn pins meet their
+slew limit. The static drop of section 7 is reported by the sign-off run
+and given in the integration notes.
 
-The 821 ports lie on 6,835 free M6 tracks at a mean pitch of 0.607 um, in
+The 821 ports lie on 6,771 free M6 tracks at a mean pitch of 0.601 um, in
 the order of section 6. Their spans on the west edge are given in the next
 table (``build/node_m3/pin_order.txt``).
 
 =============  =====  ==================
 Group          Pins   y (um)
 =============  =====  ==================
-Chain in       260    5.0 to 165.2
-Fabric         2      165.7 to 166.2
-Load           131    166.8 to 243.7
-Core           2      244.8 to 245.4
-Priors         131    245.9 to 322.3
-Test, status   35     322.8 to 343.1
-Chain out      260    343.6 to 502.9
+Chain in       260    5.0 to 162.4
+Fabric         2      163.5 to 164.0
+Load           131    164.5 to 240.8
+Core           2      241.4 to 241.9
+Priors         131    242.4 to 318.7
+Test, status   35     319.3 to 338.8
+Chain out      260    339.4 to 497.4
 =============  =====  ==================
 
 11.4 Comparison
@@ -515,19 +526,19 @@ Chain out      260    343.6 to 502.9
 
 The two outlines are compared in the next table. The two-unit figures are
 those of ``build/tile/floorplan.rpt`` and ``build/node/floorplan.rpt``.
-Their tile is 115.560 um wide, one site more than section 1 gives, and the
-two-unit die is then 578.448 um wide with a ratio of 1.182.
+Their tile is 115.560 um wide, and the two-unit die is 578.448 um wide with
+a ratio of 1.182.
 
 ======================  ====================  ====================  ========
 Figure                  Two units             Three units           Change
 ======================  ====================  ====================  ========
 Synthesized cells       5,485.7 um2           6,021.4 um2           +9.8 %
 Scan swap               808.7 um2             837.3 um2             +3.5 %
-Tile core               113.400 x 110.160 um  118.368 x 115.020 um
-Tile die                115.560 x 112.320 um  120.528 x 117.180 um
-Tile die area           12,979.7 um2          14,123.5 um2          +8.8 %
-Strip width             64.206 um             61.776 um             -3.8 %
-Node die                578.448 x 489.510 um  595.890 x 508.950 um
-Node die area           283,156 um2           303,278 um2           +7.1 %
-Width to height         1.182                 1.171
+Tile core               113.400 x 110.160 um  120.042 x 113.400 um
+Tile die                115.560 x 112.320 um  122.202 x 115.560 um
+Tile die area           12,979.7 um2          14,121.7 um2          +8.8 %
+Strip width             64.206 um             62.532 um             -2.6 %
+Node die                578.448 x 489.510 um  603.342 x 502.470 um
+Node die area           283,156 um2           303,161 um2           +7.1 %
+Width to height         1.182                 1.201
 ======================  ====================  ====================  ========

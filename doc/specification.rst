@@ -1164,8 +1164,11 @@ was written, and the last point while that of row 18 was written.
 ============================
 
 The derivative node has three complex MAC units in every tile
-(``MAC_UNITS`` = 3) and gives 1.44 times the throughput of the two-unit
-node. It is built from the same RTL as the levels ``tile_m3`` and
+(``MAC_UNITS`` = 3) and gives 1.44 times the block rate of the two-unit
+node. A frame gains a little less, because the turnaround between frames
+(the drain of the last block and the load of block 0 of the next frame,
+about 240 cycles) does not scale with the unit count. A frame of 21 blocks
+gains about 1.40 over one iteration and 1.43 over 15. It is built from the same RTL as the levels ``tile_m3`` and
 ``node_m3``, which take ``MAC_UNITS`` from the units package in
 ``rtl/units/mac3`` in place of the one in ``rtl/units/mac2``, and
 ``stilbite_pkg`` derives every dependent constant from it. The ports, their
@@ -1329,20 +1332,32 @@ Neither does the ring lap of 35 cycles.
 
 Each tile holds three result slots (section 6.5), and block b + 3 starts
 only after the chain words of block b have left tile 15 (section 7.2). At
-the period block b + 3 starts in cycle 384 after block b. When block b's
-chain words wait in the chain FIFO, or on a chain-head node, the last of
-them leaves tile 15 in cycle 281, and block b + 3 could start from cycle
-283. The rule holds back no block as long as the last chain word of block b
-is on ``chain_in`` by cycle 348. The issue stage could take that word from
-cycle 247 on, which leaves a margin of 101 cycles, against 227 for two
-units. A later word delays block b + 3 by at least seven cycles (section
+the period block b + 3 starts in cycle 384 after block b, counted from the
+CONFIG words on the ring. When block b's chain words wait in the chain
+FIFO, or on a chain-head node, the last of them leaves tile 15 in cycle
+281. The sequencer sees the free slot in cycle 282 and starts in cycle 283,
+and the CONFIG word of block b + 3 reaches the ring four cycles later, so
+block b + 3 could start from cycle 287. The rule holds back no block as
+long as the last chain word of block b is on ``chain_in`` by cycle 344.
+The issue stage could take that word from cycle 247 on, which leaves a
+margin of 97 cycles, against 223 for two units. A later word delays block b + 3 by at least seven cycles (section
 13.1), and by the word's own lateness when that is more.
 
 Each node adds 35 cycles to the chain, and node k, counted from the head,
 issues the words of block b at least 35k cycles after the head does. When
 all nodes start block 0 together, the nodes from k = 3 on hold block 3 back
-once, to about 283 + 35k cycles after block 0, and keep the period from
+once, to about 287 + 35k cycles after block 0, and keep the period from
 there. With two units the first node held back is node 7.
+
+The same rule binds on the downstream side. Until the downstream node
+takes its first word of block b, this node can pass on only the eight
+words of its credits and one in the skid register of tile 15, and its last
+word of block b leaves tile 15 about 75 cycles after that first take. The
+downstream node may therefore start block b at most about 134 cycles after
+this node before block b + 3 is held back here, of which the chain latency
+takes 35. With two units the figure is about 260. A downstream node that
+starts block b 150 cycles late, for example because its priors are late,
+delays block b + 3 of this node by seven cycles.
 
 For the watch of section 8.8, block 0 needs about 815 cycles after the last
 of its beats: about 175 until its END word has returned, 115 until its 80
