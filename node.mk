@@ -86,7 +86,7 @@ node-route: node-cts
 node-eco: node-route
 	@$(STAGE) $(NODE)/eco.stamp $(NODE)/eco.log \
 	    $(NODE)/route.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/clock.tcl flow/node/eco.tcl -- \
-	    env $(NODE_ENV) $(LAYOUT_NODE) flow/node/eco.tcl
+	    env $(NODE_ENV) $(if $(filter m3,$(VARIANT)),NODE_ECO_TOP_CELLS=1) $(LAYOUT_NODE) flow/node/eco.tcl
 
 node-final: node-eco
 	@$(STAGE) $(NODE)/final.stamp $(NODE)/final.log \

@@ -122,6 +122,15 @@ for {set round 0} {$round < $rounds} {incr round} {
       }
     }
   }
+  # Sign-off's extraction reads the long H-tree trunks later than this
+  # stage's does, against the top's short branches. On the three-unit node
+  # the stage balanced to 59 ps while sign-off read 101 ps at SS and 106 at
+  # FF with the top early (run n21), so NODE_ECO_TOP_CELLS adds fine cells
+  # to the top branch in the last round. The node of release 1.3 adds none.
+  if {$round == $rounds - 1 && [info exists ::env(NODE_ECO_TOP_CELLS)]} {
+    incr shift $::env(NODE_ECO_TOP_CELLS)
+    puts "eco: $::env(NODE_ECO_TOP_CELLS) fine cells more on the top branch for sign-off's extraction"
+  }
   set moved [expr {$top + $shift * $::node_delay_step - $line_out * [dict get $line_steps slow]}]
   puts [format "eco: spans %s, %d line buffers out, %+d fine cells for %.1f ps at the worse corner" $spans $line_out $shift $best]
   puts [format "eco: round %d, tile pins at %.1f ps, tile registers at %.1f ps, top registers at %.1f ps, %d fine cells %+d" \
