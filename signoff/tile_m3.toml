@@ -23,13 +23,19 @@ sdc  = ["constraints/tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets inside the node
 # ----------------------------------------------------------------------------
-# Ring and chain ports keep 350 ps inside the tile on each side in the
-# functional mode. Of the 70
-# ps of minimum delay that a link owes at the fast corner, the entry side
-# takes 20 ps and the exit side 50 ps, with the 10 ps hold uncertainty in
-# the outside delay. The stop signal takes 200 ps at chain_in_stop and 400
-# ps at chain_out_stop in the functional mode, and its minimum delay on
-# the entry side.
+# Derived again from this tile's own tree (run r25), since both ends of
+# every link in node_m3 are this tile. Its registers sit 270 to 291 ps
+# behind the clock pin at SS and 146 to 164 ps at FF (mean 283 and 157,
+# against 283 and 154 in the two-unit tile), so the 5% derates move the
+# port registers by the same 15 ps at SS, and the 350 ps that each tile
+# keeps on a side leave the wire its 300 ps. A link's 70 ps of minimum
+# delay at FF covers the tile's 18 ps spread, the 9 ps spread of the tile
+# pins (run n21) and the 5% early and late derates on the tree that two
+# tiles do not share, with the 10 ps hold uncertainty in the outside
+# delay. The entry side takes 20 ps of it and the exit side 50 ps. The
+# stop signal takes 200 ps at chain_in_stop and 400 ps at chain_out_stop
+# in the functional mode, and its minimum delay on the entry side. The
+# node's flat timing of every link on both tile netlists holds the split.
 [[timing.port]]
 name      = ["chain_in_stop", "chain_out_stop"]
 modes     = ["func"]
