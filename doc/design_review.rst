@@ -886,13 +886,16 @@ changed sections with the node RTL.
        survivor of the two-unit tile. Survivors 13 and 103 hold the share
        registers that take the last share of a MAC unit for an RE (antenna
        5 of unit 2 and antenna 6 of unit 0). The RESID1 word reads them
-       four cycles after the last S issue, and the unit's next share comes
-       a cycle after that read, so a register that loads in every cycle
+       four cycles after the last S issue, the bound of section 6.4. Unit
+       2 has no third step, so its share of antenna 5 stays at its output
+       until the read, and unit 0's share of antenna 6 is written in the
+       cycle before it. A register that loads in every cycle therefore
        shows nothing at the ports.
      - Moderate
      - The specification, section 11.3, lists the survivors of both
        designs with the rules under which each is proved equivalent.
-     - The mutant proofs in ``formal/tile``, run for three units.
+     - The mutant proofs in ``formal/tile``, run for three units
+       (``formal/tile/prove.sh 3``), each with a known fault that fails.
      - Fixed
    * - 60
      - The landing checks ran only lock, design and bench of the

@@ -890,36 +890,105 @@ different pairs of core and fabric edges at every point.
 11.3 Mutants
 ------------
 
-Two mutants of the tile survive the sign-off mutant check of the node, and
-no stimulus within this specification can show either of them at the ports.
-Each is proved equivalent by an induction proof with its script in
-``formal/node`` (``prove.sh``), under the rules listed below. The proof of
-each also runs a known fault in place of the mutant, which must fail.
+Every mutant that survives a sign-off mutant check is proved equivalent to
+the RTL under input rules taken from this specification. The proofs are SBY
+scripts in ``formal/tile`` and ``formal/node``. The ``prove.sh`` of each
+folder takes the unit count (2 when it is omitted, or 3), reads the units
+package of that count and works in ``build/formal/mac2`` or
+``build/formal/mac3``. Every proof also runs a known fault in place of the
+mutant, which must fail. A rule taken from a section is assumed by the proof
+and is not proved.
 
-=================================  ===================================================  =============
-Mutant                             Rules of the proof                                   Sections
-=================================  ===================================================  =============
-``sum_valid`` of ``filter_sum``    tiles held in reset for 2 cycles or more; the END    6.4, 6.5, 7.2,
-loses its reset                    word of a block after the filter results of its 12   8.8, 9
-                                   REs; a CONFIG only for a released slot; one ring
-                                   word a cycle
-``residual_full[1]`` set by every  RESID2 words of a block exactly c cycles apart and   6.4, 7.1
-RESID2 word                        the next block's at least 2c + 8 cycles later; no
-                                   RESID2 word at an entry whose filter job has not
-                                   issued its last step
-=================================  ===================================================  =============
+The survivors of the two designs and their proofs are listed below. The
+three-unit node keeps the two survivors of the two-unit node.
 
-One mutant survives the sign-off mutant check of the tile: the write of
-Z(11) of result slot 1 inverted (``value_write`` of ``tile_result_store``),
-which writes the value one cycle late. No stimulus within this
-specification can show it, because a filter result is held for the cycle
-after it, the slot does not change in that cycle, and END never comes in
-the cycle of F(11). ``formal/tile`` (``prove.sh``) proves the mutant
-equivalent with abc pdr under those input rules, and proves on the RTL that
-the filter sum holds its outputs between results. The two-cycle gap between
-filter results, the order of CONFIG and END and the alternation of the
-parity are taken from sections 6.3 and 6.4 and are not proved. With the gap
-rule removed, the proof finds the expected counterexample.
+===============  ========  ==================================================  ==========================
+Design           Survivor  Mutant                                              Proof
+===============  ========  ==================================================  ==========================
+Both nodes       \-        ``sum_valid`` of ``filter_sum`` loses its reset     ``node/filter_sum_reset``
+Both nodes       \-        ``residual_full[1]`` set by every RESID2 word       ``node/residual_full``
+Two-unit tile    \-        write of Z(11) of result slot 1 inverted            ``tile/result_store_filter``
+Three-unit tile  90        the same as the two-unit tile                       ``tile/result_store_filter``
+Three-unit tile  13        share register of entry 0, antenna 5, loaded in     ``tile/share_hold_13``
+                           every cycle
+Three-unit tile  103       share register of entry 1, antenna 6, loaded in     ``tile/share_hold_103``
+                           every cycle
+===============  ========  ==================================================  ==========================
+
+No stimulus within this specification can show either survivor of the node
+at its ports. Each is proved by induction with smtbmc z3 under the rules
+listed below, for two and for three units.
+
+===============================================  ===================================================  ==============
+Mutant                                           Rules of the proof                                   Sections
+===============================================  ===================================================  ==============
+``sum_valid`` of ``filter_sum`` loses its reset  Tiles are held in reset for 2 cycles or more. The    6.4, 6.5, 7.2,
+                                                 END word of a block follows the filter results of    8.8, 9
+                                                 its 12 REs, a CONFIG names only a released slot,
+                                                 and the ring carries one word a cycle.
+``residual_full[1]`` set by every RESID2 word    The RESID2 words of a block are exactly c cycles     6.4, 7.1
+                                                 apart and the next block's come at least 2c + 8
+                                                 cycles later. No RESID2 word reaches an entry whose
+                                                 filter job has not issued its last step.
+===============================================  ===================================================  ==============
+
+The inverted write of Z(11) of result slot 1 (``value_write`` of
+``tile_result_store``) writes the value one cycle late. No stimulus within
+this specification can show it, because a filter result is held for the
+cycle after it, the slot does not change in that cycle, and END never comes
+in the cycle of F(11). The proof runs with abc pdr and also proves on the
+RTL that the filter sum holds its outputs between results. The two-cycle gap
+between filter results, the order of CONFIG and END and the alternation of
+the parity are taken from sections 6.3 and 6.4. The gap holds for c = 4 and
+c = 3, so the same rules serve both designs, and only the widths of the
+weighted Gram results and partial sums follow the unit count. The known
+faults are the whole Z(11) write of slot 1 inverted, which lets the results
+of other blocks overwrite the value, and a filter sum whose sum registers
+load in every cycle.
+
+With M = 3 both terms of T1 in section 7.1 are 6, so every RESID1(n)
+arrives exactly four cycles after the last issue of S(n), the bound of
+section 6.4. The tile runs each job at the earliest cycle that its rows
+allow, which is G(a) from cycle 3 + 6a, S(n) from 51 + 3n, W from 87 and
+F(n) from 93 + 3n, so the bound is met with no slack. S(n) gives antennas 0
+to 2 in its first step, 3 to 5 in its second and 6 and 7 in its third, and
+unit 2 has no operation in the third step. The share of antenna 5
+therefore stays at the output of unit 2 until the read, and the shares of
+antennas 6 and 7 are written in the cycle before the RESID1 word reads
+them. A share register of antenna 5, 6 or 7 that loads in every cycle
+holds the right share at the read and takes the unit's next share only
+after it. The same holds for these antennas in all six entries, and the
+proof passes for each of the 18 registers. With M = 2 the RESID1 words come
+13 cycles after the bound, and such a register has taken later shares by
+the time of its read.
+
+The proofs of survivors 13 and 103 run by k-induction with smtbmc z3 at a
+depth of 20 steps. They also prove that the scheduler follows the cycles
+above and that every RESID1 word finds the shares of its RE. The products
+and accumulators of the units take any value, so the proofs hold for all
+data. The share store's own schedule checks are left out of these proofs,
+whose induction they leave undecided. The rules of both proofs are listed
+below.
+
+=========================================================================  ========
+Rule                                                                       Sections
+=========================================================================  ========
+CONFIG, CHAN and RESID1 words at their cycles of the template              7.1
+The next CONFIG at P or later                                              7.2
+Resets at any time, no word into a tile in reset, a CONFIG after a reset   9
+Soft symbols, vbar and RESID2 words never hold a job back                  6.4, 7.1
+=========================================================================  ========
+
+The last rule follows from the template for M = 3. The last PRIOR word of a
+block comes by cycle 39, so xs(n) is ready by cycle 47 and vbar by cycle
+49, before S(0) at 51 and W at 87, and RESID2(n) arrives in the cycle
+before F(n) can start. The known faults are the same mutant at antenna 4 of
+entry 0 and at antenna 3 of entry 1, whose units work again in the next
+step. Each fails at the first read of its entry in a bounded check with abc
+bmc3. A RESID1 word one cycle after its template cycle shows survivor 13,
+and the template never sends one. The share proofs have no cover task,
+because a cover of the read takes over 20 minutes, and their reach rests on
+the fault traces, which keep every rule.
 
 12 Protocol models
 ==================
@@ -1399,5 +1468,4 @@ that value. The node testbench takes the unit count from the case and uses
 it only in run ``workload``, where it expects the blocks of the second
 iteration P apart. A three-unit case run on a two-unit node fails that run
 alone. The tile testbench compares the value with the package and stops on a
-mismatch. The mutant proofs of section 11.3 have not been run for three
-units.
+mismatch. The mutant proofs of section 11.3 run for both unit counts.

@@ -4,23 +4,25 @@
 
 module filter_sum_hold;
 
+  localparam int UNITS = stilbite_units_pkg::MAC_UNITS;
+
   reg clk = 1'b0;
   always @($global_clock) clk <= !clk;
 
   // --------------------------------------------------------------------------
   // Inputs
   // --------------------------------------------------------------------------
-  (* anyseq *) reg         rst_n_next;
-  (* anyseq *) reg         last_valid_next;
-  (* anyseq *) reg [3:0]   last_re_next;
-  (* anyseq *) reg         last_parity_next;
-  (* anyseq *) reg [123:0] partial_next;
+  (* anyseq *) reg                rst_n_next;
+  (* anyseq *) reg                last_valid_next;
+  (* anyseq *) reg [3:0]          last_re_next;
+  (* anyseq *) reg                last_parity_next;
+  (* anyseq *) reg [62*UNITS-1:0] partial_next;
 
-  reg         rst_n = 1'b0;
-  reg         last_valid;
-  reg [3:0]   last_re;
-  reg         last_parity;
-  reg [123:0] partial;
+  reg                rst_n = 1'b0;
+  reg                last_valid;
+  reg [3:0]          last_re;
+  reg                last_parity;
+  reg [62*UNITS-1:0] partial;
 
   always @(posedge clk) begin
     rst_n       <= rst_n_next;

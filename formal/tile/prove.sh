@@ -1,17 +1,42 @@
-#!/bin/bash
+#!/bin/sh
 # ============================================================================
 # prove.sh  Mutant proofs of the tile
 # ============================================================================
-set -euo pipefail
-cd "$(dirname "$0")/../.."
+# Takes the MAC unit count, 2 (the default) or 3. The prove and cover tasks
+# must pass, and each fault task, run on a known fault instead of the mutant,
+# must fail.
+set -e
+units=${1:-2}
+case $units in
+    2|3) ;;
+    *) echo "prove.sh: the unit count must be 2 or 3" >&2; exit 2 ;;
+esac
+cd "$(dirname "$0")"
+work=../../build/formal/mac$units/tile
+python3 mutants.py $work
 
-work=build/formal
-mkdir -p $work
-python3 formal/tile/make_mutant.py $work/tile_result_store_mutant.sv
-# Paths in the SBY files are relative to formal/tile/
-cd formal/tile
-for proof in filter_sum_hold result_store_filter; do
-    for task in prove cover; do
-        sby -f -d ../../$work/${proof}_$task $proof.sby $task
+proofs="filter_sum_hold result_store_filter"
+if [ $units = 3 ]; then proofs="$proofs share_hold_13 share_hold_103"; fi
+
+status=0
+for proof in $proofs; do
+    # A share proof has no cover task, because its fault trace already
+    # reaches a RESID1 word of the entry
+    tasks="prove cover fault"
+    case $proof in share_hold_*) tasks="prove fault" ;; esac
+    for task in $tasks; do
+        log=$work/${proof}_$task.log
+        start=$(date +%s)
+        if sby -f -d $work/${proof}_$task $proof.sby ${task}_m$units > $log 2>&1; then
+            result=pass
+        elif grep -q 'DONE (FAIL' $log; then
+            result=fail
+        else
+            result=error
+        fi
+        echo "$proof $task: $result ($(($(date +%s) - start)) s)"
+        if [ $task != fault ] && [ $result != pass ]; then status=1; fi
+        if [ $task = fault ] && [ $result != fail ]; then status=1; fi
     done
 done
+exit $status

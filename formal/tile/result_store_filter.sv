@@ -4,6 +4,8 @@
 
 module result_store_filter;
 
+  localparam int UNITS = stilbite_units_pkg::MAC_UNITS;
+
   localparam [1:0] FREE     = 2'd0;
   localparam [1:0] FILLING  = 2'd1;
   localparam [1:0] FILTERED = 2'd2;
@@ -17,43 +19,43 @@ module result_store_filter;
   // --------------------------------------------------------------------------
   // Every input changes only after a rising edge, as the tile's registers
   // drive it.
-  (* anyseq *) reg        rst_n_next;
-  (* anyseq *) reg        config_valid_next;
-  (* anyseq *) reg [1:0]  config_slot_next;
-  (* anyseq *) reg [4:0]  config_block_next;
-  (* anyseq *) reg        config_parity_next;
-  (* anyseq *) reg        end_valid_next;
-  (* anyseq *) reg [1:0]  weight_valid_next;
-  (* anyseq *) reg [2:0]  weight_step_next;
-  (* anyseq *) reg        weight_parity_next;
-  (* anyseq *) reg [79:0] weight_value_next;
-  (* anyseq *) reg        filter_valid_next;
-  (* anyseq *) reg [3:0]  filter_re_next;
-  (* anyseq *) reg        filter_parity_next;
-  (* anyseq *) reg [39:0] filter_value_next;
-  (* anyseq *) reg [1:0]  read_slot_next;
-  (* anyseq *) reg [2:0]  read_segment_next;
-  (* anyseq *) reg        release_valid_next;
-  (* anyseq *) reg [1:0]  release_slot_next;
+  (* anyseq *) reg                rst_n_next;
+  (* anyseq *) reg                config_valid_next;
+  (* anyseq *) reg [1:0]          config_slot_next;
+  (* anyseq *) reg [4:0]          config_block_next;
+  (* anyseq *) reg                config_parity_next;
+  (* anyseq *) reg                end_valid_next;
+  (* anyseq *) reg [UNITS-1:0]    weight_valid_next;
+  (* anyseq *) reg [2:0]          weight_step_next;
+  (* anyseq *) reg                weight_parity_next;
+  (* anyseq *) reg [40*UNITS-1:0] weight_value_next;
+  (* anyseq *) reg                filter_valid_next;
+  (* anyseq *) reg [3:0]          filter_re_next;
+  (* anyseq *) reg                filter_parity_next;
+  (* anyseq *) reg [39:0]         filter_value_next;
+  (* anyseq *) reg [1:0]          read_slot_next;
+  (* anyseq *) reg [2:0]          read_segment_next;
+  (* anyseq *) reg                release_valid_next;
+  (* anyseq *) reg [1:0]          release_slot_next;
 
-  reg        rst_n = 1'b0;
-  reg        config_valid;
-  reg [1:0]  config_slot;
-  reg [4:0]  config_block;
-  reg        config_parity;
-  reg        end_valid;
-  reg [1:0]  weight_valid;
-  reg [2:0]  weight_step;
-  reg        weight_parity;
-  reg [79:0] weight_value;
-  reg        filter_valid;
-  reg [3:0]  filter_re;
-  reg        filter_parity;
-  reg [39:0] filter_value;
-  reg [1:0]  read_slot;
-  reg [2:0]  read_segment;
-  reg        release_valid;
-  reg [1:0]  release_slot;
+  reg                rst_n = 1'b0;
+  reg                config_valid;
+  reg [1:0]          config_slot;
+  reg [4:0]          config_block;
+  reg                config_parity;
+  reg                end_valid;
+  reg [UNITS-1:0]    weight_valid;
+  reg [2:0]          weight_step;
+  reg                weight_parity;
+  reg [40*UNITS-1:0] weight_value;
+  reg                filter_valid;
+  reg [3:0]          filter_re;
+  reg                filter_parity;
+  reg [39:0]         filter_value;
+  reg [1:0]          read_slot;
+  reg [2:0]          read_segment;
+  reg                release_valid;
+  reg [1:0]          release_slot;
 
   always @(posedge clk) begin
     rst_n         <= rst_n_next;
@@ -225,7 +227,7 @@ module result_store_filter;
 
       // Gram and filter results belong to a block that is filling, and the
       // filter result of RE 11 is the last of its block.
-      if (weight_valid != 2'd0) begin
+      if (weight_valid != '0) begin
         assume (slot_state(state, weight_slot) == FILLING);
         assume (slot_parity[weight_slot] == weight_parity);
       end
