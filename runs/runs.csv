@@ -52,3 +52,11 @@ r22,2026-12-25,tile_m3,fab5eca,signoff,3,34646,11485,7667,22.3,0.0,7.4,0,0,first
 r23,2026-12-25,tile_m3,b34c30a,final,3,34646,11485,,8.0,0.0,7.3,0,,lockup latches on their nearest leaf; ECO hold repair pads exit paths that met hold (ring_out_data[7] setup 67.8 to 14.5 ps)
 r24,2026-12-25,tile_m3,b34c30a,signoff,3,34646,11485,7642,34.2,0.0,7.3,0,0,exact hold repair at the ECO stage: 28 checks pass, record not yet written
 n19,2026-12-25,node_m3,fab5eca,final,3,,,,13.5,0.0,6.4,,,first three-unit node on the r22 tile: die 595.890 x 508.950 um (ratio 1.171)
+n20,2026-12-25,node_m3,b34c30a,signoff,3,14286,,,2.1,0.0,8.0,0,0,node on the r24 tile (ratio 1.171): 29 checks pass; levels and record fail until the tile's record exists
+r25,2026-12-25,tile_m3,55854b0,signoff,3,34646,11485,7656,34.6,0.0,7.1,0,0,tile aspect 1.06 (122.202 x 115.560 um): SIGNOFF PASS with --record
+n21,2026-12-25,node_m3,55854b0,timing,3,14286,,4496,19.8,0.0,6.1,0,,node on the r25 tile (603.342 x 502.470 um, ratio 1.201): 24 checks pass; own skew check 101.4 ps SS and 106.0 ps FF over 100
+n22,2026-12-25,node_m3,d6f2797,timing,3,14286,,,,,,0,,one more fine cell on the top branch: own skew 93.4 ps SS and 93.8 ps FF
+r21s5,2026-12-25,tile,882ad7e,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; final DEF GDS and netlist equal release 1.3's
+n18s5,2026-12-25,node,882ad7e,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; final DEF GDS and netlist equal release 1.3's; own checks equal n18s4
+r25s,2026-12-25,tile_m3,882ad7e,signoff,3,34646,11485,7656,34.6,0.0,7.1,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; layout of r25; 17.27 mW
+n23s,2026-12-25,node_m3,882ad7e,signoff,3,14286,7248,4496,16.6,0.0,4.9,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; layout of n22; own checks pass (flat timing +16.4 ps SS setup and +4.9 ps FF hold; skew 93.4/93.8 ps); 328.3 mW
