@@ -15,6 +15,8 @@ signal pins lie on M6 at its west edge, and its supplies are the M9 straps of
 its own mesh. The ports, protocols and resets are specified in the interface
 document, and the rules of the chain in the functional specification. This
 document gives what the chip needs to place, supply, clock and time the node.
+Release 2.0 adds a derivative with three MAC units in each tile, which is
+described in section 10.
 
 The measured figures below describe the release layout of commit 03b61f3,
 the node of run n18s with the tile of run r21s. Each table names the file
@@ -540,3 +542,258 @@ below.
   controller's receiver and is not taken.
 * At a fall the receiver drops every word of a frame that is resent, and it
   never has more than eight credits granted and unused.
+
+10 Node with three MAC units
+============================
+
+Release 2.0 adds a derivative whose tiles hold three MAC units (levels
+``tile_m3`` and ``node_m3``, built with ``VARIANT=m3``). It keeps the ports,
+the pin order, both clocks, the port budgets of section 3.1, the ten SRAMs
+and the chain latency of 35 cycles, and it takes a block every 128 cycles
+instead of 184. The tile is 122.202 x 115.560 um. Sign-off counts 14,284
+cells in the node's top and 568,540 in all levels, buffers and ties aside
+(``build/signoff/node_m3/report.json``). Only what differs from the
+two-unit node is given below, and everything not listed is as in sections
+1 to 9.
+
+The figures describe the layout of commit 882ad7e, the node of sign-off run
+n23s with the tile of run r25s. They were read from ``build/node_m3`` and
+``build/tile_m3``, from the sign-off output in ``build/signoff/node_m3`` and
+``build/signoff/tile_m3``, and from the output of the project's checks that
+followed sign-off (``build/checks``). The two-unit runs of the same release,
+r21s5 and n18s5, repeat the figures of the sections above.
+
+10.1 Outline and pins
+---------------------
+
+The outline of run n23s is listed below (``build/node_m3/final.def``,
+``build/node_m3/stilbite_node.lef`` and ``build/node_m3/pin_order.txt``).
+
+===========================  =====================================
+Item                         Value
+===========================  =====================================
+Outline                      603.342 x 502.470 um, 1.20 : 1
+Die area                     303,161 um2
+Signal pins                  821, west edge, M6
+Pin shape                    0.500 x 0.032 um, at the die edge
+Pin pitch                    0.512 um or more, 0.601 um mean
+Supply pins                  VDD and VSS on M9 (section 10.4)
+Obstruction                  M1 to M9 over the whole outline
+===========================  =====================================
+
+The rows keep the margins of section 2.1, beginning 0.54 um inside the
+west, south and north edges and ending 12.04 um inside the east edge. The
+nodes are placed in the spine columns as in section 2.2, and a column of
+eight abutted nodes is 4,019.8 um high.
+
+The pins keep the order of section 2.3, but the taller die spreads them
+further apart. The spans of run n23s are listed below
+(``build/node_m3/pin_order.txt``).
+
+=============  =====  ==================
+Group          Pins   y (um)
+=============  =====  ==================
+Chain in       260    5.0 to 162.4
+Fabric         2      163.5 to 164.0
+Load           131    164.5 to 240.8
+Core           2      241.4 to 241.9
+Priors         131    242.4 to 318.7
+Test, status   35     319.3 to 338.8
+Chain out      260    339.4 to 497.4
+=============  =====  ==================
+
+10.2 Clocks
+-----------
+
+The clock tree path arcs of the node's Liberty views
+(``build/node_m3/stilbite_node_slow.lib`` and ``_fast.lib``, run n23s) are
+listed below, read as in section 3.2 for a clock-pin transition of 0 ps.
+A transition of 20 ps at the pin adds about 7 ps at SS and 5 ps at FF, as in
+the two-unit node.
+
+==============  ======  ===============  ========
+Clock           Corner  Insertion delay  Pin load
+==============  ======  ===============  ========
+``core_clk``    SS      702 to 800 ps    4.5 fF
+``core_clk``    FF      407 to 470 ps    4.9 fF
+``fabric_clk``  SS      255 to 299 ps    4.7 fF
+``fabric_clk``  FF      146 to 164 ps    5.2 fF
+==============  ======  ===============  ========
+
+The arrivals on the flow's own extraction are listed below by group
+(``build/node_m3/eco_clock.rpt``, node ECO stage of run n23s). The tile's
+own register latency is that of its views stage
+(``build/tile_m3/clock_latency_slow.rpt`` and ``_fast.rpt``, run r25s). The
+tile registers of the node are estimated as the mean arrival at the tile
+clock pins plus the mean of that latency.
+
+=========================  ======  ================  ========  ================  ========
+Group                      Pins    SS range (ps)     SS mean   FF range (ps)     FF mean
+=========================  ======  ================  ========  ================  ========
+Tile clock pins            16      462.9 to 467.7    465.3     295.7 to 302.1    299.0
+Top core registers         6,189   759.2 to 814.8    779.6     425.9 to 455.9    439.7
+Top fabric registers       1,059   291.4 to 318.6    309.9     161.8 to 172.2    166.1
+SRAM clock pins            10      760.3 to 792.4    778.3     425.6 to 456.1    438.5
+Tile latency, own views    11,485  270.4 to 291.1    282.6     146.3 to 164.4    157.3
+Tile registers             \-      \-                747.9     \-                456.3
+=========================  ======  ================  ========  ================  ========
+
+Sign-off's clock figures of both nodes are compared below
+(``build/signoff/node/report.json`` and ``build/signoff/node_m3/report.json``,
+clocks check).
+
+=============================================  ========  ========  ========
+Figure                                         n18s5     n23s      Limit
+=============================================  ========  ========  ========
+``core_clk`` mean port register arrival, SS    776.3 ps  804.6 ps  \-
+``core_clk`` port register skew, SS            35.5 ps   29.6 ps   50 ps
+``fabric_clk`` port register skew, SS          5.1 ps    9.2 ps    100 ps
+Clock skew, sign-off figure                    57.0 ps   60.3 ps   \-
+Clock slew, TT                                 30.3 ps   32.4 ps   60 ps
+=============================================  ========  ========  ========
+
+The skew across every register, tiles included, is allowed 100 ps as in
+section 3.2. The project's skew check measured the figures below on
+sign-off's extraction (``build/checks/skew_node_m3_func_ss.log`` and the
+three other logs of that name by mode and corner). Every case passes with
+less margin than the two-unit node, whose ``core_clk`` read 85.4 ps at SS
+and 90.8 ps at FF.
+
+==============  =========  =========  ========  ========  =======
+Clock           Mode       Registers  SS (ps)   FF (ps)   Limit
+==============  =========  =========  ========  ========  =======
+``core_clk``    ``func``   190,023    93.4      93.8      100 ps
+``core_clk``    ``shift``  190,023    93.4      93.7      100 ps
+``fabric_clk``  ``func``   1,065      39.7      22.1      100 ps
+``fabric_clk``  ``shift``  1,065      39.7      22.0      100 ps
+==============  =========  =========  ========  ========  =======
+
+The tile's own skew is 28.5 ps by sign-off's figure
+(``build/signoff/tile_m3/report.json``), above the plan's 20 ps as in the
+two-unit tile.
+
+10.3 Timing
+-----------
+
+The worst slacks of the node's sign-off, which times the tiles by their
+Liberty views, are listed below (``build/signoff/node_m3/report.json``,
+slack check of run n23s). Paths through an SRAM are estimates, as in
+section 7.3.
+
+=========  ======  ==========  =========
+Mode       Corner  Setup (ps)  Hold (ps)
+=========  ======  ==========  =========
+``func``   SS      +16.6       +30.8
+``func``   TT      +135.5      +16.2
+``func``   FF      +199.6      +4.9
+``shift``  SS      +3,960.4    +30.8
+``shift``  TT      +4,265.3    +16.2
+``shift``  FF      +4,390.5    +4.9
+=========  ======  ==========  =========
+
+The flat analysis of section 3.3 passes in both modes at both corners, with
+sign-off's port reference registers. Its worst slacks are listed below
+(``build/checks/timing_node_m3_func_ss.log`` and the three other logs of that
+name by mode and corner).
+
+=========  ======  ==========  =========  ====================  ===================
+Mode       Corner  Setup (ps)  Hold (ps)  Setup, register to    Hold, register to
+                                          register (ps)         register (ps)
+=========  ======  ==========  =========  ====================  ===================
+``func``   SS      +16.4       +23.9      +30.8                 +23.9
+``func``   FF      +199.3      +4.9       +230.5                +6.2
+``shift``  SS      +3,960.8    +23.9      +4,058.2              +23.9
+``shift``  FF      +4,389.6    +4.9       +4,389.6              +6.2
+=========  ======  ==========  =========  ====================  ===================
+
+The worst hold at FF lies in both analyses on the input path from
+``prior_tdata[108]`` to the priors' slot register, so the priors keep
+4.9 ps of hold margin at the minimum outside delay of 0 in section 3.1. The
+two-unit node's worst hold at FF is +7.5 ps.
+
+10.4 Supplies and power
+-----------------------
+
+The supply pins are 28 M9 straps for ``VDD`` and 28 for ``VSS``, each
+1.6 um wide on a 21.6 um pitch for each net
+(``build/node_m3/stilbite_node.lef``, run n23s). The chip's grid must strap
+every one of them.
+
+Sign-off gives the node 328.31 mW at the typical corner in the functional
+mode. The figure is the sum of the parts listed below
+(``build/signoff/node_m3/report.json`` and
+``build/signoff/node_m3/power/instances.tsv``, power check of run n23s, and
+``build/signoff/tile_m3/report.json``, power check of run r25s), split as in
+section 6.2.
+
+=========================  ============================  ======  ===========================================  =====
+Part                       Power                         Corner  Activity                                     Run
+=========================  ============================  ======  ===========================================  =====
+Top-level cells            8.63 mW                       TT      node testbench, run                          n23s
+                                                                 ``test=workload,cases=m3``, 2,371.5 ns
+16 tiles                   276.37 mW, 17.273 mW each     TT      tile testbench, run ``case=stream_m3``,      r25s
+                                                                 900.5 ns
+10 SRAMs, Liberty model    28.31 mW, 2.83 mW each        TT      node testbench, run                          n23s
+                                                                 ``test=workload,cases=m3``
+10 SRAMs, added            15.00 mW, 1.5 mW each         \-      none, a fixed figure of the node's           n23s
+                                                                 sign-off configuration
+Node                       328.31 mW                                                                          n23s
+=========================  ============================  ======  ===========================================  =====
+
+The two SRAM rows, 43.31 mW together, are estimates (section 7.3). Of the
+rise of 45.3 mW over the two-unit node, 44.1 mW comes from the tiles. Glitch
+power is left out as before.
+
+The static drop keeps the budgets of section 6.3. The node is fed at its 28
+straps of each net and the tile at its own 26 ``VDD`` and 27 ``VSS`` M6 pin
+shapes. The worst drop of each rail is listed below
+(``build/signoff/node_m3/report.json`` and
+``build/signoff/tile_m3/report.json``, ir check).
+
+=========  =======  =================  =================  =====
+Level      Budget   ``VDD``            ``VSS``            Run
+=========  =======  =================  =================  =====
+Node top   1.5%     0.954% (6.68 mV)   0.882% (6.17 mV)   n23s
+Tile       0.5%     0.122% (0.85 mV)   0.117% (0.82 mV)   r25s
+Node       2.0%     1.076% (sum)       0.999% (sum)
+=========  =======  =================  =================  =====
+
+The node's worst points lie at tiles ``u_tile_13`` (``VDD``) and
+``u_tile_02`` (``VSS``), and the tile's at clock buffers. The sums bound the
+drop from above as in section 6.3, and the node's figures rest on the SRAM
+power and are estimates.
+
+10.5 Scan
+---------
+
+The chains are wired as in section 5, but each tile part holds 2,871 or
+2,872 flops, 98 more than in the two-unit tile (the tile model written by
+the scan shift check, ``build/checks/scan_shift_node_m3``). The lengths of
+the node's chains were not read for this section, so the chain table of
+section 5 does not apply to ``node_m3``. They must be taken from
+``build/node_m3/place.log`` before test patterns are made.
+
+10.6 Hand-off and sign-off coverage
+-----------------------------------
+
+``make handoff_m3`` writes the views of section 7.1 into
+``build/handoff/tile_m3`` and ``build/handoff/node_m3``. The views keep the
+cell names ``stilbite_node`` and ``stilbite_tile``, so the views of both
+derivatives cannot share one library.
+
+The sign-off notes of runs r25s and n23s read as in section 8, except for
+the sample of the DRC deck and the tile's random compare points, which are
+listed below (``build/signoff/tile_m3/report.json`` and
+``build/signoff/node_m3/report.json``).
+
+=============  ========================================  ==================================================
+Check          Tile (r25s)                               Node (n23s)
+=============  ========================================  ==================================================
+drc            36 of the die's 156 windows of 10 um.     623 of the die's 3,111 windows, a fifth. The SRAMs
+               29,131 markers in 12 rules that stock     are taken as their LEF pins. 491,911 markers in
+               blocks also break are not judged.         16 such rules are not judged.
+rtl            As for equiv. 866 of 34,970 compare       As for equiv. Every compare point is proved, with
+               points rest on 64 random runs of 20,000   the tiles and SRAMs compared at their 9,614
+               cycles. The report names registers of     inputs.
+               the MAC units first among them.
+=============  ========================================  ==================================================
