@@ -105,8 +105,10 @@ The checkout had no folder of locked files beside it when the runs of
 `signoff lock` passed in the same tree, and the lock check passed in the
 runs of `tile_m3` and `node_m3`. The run record is
 [runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst), and every run
-is in [runs/runs.csv](runs/runs.csv). Later commits change only documents
-and run records.
+is in [runs/runs.csv](runs/runs.csv). Later commits change only documents,
+run records, images and the mutant proofs in `formal/`, which no build or
+sign-off step reads. The landing checks passed at `763a3d8` (16 of 16
+steps, 16.4 minutes).
 
 What release 2.0 adds:
 
