@@ -80,6 +80,17 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / $core_area}]
 set aspect [expr {[$die dx] / double([$die dy])}]
 
+# The floorplan's own plan, from its report
+set plan {}
+set channel [open $build/floorplan.rpt]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} { dict set plan {*}$line }
+}
+close $channel
+foreach key {synthesized_area_um2 scan_swap_area_um2 growth_plan aspect_plan} {
+    if {![dict exists $plan $key]} { error "floorplan.rpt has no $key" }
+}
+
 # The routed tile is held to 58% within 3 points. Before the tree and
 # repair, the floorplan's own plan is held to that band instead: the
 # synthesized cells, the scan swap and the growth allowance from its
@@ -90,28 +101,15 @@ if {$stage eq "final"} {
     result utilization [expr {abs($utilization - $target) <= $band}] \
         [format "%.1f%% of %.0f um2 routed (58%% within 3 points)" [expr {100 * $utilization}] $core_area]
 } else {
-    set plan {}
-    set channel [open $build/floorplan.rpt]
-    foreach line [split [read $channel] \n] {
-        if {[llength $line] == 2} { dict set plan {*}$line }
-    }
-    close $channel
-    foreach key {synthesized_area_um2 scan_swap_area_um2 growth_plan} {
-        if {![dict exists $plan $key]} { error "floorplan.rpt has no $key" }
-    }
     set planned [expr {([dict get $plan synthesized_area_um2] + [dict get $plan scan_swap_area_um2]) \
                        * (1 + [dict get $plan growth_plan]) / $core_area}]
     result utilization [expr {abs($planned - $target) <= $band && $utilization <= $target + $band}] \
         [format "%.1f%% planned after tree and repair (58%% within 3 points), %.1f%% placed, of %.0f um2" \
              [expr {100 * $planned}] [expr {100 * $utilization}] $core_area]
 }
+
 # The aspect target is the floorplan's own, 1.03 for the tile of two units
-set aspect_plan 1.03
-set channel [open $build/floorplan.rpt]
-foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] eq "aspect_plan"} { set aspect_plan [lindex $line 1] }
-}
-close $channel
+set aspect_plan [dict get $plan aspect_plan]
 result aspect [expr {abs($aspect - $aspect_plan) <= 0.03}] \
     [format "%.3f, die %.2f x %.2f um (plan %.2f)" $aspect [um [$die dx]] [um [$die dy]] $aspect_plan]
 result slvt_share [expr {$slvt <= 0.25 * $cells}] [format "%.1f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
