@@ -51,50 +51,13 @@ node_bench_pid=$!
 # benches, the tile's placement with its equivalence and early checks, and
 # the node's placement on the routed tile with its early check.
 derivative() {
-  local started=$SECONDS
-  local status=0
-  for level in tile_m3 node_m3; do
-    if verdict signoff run signoff/$level.toml --only lock,design,bench -j 2 \
-         --out build/ci/signoff-$level > "$out/$level-bench.log" 2>&1; then
-      echo "pass  $level-bench  $((SECONDS - started)) s"
-    else
-      echo "FAIL  $level-bench  $((SECONDS - started)) s"
-      tail -n 30 "$out/$level-bench.log"
-      status=1
-    fi
-  done
-  if make VARIANT=m3 ci-tile-place > "$out/tile_m3-place.log" 2>&1; then
-    echo "pass  tile_m3-place  $((SECONDS - started)) s"
-  else
-    echo "FAIL  tile_m3-place  $((SECONDS - started)) s"
-    tail -n 30 "$out/tile_m3-place.log"
-    status=1
-  fi
-  if verdict signoff run signoff/tile_m3.toml --early build/tile_m3/place.def \
-       --out build/ci/early-tile_m3 > "$out/tile_m3-early.log" 2>&1; then
-    echo "pass  tile_m3-early  $((SECONDS - started)) s"
-  else
-    echo "FAIL  tile_m3-early  $((SECONDS - started)) s"
-    tail -n 30 "$out/tile_m3-early.log"
-    status=1
-  fi
-  if make VARIANT=m3 tile-views > "$out/tile_m3-views.log" 2>&1 \
-       && make VARIANT=m3 ci-node-place > "$out/node_m3-place.log" 2>&1; then
-    echo "pass  node_m3-place  $((SECONDS - started)) s"
-  else
-    echo "FAIL  node_m3-place  $((SECONDS - started)) s"
-    tail -n 30 "$out/tile_m3-views.log" "$out/node_m3-place.log" 2>/dev/null
-    status=1
-  fi
-  if verdict signoff run signoff/node_m3.toml --early build/node_m3/place.def \
-       --out build/ci/early-node_m3 > "$out/node_m3-early.log" 2>&1; then
-    echo "pass  node_m3-early  $((SECONDS - started)) s"
-  else
-    echo "FAIL  node_m3-early  $((SECONDS - started)) s"
-    tail -n 30 "$out/node_m3-early.log"
-    status=1
-  fi
-  return $status
+  step tile_m3-bench  verdict signoff run signoff/tile_m3.toml --only lock,design,bench -j 2 --out build/ci/signoff-tile_m3
+  step node_m3-bench  verdict signoff run signoff/node_m3.toml --only lock,design,bench -j 2 --out build/ci/signoff-node_m3
+  step tile_m3-place  make VARIANT=m3 ci-tile-place
+  step tile_m3-early  verdict signoff run signoff/tile_m3.toml --early build/tile_m3/place.def --out build/ci/early-tile_m3
+  step tile_m3-views  make VARIANT=m3 tile-views
+  step node_m3-place  make VARIANT=m3 ci-node-place
+  step node_m3-early  verdict signoff run signoff/node_m3.toml --early build/node_m3/place.def --out build/ci/early-node_m3
 }
 derivative > "$out/derivative.result" 2>&1 &
 derivative_pid=$!
