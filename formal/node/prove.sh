@@ -12,24 +12,12 @@ case $units in
     *) echo "prove.sh: the unit count must be 2 or 3" >&2; exit 2 ;;
 esac
 cd "$(dirname "$0")"
+. ../run_proof.sh
 work=../../build/formal/mac$units/node
 python3 mutants.py $work
 
 status=0
 for proof in residual_full filter_sum_reset; do
-    for task in prove cover fault; do
-        log=$work/${proof}_$task.log
-        start=$(date +%s)
-        if sby -f -d $work/${proof}_$task $proof.sby ${task}_m$units > $log 2>&1; then
-            result=pass
-        elif grep -q 'DONE (FAIL' $log; then
-            result=fail
-        else
-            result=error
-        fi
-        echo "$proof $task: $result ($(($(date +%s) - start)) s)"
-        if [ $task != fault ] && [ $result != pass ]; then status=1; fi
-        if [ $task = fault ] && [ $result != fail ]; then status=1; fi
-    done
+    run_proof $work $units $proof prove cover fault
 done
 exit $status

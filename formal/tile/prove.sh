@@ -12,6 +12,7 @@ case $units in
     *) echo "prove.sh: the unit count must be 2 or 3" >&2; exit 2 ;;
 esac
 cd "$(dirname "$0")"
+. ../run_proof.sh
 work=../../build/formal/mac$units/tile
 python3 mutants.py $work
 
@@ -24,19 +25,6 @@ for proof in $proofs; do
     # reaches a RESID1 word of the entry
     tasks="prove cover fault"
     case $proof in share_hold_*) tasks="prove fault" ;; esac
-    for task in $tasks; do
-        log=$work/${proof}_$task.log
-        start=$(date +%s)
-        if sby -f -d $work/${proof}_$task $proof.sby ${task}_m$units > $log 2>&1; then
-            result=pass
-        elif grep -q 'DONE (FAIL' $log; then
-            result=fail
-        else
-            result=error
-        fi
-        echo "$proof $task: $result ($(($(date +%s) - start)) s)"
-        if [ $task != fault ] && [ $result != pass ]; then status=1; fi
-        if [ $task = fault ] && [ $result != fail ]; then status=1; fi
-    done
+    run_proof $work $units $proof $tasks
 done
 exit $status
