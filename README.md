@@ -106,9 +106,10 @@ The checkout had no folder of locked files beside it when the runs of
 runs of `tile_m3` and `node_m3`. The run record is
 [runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst), and every run
 is in [runs/runs.csv](runs/runs.csv). Later commits change only documents,
-run records, images and the mutant proofs in `formal/`, which no build or
-sign-off step reads. The landing checks passed at `763a3d8` (16 of 16
-steps, 16.4 minutes).
+run records, images, the mutant proofs in `formal/`, the landing checks'
+reporting and the tile floorplan check's reading of its report, none of
+which changes a layout or a sign-off figure. The landing checks passed at
+`1f62841` in a clean checkout (17 of 17 steps, 13.1 minutes).
 
 What release 2.0 adds:
 
