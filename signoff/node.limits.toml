@@ -73,3 +73,8 @@ max = 35
 [[goal]]
 figure = "die_area_um2"
 max = 285000
+
+# Power recovery: typical corner, tiles included (283.0 mW before)
+[[goal]]
+figure = "power_mw"
+max = 260

@@ -77,3 +77,8 @@ max = 35
 [[goal]]
 figure = "die_area_um2"
 max = 309000
+
+# Power recovery: typical corner, tiles included (328.3 mW before)
+[[goal]]
+figure = "power_mw"
+max = 300

@@ -30,3 +30,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 13300
+
+# Power recovery: typical corner, the stream workload (14.51 mW before)
+[[goal]]
+figure = "power_mw"
+max = 13.0

@@ -30,3 +30,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 14500
+
+# Power recovery: typical corner, the stream workload (17.27 mW before)
+[[goal]]
+figure = "power_mw"
+max = 15.5
