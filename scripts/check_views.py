@@ -34,6 +34,32 @@ def read_text(path):
 
 
 # --------------------------------------------------------------------------
+# Cell names
+# --------------------------------------------------------------------------
+# Each configuration names its cells with its own suffix (stilbite_tile,
+# stilbite_tile_m3), and a library name or file name follows it with _slow.
+CELL_NAME = re.compile(r'(?<!\w)stilbite_(tile|node)(_m\d+)?(?![0-9A-Za-z])')
+
+
+def foreign_names(text, suffix):
+    """Names of another configuration's cells in a text, with the line of
+    the first and the count of each."""
+    found = {}
+    for match in CELL_NAME.finditer(text):
+        if (match.group(2) or '') != suffix:
+            name = match.group(0)
+            if name not in found:
+                found[name] = [text.count('\n', 0, match.start()) + 1, 0]
+            found[name][1] += 1
+    return found
+
+
+def check_names(view, text, suffix):
+    for name, (line, count) in sorted(foreign_names(text, suffix).items()):
+        fault(view, f'names {name} {count} time{"s" if count > 1 else ""}, first on line {line}')
+
+
+# --------------------------------------------------------------------------
 # LEF
 # --------------------------------------------------------------------------
 def read_lef(path, design):
@@ -171,17 +197,45 @@ def check_sdc(view, path, ports, instances):
 # One level
 # --------------------------------------------------------------------------
 def check_level(level, folder, build, suffix=''):
-    design = f'stilbite_{level}'
+    design = f'stilbite_{level}{suffix}'
+    tile = f'stilbite_tile{suffix}'
     base = os.path.join(folder, design)
     names = ['.gds', '.lef', '.v', '_lvs.v'] + [f'_{c}.lib' for c in LIB_CORNERS] + \
             [f'_{c}.spef' for c in SPEF_CORNERS] + [f'_{m}.sdc' for m in MODES]
     if level == 'node':
         names.append('_pins.txt')
+
+    # Files left by another configuration
+    if os.path.isdir(folder):
+        for name in sorted(os.listdir(folder)):
+            if foreign_names(name, suffix):
+                fault(name, 'is named for the cell of another configuration')
     missing = [design + n for n in names if not os.path.isfile(base + n)]
     for name in missing:
         fault(level, f'{name} is missing')
     if missing:
         return
+
+    # Cell names of every view
+    for name in names:
+        if name == '.gds':
+            continue
+        text = read_text(base + name)
+        check_names(design + name, text, suffix)
+        if name == '.lef':
+            foreign = re.findall(r'^\s*FOREIGN (\S+)', text, re.M)
+            if foreign != [design]:
+                fault(design + name, f'FOREIGN {" ".join(foreign) or "missing"}')
+        elif name.endswith('.sdc'):
+            current = re.findall(r'^current_design (\S+)', text, re.M)
+            if current != [design]:
+                fault(design + name, f'current_design {" ".join(current) or "missing"}')
+        elif name.endswith('.spef') and level == 'node':
+            if not re.search(rf'^\*I \S+ \w \*D {tile}$', text, re.M):
+                fault(design + name, f'no pin of a {tile} instance')
+        elif name == '_pins.txt':
+            if not text.startswith(f'# {design} '):
+                fault(design + name, f'heading {text.splitlines()[0] if text else "missing"}')
 
     # Abstract against the final DEF
     width, height, lef_pins = read_lef(base + '.lef', design)
@@ -264,6 +318,13 @@ def check_level(level, folder, build, suffix=''):
     lost = set(instances) - set(lvs_instances)
     if lost:
         fault(f'{design}_lvs.v', f'{len(lost)} instances of the netlist are missing, such as {min(lost)}')
+    tiles = sorted(name for name, (cell, _) in instances.items() if cell == tile)
+    if level == 'node':
+        lvs_tiles = sorted(name for name, (cell, _) in lvs_instances.items() if cell == tile)
+        if not tiles:
+            fault(f'{design}.v', f'no instance of {tile}')
+        if lvs_tiles != tiles:
+            fault(f'{design}_lvs.v', f'{len(lvs_tiles)} instances of {tile}, the netlist {len(tiles)}')
     for mode in MODES:
         check_sdc(f'{design}_{mode}.sdc', f'{base}_{mode}.sdc', ports, instances)
 
@@ -287,6 +348,17 @@ def check_level(level, folder, build, suffix=''):
         box = layout.top_cell().dbbox()
         if abs(box.width() - width) > TOLERANCE or abs(box.height() - height) > TOLERANCE:
             fault(f'{design}.gds', f'{box.width()} x {box.height()} um against the LEF {width} x {height} um')
+
+    # The node holds the tile's layout as one cell, placed at every tile
+    # instance of the netlist
+    own = sorted(cell.name for cell in layout.each_cell() if cell.name.startswith('stilbite_'))
+    expected = sorted([design, tile] if level == 'node' else [design])
+    if own != expected:
+        fault(f'{design}.gds', f'design cells {" ".join(own)}, not {" ".join(expected)}')
+    if level == 'node' and layout.has_cell(tile):
+        placed = sum(parent.child_inst().cell_inst.size() for parent in layout.cell(tile).each_parent_inst())
+        if placed != len(tiles):
+            fault(f'{design}.gds', f'{tile} placed {placed} times, the netlist has {len(tiles)} instances')
 
 
 def main():
