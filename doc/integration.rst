@@ -377,11 +377,11 @@ and are estimates.
 and ``build/handoff/node``, writes the few that the flow does not, and reads
 every one back with ``scripts/check_views.py``. It never starts a flow stage,
 and it stops with a message that names a view that is missing or older than
-the database that it comes from. The views of one level are listed below.
+the database that it comes from. The views of one level are listed below,
+each file named after the cell of section 7.4.
 
 ===================================  =======================================================
-File (``stilbite_node`` or           Contents
-``stilbite_tile``)
+File (after the cell name)           Contents
 ===================================  =======================================================
 ``.gds``                             Layout, the node with 16 tile instances merged; the
                                      SRAMs are black boxes
@@ -427,6 +427,11 @@ SDC                   Every object named matches the netlist,    Re-timing with 
                       a tile's bus pin by its bus                a tile's bus pin against the bus width
 Pin order             Order and heights against the LEF; the     The spine's own tracks
                       four interfaces in the spine's order
+Cell names            Every view and file names the cells of     Names in the session logs, and a renamed
+                      its own configuration and no other; the    GDS against sign-off's hash (section 7.4)
+                      node's tile cell in both netlists, its
+                      SPEF and its GDS, placed there once for
+                      each tile instance
 ====================  =========================================  =============================================
 
 The node's equivalence check passes, because its chains are stitched as the
@@ -445,6 +450,61 @@ Liberty power on the workload and the 1.5 mW for each that the sign-off
 configuration adds), and the static drop computed at that power. No port
 path passes an SRAM, so the arcs of the node's Liberty views do not rest on
 the model.
+
+7.4 Cell names
+--------------
+
+Each configuration hands off its tile and node under cell names of its own,
+which are listed below. The RTL, the flow and sign-off name both
+configurations ``stilbite_tile`` and ``stilbite_node``, and the three-unit
+views are renamed as they are written (``scripts/rename_cells.py``). The
+two-unit views keep the flow's names.
+
+=============  =================================  ====================  ====================
+Configuration  Folders in ``build/handoff``       Tile cell             Node cell
+=============  =================================  ====================  ====================
+Two units      ``tile``, ``node``                 ``stilbite_tile``     ``stilbite_node``
+Three units    ``tile_m3``, ``node_m3``           ``stilbite_tile_m3``  ``stilbite_node_m3``
+=============  =================================  ====================  ====================
+
+The name is carried by every view in the places listed below. Instance, net
+and pin names are those of the flow in both configurations, so the node's
+tiles are ``u_tile_00`` to ``u_tile_15`` in either.
+
+=========  ==========================================================================
+View       Places of the cell name
+=========  ==========================================================================
+GDS        Top cell, and in the node the tile cell, defined once and placed 16 times
+LEF        ``MACRO``, ``FOREIGN`` and ``END``
+Liberty    Cell, and the library name before the corner (``stilbite_tile_m3_slow``)
+Netlists   Module, and in the node the cell of the 16 tile instances
+SPEF       ``*DESIGN``, and in the node the cell of every tile pin (``*D``)
+SDC        ``current_design``, and in the node the tile's Liberty files named in the
+           heading
+Pin order  Heading
+=========  ==========================================================================
+
+The chip instantiates the node by the name of its configuration and takes
+every view of that node, and of its tile where a tool descends into the
+node, from the two folders of that configuration. The LEF, Liberty and
+netlist views of both configurations can then stand in one library, and a
+chip netlist states which node it holds. Note that the project's testbenches
+and checks read the flow's netlists, which keep the flow's names.
+
+The renamed GDS differs from the flow's final GDS in the name records
+alone. Sign-off's report hashes the flow's file, so the hand-off file of a
+three-unit level does not match that hash. Named back with the same script,
+it gives the flow's file byte for byte, and the hash then applies.
+
+Both node GDS files also contain the kit's standard cells and the router's
+via cells, under names that the two configurations share. Not all of them
+are equal in the layouts of runs n18s and n23s. The via cell
+``VIA_VIA56_3_2_66_58`` has an M6 pad 0.196 um high in the two-unit node
+and 0.220 um high in the three-unit node, and 15
+standard cells differ in their M1 pin, M1 label and boundary shapes
+(layers 19/251, 19/2 and 235/0). A chip that streams both nodes must keep
+each node's own copy of these cells, for example by a prefix given at the
+merge, rather than merge them by name.
 
 8 Sign-off coverage
 ===================
@@ -777,9 +837,8 @@ section 5 does not apply to ``node_m3``. They must be taken from
 -----------------------------------
 
 ``make handoff_m3`` writes the views of section 7.1 into
-``build/handoff/tile_m3`` and ``build/handoff/node_m3``. The views keep the
-cell names ``stilbite_node`` and ``stilbite_tile``, so the views of both
-derivatives cannot share one library.
+``build/handoff/tile_m3`` and ``build/handoff/node_m3``, under the cell
+names ``stilbite_tile_m3`` and ``stilbite_node_m3`` of section 7.4.
 
 The sign-off notes of runs r25s and n23s read as in section 8, except for
 the sample of the DRC deck and the tile's random compare points, which are
