@@ -2,7 +2,7 @@
 # verify.mk  Model, vectors and testbench runs
 # ============================================================================
 
-.PHONY: model-check model cases bench
+.PHONY: model-check model cases bench unit-bench
 
 model-check:
 	python3 model/test_model.py
@@ -17,6 +17,38 @@ cases: model-check
 bench:
 	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/tile-bench
 	signoff run signoff/node.toml --only lock,design,bench --out build/signoff/node-bench
+
+# ----------------------------------------------------------------------------
+# Block start bench
+# ----------------------------------------------------------------------------
+# tests/units/block_start_tb.sv times the start of block 3 against the last
+# chain word of block 0, on the node RTL of each unit count. A run passes on
+# exit 0 with BENCH PASS, a PASS line and no FAIL line in its log. UNIT_ARGS
+# passes plusargs to both runs, such as +bound_shift=1.
+UNIT_DIR   ?= build/units
+UNIT_FILES  = tb/models/icg_model.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+              tests/units/block_start_source.sv tests/units/block_start_tb.sv
+UNIT_ARGS  ?=
+
+unit-bench: check-tools
+	@mkdir -p $(UNIT_DIR)
+	@status=0; \
+	for design in node node_m3; do \
+	    log=$(UNIT_DIR)/block_start_$$design.log; \
+	    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + sys.argv[2:]))' \
+	        designs/$$design.json $(UNIT_FILES) > $(UNIT_DIR)/block_start_$$design.f; \
+	    $(SIMULATE) -f $(UNIT_DIR)/block_start_$$design.f --top block_start_tb $(UNIT_ARGS) < /dev/null > $$log 2>&1; \
+	    result=$$?; \
+	    grep -E '^(PASS|FAIL)  ' $$log | sed "s/^/$$design  /"; \
+	    if [ $$result -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^PASS  ' $$log && ! grep -q '^FAIL' $$log; then \
+	        echo "CHECK PASS block_start_$$design"; \
+	    else \
+	        echo "CHECK FAIL block_start_$$design: exit $$result, see $$log"; \
+	        grep -m 3 -E 'ERROR|[Ee]rror' $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Protocol models
