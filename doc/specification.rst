@@ -1425,8 +1425,9 @@ word of block b leaves tile 15 about 75 cycles after that first take. The
 downstream node may therefore start block b at most about 134 cycles after
 this node before block b + 3 is held back here, of which the chain latency
 takes 35. With two units the figure is about 260. A downstream node that
-starts block b 150 cycles late, for example because its priors are late,
-delays block b + 3 of this node by seven cycles.
+starts block b 135 cycles after this node delays block b + 3 here by seven
+cycles, and one that starts it 150 cycles after, for example because its
+priors are late, by 16 cycles.
 
 For the watch of section 8.8, block 0 needs about 815 cycles after the last
 of its beats: about 175 until its END word has returned, 115 until its 80
