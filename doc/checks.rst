@@ -16,8 +16,9 @@ units (levels ``tile`` and ``node``) and with three (levels ``tile_m3`` and
 ``node_m3``). Sign-off judges most of what the design must
 meet. The checks in this document cover the few targets that it does not
 measure: shifting through the scan chains, known control outputs after
-reset, the SLVT share, and timing and clock skew across the hierarchy with
-every tile flattened into the node.
+reset, the SLVT share, timing and clock skew across the hierarchy with
+every tile flattened into the node, and the cycle in which the node starts
+block b + 3 against the chain words of block b.
 
 Two notes of the sign-off runs lead to these checks. Equivalence and the
 RTL comparison hold ``scan_en`` at 0, and ``test_mode`` too at the node, and
@@ -32,8 +33,8 @@ failure. A check that cannot run fails. A missing tool, file or report
 section, a line that is not understood, a crash and a time-out are all
 failures, never a pass or a silent skip.
 
-The checks are run through ``scripts.mk``, which the top ``Makefile``
-includes. The simulator and the timer are reached through the make
+The checks are run through ``scripts.mk``, and the block start bench
+through ``verify.mk``, both of which the top ``Makefile`` includes. The simulator and the timer are reached through the make
 variables ``SIMULATE`` and ``TIMING`` of ``tools/checks.mk`` (see
 ``tools/README.rst``). The ASAP7 Liberty and LEF files are read from
 ``$FLOW_HOME/platforms/asap7`` at run time. Work files go to
@@ -58,10 +59,13 @@ Target                              Script                                 Time
 ``check-timing-LEVEL-MODE-CORNER``  ``scripts/flat_timing.tcl``            35 s
 ``check-skew-LEVEL-MODE-CORNER``    ``scripts/clock_skew.tcl``             35 s
 ``tile-check-final``                ``scripts/check_floorplan_tile.tcl``   5 s
+``unit-bench``                      ``tests/units/block_start_tb.sv``      4 s
 ==================================  =====================================  ===========
 
 LEVEL is ``tile`` or ``node``, MODE is ``func`` or ``shift`` and CORNER is
 ``ss`` or ``ff``. The times are those of the node on this machine.
+``unit-bench`` runs on the RTL of both designs in one call and is not part
+of ``checks``, because it needs no layout.
 ``tile-check-final`` runs the tile's floorplan check of the landing checks
 on the routed tile, whose utilization must lie within 3 points of 58 %. On
 the placed tile the same script holds the floorplan's own plan to that
@@ -245,7 +249,66 @@ the spread by a tenth of the whole latency, common trunk included, which
 the slack reports credit back. The check fails when the skew of any clock
 is above 100 ps, or when the design was timed without a SPEF.
 
-8 Faults
+8 Block start
+=============
+
+``tests/units/block_start_tb.sv`` runs the RTL of two nodes in a chain, the
+node under test and a node downstream of it. ``unit-bench`` runs it once
+with the files of ``designs/node.json`` and once with those of
+``designs/node_m3.json``, so the unit count comes from the units package
+that each list names. The SRAMs and the clock gate are taken from
+``tb/models``, and ``tests/units/block_start_source.sv`` holds the load and
+prior sources of each node. Work files go to ``UNIT_DIR``
+(``build/units``).
+
+Every case resets both nodes and loads one frame of four blocks with zero
+data into each, block by block. The bench plays the upstream node, which
+sends the 80 chain words of block 0 against the credits with the node's own
+sender timing, and the receiver behind the downstream node, which takes
+every word at once. Cycles count from the CONFIG word of block 0 on the
+ring of the node under test. A case fails when blocks 1 and 2 miss their
+period, when ``status_error`` rises in either node or when block 3 does not
+start within 3,000 cycles.
+
+The cases and the figures that they expect, which are those of the
+specification, are listed below.
+
+==================  ==================================================  ===============  ===============
+Case                Stimulus and figures                                Three units      Two units
+==================  ==================================================  ===============  ===============
+``early``           words as early as the credits allow, with the       249, 281, 282,   291, 323, 324,
+                    cycles of the last word in the issue register and   384              552
+                    out of tile 15, of the free slot and of block 3
+``bound``           last word on ``chain_in`` at the bound, and the     344, 384         512, 552
+                    cycle of block 3
+``late_N``          last word 1, 4, 7 and 8 cycles past the bound,      391, 391, 391,   553, 556, 559,
+                    cycle of block 3                                    392              560
+``downstream``      latest start of block 0 downstream that keeps       134, 75, 391     260, 75, 553
+                    block 3 at the period, cycles from the first take
+                    downstream to the last word out of tile 15, and
+                    block 3 with a start one cycle later
+``downstream_150``  start downstream 150 cycles after, cycle of         400              \-
+                    block 3
+==================  ==================================================  ===============  ===============
+
+The downstream node's block 0 waits for its last prior beat, and the
+latest start is found by bisection over the cycle in which that beat is
+offered. The late words of the cases ``bound`` and ``late_N`` must also
+reach ``chain_out`` 35 cycles after ``chain_in``.
+
+Each case prints one line, ``PASS`` or ``FAIL``, with its figures and the
+expected ones in parentheses. A run passes when the simulator exits 0 and
+its log holds ``BENCH PASS``, a ``PASS`` line and no ``FAIL`` line, and the
+target ends each run with ``CHECK PASS block_start_node`` or
+``block_start_node_m3``. ``UNIT_ARGS`` passes plusargs to both runs.
+``+bound_shift=1`` takes the bound one cycle late, and with it both runs
+fail (case ``bound`` of the three-unit node: block 3 in cycle 391, expected
+384). A copy of ``frame_accounting`` that counts a drained block one cycle
+late also fails both runs (free slot in cycle 283, latest downstream start
+133). Sign-off does not run the bench, so it has no entry among the faults
+of section 9.
+
+9 Faults
 ========
 
 Each check is seen to fail on one damaged input in every whole sign-off

@@ -857,14 +857,16 @@ changed sections with the node RTL.
      - The specification, section 13.5, counts both figures from the
        CONFIG words on the ring and gives 287, 344, 97 and 223, and
        287 + 35k for the nodes that hold block 3 back.
-     - No testbench run reaches the bound, and the locked testbench
-       cannot present a late upstream word at a chosen cycle. A
-       stand-alone simulation of ``block_sequencer`` and
-       ``frame_accounting`` with three units, outside the repository,
-       started block 3 in cycle 384 with the last word of block 0 on
-       ``chain_in`` in cycle 344, and in cycle 391 with it in cycles 345
-       to 348.
-     - Fixed
+     - The block start bench (``make unit-bench``) on the node RTL. With
+       three units the last word of block 0, waiting in the FIFO, enters
+       the issue register in cycle 249 and leaves tile 15 in cycle 281,
+       and block 3 starts in cycle 384 with that word on ``chain_in`` in
+       cycle 344, in cycle 391 with it in cycles 345, 348 and 351, and in
+       cycle 392 with it in cycle 352. With two units the figures are 291,
+       323 and 552 with the word in cycle 512, and 553 with it in cycle
+       513. The start from cycle 287 itself is not seen, because the
+       period holds block 3 to cycle 384.
+     - Fixed, passed
    * - 58
      - With the tile's aspect of 1.03 the three-unit node came to
        595.890 x 508.950 um, 1.171 : 1, within the check's range but short
@@ -944,8 +946,15 @@ changed sections with the node RTL.
        134 cycles later (about 260 for two units) holds block b + 3 back.
      - Minor
      - The specification, section 13.5, gives the downstream margin.
-     - No testbench run reaches it, for the reason of row 57.
-     - Fixed
+     - The block start bench (``make unit-bench``), with the RTL of a
+       second node downstream whose block 0 waits for its last prior beat.
+       Block 3 stays in cycle 384 while the downstream node starts block 0
+       up to 134 cycles after this node, and moves to cycle 391 at 135
+       (260 and cycle 553 for two units). The last word leaves tile 15 75
+       cycles after the downstream node's first take. A start 150 cycles
+       after gave cycle 400, 16 cycles late, where the section had said
+       seven, and the section was corrected.
+     - Fixed, passed
    * - 65
      - The specification gave the three-unit node 1.44 times the
        throughput of the two-unit node. That holds for the block rate only,
@@ -995,4 +1004,9 @@ rules now say.
 
 Rows 57 to 65 were settled in the specification's section 13, the
 floorplan's section 11 and the three-unit tile's floorplan setting, before
-the layout of release 2.0. None changed the RTL.
+the layout of release 2.0. None changed the RTL. Rows 57 and 64 rest on
+the block start bench, which runs the RTL of two nodes in a chain for each
+unit count and checks the cycles that the rows give. It was seen to fail
+with the bound taken one cycle late (``UNIT_ARGS=+bound_shift=1``) and on a
+copy of ``frame_accounting`` that frees a slot one cycle late, which was
+kept out of the repository.

@@ -107,9 +107,10 @@ runs of `tile_m3` and `node_m3`. The run record is
 [runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst), and every run
 is in [runs/runs.csv](runs/runs.csv). Later commits change only documents,
 run records, images, the mutant proofs in `formal/`, the landing checks'
-reporting and the tile floorplan check's reading of its report, none of
-which changes a layout or a sign-off figure. The landing checks passed at
-`1f62841` in a clean checkout (17 of 17 steps, 13.1 minutes).
+reporting, the tile floorplan check's reading of its report and the block
+start bench of `make unit-bench`, none of which changes a layout or a
+sign-off figure. The landing checks passed at `1f62841` in a clean checkout
+(17 of 17 steps, 13.1 minutes).
 
 What release 2.0 adds:
 
@@ -139,9 +140,7 @@ What release 2.0 adds:
   (specification, section 12.3): they leave out fabric resets, a
   controller's receiver that holds words, and a second frame in flight.
 - Design review row 53 has no run that tells the former text from the new
-  one, and rows 57 and 64 (the margins of the b + 3 rule) have no testbench
-  run, because the locked testbench cannot present an upstream word at a
-  chosen cycle.
+  one.
 - The order of `load_tready` and the link levels after a core reset is not
   guaranteed (row 48).
 - Power is at TT without glitches, and the SRAMs' figures (43.3 mW in each
@@ -172,6 +171,7 @@ three-unit one, in its own folders (`build/tile_m3`, `build/node_m3`).
 | `make signoff` | both designs from RTL to GDS side by side, `signoff run` on `tile`, `node`, `tile_m3` and `node_m3`, then every own check of both designs; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff SIGNOFF_LEVELS="tile_m3 node_m3"` | one design alone: its build, its two sign-off runs and its own checks |
 | `make checks`, `make checks_m3` | the project's own checks of one design (scan shift, reset X, SLVT share, flat timing, skew, the routed tile's floorplan); the timing checks read the sign-off runs' extraction, so they follow `signoff run` |
+| `make unit-bench` | the block start bench on the RTL of both designs (design review, rows 57 and 64) |
 | `make handoff`, `make handoff_m3` | the hand-off views of one design under `build/handoff`, read back by `scripts/check_views.py` |
 | `make model` | the three Murphi models of the chain link and its controller, outside CI |
 | `make images` | the pictures in `doc/images`, from the final layouts |
