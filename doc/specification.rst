@@ -299,6 +299,37 @@ high and the receiver's stop is low. Stop is driven from a register, so each
 chain stage holds one skid word. Without a stall the chain adds two cycles a
 tile.
 
+6.7 Clock gating
+----------------
+
+A register that loads on a condition is clocked through a clock gate whose
+enable is that condition, so that it takes a clock edge only when it loads.
+The data registers of the ring and chain stages load only with a word, as
+listed below. Between words they keep the last word, and the ring and chain
+data outputs carry no defined value while their valid bit is low.
+
+=========================  ========================================================
+Register                   Loads when
+=========================  ========================================================
+Ring entry data            ``ring_in_valid`` is high
+Ring exit data             the ring entry register holds a word
+Chain entry data and the   a word is taken (``chain_in_valid`` high, skid register
+slot values for it         empty)
+Chain skid data            the entry and exit registers hold words, the skid
+                           register is empty and ``chain_out_stop`` is high
+Chain exit data            the entry or skid register holds a word and the exit
+                           register is empty or not stopped
+=========================  ========================================================
+
+A MAC unit keeps one accumulator for each of its users and a pointer to the
+one in use. The Gram and weighting jobs advance the pointer once an
+operation, and only the accumulator at the pointer is written, by a Gram
+step or by the filter sum. The schedule of section 6.3 brings the pointer
+back to its start after each Gram row and after the weighting job.
+
+While ``scan_en`` is high every gate is open, so a shift reaches every
+register.
+
 7 Ring injector
 ===============
 

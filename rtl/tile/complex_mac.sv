@@ -48,15 +48,24 @@ module complex_mac
   localparam int ENTRIES = (USERS - UNIT + MAC_UNITS - 1) / MAC_UNITS;
 
   // --------------------------------------------------------------------------
-  // Accumulator ring
+  // Accumulators
   // --------------------------------------------------------------------------
-  // The Gram and weighting jobs visit the users of the unit in order, so the
-  // accumulators rotate by one entry for each of their operations and entry
-  // 0 is always the one in use. A Gram accumulation rotates in stage 4, a
-  // weighting read at issue. After a full row or the whole weighting job the
-  // ring is back in place, and the filter job uses entry 0 without rotation.
+  // The Gram and weighting jobs visit the users of the unit in order, and
+  // the head pointer steps by one entry for each of their operations, so
+  // the entry at the head is always the one in use. A Gram accumulation
+  // steps in stage 4, a weighting read at issue. After a full row or the
+  // whole weighting job the head is back in place, and the filter job uses
+  // the head entry without a step. Only the entry written is clocked.
+  localparam int HEAD_BITS = $clog2(ENTRIES);
+
   logic signed [ACC_BITS-1:0] acc_real [ENTRIES];
   logic signed [ACC_BITS-1:0] acc_imag [ENTRIES];
+  logic        [HEAD_BITS-1:0] head;
+  logic signed [ACC_BITS-1:0] head_real;
+  logic signed [ACC_BITS-1:0] head_imag;
+
+  assign head_real = acc_real[head];
+  assign head_imag = acc_imag[head];
 
   // --------------------------------------------------------------------------
   // Stage 1: operand registers
@@ -83,8 +92,8 @@ module complex_mac
   logic                       borrow_real;
   logic                       borrow_imag;
 
-  assign weight_real = acc_real[0];
-  assign weight_imag = acc_imag[0];
+  assign weight_real = head_real;
+  assign weight_imag = head_imag;
 
   gram_round u_gram_round_real (
     .value    (weight_real),
@@ -290,8 +299,8 @@ module complex_mac
       addend_real = product_job[JOB_GRAM] ? PRODUCT_BITS'(128) : '0;
       addend_imag = product_job[JOB_GRAM] ? PRODUCT_BITS'(128) : '0;
     end else if (accumulate) begin
-      addend_real = PRODUCT_BITS'(acc_real[0]);
-      addend_imag = PRODUCT_BITS'(acc_imag[0]);
+      addend_real = PRODUCT_BITS'(head_real);
+      addend_imag = PRODUCT_BITS'(head_imag);
     end else if (product_job[JOB_SHARE]) begin
       addend_real = PRODUCT_BITS'(512) - PRODUCT_BITS'(product_real[PRODUCT_BITS-1]);
       addend_imag = PRODUCT_BITS'(512) - PRODUCT_BITS'(product_imag[PRODUCT_BITS-1]);
@@ -330,51 +339,39 @@ module complex_mac
   // --------------------------------------------------------------------------
   // Accumulator write
   // --------------------------------------------------------------------------
-  logic gram_rotate;
-  logic weight_rotate;
+  logic gram_step;
+  logic weight_step;
   logic filter_write;
+  logic head_write;
 
-  assign gram_rotate = product_valid && product_job[JOB_GRAM];
-  assign weight_rotate = issue_valid && issue_job[JOB_WEIGHT];
+  assign gram_step = product_valid && product_job[JOB_GRAM];
+  assign weight_step = issue_valid && issue_job[JOB_WEIGHT];
   assign filter_write = product_valid && product_job[JOB_FILTER];
+  assign head_write = gram_step || filter_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (gram_step || weight_step) begin
+      head <= head == HEAD_BITS'(ENTRIES - 1) ? '0 : head + 1'b1;
+    end
+  end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic                       entry_load;
     logic                       entry_clock;
     logic signed [ACC_BITS-1:0] entry_real;
     logic signed [ACC_BITS-1:0] entry_imag;
-    logic signed [ACC_BITS-1:0] next_real;
-    logic signed [ACC_BITS-1:0] next_imag;
-
-    // The last entry takes the new Gram sum, or entry 0 when the weighting
-    // job reads it, and entry 0 also takes the filter sum
-    if (entry == ENTRIES - 1) begin : g_tail
-      assign next_real = gram_rotate ? sum_real[ACC_BITS-1:0] : acc_real[0];
-      assign next_imag = gram_rotate ? sum_imag[ACC_BITS-1:0] : acc_imag[0];
-    end else if (entry == 0) begin : g_head
-      assign next_real = filter_write ? sum_real[ACC_BITS-1:0] : acc_real[1];
-      assign next_imag = filter_write ? sum_imag[ACC_BITS-1:0] : acc_imag[1];
-    end else begin : g_middle
-      assign next_real = acc_real[entry + 1];
-      assign next_imag = acc_imag[entry + 1];
-    end
-
-    if (entry == 0) begin : g_head_load
-      assign entry_load = gram_rotate || weight_rotate || filter_write;
-    end else begin : g_other_load
-      assign entry_load = gram_rotate || weight_rotate;
-    end
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (head_write && head == HEAD_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_real <= next_real;
-      entry_imag <= next_imag;
+      entry_real <= sum_real[ACC_BITS-1:0];
+      entry_imag <= sum_imag[ACC_BITS-1:0];
     end
 
     assign acc_real[entry] = entry_real;
@@ -383,11 +380,11 @@ module complex_mac
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(weight_rotate && (product_valid && (product_job[JOB_GRAM] || product_job[JOB_FILTER]))))
+      assert (!(weight_step && (product_valid && (product_job[JOB_GRAM] || product_job[JOB_FILTER]))))
         else $error("complex_mac: weighting read while an accumulation is in stage 4");
     end
   end
 
-  assign filter_partial = {acc_imag[0], acc_real[0]};
+  assign filter_partial = {head_imag, head_real};
 
 endmodule

@@ -58,6 +58,7 @@ module stilbite_tile
   tile_ring_stage u_ring_stage (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .tile_user         (tile_user),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),

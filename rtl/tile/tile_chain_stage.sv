@@ -32,11 +32,12 @@ module tile_chain_stage
   // --------------------------------------------------------------------------
   // A word is added to while it leaves the entry register, towards the exit
   // register or, when the exit is held, into the skid register. The skid
-  // register follows the processed entry word while it is empty, and a full
-  // skid register drains to the exit before the entry word moves again, so
-  // stop is high while it is full. chain_out_stop meets one gate before the
-  // exit clock-gate enable and the two valid bits that depend on it, because
-  // only about one gate fits between that port and a clock-gate enable.
+  // register takes the processed entry word in the cycle in which a stop
+  // holds the exit, and a full skid register drains to the exit before the
+  // entry word moves again, so stop is high while it is full.
+  // chain_out_stop meets one gate before the exit and skid clock-gate
+  // enables and the two valid bits that depend on it, because only about
+  // one gate fits between that port and a clock-gate enable.
   logic entry_valid;
   logic skid_valid;
   logic exit_valid;
@@ -47,8 +48,9 @@ module tile_chain_stage
   assign accept = chain_in_valid && !skid_valid;
   assign held = skid_valid || entry_valid;
 
-  // The exit register loads whenever it is free, with or without a word
-  assign exit_load = !(exit_valid && chain_out_stop);
+  // The exit register loads a word whenever it is free. held comes from
+  // registers, so chain_out_stop still meets one gate before the enable.
+  assign exit_load = held && !(exit_valid && chain_out_stop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +130,7 @@ module tile_chain_stage
 
   clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (!skid_valid),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (entry_clock)
   );
@@ -175,9 +177,15 @@ module tile_chain_stage
   logic         skid_clock;
   logic         exit_clock;
 
+  // The skid register loads only the word that a stop holds back, with
+  // chain_out_stop one gate ahead of the enable as at the exit gate
+  logic skid_ready;
+
+  assign skid_ready = entry_valid && !skid_valid && exit_valid;
+
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (!skid_valid),
+    .enable      (skid_ready && chain_out_stop),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );

@@ -7,6 +7,7 @@ module tile_ring_stage
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [3:0]                   tile_user,
 
   input  logic                         ring_in_valid,
@@ -45,6 +46,7 @@ module tile_ring_stage
   // --------------------------------------------------------------------------
   logic         entry_valid;
   logic [255:0] entry_data;
+  logic         entry_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,7 +56,16 @@ module tile_ring_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data registers load only with a word, since the ring is idle in
+  // about two cycles of three
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (ring_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     entry_data <= ring_in_data;
   end
 
@@ -103,7 +114,16 @@ module tile_ring_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic exit_clock;
+
+  clock_gate u_exit_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (exit_clock)
+  );
+
+  always_ff @(posedge exit_clock) begin
     if (resid1_valid) begin
       ring_out_data <= {updated, entry_data[15:0]};
     end else begin
