@@ -108,7 +108,8 @@ if {$stage eq "final"} {
              [expr {100 * $planned}] [expr {100 * $utilization}] $core_area]
 }
 
-# The aspect target is the floorplan's own, 1.03 for the tile of two units
+# The aspect target is the floorplan's own, the one that brings the node
+# nearest 1.2 : 1
 set aspect_plan [dict get $plan aspect_plan]
 result aspect [expr {abs($aspect - $aspect_plan) <= 0.03}] \
     [format "%.3f, die %.2f x %.2f um (plan %.2f)" $aspect [um [$die dx]] [um [$die dy]] $aspect_plan]

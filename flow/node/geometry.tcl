@@ -18,6 +18,9 @@ set node_strip_util     0.52
 set node_logic_area  4400.0
 set node_array_rows     4
 set node_array_columns  4
+set node_ratio          1.2
+# The SRAMs of the strip: channel and priors 256 x 128, samples 256 x 64
+set node_sram_counts    {fakeram_256x128 7 fakeram_256x64 3}
 
 # Instance queries
 set node_tile_pattern   u_tile_*
@@ -31,6 +34,21 @@ proc node_um {dbu} {
 
 proc node_dbu {um} {
   expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Area of the strip's SRAMs from their LEF outlines
+proc node_sram_lef_area {} {
+  set area 0.0
+  foreach {macro count} $::node_sram_counts {
+    set file [open $::asap7_dir/lef/$macro.lef]
+    set text [read $file]
+    close $file
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+      error "no SIZE in $macro.lef"
+    }
+    set area [expr {$area + $count * $width * $height}]
+  }
+  return $area
 }
 
 # Round up to a whole number of grid steps

@@ -83,13 +83,8 @@ set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 # The repair also pads endpoints that already meet hold with a few ps to
 # spare. In the three-unit tile that stacked two more buffers on exit paths
 # with 18 ps of hold slack at the fast corner and took 53 ps of their setup
-# slack (run r23), so TILE_HOLD_PADDING=exact repairs only what is short of
-# the margin. The tile of release 1.3 keeps the padding of its layout.
-if {[info exists ::env(TILE_HOLD_PADDING)] && $::env(TILE_HOLD_PADDING) eq "exact"} {
-    tile_repair_hold -hold_margin -0.1
-} else {
-    tile_repair_hold
-}
+# slack (run r23), so only what is short of the margin is repaired.
+tile_repair_hold -hold_margin -0.1
 read_sdc $sdc
 
 # Hold padding on the chain inputs takes back part of the setup margin, so

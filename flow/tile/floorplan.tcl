@@ -20,7 +20,6 @@ load_constraints
 # drivers add 0.6%.
 set utilization  0.58
 set growth       0.15
-set aspect       1.03
 set row_height   0.270
 set site_width   0.054
 set margin       1.080
@@ -37,15 +36,39 @@ foreach inst [[ord::get_db_block] getInsts] {
         set scan_area [expr {$scan_area + [$twin_master getWidth] * [$twin_master getHeight] / 1e6 - $area}]
     }
 }
-# The node's outline follows from the tile's. The three-unit tile is made
-# 1.06 wide (TILE_ASPECT), which brings its node from 1.171 to 1.20 : 1
-# with the strip at 52% (design review, row 58).
-if {[info exists ::env(TILE_ASPECT)]} { set aspect $::env(TILE_ASPECT) }
-
 set core_area [expr {($cell_area + $scan_area) * (1 + $growth) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set rows        [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
-set core_height [expr {$rows * $row_height}]
+
+proc tile_outline {core_area aspect} {
+    global site_width row_height margin
+    set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+    set rows       [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
+    list $core_width [expr {$rows * $row_height}]
+}
+
+# The node's outline follows from the tile's, with four tiles and three
+# channels each way, the strip west of the array at its utilization, and
+# the margins. The tile takes the aspect, in steps of 0.005, that brings
+# the node nearest 1.2 : 1 (design review, row 58).
+source $root/flow/node/geometry.tcl
+set sram_area [node_sram_lef_area]
+set aspect    1.0
+set best      1e9
+for {set step 0} {$step <= 60} {incr step} {
+    set trial [expr {0.95 + 0.005 * $step}]
+    lassign [tile_outline $core_area $trial] trial_width trial_height
+    set array_w [expr {4 * ($trial_width + 2 * $margin) + 3 * $node_channel}]
+    set array_h [expr {4 * ($trial_height + 2 * $margin) + 3 * $node_channel}]
+    set node_h  [expr {ceil(($array_h + 2 * $node_edge_margin) / $row_height - 1e-6) * $row_height}]
+    set strip_w [expr {ceil(($sram_area + $node_logic_area) / ($node_strip_util * $node_h) / $site_width - 1e-6) * $site_width}]
+    set node_w  [expr {ceil(($strip_w + $node_west_gap + $array_w + $node_east_margin) / $site_width - 1e-6) * $site_width}]
+    set error   [expr {abs($node_w / $node_h - $node_ratio)}]
+    if {$error < $best} {
+        set best   $error
+        set aspect $trial
+    }
+}
+
+lassign [tile_outline $core_area $aspect] core_width core_height
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 

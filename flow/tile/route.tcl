@@ -15,7 +15,6 @@ load_clock_wires
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
-set hold_margin 5
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -33,9 +32,12 @@ close $report
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is left to the tree stage and to the repair on extracted wires. The
+# global-route estimate read the link paths of the three-unit tile up to
+# 20 ps shorter than placement did or extraction does, and its repair
+# added 1,631 buffers that the routed tile did not need (run r27).
 repair_design
 repair_timing -setup
-tile_repair_hold -hold_margin $hold_margin
 global_connect
 detailed_placement
 check_placement -verbose
