@@ -25,5 +25,7 @@ LAYOUT_NODE     = $(NODE_PIN) laypnr -exit
 PICTURE_NODE    = QT_QPA_PLATFORM=offscreen $(NODE_PIN) openroad -exit -no_init
 # STREAM_NODE SCRIPT -rd NAME=VALUE.., the open tool that writes the GDS
 STREAM_NODE     = $(NODE_PIN) klayout -zz -r
+# EXTRACT_NODE SCRIPT, the open tool that extracts as sign-off does
+EXTRACT_NODE    = $(NODE_PIN) openroad -exit -no_init -threads $(NODE_THREADS)
 
 NODE_TOOL_SCRIPTS = tools/synth_node.tcl tools/tools_node.mk
