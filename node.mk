@@ -26,7 +26,7 @@ NODE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
 NODE_ENV      = BUILD_DIR=$(abspath $(NODE)) NETLIST=$(abspath $(NODE)/synth.v) \
                 SDC_FILE=$(abspath $(SDC_NODE_FLOW)) FUNC_SDC_FILE=$(abspath $(SDC_NODE)) SHIFT_SDC_FILE=$(abspath $(SDC_NODE_SHIFT)) \
                 TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIBS="$(abspath $(TILE_LIBS))" \
-                TILE_FAST_LIBS="$(abspath $(TILE_FAST_LIBS))"
+                TILE_FAST_LIBS="$(abspath $(TILE_FAST_LIBS))" NODE_EXTRACT="$(EXTRACT_NODE)"
 NODE_FLOW     = flow/common/asap7.tcl flow/common/load.tcl flow/common/scan.tcl \
                 flow/node/views.tcl flow/node/geometry.tcl
 NODE_VIEWS    = $(TILE_LEF) $(TILE_LIBS) $(TILE_FAST_LIBS) $(wildcard $(TILE)/clock_latency_slow.rpt $(TILE)/clock_latency_fast.rpt)
@@ -85,8 +85,8 @@ node-route: node-cts
 # Clock balance on extracted wires, as an ECO on the routed database
 node-eco: node-route
 	@$(STAGE) $(NODE)/eco.stamp $(NODE)/eco.log \
-	    $(NODE)/route.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/clock.tcl flow/node/eco.tcl -- \
-	    env $(NODE_ENV) $(if $(filter m3,$(VARIANT)),NODE_ECO_TOP_CELLS=1) $(LAYOUT_NODE) flow/node/eco.tcl
+	    $(NODE)/route.odb $(SDC_NODE) $(SDC_NODE_FLOW) $(NODE_FLOW) $(NODE_VIEWS) flow/node/clock.tcl flow/node/eco.tcl flow/node/extract.tcl $(NODE_TOOL_SCRIPTS) -- \
+	    env $(NODE_ENV) $(LAYOUT_NODE) flow/node/eco.tcl
 
 node-final: node-eco
 	@$(STAGE) $(NODE)/final.stamp $(NODE)/final.log \

@@ -42,10 +42,17 @@ foreach tile [node_tiles] {
 # --------------------------------------------------------------------------
 # Built over whole clocks, so that the branches behind the clock gates are
 # balanced against the free ones.
+# Left to the libraries' pace of 37.5 ps at the registers, the builder gave
+# the three-unit top 457 leaves, 10 to 12 levels and 480 ps of latency
+# (two units: 307 leaves, 8 levels, 360 ps), whose spread of 89 ps at SS
+# alone took up most of the node's 100 ps (run n27). The leaves aim at
+# 48 ps, four fifths of the 60 ps that register clock pins may see, so that
+# they take more registers and the tree stays shallow.
 set max_skew 20
+set max_slew 48
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew $max_skew -apply_ndr none
+  -max_skew $max_skew -max_slew $max_slew -apply_ndr none
 
 # Chains follow the leaves of the register trees
 scan_reorder_by_leaf $node_scan_sync_first

@@ -78,8 +78,17 @@ proc leaf_sizes {target} {
   return $sizes
 }
 
+# The skew rounds balance on sign-off's extraction, made by the open tool
+# from the round's DEF (extract.tcl)
+proc signoff_extraction {} {
+  write_def $::build/eco_skew.def
+  exec env TILE_LEF=$::tile_lef EXTRACT_DEF=$::build/eco_skew.def EXTRACT_SPEF=$::build/eco_skew.spef \
+    {*}$::env(NODE_EXTRACT) $::root/flow/node/extract.tcl >& $::build/eco_skew_extract.log
+  read_spef $::build/eco_skew.spef
+}
+
 for {set round 0} {$round < $rounds} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $::asap7_rcx_rules
+  signoff_extraction
   set pins_mean [node_tile_mean slow]
   set target [expr {$pins_mean + $tile_latency}]
   set top [node_top_mean slow]
@@ -87,22 +96,30 @@ for {set round 0} {$round < $rounds} {incr round} {
   # The fine cells move the top's registers and SRAMs by about 25 ps at the
   # slow corner and 11 ps at the fast one, and the tiles' registers stay.
   # The count is the one that gives the smallest skew at the worse corner.
+  # The spans take the earliest early and latest late arrival of both
+  # edges on nominal delays, as the skew check does. Mid-points of the
+  # rising edge alone read the two nodes of run n29 about 30 ps tighter
+  # than the check. The derates are set again from the constraints after.
+  unset_timing_derate
   set spans {}
   foreach scene {slow fast} {
     set top_pins [concat [node_register_pins core_clk] [lmap sram [node_srams] { get_pins [$sram getName]/clk }]]
-    lassign [node_stats [node_arrivals $top_pins $scene]] n top_low top_high
-    lassign [node_stats [node_arrivals [node_tile_clock_pins] $scene]] n pin_low pin_high
+    lassign [node_bounds $top_pins $scene] top_low top_high
+    lassign [node_bounds [node_tile_clock_pins] $scene] pin_low pin_high
     lassign [node_tile_latency_range $scene] latency_low latency_high
     dict set spans $scene [list $top_low $top_high [expr {$pin_low + $latency_low}] [expr {$pin_high + $latency_high}]]
   }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
   # For a top that the clock stage left late with no fine cell to take
   # out, the line buffer next to the fine cells can go. That buffer stands
   # a hop away, so its two hops of wire go with it (115 ps at the slow
-  # corner and 74 ps at the fast one in run n17), against the one buffer
-  # counted here, and the next round sets the fine cells on what it
-  # measures.
+  # corner and 74 ps at the fast one in run n17), and the next round sets
+  # the fine cells on what it measures. Counted as one fine cell, as up to
+  # release 2.0, the step took three line buffers out of a top that was
+  # 60 ps late and left it 190 ps early (run n27).
   set steps {slow 25.0 fast 11.0}
-  set line_steps {slow 25.0 fast 12.0}
+  set line_steps {slow 115.0 fast 74.0}
   set shift 0
   set line_out 0
   set best 1e9
@@ -121,15 +138,6 @@ for {set round 0} {$round < $rounds} {incr round} {
         set line_out $out
       }
     }
-  }
-  # Sign-off's extraction reads the long H-tree trunks later than this
-  # stage's does, against the top's short branches. On the three-unit node
-  # the stage balanced to 59 ps while sign-off read 101 ps at SS and 106 at
-  # FF with the top early (run n21), so NODE_ECO_TOP_CELLS adds fine cells
-  # to the top branch in the last round. The node of release 1.3 adds none.
-  if {$round == $rounds - 1 && [info exists ::env(NODE_ECO_TOP_CELLS)]} {
-    incr shift $::env(NODE_ECO_TOP_CELLS)
-    puts "eco: $::env(NODE_ECO_TOP_CELLS) fine cells more on the top branch for sign-off's extraction"
   }
   set moved [expr {$top + $shift * $::node_delay_step - $line_out * [dict get $line_steps slow]}]
   puts [format "eco: spans %s, %d line buffers out, %+d fine cells for %.1f ps at the worse corner" $spans $line_out $shift $best]
@@ -236,7 +244,7 @@ check_antennas -report_file $build/eco_antenna.rpt
 write_db  $build/eco.odb
 write_def $build/eco.def
 
-extract_parasitics -for_timing -ext_model_file $::asap7_rcx_rules
+signoff_extraction
 node_clock_report $build/eco_clock.rpt $tile_latency
 set report [open $build/eco.rpt w]
 foreach corner {slow fast} {
