@@ -31,7 +31,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # setup (run r19). Of the 70 ps of minimum delay that the two tiles owe a
 # link at the fast corner, the exit side takes 50 ps and the entry side
 # 20 ps (runs r13 to r18). The first split of 150 ps inside each tile
-# could not hold the minimum delay at all (runs r04 to r07).
+# could not hold the minimum delay at all (runs r04 to r07). The split was
+# derived again on the tree of run r29, with the ring and chain registers
+# behind their clock gates. Unpadded, every entry path misses its 20 ps at
+# the fast corner by 3 to 43 ps (median 32, 28 with three units), and most
+# exit paths miss their 50 ps by up to 15 ps (median 7 and 10), so both
+# sides pad and another split would only move padding between them.
 source /opt/signoff/sdc.tcl
 set outside        [at_mean_arrival core_clk]
 set entry_max      350
@@ -45,6 +50,11 @@ set_input_delay  {*}$outside -min [expr {10 - $entry_min}]      $link_inputs
 set_output_delay {*}$outside -max [expr {$period - $exit_max}]  $link_outputs
 set_output_delay {*}$outside -min [expr {10 - $exit_min}]       $link_outputs
 
+# chain_in_valid enters the chain entry clock gate in the same way, whose
+# clock runs about 130 ps ahead of the mean at the slow corner. With one
+# buffer and one AND2 on the path it is the tile's worst setup path, with
+# the 350 ps of the link split as above (run r29).
+#
 # The stop signal leaves a register through its link driver, but enters the
 # exit clock gate, whose clock runs about 180 ps ahead of the mean because
 # the gate drives the whole row of exit registers. Its 600 ps of tile time

@@ -34,8 +34,23 @@ fixes of rows 44 to 49, and rows 53 to 56 from a fifth reading with the
 fixes of rows 50 to 52. Rows 57 to 65 come from a reading of the
 specification's section on the node with three MAC units and its
 floorplan by a reader who had only the requirements and those sections,
-and who worked the 128-cycle block through them. A fixed case is one for
-which the plan and the specification were corrected.
+and who worked the 128-cycle block through them. Row 66 comes from a
+reading of the clock gating of release 2.1 (specification, section 6.7) by
+a reader who had only the requirements, the tile's sections of the
+specification and interface, and the RTL change. The reader worked a gate
+closed in the cycle in which a word arrives, back-to-back words and words
+after long gaps, every position of a stop against a word, a reset in
+mid-block and in mid-row of the Gram job, scan shift through the gated
+registers, unknown data in idle cycles, and words with another user's tag
+or the mark bit, for two, three and four MAC units. In the reader's own
+scratch work, which is not part of the repository, the ring and chain
+stages were proved equivalent to those of release 2.0 for every input
+sequence after reset with ``scan_en`` low, data compared while its valid
+bit is high, and the tiles of both releases were run side by side in 312
+simulations. No functional fault was found. The MAC units had no proof.
+The committed evidence is the testbench, equivalence and gate-level runs
+of the release 2.1 sign-off. A fixed case is one for which the
+plan and the specification were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -964,6 +979,21 @@ changed sections with the node RTL.
      - The specification, section 13, says that 1.44 is the block rate
        and gives the gain of a frame.
      - The node testbench's workload run (``FIGURE block_cycles 128``).
+     - Fixed
+   * - 66
+     - The chain entry clock gate of release 2.1 takes ``chain_in_valid``
+       in its enable. The gate drives about 500 registers, so its clock
+       runs about 130 ps ahead of the mean, and the port path then keeps
+       only one buffer and one AND2 inside the tile. It became the tile's
+       worst setup path (+7.0 ps in the three-unit tile at SS, +20.8 ps
+       with two units), while the RTL comment still said that the port
+       reached two flops and the constraints allowed for an early gate
+       clock only at ``chain_out_stop``.
+     - Minor
+     - The RTL comment and the link budget of the constraints name the
+       gate and its early clock. The budget is kept, because the path
+       meets it.
+     - Sign-off timing of ``tile`` and ``tile_m3`` in the release 2.1 run.
      - Fixed
 
 3 Runs

@@ -72,7 +72,9 @@ module tile_chain_stage
   // Positions count accepted words, and the slot values of a word are copied
   // when it is accepted. The counters follow one cycle late, and the position
   // of an arriving word is the count plus the word accepted at the last edge,
-  // so that chain_in_valid reaches only two flops.
+  // so that chain_in_valid reaches only two flops and the entry clock gate.
+  // That gate drives about 500 registers, so its clock runs well ahead of
+  // the mean, and the port has about one gate of logic before its enable.
   logic       accepted;
   logic [6:0] position;
   logic [2:0] segment;
