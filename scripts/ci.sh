@@ -64,6 +64,7 @@ derivative_pid=$!
 
 step model        python3 model/test_model.py
 step node-bind    make -s check-bind-node
+step unit-bench   make -s unit-bench
 step tile-bench   verdict signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
 step tile-place   make ci-tile-place
 step tile-early   verdict signoff run signoff/tile.toml --early build/tile/place.def --out build/ci/early-tile
