@@ -47,38 +47,6 @@ proc node_arrival {pin scene {clock core_clk}} {
   expr {($early + $late) / 2}
 }
 
-# Earliest early and latest late arrival of both edges at a pin, in ps,
-# the falling edge counted from its own edge as the skew check counts it
-proc node_arrival_bounds {pin scene {clock core_clk}} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-  set bounds {}
-  foreach {head offset} [list "($clock ^) r " 0.0 "($clock v) f " $half] {
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      lappend bounds [list [expr {$early - $offset}] [expr {$late - $offset}]]
-    }
-  }
-  if {![llength $bounds]} {
-    return ""
-  }
-  list [tcl::mathfunc::min {*}[lmap b $bounds {lindex $b 0}]] [tcl::mathfunc::max {*}[lmap b $bounds {lindex $b 1}]]
-}
-
-# Earliest and latest of the bounds over a list of pins
-proc node_bounds {pins scene {clock core_clk}} {
-  set low {}
-  set high {}
-  foreach pin $pins {
-    set bounds [node_arrival_bounds $pin $scene $clock]
-    if {$bounds ne ""} {
-      lappend low [lindex $bounds 0]
-      lappend high [lindex $bounds 1]
-    }
-  }
-  list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
-}
-
 proc node_stats {values} {
   if {![llength $values]} {
     return {0 0 0 0}

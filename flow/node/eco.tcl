@@ -96,21 +96,18 @@ for {set round 0} {$round < $rounds} {incr round} {
   # The fine cells move the top's registers and SRAMs by about 25 ps at the
   # slow corner and 11 ps at the fast one, and the tiles' registers stay.
   # The count is the one that gives the smallest skew at the worse corner.
-  # The spans take the earliest early and latest late arrival of both
-  # edges on nominal delays, as the skew check does. Mid-points of the
-  # rising edge alone read the two nodes of run n29 about 30 ps tighter
-  # than the check. The derates are set again from the constraints after.
-  unset_timing_derate
+  # The spans take mid-points of the rising edge. Spans of the earliest
+  # early and latest late arrival of both edges, as the skew check counts
+  # them, chose one fine cell fewer for the three-unit node, which the
+  # check then read at 117 and 126 ps against 99 and 103 ps (run n31).
   set spans {}
   foreach scene {slow fast} {
     set top_pins [concat [node_register_pins core_clk] [lmap sram [node_srams] { get_pins [$sram getName]/clk }]]
-    lassign [node_bounds $top_pins $scene] top_low top_high
-    lassign [node_bounds [node_tile_clock_pins] $scene] pin_low pin_high
+    lassign [node_stats [node_arrivals $top_pins $scene]] n top_low top_high
+    lassign [node_stats [node_arrivals [node_tile_clock_pins] $scene]] n pin_low pin_high
     lassign [node_tile_latency_range $scene] latency_low latency_high
     dict set spans $scene [list $top_low $top_high [expr {$pin_low + $latency_low}] [expr {$pin_high + $latency_high}]]
   }
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
   # For a top that the clock stage left late with no fine cell to take
   # out, the line buffer next to the fine cells can go. That buffer stands
   # a hop away, so its two hops of wire go with it (115 ps at the slow

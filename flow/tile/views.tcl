@@ -23,32 +23,20 @@ file rename -force $build/stilbite_tile_$corner.lib.new $build/stilbite_tile_$co
 # ----------------------------------------------------------------------------
 # The view's clock tree path is the shortest one to a register. The node
 # balances its own registers against the mean, which this report gives,
-# from the clock pin to the registers, without derates. The range gives
-# the earliest early and the latest late arrival of both edges, as the
-# skew check across the node counts them.
+# from the clock pin to the registers, without derates.
 unset_timing_derate
-set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set latencies {}
-set earliest {}
-set latest {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
     with_output_to_variable text { report_arrival -digits 3 $pin }
     set at [string first "(core_clk ^) r " $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
         lappend latencies [expr {($early + $late) / 2}]
-        lappend earliest $early
-        lappend latest $late
-    }
-    set at [string first "(core_clk v) f " $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
-        lappend earliest [expr {$early - $half_period}]
-        lappend latest [expr {$late - $half_period}]
     }
 }
 if {![llength $latencies]} { error "views: no register latency measured" }
 set report [open $build/clock_latency_$corner.rpt w]
 puts $report [format "registers     %d" [llength $latencies]]
-puts $report [format "min_ps        %.1f" [tcl::mathfunc::min {*}$earliest]]
-puts $report [format "max_ps        %.1f" [tcl::mathfunc::max {*}$latest]]
+puts $report [format "min_ps        %.1f" [tcl::mathfunc::min {*}$latencies]]
+puts $report [format "max_ps        %.1f" [tcl::mathfunc::max {*}$latencies]]
 puts $report [format "mean_ps       %.1f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
 close $report
