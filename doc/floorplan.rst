@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 578.448 x 489.510 um. Sixteen hardened tiles
+The node is a rectangle of 583.254 x 487.350 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -20,7 +20,7 @@ southern row.
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
 name and master, and derive every size from the abstracts and a few named
 parameters. The sizes below follow from the tile abstract of the tile flow
-(115.560 x 112.320 um) and the ASAP7 SRAM abstracts.
+(116.694 x 111.780 um) and the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -47,26 +47,26 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 115.560 + 3 x 10                         492.240 um
-Array height           4 x 112.320 + 3 x 10                         479.280 um
-Die height             479.280 + 2 x 5, rounded to rows             489.510 um
+Array width            4 x 116.694 + 3 x 10                         496.776 um
+Array height           4 x 111.780 + 3 x 10                         477.120 um
+Die height             477.120 + 2 x 5, rounded to rows             487.350 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 4,400) / (0.52 x 489.510)          64.206 um
-Die width              64.206 + 10 + 492.240 + 12, rounded          578.448 um
-Width to height        578.448 / 489.510                            1.182
-Strip utilization      (11,938 + 4,400) / (64.206 x 489.510)        52.0 %
+Strip width            (11,938 + 4,400) / (0.52 x 487.350)          64.476 um
+Die width              64.476 + 10 + 496.776 + 12, rounded          583.254 um
+Width to height        583.254 / 487.350                            1.197
+Strip utilization      (11,938 + 4,400) / (64.476 x 487.350)        52.0 %
 =====================  ===========================================  ============
 
 The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-The ratio of 1.182 lies inside the band of 1.15 to 1.25, a little short of
-the 1.2 that the specification aims at. A ratio of 1.2 would need a strip
-of about 73 um, whose utilization of 45 % falls outside the 52 % target of
-section 10. The target utilization is therefore kept, and the ratio follows
-from the tile's own shape. The sizes agree with ``build/node/floorplan.rpt``
-of the node floorplan stage.
+The ratio comes to 1.197, because the tile floorplan chooses the tile's
+aspect, in steps of 0.005, as the one that brings this derivation nearest
+1.2 : 1 (section 11.1). For the two-unit tile that is 1.05. The node of
+release 2.0, with the tile at 1.03, was 1.182 : 1. The die of 284,249 um2
+lies 751 um2 inside its limit. The sizes agree with
+``build/node/floorplan.rpt`` of the node floorplan stage.
 
 3 Tile array
 ============
@@ -289,7 +289,12 @@ Global routes read the H-tree up to 70 ps and the top's tree up to 50 ps
 slower than the extracted layout, and not by the same amount on every
 trunk, so the tile pins of run n11 spread by 29 ps once extracted. The
 ECO stage (``flow/node/eco.tcl``) therefore balances the routed node once
-more on extracted wires, in up to two rounds with incremental routing. It
+more on extracted wires, in up to two rounds with incremental routing. The
+rounds read the extraction that sign-off makes, in the open tool that
+sign-off runs (``flow/node/extract.tcl``), because the router's own
+extraction read each long stage of the top's clock line 6 to 11 ps faster
+and the two nodes of run n24 came to 114 and 145 ps of skew at sign-off
+against 87 and 61 ps in the stage. It
 sizes the H-tree leaves so that their tile pins meet the mean, sets the
 number of fine cells that gives the smallest skew at the worse corner,
 and gives delay cells to any SRAM or register still more than 30 ps
@@ -401,37 +406,34 @@ at 52 %.
 
 The tile floorplan sizes the core for the synthesized cells and their scan
 twins at 58 % utilization, with 15 % allowed for the clock tree, repair and
-link drivers, an aspect of 1.06, an even number of rows of 0.270 um, sites
-of 0.054 um and a margin of 1.080 um around the core. The aspect of 1.06 is
-set for the three-unit tile only (``TILE_ASPECT`` in ``tile.mk``), because
-the wider tile brings the node to 1.2 : 1 with the strip still at 52 %
-(design review, row 58, and section 11.2). The two-unit tile keeps 1.03.
-The sizes of run r25 are derived in the next table.
+link drivers, an even number of rows of 0.270 um, sites of 0.054 um and a
+margin of 1.080 um around the core. The aspect is not a setting. The
+floorplan tries aspects from 0.950 to 1.250 in steps of 0.005, derives for
+each the node outline of section 2 from the trial tile, and takes the one
+that brings the node nearest 1.2 : 1 (design review, row 58). It gives 1.06
+for the three-unit tile, the value that release 2.0 set by hand, and 1.05
+for the two-unit tile, which was 1.03. The sizes of release 2.1 are derived
+in the next table.
 
-=====================  ===========================================  ============
-Size                   Derivation                                   Value
-=====================  ===========================================  ============
-Synthesized cells      netlist after synthesis                      6,021.4 um2
-Scan swap              SDFH over DFFHQN on every register           837.3 um2
-Core area              (6,021.4 + 837.3) x 1.15 / 0.58              13,599.1 um2
-Core width             sqrt(13,599.1 x 1.06) = 120.063, rounded     120.042 um
-                       to 2,223 sites
-Rows                   13,599.1 / 120.042 / 0.270 = 419.6,          420
-                       rounded up to an even count
-Core height            420 x 0.270                                  113.400 um
-Die width              120.042 + 2 x 1.080                          122.202 um
-Die height             113.400 + 2 x 1.080                          115.560 um
-Die area               122.202 x 115.560                            14,121.7 um2
-Width to height        122.202 / 115.560                            1.057
-=====================  ===========================================  ============
+=====================  ==============================  ==============  ==============
+Size                   Derivation                      Two units       Three units
+=====================  ==============================  ==============  ==============
+Synthesized cells      netlist after synthesis         5,492.0 um2     6,011.3 um2
+Scan swap              SDFH over DFFHQN                809.1 um2       837.9 um2
+Core area              (cells + swap) x 1.15 / 0.58    12,555.2 um2    13,606.6 um2
+Aspect                 node nearest 1.2 : 1            1.050           1.060
+Core width             sqrt(area x aspect), in sites   114.534 um      119.988 um
+Core height            even rows of 0.270 um           109.620 um      113.400 um
+Die                    core + 2 x 1.080                116.694 x       122.148 x
+                                                       111.780 um      115.560 um
+Die area                                               13,044 um2      14,115 um2
+Width to height                                        1.044           1.057
+=====================  ==============================  ==============  ==============
 
-The die lies 378 um2 inside its limit. Its width to height falls a little
-below the aspect of 1.06, because the width is rounded down to whole sites,
-the rows are rounded up to an even count and the margin adds the same
-2.160 um to both sides. After the ECO stage the tile holds
-7,705 um2 of cells without fill (``build/tile_m3/final.def``), 12.3 % above
-the synthesized and scan area and within the 15 % allowed. They fill
-56.6 % of the core of 13,612.8 um2.
+Both dies lie inside their limits (13,300 and 14,500 um2). The width to
+height falls a little below the aspect, because the width is rounded down
+to whole sites, the rows are rounded up to an even count and the margin
+adds the same 2.160 um to both sides.
 
 11.2 Node outline
 -----------------
@@ -448,27 +450,29 @@ widths to whole sites.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 122.202 + 3 x 10                         518.808 um
+Array width            4 x 122.148 + 3 x 10                         518.592 um
 Array height           4 x 115.560 + 3 x 10                         492.240 um
 Die height             492.240 + 2 x 5 = 502.240, rounded to rows   502.470 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
 Strip width            (11,938 + 4,400) / (0.52 x 502.470)          62.532 um
                        = 62.530, rounded
-Die width              62.532 + 10 + 518.808 + 12 = 603.340,        603.342 um
+Die width              62.532 + 10 + 518.592 + 12 = 603.124,        603.126 um
                        rounded
-Width to height        603.342 / 502.470                            1.201
+Width to height        603.126 / 502.470                            1.200
 Strip utilization      (11,938 + 4,400) / (62.532 x 502.470)        52.0 %
-Die area               603.342 x 502.470                            303,161 um2
+Die area               603.126 x 502.470                            303,053 um2
 Array origin           x 62.532 + 10, y (502.470 - 492.240) / 2     72.532, 5.115
 =====================  ===========================================  ============
 
-The die lies 5,839 um2 inside its limit. A taller array makes the strip
+The die lies 5,947 um2 inside its limit. A taller array makes the strip
 narrower for the same area and lowers the ratio. With the tile at 1.03
 (120.528 x 117.180 um) the node came to 595.890 x 508.950 um, 1.171 : 1,
 and only a strip of 76.6 um at 41.9 % would have reached 1.2. The aspect
 of 1.06 instead widens the tile by 31 sites and takes 6 rows off it, which
-makes the array 6.696 um wider and 6.480 um lower. The ratio then comes to
-1.201 with the strip at its target.
+made the array 6.696 um wider and 6.480 um lower in release 2.0. The ratio
+then comes to 1.200 with the strip at its target. The tile of release 2.1
+is one site narrower than that of release 2.0 (122.148 against 122.202 um),
+because its synthesized area is 10 um2 smaller.
 
 The limits leave little room for a larger tile. With the parameters above
 and the aspect of 1.06, a synthesized and scan area of 7,000 um2 (2.1 %
@@ -524,21 +528,21 @@ Chain out      260    339.4 to 497.4
 11.4 Comparison
 ---------------
 
-The two outlines are compared in the next table. The two-unit figures are
-those of ``build/tile/floorplan.rpt`` and ``build/node/floorplan.rpt``.
-Their tile is 115.560 um wide, and the two-unit die is 578.448 um wide with
-a ratio of 1.182.
+The two outlines of release 2.1 are compared in the next table, from
+``build/tile/floorplan.rpt``, ``build/tile_m3/floorplan.rpt`` and the two
+nodes' ``floorplan.rpt``.
 
 ======================  ====================  ====================  ========
 Figure                  Two units             Three units           Change
 ======================  ====================  ====================  ========
-Synthesized cells       5,485.7 um2           6,021.4 um2           +9.8 %
-Scan swap               808.7 um2             837.3 um2             +3.5 %
-Tile core               113.400 x 110.160 um  120.042 x 113.400 um
-Tile die                115.560 x 112.320 um  122.202 x 115.560 um
-Tile die area           12,979.7 um2          14,121.7 um2          +8.8 %
-Strip width             64.206 um             62.532 um             -2.6 %
-Node die                578.448 x 489.510 um  603.342 x 502.470 um
-Node die area           283,156 um2           303,161 um2           +7.1 %
-Width to height         1.182                 1.201
+Synthesized cells       5,492.0 um2           6,011.3 um2           +9.5 %
+Scan swap               809.1 um2             837.9 um2             +3.6 %
+Tile aspect             1.050                 1.060
+Tile core               114.534 x 109.620 um  119.988 x 113.400 um
+Tile die                116.694 x 111.780 um  122.148 x 115.560 um
+Tile die area           13,044.1 um2          14,115.4 um2          +8.2 %
+Strip width             64.476 um             62.532 um             -3.0 %
+Node die                583.254 x 487.350 um  603.126 x 502.470 um
+Node die area           284,249 um2           303,053 um2           +6.6 %
+Width to height         1.197                 1.200
 ======================  ====================  ====================  ========
