@@ -60,3 +60,18 @@ r21s5,2026-12-25,tile,882ad7e,signoff,2,30932,11093,7110,24.0,0.0,7.5,0,0,releas
 n18s5,2026-12-25,node,882ad7e,signoff,2,14220,7247,4544,9.4,0.0,11.7,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; final DEF GDS and netlist equal release 1.3's; own checks equal n18s4
 r25s,2026-12-25,tile_m3,882ad7e,signoff,3,34646,11485,7656,34.6,0.0,7.1,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; layout of r25; 17.27 mW
 n23s,2026-12-25,node_m3,882ad7e,signoff,3,14286,7248,4496,16.6,0.0,4.9,0,0,release 2.0 run from an empty build tree: SIGNOFF PASS; layout of n22; own checks pass (flat timing +16.4 ps SS setup and +4.9 ps FF hold; skew 93.4/93.8 ps); 328.3 mW
+r26,2026-12-25,tile,a94d65f+,layout,2,,,,20.3,0.0,6.9,0,,ring and chain data registers gated by their valid bits (working tree): 12.352 mW (tile_m3 15.537 mW) at TT; 3382 hold buffers (2372)
+r27,2026-12-25,tile,1aa59bb,layout,2,,,,9.5,0.0,8.0,0,,skid loads on a stop and one MAC accumulator clocked per operation: 11.250 mW (tile_m3 14.768 mW); 3322 hold buffers (3458); global-route hold repair added 1631 in tile_m3
+r28,2026-12-25,tile_m3,1aa59bb+,layout,3,,,,4.8,0.0,6.6,0,,no hold repair on global-route estimates and exact ECO padding: 2320 hold buffers (from 3458)
+r29,2026-12-25,tile,09b9207,layout,2,36978,11108,,12.4,0.0,6.0,0,,one flow for both designs with the derived aspect (1.05 and 1.06): 11.254 mW (tile_m3 14.624 mW); 2108 hold buffers (2320); own skew on sign-off extraction 46.2/26.0 ps; sign-off slack +20.8/+6.2 ps
+r30,2026-12-25,tile_m3,09b9207+,layout,3,,,,4.8,0.0,6.7,0,,repair_clock_tree -max_skew 15 on the routed tree: round undone at 43.0 ps from 40.1 ps; dropped
+r31,2026-12-25,tile,0a43078-,layout,2,36978,11108,,12.4,0.0,6.0,0,,rebuild for the node runs; same final DEF as r29
+r32,2026-12-25,tile,0a43078,views,2,,,,,,,,,latency report of early and late arrivals of both edges; taken back in 0e47186
+n24,2026-12-25,node_m3,09b9207+,layout,3,,,,-3.8,-52.4,9.9,0,,release 2.0 node flow on the gated tiles with one extra fine cell for both: own skew 114.2/148.9 ps (node 145.3/70.7 ps) on sign-off extraction; top tree 457 leaves and 12 levels
+n25,2026-12-25,node_m3,09b9207+,cts,3,,,,,,,,,leaves of 20 sinks: 506 leaves and 9 to 10 levels; stopped
+n26,2026-12-25,node,09b9207+,layout,2,,,,,,,,,no extra fine cell; ECO estimates 60.5 and 86.8 ps; not measured
+n27,2026-12-25,node,3504ef4+,layout,2,,,,,,,,,skew rounds on sign-off's extraction: own skew 99.9/128.4 ps (node_m3 112.4/136.4 ps); three line buffers taken out as fine cells
+n28,2026-12-25,node,3504ef4+,layout,2,,,,,,,,,line buffer priced at 115/74 ps; node_m3 with -max_sink_slew 60 came out unchanged; not measured
+n29,2026-12-25,node,3504ef4+,layout,2,,,,,,,,,top tree leaves aim at 48 ps: own skew 105.2/90.3 ps; node_m3 99.4/103.3 ps with 347 leaves and 382 to 398 ps
+n30,2026-12-25,node,0a43078-,layout,2,,,,,,,,,ECO spans of early and late arrivals with the derates on read the top at 184 ps; node_m3 stopped
+n31,2026-12-25,node,0a43078,layout,2,,,,,,,,,ECO spans on the skew check's measure: node unchanged 105.2/90.3 ps; node_m3 116.8/126.4 ps; taken back
