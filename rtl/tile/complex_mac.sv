@@ -64,8 +64,18 @@ module complex_mac
   logic signed [ACC_BITS-1:0] head_real;
   logic signed [ACC_BITS-1:0] head_imag;
 
-  assign head_real = acc_real[head];
-  assign head_imag = acc_imag[head];
+  // The head is read through an AND-OR select over the entries that exist.
+  // An indexed read of an array of five or six entries with a 3-bit head
+  // left the equivalence check of the three-unit tile without a verdict
+  // after 20 minutes, and this form is proved in half a minute.
+  always_comb begin
+    head_real = '0;
+    head_imag = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head_real = head_real | (acc_real[entry] & {ACC_BITS{head == HEAD_BITS'(entry)}});
+      head_imag = head_imag | (acc_imag[entry] & {ACC_BITS{head == HEAD_BITS'(entry)}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stage 1: operand registers
@@ -353,7 +363,7 @@ module complex_mac
     if (!rst_n) begin
       head <= '0;
     end else if (gram_step || weight_step) begin
-      head <= head == HEAD_BITS'(ENTRIES - 1) ? '0 : head + 1'b1;
+      head <= head >= HEAD_BITS'(ENTRIES - 1) ? '0 : head + 1'b1;
     end
   end
 
