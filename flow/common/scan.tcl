@@ -254,13 +254,17 @@ proc scan_leaf_hops {order} {
 }
 
 # Moves the last flop whose name matches none of the patterns to the end of
-# the order, so that no segment ends on such a flop
+# the order, so that no segment ends on such a flop. The database escapes
+# the brackets of a name, and the patterns are matched against the name
+# without the escapes. Neither was so before, and a chain of the node ended
+# on a synchronizer's first stage (run n32).
 proc scan_keep_off_end {order patterns} {
     set last [expr {[llength $order] - 1}]
     for {set i $last} {$i > 0} {incr i -1} {
         set held 0
+        set name [string map {\\ {}} [[lindex $order $i] getName]]
         foreach pattern $patterns {
-            if {[string match $pattern [[lindex $order $i] getName]]} { set held 1 }
+            if {[string match $pattern $name]} { set held 1 }
         }
         if {!$held} break
     }

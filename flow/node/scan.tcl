@@ -7,8 +7,9 @@ set node_scan_tile_chains   4
 set node_scan_clocks       {core_clk fabric_clk}
 # First stages of the level and reset synchronizers. A segment never ends
 # on one of them, so that the crossing check sees no chain leave a
-# synchronizer.
-set node_scan_sync_first   {*u_sync.stage\[0\]* *plain_stage\[0\]*}
+# synchronizer. A bracket in a pattern of this list is lost when the list
+# is read, so the index is matched by single characters.
+set node_scan_sync_first   {*u_sync.stage?0?* *plain_stage?0?*}
 
 # --------------------------------------------------------------------------
 # Swap
