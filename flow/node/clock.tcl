@@ -384,7 +384,19 @@ proc node_adjust_fine {delta} {
       $driver_output connect $net
       [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $branch
-      lassign [$driver getLocation] x y
+      # A fine cell abuts the register tree's root. Next to a line buffer,
+      # a hop away, its BUFx2 drove the hop's wire and took the top 100 ps
+      # late where one fine cell was to move it 25 ps (run n34).
+      set anchor $driver
+      if {![string match ${::node_delay_prefix}_fine_* [$driver getName]]} {
+        foreach iterm [$branch getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+            set anchor [$iterm getInst]
+            break
+          }
+        }
+      }
+      lassign [$anchor getLocation] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
