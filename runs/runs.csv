@@ -75,3 +75,13 @@ n28,2026-12-25,node,3504ef4+,layout,2,,,,,,,,,line buffer priced at 115/74 ps; n
 n29,2026-12-25,node,3504ef4+,layout,2,,,,,,,,,top tree leaves aim at 48 ps: own skew 105.2/90.3 ps; node_m3 99.4/103.3 ps with 347 leaves and 382 to 398 ps
 n30,2026-12-25,node,0a43078-,layout,2,,,,,,,,,ECO spans of early and late arrivals with the derates on read the top at 184 ps; node_m3 stopped
 n31,2026-12-25,node,0a43078,layout,2,,,,,,,,,ECO spans on the skew check's measure: node unchanged 105.2/90.3 ps; node_m3 116.8/126.4 ps; taken back
+r33,2026-12-25,tile,7a6f405,layout,2,,,,10.7,0.0,2.7,0,,MAC head read as an AND-OR select: tile_m3 equivalence 26 s where it had no verdict in 1200 s; tile die 116.802 x 111.780 um
+n32,2026-12-25,node,7a6f405,signoff,2,14237,,4496.5,17.1,0.0,11.9,0,0,first release record run: tile SIGNOFF PASS (r33); node SIGNOFF FAIL on crossings: chain 9 ended on read_gray_sync[0].u_sync.stage[0]; stopped
+n33,2026-12-25,node,7a6f405+,layout,2,,,,,,,,,scan names matched without escapes: crossing still failed (the patterns lost their brackets)
+r34,2026-12-25,tile,1bab2c3,layout,2,,,,10.7,0.0,2.7,0,,rebuild with the scan fix: final DEF equal to r33
+n34,2026-12-25,node,1bab2c3,layout,2,,,,,,,,,synchronizer index matched by single characters: crossings pass; own skew 93.7/81.8 ps; node_m3 134.1/67.9 ps (a fine cell added a hop from the tree root)
+n35,2026-12-25,node_m3,c1748e1,layout,3,,,,,,,,,a fine cell added behind a line buffer stands at the tree root: own skew 96.2/87.6 ps; two-unit node final DEF unchanged
+r35s,2026-12-25,tile,1bab2c3,signoff,2,30479,11108,7003.1,31.8,0.0,1.6,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (28); 11.358 mW; 2211 hold buffers; own checks pass
+n34s,2026-12-25,node,1bab2c3,signoff,2,14237,7253,4524.4,18.8,0.0,12.6,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (30); 232.45 mW; own skew 93.7/81.8 ps; flat timing +18.8/+7.6 ps
+r35s_m3,2026-12-25,tile_m3,c1748e1,signoff,3,33927,11503,7577.9,9.9,0.0,5.2,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (28); 14.635 mW; 2269 hold buffers; own checks pass
+n35s_m3,2026-12-25,node_m3,c1748e1,signoff,3,14434,7252,4734.7,5.7,0.0,10.9,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (30); 286.64 mW; own skew 96.2/87.6 ps; flat timing +0.7/+7.2 ps; 8999 top hold buffers
