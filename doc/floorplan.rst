@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 583.254 x 487.350 um. Sixteen hardened tiles
+The node is a rectangle of 583.686 x 487.350 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -20,7 +20,7 @@ southern row.
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
 name and master, and derive every size from the abstracts and a few named
 parameters. The sizes below follow from the tile abstract of the tile flow
-(116.694 x 111.780 um) and the ASAP7 SRAM abstracts.
+(116.802 x 111.780 um) and the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -47,13 +47,13 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 116.694 + 3 x 10                         496.776 um
+Array width            4 x 116.802 + 3 x 10                         497.208 um
 Array height           4 x 111.780 + 3 x 10                         477.120 um
 Die height             477.120 + 2 x 5, rounded to rows             487.350 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
 Strip width            (11,938 + 4,400) / (0.52 x 487.350)          64.476 um
-Die width              64.476 + 10 + 496.776 + 12, rounded          583.254 um
-Width to height        583.254 / 487.350                            1.197
+Die width              64.476 + 10 + 497.208 + 12, rounded          583.686 um
+Width to height        583.686 / 487.350                            1.198
 Strip utilization      (11,938 + 4,400) / (64.476 x 487.350)        52.0 %
 =====================  ===========================================  ============
 
@@ -61,11 +61,11 @@ The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-The ratio comes to 1.197, because the tile floorplan chooses the tile's
+The ratio comes to 1.198, because the tile floorplan chooses the tile's
 aspect, in steps of 0.005, as the one that brings this derivation nearest
 1.2 : 1 (section 11.1). For the two-unit tile that is 1.05. The node of
-release 2.0, with the tile at 1.03, was 1.182 : 1. The die of 284,249 um2
-lies 751 um2 inside its limit. The sizes agree with
+release 2.0, with the tile at 1.03, was 1.182 : 1. The die of 284,459 um2
+lies 541 um2 inside its limit. The sizes agree with
 ``build/node/floorplan.rpt`` of the node floorplan stage.
 
 3 Tile array
@@ -418,16 +418,16 @@ in the next table.
 =====================  ==============================  ==============  ==============
 Size                   Derivation                      Two units       Three units
 =====================  ==============================  ==============  ==============
-Synthesized cells      netlist after synthesis         5,492.0 um2     6,011.3 um2
+Synthesized cells      netlist after synthesis         5,505.3 um2     6,014.7 um2
 Scan swap              SDFH over DFFHQN                809.1 um2       837.9 um2
-Core area              (cells + swap) x 1.15 / 0.58    12,555.2 um2    13,606.6 um2
+Core area              (cells + swap) x 1.15 / 0.58    12,567.1 um2    13,606.6 um2
 Aspect                 node nearest 1.2 : 1            1.050           1.060
-Core width             sqrt(area x aspect), in sites   114.534 um      119.988 um
+Core width             sqrt(area x aspect), in sites   114.642 um      119.988 um
 Core height            even rows of 0.270 um           109.620 um      113.400 um
-Die                    core + 2 x 1.080                116.694 x       122.148 x
+Die                    core + 2 x 1.080                116.802 x       122.148 x
                                                        111.780 um      115.560 um
-Die area                                               13,044 um2      14,115 um2
-Width to height                                        1.044           1.057
+Die area                                               13,056 um2      14,115 um2
+Width to height                                        1.045           1.057
 =====================  ==============================  ==============  ==============
 
 Both dies lie inside their limits (13,300 and 14,500 um2). The width to
@@ -472,7 +472,7 @@ of 1.06 instead widens the tile by 31 sites and takes 6 rows off it, which
 made the array 6.696 um wider and 6.480 um lower in release 2.0. The ratio
 then comes to 1.200 with the strip at its target. The tile of release 2.1
 is one site narrower than that of release 2.0 (122.148 against 122.202 um),
-because its synthesized area is 10 um2 smaller.
+because its synthesized area is 7 um2 smaller.
 
 The limits leave little room for a larger tile. With the parameters above
 and the aspect of 1.06, a synthesized and scan area of 7,000 um2 (2.1 %
@@ -535,14 +535,14 @@ nodes' ``floorplan.rpt``.
 ======================  ====================  ====================  ========
 Figure                  Two units             Three units           Change
 ======================  ====================  ====================  ========
-Synthesized cells       5,492.0 um2           6,011.3 um2           +9.5 %
+Synthesized cells       5,505.3 um2           6,014.7 um2           +9.3 %
 Scan swap               809.1 um2             837.9 um2             +3.6 %
 Tile aspect             1.050                 1.060
-Tile core               114.534 x 109.620 um  119.988 x 113.400 um
-Tile die                116.694 x 111.780 um  122.148 x 115.560 um
-Tile die area           13,044.1 um2          14,115.4 um2          +8.2 %
+Tile core               114.642 x 109.620 um  119.988 x 113.400 um
+Tile die                116.802 x 111.780 um  122.148 x 115.560 um
+Tile die area           13,056.1 um2          14,115.4 um2          +8.1 %
 Strip width             64.476 um             62.532 um             -3.0 %
-Node die                583.254 x 487.350 um  603.126 x 502.470 um
-Node die area           284,249 um2           303,053 um2           +6.6 %
-Width to height         1.197                 1.200
+Node die                583.686 x 487.350 um  603.126 x 502.470 um
+Node die area           284,459 um2           303,053 um2           +6.5 %
+Width to height         1.198                 1.200
 ======================  ====================  ====================  ========

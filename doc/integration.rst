@@ -16,7 +16,7 @@ its own mesh. The ports, protocols and resets are specified in the interface
 document, and the rules of the chain in the functional specification. This
 document gives what the chip needs to place, supply, clock and time the node.
 Release 2.0 adds a derivative with three MAC units in each tile, which is
-described in section 10.
+described in section 10, and section 11 gives what release 2.1 changes.
 
 The measured figures below describe the release layout of commit 03b61f3,
 the node of run n18s with the tile of run r21s. Each table names the file
@@ -856,3 +856,40 @@ rtl            As for equiv. 866 of 34,970 compare       As for equiv. Every com
                cycles. The report names registers of     inputs.
                the MAC units first among them.
 =============  ========================================  ==================================================
+
+11 Release 2.1
+==============
+
+Release 2.1 recovers power in both configurations. The ports, protocols,
+pin order, clocks, port budgets, SRAMs and chain latency stay as above, and
+so do the tile's link budgets of section 3.1, which were derived again on the
+gated tile tree. Sections 1 to 10 give the figures of the layouts of
+releases 1.0 and 2.0; those of release 2.1 that differ are listed below,
+from runs r35s and n34s (two units, commit ``1bab2c3``) and r35s_m3 and
+n35s_m3 (three units, commit ``c1748e1``), read from each run's
+``build/signoff/LEVEL/report.json`` and the project's checks after it.
+
+================================  =========================  =========================
+Figure                            Two units                  Three units
+================================  =========================  =========================
+Node outline                      583.686 x 487.350 um,      603.126 x 502.470 um,
+                                  1.198 : 1                  1.200 : 1
+Tile outline                      116.802 x 111.780 um       122.148 x 115.560 um
+Power at TT, node                 232.45 mW                  286.64 mW
+Power at TT, one tile             11.358 mW                  14.635 mW
+Top cells and clock tree          7.44 mW                    9.17 mW
+10 SRAMs (estimate)               43.29 mW                   43.31 mW
+Setup and hold slack              +18.8 and +12.6 ps         +5.7 and +10.9 ps
+Skew across the node, SS / FF     93.7 / 81.8 ps             96.2 / 87.6 ps
+Static drop                       0.64 %                     0.82 %
+================================  =========================  =========================
+
+The power figures are sign-off's at the typical corner on the workloads of
+section 6.2, whose vector files are those of release 2.0. The pins keep
+their order and edge, and their heights follow from the new outline, as
+``build/node/pin_order.txt`` of each run gives them.
+
+The ring and chain data outputs of a tile now hold their last word while
+their valid bit is low, where they loaded in every cycle before. The
+interface leaves that value undefined, and the node reads it only with its
+valid bit. The three-unit views carry their own cell names (section 7.4).

@@ -15,34 +15,314 @@ outer iteration, adds its interference-cancelled matched filter and its
 variance-weighted Gram rows to the 256-bit chain words that pass through
 it. The node is an ASAP7 hard macro at 1.0 GHz. It holds 16 hardened
 tiles, one for each user, in a 4 x 4 serpentine, and a top strip with the
-load parser, the block sequencer, the ring injector and ten SRAMs. Each
-tile has two MAC units (``MAC_UNITS`` = 2), for a block period of 184
-cycles. Every release is signed off at two levels, the tile and the node.
+load parser, the block sequencer, the ring injector and ten SRAMs. Up to
+release 1.3 each tile has two MAC units (``MAC_UNITS`` = 2), for a block
+period of 184 cycles, and every release is signed off at two levels, the
+tile and the node. From release 2.0 the same tree also builds the node with
+three MAC units (levels ``tile_m3`` and ``node_m3``, 128 cycles), and a
+release is signed off at four levels.
 
 The releases are listed below, newest first. The sign-off column gives the
-verdict of the release run and its number of checks on the tile and the
-node, and the release check column gives the same for the later
-``signoff run --release`` with the commit at which it was run.
+verdict of the release run and its number of checks at each level, and the
+release check column gives the same for the later ``signoff run
+--release`` with the commit at which it was run. Every release builds from
+its commit.
 
-=======  =======  ==========  ========  ========  ===============  ===============  ==========
-Release  Commit   Run date    Tile run  Node run  Sign-off         Release check    Checked at
-=======  =======  ==========  ========  ========  ===============  ===============  ==========
-1.3      05681f6  2026-12-25  r21s4     n18s4     PASS, 28 and 30  PASS, 29 and 31  05681f6
-1.2      3e6c335  \-          r21s3     n18s3     PASS, 28 and 30  PASS, 29 and 31  f1088e8
-1.1      3050aa4  \-          r21s2     n18s2     PASS, 28 and 30  PASS, 29 and 31  \-
-1.0      03b61f3  \-          r21s      n18s      PASS             PASS, 29 and 31  632d4b3
-=======  =======  ==========  ========  ========  ===============  ===============  ==========
+=======  =======  ==========  ==============  ==============  ====================  ==================  ==========
+Release  Commit   Run date    Tile runs       Node runs       Sign-off              Release check       Checked at
+=======  =======  ==========  ==============  ==============  ====================  ==================  ==========
+2.1      c1748e1  2026-12-25  r35s, r35s_m3   n34s, n35s_m3   PASS, 28 30 28 30     not run             \-
+2.0      882ad7e  2026-12-25  r21s5, r25s     n18s5, n23s     PASS, 27 29 28 30     PASS, 29 and 31     3627963
+                                                                                    (m3 levels only)
+1.3      05681f6  2026-12-25  r21s4           n18s4           PASS, 28 and 30       PASS, 29 and 31     05681f6
+1.2      3e6c335  \-          r21s3           n18s3           PASS, 28 and 30       PASS, 29 and 31     f1088e8
+1.1      3050aa4  \-          r21s2           n18s2           PASS, 28 and 30       PASS, 29 and 31     \-
+1.0      03b61f3  \-          r21s            n18s            PASS                  PASS, 29 and 31     632d4b3
+=======  =======  ==========  ==============  ==============  ====================  ==================  ==========
 
 Releases 1.1 to 1.3 have no ECO, and their RTL, layout scripts and layout
-are those of release 1.0. Release 2.0 (commit ``882ad7e``) adds the
-derivative with three MAC units in each tile, and rebuilds the tile and
-node of release 1.3 with the same final files. The README gives its
-figures, and its run record is that of the release 2.0 runs.
+are those of release 1.0. Release 2.0 adds the derivative with three MAC
+units in each tile, and rebuilds the tile and node of release 1.3 with the
+same final files. Release 2.1 recovers power in both configurations, and
+changes their RTL (clock gating), layout scripts and layouts.
 
-2 Release 1.3
+2 Release 2.1
 =============
 
-2.1 Sign-off
+Release 2.1 is commit ``c1748e1``, with documents and records in later
+commits. It recovers power in both
+configurations at 1.0 GHz, with every target of the specification held, and
+meets the power goals that its limits add: 13.0 mW a tile and 260 mW for
+the two-unit node, 15.5 mW and 300 mW for the three-unit one. Sign-off gives,
+at the typical corner on the workloads of release 2.0, 11.36 mW a tile and
+232.4 mW for the two-unit node, and 14.64 mW and 286.6 mW for the
+three-unit one.
+
+``make signoff SIGNOFF_ARGS=--record`` in clean checkouts with the locked
+folder beside them gave ``SIGNOFF PASS`` on the tile (28 checks) and the
+node (30 checks) at commit ``1bab2c3``, and on ``tile_m3`` (28 checks) and
+``node_m3`` (30 checks) at commit ``c1748e1``, whose only change
+leaves the two-unit layouts as they were. Every own check of both designs
+passed, and ``make handoff`` and ``make handoff_m3`` read back their views.
+``signoff run --release`` was not run. The README gives the figures and the
+open items, and the run record is ``runs/release_2_1_signoff.rst``.
+
+3 Release 2.0
+=============
+
+3.1 Sign-off
+------------
+
+Release 2.0 is commit ``882ad7e``. It adds the node with three MAC units
+(levels ``tile_m3`` and ``node_m3``) beside release 1.3, built from the same
+tree. One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+that commit, with an empty ``build/``, made on 2026-12-25 in 114 minutes,
+rebuilt both designs and gave the verdicts below. The runs are named r21s5
+(tile), n18s5 (node), r25s (tile_m3) and n23s (node_m3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+   * - tile
+     - SIGNOFF PASS
+     - 27 passed, lock not applicable (see below)
+   * - node
+     - SIGNOFF PASS
+     - 29 passed, lock not applicable (see below)
+   * - tile_m3
+     - SIGNOFF PASS
+     - 28 passed
+   * - node_m3
+     - SIGNOFF PASS
+     - 30 passed
+   * - own checks
+     - 44 of 44 CHECK PASS
+     - scan shift, reset X, SLVT share, flat timing and skew in both modes at SS and FF, for each design
+   * - ``signoff run --release``
+     - SIGNOFF PASS
+     - tile_m3 (29 checks) and node_m3 (31 checks), at commit ``3627963``, which adds the record of the run, with the record compared
+   * - ``make handoff_m3``
+     - passed
+     - every three-unit view, read back by ``scripts/check_views.py``
+
+The checkout had no folder of locked files beside it when the runs of
+``tile`` and ``node`` started, so their lock check stood as not
+applicable. ``signoff lock`` passed in the same tree, and the lock check
+passed in the runs of ``tile_m3`` and ``node_m3``. The two-unit levels kept
+every figure of release 1.3, and their final DEF, GDS and netlists equal
+those of release 1.3 byte for byte. The run record is
+``runs/release_2_0_signoff.rst``.
+
+3.2 Targets and results
+-----------------------
+
+The targets of the specification are listed below against the results of
+the release 2.0 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - tile
+     - node
+     - tile_m3
+     - node_m3
+   * - Setup slack at SS, 5% OCV, 30 ps uncertainty
+     - >= 0 at 1.0 GHz
+     - +24.0 ps
+     - +9.4 ps
+     - +34.6 ps
+     - +16.6 ps
+   * - Hold slack at SS and FF, 10 ps
+     - >= 0
+     - +7.5 ps
+     - +11.7 ps
+     - +7.1 ps
+     - +4.9 ps
+   * - Flat timing, both modes, SS and FF (own)
+     - >= 0
+     - +5.9 / +7.5 ps
+     - +8.8 / +7.5 ps
+     - +15.8 / +7.1 ps
+     - +16.4 / +4.9 ps
+   * - Block period
+     - 16 + 336/M
+     - \-
+     - 184 cycles (M = 2)
+     - \-
+     - 128 cycles (M = 3)
+   * - Chain latency
+     - <= 35 cycles
+     - 2 a tile
+     - 35
+     - 2 a tile
+     - 35
+   * - Cells, synthesized, buffers and ties aside
+     - tile <= 52,000 (m3 70,000), top <= 30,000
+     - 30,927
+     - 14,218 top, 509,050 all
+     - 34,641
+     - 14,284 top, 568,540 all
+   * - Clock skew across the node, tiles included (own)
+     - <= 100 ps
+     - \-
+     - 85.4 / 90.8 ps
+     - \-
+     - 93.4 / 93.8 ps
+   * - Clock skew inside the tile (plan)
+     - 20 ps
+     - 30.0 ps (not met)
+     - \-
+     - 28.5 ps (not met)
+     - \-
+   * - Clock-pin slew, typical
+     - <= 60 ps
+     - 28.2 ps
+     - 30.3 ps
+     - 27.5 ps
+     - 32.4 ps
+   * - Utilization
+     - tile 58%, strip 52%
+     - 57.3%
+     - strip 52.0%
+     - 56.6%
+     - strip 51.9%
+   * - Die area goal
+     - tile <= 13,300 / 14,500, node <= 285,000 / 309,000 um2
+     - 12,980 um2
+     - 283,156 um2
+     - 14,122 um2
+     - 303,161 um2
+   * - Outline
+     - about 1.2 : 1 (node)
+     - 1.03 : 1
+     - 1.18 : 1
+     - 1.06 : 1
+     - 1.20 : 1
+   * - Channels between tiles
+     - <= 10 um
+     - \-
+     - 9.96 to 9.98 um
+     - \-
+     - 9.96 to 9.99 um
+   * - SLVT share (own)
+     - <= 25%
+     - 7.1%
+     - passes
+     - 6.6%
+     - passes
+   * - Static IR drop
+     - tile 0.5%, node 1.5%
+     - 0.14%
+     - 0.82%
+     - 0.12%
+     - 0.95%
+   * - Power at TT (SRAMs estimated)
+     - \-
+     - 14.51 mW
+     - 283.0 mW
+     - 17.27 mW
+     - 328.3 mW
+   * - Signal layers
+     - tile M1-M6, node M1-M7
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Line and branch coverage
+     - >= 90%
+     - 99.6%, 99.1%
+     - 99.6%, 99.2%
+     - 99.6%, 99.1%
+     - 99.8%, 99.4%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 100% / 95%, 1 survivor
+     - 93.3% / 100%, 2 survivors
+     - 96.7% / 90%, 3 survivors
+     - 93.3% / 100%, 2 survivors
+   * - DRC, LVS
+     - clean
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Scan shift, reset X (own)
+     - pass
+     - pass
+     - pass, 16 chains
+     - pass
+     - pass, 16 chains
+
+Setup and hold in the flat timing row are the worst of both modes at SS
+and FF. The skew rows give SS / FF. Every surviving mutant is proved
+equivalent under the specification's input rules (specification, section
+11.3). The tile's own skew is sign-off's figure; the project's check over
+every register reads 47.7 ps (tile) and 50.1 ps (tile_m3) at SS.
+
+Several passes judge less than the whole design, as the notes of their
+checks say (integration notes, section 8). DRC runs the deck on a sample
+of 10 um windows. LVS traces the GDS's metal and vias to the cell pins,
+because ASAP7 has no LVS deck, and takes the SRAMs and tiles by their pins
+at the node. Equivalence and the RTL comparison hold ``scan_en`` at 0, so the
+scan paths rest on the project's scan shift check. The SRAM figures rest
+on a typical-only model and are estimates.
+
+3.3 Changes from release 1.3
+----------------------------
+
+The changes of release 2.0 are listed below.
+
+- The three-unit design (levels ``tile_m3`` and ``node_m3``), from the same RTL
+  with the units package of ``rtl/units/mac3``, its vectors for every tile and
+  node case, and its own sign-off configurations (specification, section
+  13, and floorplan, section 11).
+- For ``tile_m3`` only: a tile aspect of 1.06, so that the node comes to 1.20
+  : 1, and an ECO hold repair that pads only what misses the margin. For
+  ``node_m3`` only: one more fine cell on the top's clock branch, for
+  sign-off's extraction of the H-tree (runs r22 to r25, n19 to n22).
+- For both designs: a lockup latch far from its leaf takes the nearest
+  leaf (it applies only in ``tile_m3``), and the tile's floorplan check
+  holds utilization to 58% within 3 points, also on the routed tile.
+- Design review rows 57 to 65 (the three-unit sections), and mutant proofs
+  for both unit counts.
+
+3.4 Open items and weaknesses
+-----------------------------
+
+The open items of release 2.0 are listed below.
+
+- The tile's own clock skew (sign-off's figure) is 30.0 ps in ``tile`` and
+  28.5 ps in ``tile_m3``, against the plan's 20 ps. The skew across each node
+  stays within 100 ps, with 6.2 ps to spare in ``node_m3``.
+- Every surviving sign-off mutant (one in ``tile``, two in each node, three
+  in ``tile_m3``) is proved equivalent under the specification's input
+  rules, not killed. The share proofs of ``tile_m3`` have no cover task.
+- Two pipeline-model mutants survive, and the Murphi models are cut down
+  (specification, section 12.3): they leave out fabric resets, a
+  controller's receiver that holds words, and a second frame in flight.
+- Design review row 53 has no run that tells the former text from the new
+  one, and rows 57 and 64 (the margins of the b + 3 rule) had no testbench
+  run, because the locked testbench cannot present an upstream word at a
+  chosen cycle. Release 2.1 adds a committed bench for them.
+- The order of ``load_tready`` and the link levels after a core reset is not
+  guaranteed (row 48).
+- Power is at TT without glitches, and the SRAMs' figures (43.3 mW in each
+  node) are estimates.
+- DRC runs on a sample of windows at every level, and LVS traces metal and
+  vias only, since ASAP7 has no LVS deck.
+- The ECO settings of the three-unit levels (``TILE_HOLD_PADDING``,
+  ``NODE_ECO_TOP_CELLS``) are not applied to the two-unit levels, whose
+  layout stays that of release 1.3.
+
+4 Release 1.3
+=============
+
+4.1 Sign-off
 ------------
 
 Release 1.3 is commit ``05681f6``, and the node and its tile are signed off
@@ -57,12 +337,12 @@ are those of release 1.0. ``make handoff`` in the same tree built every
 view of both levels, and its read-back passed.
 
 ``signoff/pending`` is empty. The weaknesses that stay listed are given in
-section 2.5, and the run has its own record in ``runs/``.
+section 4.5, and the run has its own record in ``runs/``.
 
-2.2 Status
+4.2 Status
 ----------
 
-The figures in this section and in section 2.3 are those of release 1.3 at
+The figures in this section and in section 4.3 are those of release 1.3 at
 its commit ``05681f6``. They come from one ``make signoff
 SIGNOFF_ARGS=--record`` in a clean checkout of that commit with an empty
 ``build/``, made on 2026-12-25. The run rebuilt both levels from RTL to
@@ -94,7 +374,7 @@ The three Murphi models of the chain link and its controller pass under
 ``make model`` (specification, section 12). The run table in ``runs/``
 lists every run, and each run that decided something has a record there.
 
-2.3 Targets and results
+4.3 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -183,7 +463,7 @@ figure of the requirements counts placed cells, of which the layouts hold
 650,104 without fill, decaps and taps, mainly because of hold, repair,
 clock-tree and port buffers.
 
-2.4 Changes from release 1.2
+4.4 Changes from release 1.2
 ----------------------------
 
 The changes of release 1.3 are listed below.
@@ -211,7 +491,7 @@ The changes of release 1.3 are listed below.
 * ``load_tready`` is no longer said to rise after the link levels, because
   their synchronizers give no order (row 48).
 
-2.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
 The items below stay open at release 1.3.
@@ -235,19 +515,19 @@ The items below stay open at release 1.3.
 * Rows 51, 53 and 54 have no run that tells the former rule from the new
   one, because the testbench's receiver has eight entries and the RTL
   already opened its link as row 53 now says. A later commit adds the runs
-  of rows 51 and 54 (section 2.2), and row 53 still has none.
+  of rows 51 and 54 (section 4.2), and row 53 still has none.
 * The order of ``load_tready`` and the link levels after a core reset is
   not guaranteed, and no RTL simulation can show a late resolving
   synchronizer (row 48).
 * The node's power rests on the tiles' stream run and the node's workload
   at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
   (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 2.3).
+* DRC runs on a sample of windows at both levels (section 4.3).
 
-3 Release 1.2
+5 Release 1.2
 =============
 
-3.1 Sign-off
+5.1 Sign-off
 ------------
 
 Release 1.2 is commit ``3e6c335``, judged by its own run from an empty
@@ -261,7 +541,7 @@ RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-3.2 Changes from release 1.1
+5.2 Changes from release 1.1
 ----------------------------
 
 The changes of release 1.2 are listed below.
@@ -292,7 +572,7 @@ The changes of release 1.2 are listed below.
 * The chain-link table of the interface no longer says that a credit can
   leave together with the fall of ``chain_in_receiver_up`` (row 22).
 
-3.3 Open items and weaknesses
+5.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.2.
@@ -313,16 +593,16 @@ The items below were open at release 1.2.
   minutes (specification, section 12.3).
 * Row 34 (the first frame after power-up) and row 37 (a presented next
   CONFIG) have no testbench run of their own (design review). Both have
-  runs in release 1.3 (section 2.4).
+  runs in release 1.3 (section 4.4).
 * The node's power rests on the tiles' stream run and the node's workload
   at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
   (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 2.3).
+* DRC runs on a sample of windows at both levels (section 4.3).
 
-4 Release 1.1
+6 Release 1.1
 =============
 
-4.1 Sign-off
+6.1 Sign-off
 ------------
 
 Release 1.1 is commit ``3050aa4``, judged by its own run from an empty
@@ -336,7 +616,7 @@ so the RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-4.2 Changes from release 1.0
+6.2 Changes from release 1.0
 ----------------------------
 
 The changes of release 1.1 are listed below.
@@ -361,13 +641,13 @@ The changes of release 1.1 are listed below.
   The release 1.0 record gives the worst setup and hold path of each
   level.
 
-4.3 Open items and weaknesses
+6.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.1.
 
 * Row 32 of the design review was open at release 1.1 and was fixed in
-  release 1.2 (section 3.2). A node reset after it has accepted its CONFIG but before
+  release 1.2 (section 5.2). A node reset after it has accepted its CONFIG but before
   it has accepted the prior beats of block 0, while both of its neighbours
   are held in reset, comes up without a frame. The controller's watch on
   block 0 then never starts and the chain stalls. The cause is the
@@ -390,12 +670,12 @@ The items below were open at release 1.1.
 * The tiles' 205.6 mW of the node's 256.3 mW come from the first run of the
   tile testbench, not from a workload, and the SRAMs' 43.3 mW are an
   estimate (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 2.3).
+* DRC runs on a sample of windows at both levels (section 4.3).
 
-5 Release 1.0
+7 Release 1.0
 =============
 
-5.1 Sign-off
+7.1 Sign-off
 ------------
 
 Release 1.0 is the layout of commit ``03b61f3``, judged by its own run
@@ -406,7 +686,7 @@ recorded figures to ``03b61f3`` and changes no flow input. It gave
 ``SIGNOFF PASS`` on the tile (29 checks, the record compared) and on the
 node (31 checks, the record compared).
 
-5.2 Hand-off views
+7.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views below for both levels under
@@ -429,7 +709,7 @@ that name a bit of a tile's scan bus. The script now matches such a bit by
 its bus (commit ``7eafeef``). ``make handoff`` at ``632d4b3`` in the
 release tree built every view of both levels, and its read-back passed.
 
-5.3 Open items and weaknesses
+7.3 Open items and weaknesses
 -----------------------------
 
 No item was open in ``signoff/pending``. The weaknesses below were listed

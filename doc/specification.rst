@@ -942,8 +942,8 @@ Two-unit tile    \-        write of Z(11) of result slot 1 inverted            `
 Three-unit tile  90        the same as the two-unit tile                       ``tile/result_store_filter``
 Three-unit tile  13        share register of entry 0, antenna 5, loaded in     ``tile/share_hold_13``
                            every cycle
-Three-unit tile  103       share register of entry 1, antenna 6, loaded in     ``tile/share_hold_103``
-                           every cycle
+Three-unit tile  101       share register of entry 1, antenna 6, loaded in     ``tile/share_hold_103``
+                           every cycle (mutant 103 of release 2.0)
 ===============  ========  ==================================================  ==========================
 
 No stimulus within this specification can show either survivor of the node
@@ -993,7 +993,7 @@ proof passes for each of the 18 registers. With M = 2 the RESID1 words come
 13 cycles after the bound, and such a register has taken later shares by
 the time of its read.
 
-The proofs of survivors 13 and 103 run by k-induction with smtbmc z3 at a
+The proofs of survivors 13 and 101 run by k-induction with smtbmc z3 at a
 depth of 20 steps. They also prove that the scheduler follows the cycles
 above and that every RESID1 word finds the shares of its RE. The products
 and accumulators of the units take any value, so the proofs hold for all

@@ -13,143 +13,164 @@ and selected by the units package that a design names:
 
 | Configuration | Levels | MAC units a tile | Block period | Node outline | Release |
 |---|---|---|---|---|---|
-| Two units | `tile`, `node` | 2 | 184 cycles | 578.4 x 489.5 um | 1.3 |
-| Three units | `tile_m3`, `node_m3` | 3 | 128 cycles | 603.3 x 502.5 um | 2.0 |
+| Two units | `tile`, `node` | 2 | 184 cycles | 583.7 x 487.4 um | 2.1 |
+| Three units | `tile_m3`, `node_m3` | 3 | 128 cycles | 603.1 x 502.5 um | 2.1 |
 
 Both have the same ports, pin order, clocks, port budgets, SRAMs and chain
 latency of 35 cycles. The three-unit node has 1.44 times the block rate.
 
-Both configurations are **signed off**. One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `882ad7e` gave
-`SIGNOFF PASS` on `tile`, `node`, `tile_m3` and `node_m3`, and all 44 of
-the project's own checks of both designs passed. `signoff run --release`
-then passed on `tile_m3` and `node_m3`, and `make handoff_m3` built and
-read back the three-unit views. The two-unit levels kept every figure of
-release 1.3, and their final DEF, GDS and netlists equal those of release
-1.3 byte for byte. [signoff/pending](signoff/pending) is empty. The open
-items are listed below.
+Release 2.1 recovers power in both configurations at 1.0 GHz: the ring and
+chain data registers and the MAC accumulators are clock-gated by their load
+conditions, hold padding is no longer added on global-route estimates or
+where it already meets its margin, and the node's clock is balanced on
+sign-off's own extraction.
+Tile power at TT falls from 14.51 to 11.36 mW (two units) and from 17.27 to
+14.64 mW (three units), and the nodes from 283.0 to 232.4 mW and from
+328.3 to 286.6 mW, inside the specification's power goals of 13.0,
+260, 15.5 and 300 mW.
+
+Both configurations are **signed off** in release 2.1. `make signoff
+SIGNOFF_ARGS=--record` from clean checkouts with an empty `build/` and the
+locked folder beside them gave `SIGNOFF PASS` on `tile` and `node` (commit
+`1bab2c3`) and on `tile_m3` and `node_m3` (commit `c1748e1`, whose only
+change does not alter the two-unit layouts), with the lock check passing at
+all four levels and all 44 of the project's own checks of both designs
+passing. `make handoff` and `make handoff_m3` built and read back the views.
+`signoff run --release` was not run on release 2.1 (see Open items).
+[signoff/pending](signoff/pending) is empty.
 
 ![Routed three-unit node](doc/images/node_m3.png)
 
-*The routed three-unit node, 603.3 x 502.5 um, with the top strip and its
+*The routed three-unit node, 603.1 x 502.5 um, with the top strip and its
 SRAM columns on the west edge and the 16 tiles in their serpentine
-(release run n23s, drawn by `make images`).*
+(release run n35s_m3, drawn as `make images` draws it).*
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the release 2.0 run (section Status). Sign-off figures come from the whole
+the release 2.1 runs (section Status). Sign-off figures come from the whole
 `signoff run` of each level, and "own" figures from the project's checks
 that follow it.
 
 | Target | Limit | tile | node | tile_m3 | node_m3 |
 |---|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +24.0 ps | +9.4 ps | +34.6 ps | +16.6 ps |
-| Hold slack at SS and FF, 10 ps | >= 0 | +7.5 ps | +11.7 ps | +7.1 ps | +4.9 ps |
-| Flat timing, both modes, SS and FF (own) | >= 0 | +5.9 / +7.5 ps | +8.8 / +7.5 ps | +15.8 / +7.1 ps | +16.4 / +4.9 ps |
+| Power at TT, stream workload (SRAMs estimated) | <= 13.0 / 260 / 15.5 / 300 mW | 11.36 mW | 232.4 mW | 14.64 mW | 286.6 mW |
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +31.8 ps | +18.8 ps | +9.9 ps | +5.7 ps |
+| Hold slack at SS and FF, 10 ps | >= 0 | +1.6 ps | +12.6 ps | +5.2 ps | +10.9 ps |
+| Flat timing, both modes, SS and FF (own) | >= 0 | +9.5 / +1.3 ps | +18.8 / +7.6 ps | +8.0 / +5.9 ps | +0.7 / +7.2 ps |
 | Block period | 16 + 336/M | | 184 cycles (M = 2) | | 128 cycles (M = 3) |
 | Chain latency | <= 35 cycles | 2 a tile | 35 | 2 a tile | 35 |
-| Cells, synthesized, buffers and ties aside | tile <= 52,000 (m3 70,000), top <= 30,000 | 30,927 | 14,218 top, 509,050 all | 34,641 | 14,284 top, 568,540 all |
-| Clock skew across the node, tiles included (own) | <= 100 ps | | 85.4 / 90.8 ps | | 93.4 / 93.8 ps |
-| Clock skew inside the tile (plan) | 20 ps | 30.0 ps (not met) | | 28.5 ps (not met) | |
-| Clock-pin slew, typical | <= 60 ps | 28.2 ps | 30.3 ps | 27.5 ps | 32.4 ps |
-| Utilization | tile 58%, strip 52% | 57.3% | strip 52.0% | 56.6% | strip 51.9% |
-| Die area goal | tile <= 13,300 / 14,500, node <= 285,000 / 309,000 um2 | 12,980 um2 | 283,156 um2 | 14,122 um2 | 303,161 um2 |
-| Outline | about 1.2 : 1 (node) | 1.03 : 1 | 1.18 : 1 | 1.06 : 1 | 1.20 : 1 |
-| Channels between tiles | <= 10 um | | 9.96 to 9.98 um | | 9.96 to 9.99 um |
-| SLVT share (own) | <= 25% | 7.1% | passes | 6.6% | passes |
-| Static IR drop | tile 0.5%, node 1.5% | 0.14% | 0.82% | 0.12% | 0.95% |
-| Power at TT (SRAMs estimated) | | 14.51 mW | 283.0 mW | 17.27 mW | 328.3 mW |
+| Cells, synthesized, buffers and ties aside | tile <= 52,000 (m3 70,000), top <= 30,000 | 30,474 | 14,235 top, 501,819 all | 33,927 | 14,434 top, 557,266 all |
+| Hold buffers | | 2,211 (3,581 in 2.0) | 6,205 top | 2,269 (3,104 in 2.0) | 8,999 top |
+| Clock skew across the node, tiles included (own) | <= 100 ps | | 93.7 / 81.8 ps | | 96.2 / 87.6 ps |
+| Clock skew inside the tile, sign-off / own over every register | plan 20 ps | 27.3 / 49.1 ps (not met) | | 20.9 / 54.3 ps (not met) | |
+| Clock-pin slew, typical | <= 60 ps | 27.2 ps | 38.2 ps | 29.8 ps | 34.6 ps |
+| Utilization | tile 58%, strip 52% | 56.1% | strip 52.0% | 56.1% | strip 52.5% |
+| Die area goal | tile <= 13,300 / 14,500, node <= 285,000 / 309,000 um2 | 13,056 um2 | 284,459 um2 | 14,115 um2 | 303,053 um2 |
+| Outline | about 1.2 : 1 (node) | 1.05 : 1 | 1.20 : 1 | 1.06 : 1 | 1.20 : 1 |
+| Channels between tiles | <= 10 um | | 9.97 to 10.00 um | | 9.96 to 10.00 um |
+| SLVT share (own) | <= 25% | 7.9% | 2.8% top | 8.3% | 4.7% top |
+| Static IR drop | tile 0.5%, node 1.5% | 0.10% | 0.64% | 0.13% | 0.82% |
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass | pass | pass |
-| Line and branch coverage | >= 90% | 99.6%, 99.1% | 99.6%, 99.2% | 99.6%, 99.1% | 99.8%, 99.4% |
+| Line and branch coverage | >= 90% | 99.7%, 99.1% | 99.6%, 99.2% | 99.7%, 99.1% | 99.8%, 99.4% |
 | Mutants caught, all / control | 85% / 70% | 100% / 95%, 1 survivor | 93.3% / 100%, 2 survivors | 96.7% / 90%, 3 survivors | 93.3% / 100%, 2 survivors |
 | DRC, LVS | clean | pass | pass | pass | pass |
 | Scan shift, reset X (own) | pass | pass | pass, 16 chains | pass | pass, 16 chains |
 
 Setup and hold in the flat timing row are the worst of both modes at SS
-and FF. The skew rows give SS / FF. Every surviving mutant is proved
-equivalent under the specification's input rules (specification, section
-11.3). The tile's own skew is sign-off's figure; the project's check over
-every register reads 47.7 ps (tile) and 50.1 ps (tile_m3) at SS.
+and FF. The skew rows give SS / FF. Every surviving mutant is the one of
+release 2.0 and is proved equivalent under the specification's input rules
+(specification, section 11.3). Power is sign-off's figure at the typical
+corner on the workloads of release 2.0, whose vector files are unchanged
+(release record, section 5); the node's figure holds its 16 tiles at their
+own run's power and the ten SRAMs at their Liberty power plus the 1.5 mW
+each that the limits assume, both estimates.
 
 Several passes judge less than the whole design, as the notes of their
 checks say (integration notes, section 8). DRC runs the deck on a sample
 of 10 um windows. LVS traces the GDS's metal and vias to the cell pins,
 because ASAP7 has no LVS deck, and takes the SRAMs and tiles by their pins
 at the node. Equivalence and the RTL comparison hold `scan_en` at 0, so the
-scan paths rest on the project's scan shift check. The SRAM figures rest
-on a typical-only model and are estimates.
+scan paths rest on the project's scan shift check.
 
 ## Status
 
-The figures above come from one `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of commit `882ad7e` with an empty `build/`, made on
-2026-12-25 in 114 minutes: both designs rebuilt from RTL to GDS side by
-side, the whole `signoff run` of each of the four levels, and the
-project's own checks of both designs (`make checks`, `make checks_m3`).
-The runs are named r21s5 (tile), n18s5 (node), r25s (tile_m3) and n23s
-(node_m3).
+The figures above come from the runs below, made on 2026-12-25 (run record
+[runs/release_2_1_signoff.rst](runs/release_2_1_signoff.rst); every run is in
+[runs/runs.csv](runs/runs.csv)). Each `make signoff` rebuilt its levels from
+RTL to GDS, ran the whole `signoff run` of each level and then the design's
+own checks.
 
-| Level | Verdict | Checks |
-|---|---|---|
-| tile | SIGNOFF PASS | 27 passed, lock not applicable (see below) |
-| node | SIGNOFF PASS | 29 passed, lock not applicable (see below) |
-| tile_m3 | SIGNOFF PASS | 28 passed |
-| node_m3 | SIGNOFF PASS | 30 passed |
-| own checks | 44 of 44 CHECK PASS | scan shift, reset X, SLVT share, flat timing and skew in both modes at SS and FF, for each design |
-| `signoff run --release` | SIGNOFF PASS | tile_m3 (29 checks) and node_m3 (31 checks), at commit `3627963`, which adds the record of the run, with the record compared |
-| `make handoff_m3` | passed | every three-unit view, read back by `scripts/check_views.py` |
+| Level | Commit | Run | Verdict | Checks |
+|---|---|---|---|---|
+| tile | `1bab2c3` | r35s | SIGNOFF PASS | 28 passed |
+| node | `1bab2c3` | n34s | SIGNOFF PASS | 30 passed |
+| tile_m3 | `c1748e1` | r35s_m3 | SIGNOFF PASS | 28 passed |
+| node_m3 | `c1748e1` | n35s_m3 | SIGNOFF PASS | 30 passed |
+| own checks, two units | `1bab2c3` | | 22 of 22 CHECK PASS | scan shift, reset X, SLVT share, flat timing and skew in both modes at SS and FF |
+| own checks, three units | `c1748e1` | | 22 of 22 CHECK PASS | the same |
+| `make handoff`, `make handoff_m3` | | | passed | every view read back by `scripts/check_views.py`, the three-unit views under the cell names `stilbite_tile_m3` and `stilbite_node_m3` |
+| landing checks (`make ci`) | `1bab2c3` | | 18 of 18 passed | 19.2 minutes, beside a sign-off run on the same machine |
 
-The checkout had no folder of locked files beside it when the runs of
-`tile` and `node` started, so their lock check stood as not applicable.
-`signoff lock` passed in the same tree, and the lock check passed in the
-runs of `tile_m3` and `node_m3`. The run record is
-[runs/release_2_0_signoff.rst](runs/release_2_0_signoff.rst), and every run
-is in [runs/runs.csv](runs/runs.csv). Later commits change only documents,
-run records, images, the mutant proofs in `formal/`, the landing checks'
-reporting, the tile floorplan check's reading of its report and the block
-start bench of `make unit-bench`, none of which changes a layout or a
-sign-off figure. The landing checks passed at `1f62841` in a clean checkout
-(17 of 17 steps, 13.1 minutes).
+The run of `1bab2c3` was stopped after its node's run, because run n34 had
+found the three-unit node's skew at 134 ps, and the design's own checks then
+ran in the same tree. The later commits change only the node ECO's
+placement of one fine cell, which the two-unit node does not use (its final
+DEF is unchanged), documents, run records and images.
 
-What release 2.0 adds:
+What release 2.1 changes:
 
-- The three-unit design (levels `tile_m3` and `node_m3`), from the same RTL
-  with the units package of `rtl/units/mac3`, its vectors for every tile and
-  node case, and its own sign-off configurations (specification, section
-  13, and floorplan, section 11).
-- For `tile_m3` only: a tile aspect of 1.06, so that the node comes to 1.20
-  : 1, and an ECO hold repair that pads only what misses the margin. For
-  `node_m3` only: one more fine cell on the top's clock branch, for
-  sign-off's extraction of the H-tree (runs r22 to r25, n19 to n22).
-- For both designs: a lockup latch far from its leaf takes the nearest
-  leaf (it applies only in `tile_m3`), and the tile's floorplan check
-  holds utilization to 58% within 3 points, also on the routed tile.
-- Design review rows 57 to 65 (the three-unit sections), and mutant proofs
-  for both unit counts.
+- Clock gating at its cause: the ring and chain data registers load only
+  with a word, the skid register only on a stop, and each MAC unit clocks
+  one accumulator an operation (specification, section 6.7; design review,
+  row 66).
+- Hold padding is repaired after the tree and on extracted wires, and only
+  where it misses, in both designs: 2,211 and 2,269 hold buffers
+  against 3,581 and 3,104.
+- One flow for both designs: the tile's aspect is derived from the node's
+  1.2 : 1, and the ECO settings of release 2.0's three-unit levels are gone.
+  The node's skew rounds read sign-off's extraction, made by the open tool.
+- The link budgets were derived again on the gated tree and stay at 20 and
+  50 ps.
+- The three-unit hand-off views carry their own cell names, and a committed
+  bench (`make unit-bench`) runs design review rows 57 and 64.
+- Scan segments are kept off synchronizers' first stages, as intended.
 
 ## Open items
 
-- The tile's own clock skew (sign-off's figure) is 30.0 ps in `tile` and
-  28.5 ps in `tile_m3`, against the plan's 20 ps. The skew across each node
-  stays within 100 ps, with 6.2 ps to spare in `node_m3`.
-- Every surviving sign-off mutant (one in `tile`, two in each node, three
-  in `tile_m3`) is proved equivalent under the specification's input
-  rules, not killed. The share proofs of `tile_m3` have no cover task.
+- `signoff run --release` was not run on release 2.1. The first release
+  runs were stopped by the fixes of runs n32 and n34, and the runs above
+  ended too late in the session for four more whole runs. In release 2.0 it
+  passed on `tile_m3` and `node_m3`, and in release 1.3 on `tile` and
+  `node`.
+- The tile's own clock skew is 27.3 ps in `tile` and 20.9 ps in `tile_m3`
+  (sign-off's figure), 49.1 and 54.3 ps over every register,
+  against the plan's 20 ps. The tree builder leaves 12 to 15 ps and routing
+  adds about 30 ps at SS; the routed tree's own repair found no better one
+  (run r30).
+- The skew across each node stays within 100 ps with 6.3 and
+  3.8 ps to spare. The node's ECO balances mid-points of the
+  rising edge, while the check counts early and late arrivals of both edges;
+  balancing on the check's measure made the three-unit node worse (run n31).
+- The tops' hold buffers were not worked on in this release. The two-unit
+  top keeps 6,205 (1.34 mW, 6,292 in release 2.0), and the three-unit top
+  has 8,999 (1.81 mW) against 5,079, a rise whose cause was not analysed;
+  it stays inside the node's power goal.
+- Every surviving sign-off mutant (one in `tile`, two in each node, three in
+  `tile_m3`) is proved equivalent under the specification's input rules,
+  not killed. The share proofs of `tile_m3` have no cover task.
 - Two pipeline-model mutants survive, and the Murphi models are cut down
-  (specification, section 12.3): they leave out fabric resets, a
-  controller's receiver that holds words, and a second frame in flight.
+  (specification, section 12.3).
 - Design review row 53 has no run that tells the former text from the new
-  one.
+  one. Row 66's reader proved the gated ring and chain stages equal to
+  release 2.0's in scratch work outside the repository; the MAC units had no
+  proof beyond equivalence of netlist and RTL.
 - The order of `load_tready` and the link levels after a core reset is not
   guaranteed (row 48).
 - Power is at TT without glitches, and the SRAMs' figures (43.3 mW in each
   node) are estimates.
 - DRC runs on a sample of windows at every level, and LVS traces metal and
   vias only, since ASAP7 has no LVS deck.
-- The ECO settings of the three-unit levels (`TILE_HOLD_PADDING`,
-  `NODE_ECO_TOP_CELLS`) are not applied to the two-unit levels, whose
-  layout stays that of release 1.3.
 
 ## Using the repository
 
@@ -190,6 +211,6 @@ check of `tile_m3` and `node_m3` run only in `make signoff`.
 `build/` is the build tree and is never committed. The documents are in
 `doc/`: the specification, the interface, the design review, the
 floorplan, the integration notes, the project's own checks and the release
-history of releases 1.0 to 1.3 ([doc/releases.rst](doc/releases.rst)).
+history of releases 1.0 to 2.0 ([doc/releases.rst](doc/releases.rst)).
 `runs/` holds the run table and a record of every run that decided
 something. The mutant proofs are in `formal/`.
