@@ -40,7 +40,10 @@ registers loaded in every cycle. The accumulators of a MAC unit rotated as
 a ring on every Gram and weighting step, so every entry took the clock. The
 3,581 hold buffers (0.56 mW) sat mostly on the ring and chain ports: 1,804
 on the entry paths and about 1,150 on the exit paths. Leakage was 0.04 mW,
-0.3 % of the total, so no Vt swap was made for power.
+0.3 % of the total, so no Vt swap or downsizing was made for power. No
+operand isolation was added either: with the entry registers gated, the
+inputs of the chain adders and residual subtractors hold between words,
+and the MAC units' operand registers already load only on an issue.
 
 2 Runs
 ======
