@@ -32,8 +32,14 @@ The verdict lines follow.
   SIGNOFF PASS tile_m3: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
   SIGNOFF PASS node_m3: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-The lock check passed at all four levels. ``signoff run --release`` was not
-run (section 7).
+The lock check passed at all four levels. ``signoff run --release`` then
+passed on the two-unit levels in the checkout of ``1bab2c3``, with the
+record compared (section 7).
+
+::
+
+  SIGNOFF PASS tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+  SIGNOFF PASS node: 31 passed; not applicable: frozen, antenna, rebuilt
 
 1 Power by class
 ================
@@ -275,8 +281,9 @@ The changes that the runs carry, each with the run that decided it:
 7 Not run and open
 ==================
 
-``signoff run --release`` was not run on any level of release 2.1: the
-first release runs were stopped by the fixes of runs n32 and n34, and the
-runs above ended too late in the session for four more whole runs. The
+``signoff run --release`` passed on ``tile`` and ``node``, and was not run
+on ``tile_m3`` and ``node_m3``: the first release runs were stopped by the
+fixes of runs n32 and n34, and the runs above ended too late in the
+session. The
 hand-off views were built and read back by ``make handoff`` and ``make
 handoff_m3`` in the two checkouts after the runs, and their read-back passed. The other open items are those of the README.
