@@ -31,8 +31,8 @@ its commit.
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
 Release  Commit   Run date    Tile runs       Node runs       Sign-off              Release check       Checked at
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
-2.1      c1748e1  2026-12-25  r35s, r35s_m3   n34s, n35s_m3   PASS, 28 30 28 30     PASS, 29 and 31     1bab2c3
-                                                                                    (two-unit levels)
+2.1      c1748e1  2026-12-25  r35s, r35s_m3   n34s, n35s_m3   PASS, 28 30 28 30     PASS, 29 31 29 31   1bab2c3,
+                                                                                                        c1748e1
 2.0      882ad7e  2026-12-25  r21s5, r25s     n18s5, n23s     PASS, 27 29 28 30     PASS, 29 and 31     3627963
                                                                                     (m3 levels only)
 1.3      05681f6  2026-12-25  r21s4           n18s4           PASS, 28 and 30       PASS, 29 and 31     05681f6
@@ -66,7 +66,8 @@ node (30 checks) at commit ``1bab2c3``, and on ``tile_m3`` (28 checks) and
 leaves the two-unit layouts as they were. Every own check of both designs
 passed, and ``make handoff`` and ``make handoff_m3`` read back their views.
 ``signoff run --release`` passed on the tile (29 checks) and the node (31
-checks) at ``1bab2c3`` and was not run on the three-unit levels. The README gives the figures and the
+checks) at ``1bab2c3``, and on ``tile_m3`` (29) and ``node_m3`` (31) at
+``c1748e1``. The README gives the figures and the
 open items, and the run record is ``runs/release_2_1_signoff.rst``.
 
 3 Release 2.0

@@ -33,13 +33,14 @@ The verdict lines follow.
   SIGNOFF PASS node_m3: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
 The lock check passed at all four levels. ``signoff run --release`` then
-passed on the two-unit levels in the checkout of ``1bab2c3``, with the
-record compared (section 7).
+passed on every level in the same checkouts, with the record compared.
 
 ::
 
   SIGNOFF PASS tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
   SIGNOFF PASS node: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS tile_m3: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+  SIGNOFF PASS node_m3: 31 passed; not applicable: frozen, antenna, rebuilt
 
 1 Power by class
 ================
@@ -278,12 +279,9 @@ The changes that the runs carry, each with the run that decided it:
   the first release run, whose two-unit node failed sign-off's crossing
   check).
 
-7 Not run and open
-==================
+7 Release check and open items
+==============================
 
-``signoff run --release`` passed on ``tile`` and ``node``, and was not run
-on ``tile_m3`` and ``node_m3``: the first release runs were stopped by the
-fixes of runs n32 and n34, and the runs above ended too late in the
-session. The
+``signoff run --release`` passed on all four levels. The
 hand-off views were built and read back by ``make handoff`` and ``make
 handoff_m3`` in the two checkouts after the runs, and their read-back passed. The other open items are those of the README.
