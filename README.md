@@ -112,7 +112,7 @@ own checks.
 | own checks, three units | `c1748e1` | | 22 of 22 CHECK PASS | the same |
 | `make handoff`, `make handoff_m3` | | | passed | every view read back by `scripts/check_views.py`, the three-unit views under the cell names `stilbite_tile_m3` and `stilbite_node_m3` |
 | `signoff run --release` | `1bab2c3`, `c1748e1` | | SIGNOFF PASS | tile (29 checks), node (31), tile_m3 (29) and node_m3 (31), with the record compared |
-| landing checks (`make ci`) | `1bab2c3` | | 18 of 18 passed | 19.2 minutes, beside a sign-off run on the same machine |
+| landing checks (`make ci`) | `e1a461b` | | 18 of 18 passed | 14.8 minutes from a clean clone |
 
 The run of `1bab2c3` was stopped after its node's run, because run n34 had
 found the three-unit node's skew at 134 ps, and the design's own checks then
