@@ -69,12 +69,14 @@ max = 4
 figure = "bench_chain_latency_cycles"
 max = 35
 
-# Outline at RTL freeze: tiles at 58% and the top strip at 52%
+# Area recovery: tiles at 58% of their routed cells of release 2.1 and the
+# strip at 52% give a die of about 276,000 um2 (284,459 um2 before)
 [[goal]]
 figure = "die_area_um2"
-max = 285000
+max = 278000
 
-# Power recovery: typical corner, tiles included (283.0 mW before)
+# Power: typical corner, tiles included; release 2.1 reached 232.4 mW
+# (283.0 mW in release 2.0), and area recovery keeps that gain
 [[goal]]
 figure = "power_mw"
-max = 260
+max = 240

@@ -73,12 +73,14 @@ max = 1.0
 figure = "bench_chain_latency_cycles"
 max = 35
 
-# Outline: tiles with three MAC units at 58% and the top strip at 52%
+# Area recovery: tiles at 58% of their routed cells of release 2.1 and the
+# strip at 52% give a die of about 294,000 um2 (303,053 um2 before)
 [[goal]]
 figure = "die_area_um2"
-max = 309000
+max = 297000
 
-# Power recovery: typical corner, tiles included (328.3 mW before)
+# Power: typical corner, tiles included; release 2.1 reached 286.6 mW
+# (328.3 mW in release 2.0), and area recovery keeps that gain
 [[goal]]
 figure = "power_mw"
-max = 300
+max = 295

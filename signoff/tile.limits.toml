@@ -26,12 +26,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# Outline at RTL freeze: the routed tile's cells at the specification's 58%
+# Area recovery: the routed tile's cells of release 2.1 (7,003 um2) at the
+# specification's 58% give a die of about 12,580 um2 (13,056 um2 before)
 [[goal]]
 figure = "die_area_um2"
-max = 13300
+max = 12700
 
-# Power recovery: typical corner, the stream workload (14.51 mW before)
+# Power: typical corner, the stream workload; release 2.1 reached 11.36 mW
+# (14.51 mW in release 2.0), and area recovery keeps that gain
 [[goal]]
 figure = "power_mw"
-max = 13.0
+max = 11.7

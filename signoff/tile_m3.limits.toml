@@ -26,12 +26,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# Outline: the tile with three MAC units at the specification's 58%
+# Area recovery: the routed tile's cells of release 2.1 (7,578 um2) at the
+# specification's 58% give a die of about 13,590 um2 (14,115 um2 before)
 [[goal]]
 figure = "die_area_um2"
-max = 14500
+max = 13700
 
-# Power recovery: typical corner, the stream workload (17.27 mW before)
+# Power: typical corner, the stream workload; release 2.1 reached 14.64 mW
+# (17.27 mW in release 2.0), and area recovery keeps that gain
 [[goal]]
 figure = "power_mw"
-max = 15.5
+max = 15.0
