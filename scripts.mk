@@ -159,3 +159,32 @@ endef
 $(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),\
     $(eval $(call check_timing_rule,timing,$(m),$(c),flat_timing))\
     $(eval $(call check_timing_rule,skew,$(m),$(c),clock_skew))))
+
+# ----------------------------------------------------------------------------
+# Area reports
+# ----------------------------------------------------------------------------
+# Routed area by part, and the node's hold buffers by path class at the
+# fast corner in each mode, on sign-off's extraction where it exists.
+AREA_LEFS = $(wildcard $(TILE)/stilbite_tile.lef)
+
+.PHONY: area-report area-report-tile area-report-node
+
+area-report: area-report-tile area-report-node
+
+area-report-tile:
+	$(CHECK_PYTHON) scripts/area_breakdown.py tile$(SUFFIX) $(TILE)/final.def $(TILE)/final.v \
+	    $(if $(wildcard $(SIGNOFF_OUT)/tile$(SUFFIX)/power),--signoff $(SIGNOFF_OUT)/tile$(SUFFIX)) > $(TILE)/area.rpt
+	@cat $(TILE)/area.rpt
+
+area-report-node:
+	$(CHECK_PYTHON) scripts/area_breakdown.py node$(SUFFIX) $(NODE)/final.def $(NODE)/final.v --lef $(AREA_LEFS) \
+	    $(if $(wildcard $(SIGNOFF_OUT)/node$(SUFFIX)/power),--signoff $(SIGNOFF_OUT)/node$(SUFFIX)) > $(NODE)/area.rpt
+	@cat $(NODE)/area.rpt
+	@for mode in func shift; do \
+	    env HOLD_DB=$(NODE)/final.odb HOLD_SPEF=$(or $(NODE_SPEF_FF),$(NODE)/final.spef) \
+	        HOLD_SDC=constraints/node_$$mode.sdc HOLD_BLOCK_LIBS="$(TILE_FAST_LIB)" \
+	        HOLD_OUT=$(NODE)/hold_classes_$$mode.rpt \
+	        $(TIMING) scripts/hold_classes.tcl > $(NODE)/hold_classes_$$mode.log 2>&1 \
+	        || { tail -n 5 $(NODE)/hold_classes_$$mode.log; exit 1; }; \
+	    cat $(NODE)/hold_classes_$$mode.rpt; \
+	done
