@@ -16,6 +16,10 @@ ifeq ($(wildcard $(UNITS_PKG)),)
 $(error VARIANT $(VARIANT) has no units package $(UNITS_PKG))
 endif
 
+# Area figures that the last routed layouts of this configuration measured,
+# written by scripts/area_figures.py
+AREA_FIGURES := flow/figures/mac$(MAC_UNITS).tcl
+
 include tools/tools.mk
 include tools/checks.mk
 

@@ -26,9 +26,10 @@ NODE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
 NODE_ENV      = BUILD_DIR=$(abspath $(NODE)) NETLIST=$(abspath $(NODE)/synth.v) \
                 SDC_FILE=$(abspath $(SDC_NODE_FLOW)) FUNC_SDC_FILE=$(abspath $(SDC_NODE)) SHIFT_SDC_FILE=$(abspath $(SDC_NODE_SHIFT)) \
                 TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIBS="$(abspath $(TILE_LIBS))" \
-                TILE_FAST_LIBS="$(abspath $(TILE_FAST_LIBS))" NODE_EXTRACT="$(EXTRACT_NODE)"
+                TILE_FAST_LIBS="$(abspath $(TILE_FAST_LIBS))" NODE_EXTRACT="$(EXTRACT_NODE)" \
+                AREA_FIGURES=$(abspath $(AREA_FIGURES))
 NODE_FLOW     = flow/common/asap7.tcl flow/common/load.tcl flow/common/scan.tcl \
-                flow/node/views.tcl flow/node/geometry.tcl
+                flow/node/views.tcl flow/node/geometry.tcl $(AREA_FIGURES)
 NODE_VIEWS    = $(TILE_LEF) $(TILE_LIBS) $(TILE_FAST_LIBS) $(wildcard $(TILE)/clock_latency_slow.rpt $(TILE)/clock_latency_fast.rpt)
 ASAP7_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 NODE_LEFS     = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \

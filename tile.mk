@@ -12,7 +12,8 @@ TILE_SOURCES ?= $(UNITS_PKG) rtl/common/stilbite_pkg.sv \
                 $(filter-out rtl/common/stilbite_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(wildcard rtl/tile/*.sv))
 TILE        := build/tile$(SUFFIX)
-TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE))
+TILE_ENV     = BUILD_DIR=$(abspath $(TILE)) NETLIST=$(abspath $(TILE)/synth.v) SDC_FILE=$(abspath $(SDC_TILE)) \
+               AREA_FIGURES=$(abspath $(AREA_FIGURES))
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-image tile-check tile-check-final tile-equiv \
         tile-abstract tile-cts tile-route tile-eco tile-final tile-views tile-equiv-final ci-tile-place clean-tile
@@ -40,7 +41,7 @@ tile-synth: $(TILE)/synth.f
 
 tile-floorplan: tile-synth
 	@$(STAGE) $(TILE)/floorplan.stamp $(TILE)/floorplan.log \
-	    $(TILE)/synth.v $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/node/geometry.tcl -- \
+	    $(TILE)/synth.v $(SDC_TILE) $(SDC_SHARED) $(FLOW_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/node/geometry.tcl $(AREA_FIGURES) -- \
 	    env $(TILE_ENV) $(LAYOUT) flow/tile/floorplan.tcl
 
 tile-place: tile-floorplan

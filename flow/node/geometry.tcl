@@ -13,9 +13,9 @@ set node_west_gap      10.0
 set node_edge_margin    5.0
 set node_core_inset     0.54
 set node_strip_util     0.52
-# The top's cells after the tree, repair and routing, from the routed node
-# of run n13 (4,396 um2; the plan had 3,300)
-set node_logic_area  4400.0
+# The top's cells in the strip after the tree, repair and routing, as the
+# last routed node of this configuration measured them (AREA_FIGURES)
+source $::env(AREA_FIGURES)
 set node_array_rows     4
 set node_array_columns  4
 set node_ratio          1.2

@@ -15,11 +15,11 @@ load_constraints
 # ----------------------------------------------------------------------------
 # The core is sized for the cells after scan swap, clock tree and repair at
 # 58% utilization. Scan adds the area of SDFH over DFFHQN on every register,
-# and the tree, repair and link drivers are allowed another 15%. Run r12
-# measured 13.5% with the chains reordered by clock leaf, and the link
-# drivers add 0.6%.
+# and the tree, repair, hold padding and link drivers add the growth that
+# the last routed tile of this configuration measured (AREA_FIGURES).
+source $::env(AREA_FIGURES)
 set utilization  0.58
-set growth       0.15
+set growth       $tile_growth
 set row_height   0.270
 set site_width   0.054
 set margin       1.080

@@ -27,15 +27,18 @@ set die_ymax [expr {[$die yMax] / 1000.0}]
 # West and east edges
 # ----------------------------------------------------------------------------
 # Both edges use the same M4 track for the same place in the order, so that
-# facing tiles and mirrored rows line up. Three M4 tracks per pin leave two
-# free for the router at the edge.
+# facing tiles and mirrored rows line up. At least three M4 tracks per pin
+# leave two free for the router at the edge.
 set west [ports_in_order {ring_in_valid ring_in_data[*] chain_in_valid chain_in_data[*] chain_in_stop}]
 set east [ports_in_order {ring_out_valid ring_out_data[*] chain_out_valid chain_out_data[*] chain_out_stop}]
 if {[llength $west] != [llength $east]} { error "pins: west and east edges differ in length" }
 
 set m4_offset 0.012
 set m4_pitch  0.048
-set pin_pitch [expr {3 * $m4_pitch}]
+# The pins spread over the edge as the cells spread over the core, in whole
+# tracks, with 1.5 um clear of each corner
+set corner_gap 1.5
+set pin_pitch [expr {$m4_pitch * max(3, int(($die_ymax - 2 * $corner_gap) / ([llength $west] - 1) / $m4_pitch))}]
 set span      [expr {([llength $west] - 1) * $pin_pitch}]
 set first_y   [expr {$m4_offset + $m4_pitch * round((($die_ymax - $span) / 2 - $m4_offset) / $m4_pitch)}]
 set side_pin  {0.240 0.024}

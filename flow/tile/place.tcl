@@ -50,7 +50,19 @@ foreach {bterm buffer} [tile_link_port_buffers] {
 }
 puts "links: [llength $pin_buffers] link buffers placed at their pins"
 
-global_placement -density 0.62 -skip_routability
+# The target density is the cells' share of the core, so that placement
+# spreads them over the whole core and leaves no band or corner empty. The
+# tree, repair and hold padding later fill the core to its utilization.
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set core_box [[ord::get_db_block] getCoreArea]
+set density [expr {ceil(100 * $cell_area / double([$core_box dx]) / [$core_box dy]) / 100 + 0.01}]
+puts [format "place: cells cover %.1f%% of the core, target density %.2f" [expr {100 * $cell_area / double([$core_box dx]) / [$core_box dy]}] $density]
+
+global_placement -density $density -skip_routability
 scan_stitch 4 {scan_in[%d]} {scan_out[%d]}
 
 # The scan outputs came from tie cells when the ports were buffered, and the
@@ -65,7 +77,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -incremental -density 0.62
+global_placement -timing_driven -incremental -density $density
 estimate_parasitics -placement
 write_db  $build/global_place.odb
 write_def $build/global_place.def
