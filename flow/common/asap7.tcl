@@ -50,6 +50,8 @@ set ::asap7_dont_use {
     SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
+set ::asap7_hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
 set ::asap7_site         asap7sc7p5t
 set ::asap7_tap_cell     TAPCELL_ASAP7_75t_R
 set ::asap7_tie_high     {TIEHIx1_ASAP7_75t_R H}

@@ -48,3 +48,18 @@ proc load_clock_wires {} {
 proc load_layers {} {
     set_routing_layers -signal M2-M6 -clock M2-M6
 }
+
+# ----------------------------------------------------------------------------
+# Hold padding
+# ----------------------------------------------------------------------------
+# The delay cells are barred with the other xp cells, but for hold padding
+# they give about twice a BUFx2's delay for each um2 (HB4xp67 34 ps at FF
+# in 0.102 um2, BUFx2 13 ps in 0.073 um2). Hold repair alone is offered
+# them, in RVT.
+proc with_hold_cells {script} {
+    set cells [get_lib_cells $::asap7_hold_cells]
+    unset_dont_use $cells
+    catch {uplevel 1 $script} result options
+    set_dont_use $cells
+    return -options $options $result
+}

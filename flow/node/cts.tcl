@@ -129,7 +129,13 @@ node_estimate
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 report_checks -path_delay min -corner fast -group_path_count 5000 -format end > $build/cts_hold_before.rpt
-repair_timing -hold -hold_margin 5 -max_buffer_percent 100
+# The tree's global routes read the top's registers up to 20 ps later than
+# the extracted layout does at the fast corner (release 2.1, runs n34s and
+# n35s), and a repair to 5 ps here left the paths from tile 15 and the
+# ports with 36 to 110 ps of hold slack at sign-off. Hold is therefore
+# repaired here only to 20 ps short, and exactly on extracted wires after
+# detailed routing.
+with_hold_cells { repair_timing -hold -hold_margin -20 -max_buffer_percent 100 }
 global_connect
 detailed_placement
 check_placement -verbose

@@ -224,11 +224,18 @@ for {set round 0} {$round < $rounds} {incr round} {
 # --------------------------------------------------------------------------
 # Hold after the clock edits
 # --------------------------------------------------------------------------
-# A delayed SRAM clock takes hold slack from the paths into that SRAM, which
-# missed by 0.5 ps at FF after the first such ECO (run n15), so hold is
-# repaired again on the routed database to the route stage's margin.
+# Hold is repaired here, after the clock edits, to 5 ps at the fast corner:
+# sign-off found one miss of 0.4 ps on a scan hop after a repair to 0. Only
+# ends short of that margin are padded, because padding every end near it
+# added 1,479 and 2,621 buffers for one and two ends that missed (runs n34s
+# and n36). Every net is extracted exactly, since the quick pricing of most
+# nets read scan hops up to 7 ps better than sign-off (run n37), and setup
+# is kept 10 ps clear as in the route stage.
 remove_fillers
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::asap7_rcx_rules]
+with_hold_cells {
+  repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $::asap7_rcx_rules -exact]
+}
 global_connect
 filler_placement [lsearch -all -inline $::asap7_fill_cells FILLER*]
 global_connect

@@ -40,10 +40,14 @@ global_connect
 # Timing repair on extracted wires
 # --------------------------------------------------------------------------
 # The links between tiles, turns included, stay with the tiles' own link
-# drivers and are not buffered.
-# Sign-off found one hold miss of 0.4 ps on a scan hop after a repair to 0,
-# so routed hold is repaired to 5 ps.
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::asap7_rcx_rules]
+# drivers and are not buffered. Setup is kept 10 ps clear, because
+# sign-off read a prior port path 0.2 ps short with none (run n37). Hold
+# is repaired in the next stage, once the clock is balanced on extracted
+# wires: here the top's registers still arrive 40 to 90 ps after the tile
+# registers, and the buffers that a repair at this point put on the links
+# from tile 15 (3,346 in the three-unit node of release 2.1) kept 140 ps of
+# hold slack once the top branch had moved.
+repair_routed_timing -setup_margin 10 -skip_hold -extract_args [list -ext_model_file $::asap7_rcx_rules -exact]
 global_connect
 
 # --------------------------------------------------------------------------

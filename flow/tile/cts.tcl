@@ -101,7 +101,7 @@ set hold_margin 5
 
 repair_design
 repair_timing -setup
-tile_repair_hold -hold_margin $hold_margin
+with_hold_cells { tile_repair_hold -hold_margin $hold_margin }
 global_connect
 detailed_placement
 check_placement -verbose
