@@ -34,7 +34,7 @@ CHECK_CORNERS := ss ff
         check-scan-tile check-scan-node check-xcheck-tile check-xcheck-node \
         check-vt-tile check-vt-node
 
-checks: checks-tile checks-node
+checks: checks-tile checks-node proof-gating
 
 checks-tile: tile-check-final check-scan-tile check-xcheck-tile check-vt-tile \
              $(foreach m,$(CHECK_MODES),$(foreach c,$(CHECK_CORNERS),check-timing-tile-$(m)-$(c) check-skew-tile-$(m)-$(c)))

@@ -2,7 +2,7 @@
 # verify.mk  Model, vectors and testbench runs
 # ============================================================================
 
-.PHONY: model-check model cases bench unit-bench
+.PHONY: model-check model cases bench unit-bench proof-gating
 
 model-check:
 	python3 model/test_model.py
@@ -45,6 +45,26 @@ unit-bench: check-tools
 	    else \
 	        echo "CHECK FAIL block_start_$$design: exit $$result, see $$log"; \
 	        grep -m 3 -E 'ERROR|[Ee]rror' $$log; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Gating proofs
+# ----------------------------------------------------------------------------
+# formal/tile/gating proves the gated ring and chain stages equal to those
+# of release 2.0, for the unit count of VARIANT or for each count given in
+# GATING_UNITS (2, 3 or 4). Work files go to build/formal/macN/gating.
+GATING_UNITS ?= $(MAC_UNITS)
+
+proof-gating:
+	@status=0; \
+	for units in $(GATING_UNITS); do \
+	    if formal/tile/gating/prove.sh $$units; then \
+	        echo "CHECK PASS gating_mac$$units"; \
+	    else \
+	        echo "CHECK FAIL gating_mac$$units: see build/formal/mac$$units/gating"; \
 	        status=1; \
 	    fi; \
 	done; \
