@@ -1017,9 +1017,13 @@ before F(n) can start. The known faults are the same mutant at antenna 4 of
 entry 0 and at antenna 3 of entry 1, whose units work again in the next
 step. Each fails at the first read of its entry in a bounded check with abc
 bmc3. A RESID1 word one cycle after its template cycle shows survivor 13,
-and the template never sends one. The share proofs have no cover task,
-because a cover of the read takes over 20 minutes, and their reach rests on
-the fault traces, which keep every rule.
+and the template never sends one. The cover task of each share proof runs
+with the mutant in place and reaches a RESID1 word of the entry after the
+reference store wrote the share register of the entry and antenna in the
+same block, at step 115 for survivor 13 and step 121 for survivor 101 (a
+step is half a cycle). The cover runs with smtbmc yices, because z3 took
+about a minute a step near step 110. No sum in the cone of these proofs is
+wider than 31 bits.
 
 12 Protocol models
 ==================

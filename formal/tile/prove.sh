@@ -21,10 +21,6 @@ if [ $units = 3 ]; then proofs="$proofs share_hold_13 share_hold_103"; fi
 
 status=0
 for proof in $proofs; do
-    # A share proof has no cover task, because its fault trace already
-    # reaches a RESID1 word of the entry
-    tasks="prove cover fault"
-    case $proof in share_hold_*) tasks="prove fault" ;; esac
-    run_proof $work $units $proof $tasks
+    run_proof $work $units $proof prove cover fault
 done
 exit $status

@@ -276,6 +276,25 @@ module share_hold
   end
 
   // --------------------------------------------------------------------------
+  // Reach
+  // --------------------------------------------------------------------------
+  // The reference register of the entry and antenna is written in the block,
+  // and a RESID1 word of the entry then reads it past the mutant
+  logic share_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || config_valid) begin
+      share_written <= 1'b0;
+    end else if (u_reference.g_entry[ENTRY].g_antenna[ANTENNA].value_write) begin
+      share_written <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    cover (reset_seen && share_written && resid1_valid && resid1_re % 6 == ENTRY);
+  end
+
+  // --------------------------------------------------------------------------
   // Schedule of the block
   // --------------------------------------------------------------------------
   // Strengthening for induction. Every state below follows from the block
