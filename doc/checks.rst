@@ -17,8 +17,9 @@ units (levels ``tile`` and ``node``) and with three (levels ``tile_m3`` and
 meet. The checks in this document cover the few targets that it does not
 measure: shifting through the scan chains, known control outputs after
 reset, the SLVT share, timing and clock skew across the hierarchy with
-every tile flattened into the node, and the cycle in which the node starts
-block b + 3 against the chain words of block b.
+every tile flattened into the node, the cycle in which the node starts
+block b + 3 against the chain words of block b, and the function of the
+gated ring and chain stages against those of release 2.0.
 
 Two notes of the sign-off runs lead to these checks. Equivalence and the
 RTL comparison hold ``scan_en`` at 0, and ``test_mode`` too at the node, and
@@ -33,8 +34,8 @@ failure. A check that cannot run fails. A missing tool, file or report
 section, a line that is not understood, a crash and a time-out are all
 failures, never a pass or a silent skip.
 
-The checks are run through ``scripts.mk``, and the block start bench
-through ``verify.mk``, both of which the top ``Makefile`` includes. The simulator and the timer are reached through the make
+The checks are run through ``scripts.mk``, and the block start bench and
+the gating proof through ``verify.mk``, both of which the top ``Makefile`` includes. The simulator and the timer are reached through the make
 variables ``SIMULATE`` and ``TIMING`` of ``tools/checks.mk`` (see
 ``tools/README.rst``). The ASAP7 Liberty and LEF files are read from
 ``$FLOW_HOME/platforms/asap7`` at run time. Work files go to
@@ -60,12 +61,15 @@ Target                              Script                                 Time
 ``check-skew-LEVEL-MODE-CORNER``    ``scripts/clock_skew.tcl``             35 s
 ``tile-check-final``                ``scripts/check_floorplan_tile.tcl``   5 s
 ``unit-bench``                      ``tests/units/block_start_tb.sv``      4 s
+``proof-gating``                    ``formal/tile/gating/prove.sh``        60 s
 ==================================  =====================================  ===========
 
 LEVEL is ``tile`` or ``node``, MODE is ``func`` or ``shift`` and CORNER is
 ``ss`` or ``ff``. The times are those of the node on this machine.
 ``unit-bench`` runs on the RTL of both designs in one call and is not part
-of ``checks``, because it needs no layout.
+of ``checks``, because it needs no layout. ``proof-gating`` also runs on
+the RTL alone, for the unit count of ``VARIANT``, and is part of ``checks``
+because it takes about a minute.
 ``tile-check-final`` runs the tile's floorplan check of the landing checks
 on the routed tile, whose utilization must lie within 3 points of 58 %. On
 the placed tile the same script holds the floorplan's own plan to that
@@ -306,10 +310,90 @@ fail (case ``bound`` of the three-unit node: block 3 in cycle 391, expected
 384). A copy of ``frame_accounting`` that counts a drained block one cycle
 late also fails both runs (free slot in cycle 283, latest downstream start
 133). Sign-off does not run the bench, so it has no entry among the faults
-of section 9.
+of section 10.
 
-9 Faults
-========
+9 Gated stages
+==============
+
+``formal/tile/gating`` holds two proofs that the gated ring and chain
+stages (specification, section 6.7) give the same outputs as those of
+release 2.0, commit ``882ad7e``. The release 2.0 modules are kept beside
+the proofs as ``tile_ring_stage_r20`` and ``tile_chain_stage_r20``, which
+``reference.sh`` writes from that commit. Their submodules (the clock gate,
+``residual_subtract`` and ``chain_add``) have not changed since, so both
+stages of a proof read the same files of ``rtl/``. The clock gate is the
+ICG model of ``tb/models``.
+
+Both stages take the same inputs, which change after every rising edge and
+may take any value. The comparison starts at the first clock edge with
+``rst_n`` low, and ``scan_en`` is assumed low throughout. The outputs are
+then compared as listed below.
+
+=====  ===============================================  ==========================================
+Stage  Compared in every cycle                          Compared while their valid bit is high
+=====  ===============================================  ==========================================
+Ring   ``ring_out_valid``, ``user_select``, the valid   ``ring_out_data``, ``config_slot``,
+       bits of CONFIG, CHAN, PRIOR, RESID1, RESID2 and  ``config_block``, ``chan_antenna``,
+       END, ``block_parity``, ``block_parity_next``,    ``chan_half``, ``chan_payload``,
+       ``prior_code``                                   ``prior_llr``, ``prior_re``,
+                                                        ``resid1_re``, ``resid2_re``,
+                                                        ``resid2_payload``
+Chain  ``chain_in_stop``, ``chain_out_valid``,          ``chain_out_data``
+       ``read_slot``, ``read_segment``,
+       ``release_valid``, ``release_slot``
+=====  ===============================================  ==========================================
+
+The chain stage's own check of the END word order is a rule of its inputs
+and is removed from the proof. Each proof has three tasks, which are listed
+below. A step is half a clock cycle.
+
+=========  =====================================  =========================================  ======
+Task       Ring                                   Chain                                      Must
+=========  =====================================  =========================================  ======
+prove      abc pdr                                smtbmc z3, k-induction over 8 steps        pass
+cover      smtbmc z3, 16 steps                    smtbmc z3, 24 steps                        pass
+fault      abc pdr on the known fault             abc bmc3 over 24 steps on the known fault  fail
+=========  =====================================  =========================================  ======
+
+The induction of the chain proof also compares the stages' inner
+registers: the valid bits and counters in every cycle, the entry data and
+slot values while the entry register holds a word, and the skid data while
+the skid register is full. The fault task leaves these out, so that its
+trace ends on a port. The cover of each proof is a word that leaves both
+stages after an idle cycle in which the gated exit register kept the word
+before it and the release 2.0 one did not. It is a RESID1 word at the ring
+stage and a word that a stop held in the skid register at the chain stage.
+
+``faults.py`` writes the known faults into the work folder. They are listed
+in the next table.
+
+=====  =======================================================  =================================
+Stage  Fault                                                    Failure
+=====  =======================================================  =================================
+Ring   exit gate enabled by ``ring_in_valid`` instead of the    ``ring_out_data`` differs, step 5
+       entry register's valid bit
+Chain  entry gate enabled by ``chain_in_valid`` alone, so that  ``chain_out_data`` differs,
+       a word offered while the skid register is full           step 11
+       overwrites the held word
+=====  =======================================================  =================================
+
+The check was also seen to fail on two copies of the RTL that were kept out
+of the repository. A chain stage whose skid gate took the inverted stop
+failed its prove task at step 7, and ``proof-gating`` printed ``CHECK FAIL
+gating_mac2``. Stages with every gate open, as in release 2.0, left both
+covers unreached.
+
+Neither stage depends on the unit count. ``prove.sh`` still reads the units
+package of the count that it is given, 2, 3 or 4, and writes the one for
+four units into its work folder ``build/formal/macN/gating``.
+``proof-gating`` runs the count of ``VARIANT``, or each count in
+``GATING_UNITS``, and ends each with ``CHECK PASS gating_macN`` or
+``CHECK FAIL gating_macN``. The proofs are two-valued, so shift and unknown
+values rest on the scan shift and reset checks. The known faults run in
+every call, so the proof has no entry among the faults of section 10.
+
+10 Faults
+=========
 
 Each check is seen to fail on one damaged input in every whole sign-off
 run. The faults are ``[[fault]]`` entries at the end of

@@ -42,15 +42,19 @@ closed in the cycle in which a word arrives, back-to-back words and words
 after long gaps, every position of a stop against a word, a reset in
 mid-block and in mid-row of the Gram job, scan shift through the gated
 registers, unknown data in idle cycles, and words with another user's tag
-or the mark bit, for two, three and four MAC units. In the reader's own
-scratch work, which is not part of the repository, the ring and chain
-stages were proved equivalent to those of release 2.0 for every input
-sequence after reset with ``scan_en`` low, data compared while its valid
-bit is high, and the tiles of both releases were run side by side in 312
-simulations. No functional fault was found. The MAC units had no proof.
-The committed evidence is the testbench, equivalence and gate-level runs
-of the release 2.1 sign-off. A fixed case is one for which the
-plan and the specification were corrected.
+or the mark bit, for two, three and four MAC units. No functional fault
+was found. The gating proof (``make proof-gating``, project checks
+document, section 9) proves the ring and chain stages equal to those of
+release 2.0 for every input sequence after a common synchronous reset,
+with ``scan_en`` assumed low. It compares every valid bit and stop in
+every cycle and each data output while its valid bit is high. On the RTL
+of release 2.1 it passed for two, three and four MAC units, and each of
+its known faults failed. The reader also ran the tiles of both releases
+side by side in 312 simulations, in scratch work that is not part of the
+repository. The MAC units had no proof. The other committed evidence is
+the testbench, equivalence and gate-level runs of the release 2.1
+sign-off. A fixed case is one for which the plan and the specification
+were corrected.
 
 Row 11 was closed by a link-abort rule (specification, sections 7.2, 8.4 to
 8.8 and 9), which was then read on its own by a reader who had only the
@@ -993,7 +997,9 @@ changed sections with the node RTL.
      - The RTL comment and the link budget of the constraints name the
        gate and its early clock. The budget is kept, because the path
        meets it.
-     - Sign-off timing of ``tile`` and ``tile_m3`` in the release 2.1 run.
+     - Sign-off timing of ``tile`` and ``tile_m3`` in the release 2.1 run,
+       and the gating proof (``make proof-gating``), which holds the chain
+       stage with this enable equal to release 2.0's.
      - Fixed
 
 3 Runs
@@ -1040,3 +1046,11 @@ unit count and checks the cycles that the rows give. It was seen to fail
 with the bound taken one cycle late (``UNIT_ARGS=+bound_shift=1``) and on a
 copy of ``frame_accounting`` that frees a slot one cycle late, which was
 kept out of the repository.
+
+Row 66 rests on the sign-off timing of release 2.1 and on the gating
+proof, which took about a minute for each unit count. Its known faults, a
+ring exit gate enabled by ``ring_in_valid`` and a chain entry gate enabled
+by ``chain_in_valid`` alone, failed for two, three and four units. A copy
+of the chain stage whose skid gate took the inverted stop also failed it,
+and was kept out of the repository. The proof assumes ``scan_en`` low, so
+shift through the gated registers rests on the scan shift check.
