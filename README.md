@@ -155,13 +155,13 @@ What release 2.1 changes:
   it stays inside the node's power goal.
 - Every surviving sign-off mutant (one in `tile`, two in each node, three in
   `tile_m3`) is proved equivalent under the specification's input rules,
-  not killed. The share proofs of `tile_m3` have no cover task.
+  not killed.
 - Two pipeline-model mutants survive, and the Murphi models are cut down
   (specification, section 12.3).
 - Design review row 53 has no run that tells the former text from the new
-  one. Row 66's reader proved the gated ring and chain stages equal to
-  release 2.0's in scratch work outside the repository; the MAC units had no
-  proof beyond equivalence of netlist and RTL.
+  one. The gated ring and chain stages are proved equal to release 2.0's
+  with `scan_en` low (`make proof-gating`), but the MAC units had no proof
+  beyond equivalence of netlist and RTL.
 - The order of `load_tready` and the link levels after a core reset is not
   guaranteed (row 48).
 - Power is at TT without glitches, and the SRAMs' figures (43.3 mW in each
@@ -188,7 +188,8 @@ three-unit one, in its own folders (`build/tile_m3`, `build/node_m3`).
 | `make tile_m3`, `make node_m3` | the same for the three-unit design (`make VARIANT=m3 tile`, `node`) |
 | `make signoff` | both designs from RTL to GDS side by side, `signoff run` on `tile`, `node`, `tile_m3` and `node_m3`, then every own check of both designs; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff SIGNOFF_LEVELS="tile_m3 node_m3"` | one design alone: its build, its two sign-off runs and its own checks |
-| `make checks`, `make checks_m3` | the project's own checks of one design (scan shift, reset X, SLVT share, flat timing, skew, the routed tile's floorplan); the timing checks read the sign-off runs' extraction, so they follow `signoff run` |
+| `make checks`, `make checks_m3` | the project's own checks of one design (scan shift, reset X, SLVT share, flat timing, skew, the routed tile's floorplan, the gating proof); the timing checks read the sign-off runs' extraction, so they follow `signoff run` |
+| `make proof-gating` | the gated ring and chain stages against release 2.0's for one design's unit count, or for each count in `GATING_UNITS` (design review, row 66) |
 | `make unit-bench` | the block start bench on the RTL of both designs (design review, rows 57 and 64) |
 | `make handoff`, `make handoff_m3` | the hand-off views of one design under `build/handoff`, read back by `scripts/check_views.py` |
 | `make model` | the three Murphi models of the chain link and its controller, outside CI |
