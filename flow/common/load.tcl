@@ -55,11 +55,19 @@ proc load_layers {} {
 # The delay cells are barred with the other xp cells, but for hold padding
 # they give about twice a BUFx2's delay for each um2 (HB4xp67 34 ps at FF
 # in 0.102 um2, BUFx2 13 ps in 0.073 um2). Hold repair alone is offered
-# them, in RVT.
+# them, in RVT. The input port buffers keep their cells meanwhile: resized
+# to HB1xp67, one drove the wire to its register at 200 ps of slew and
+# missed setup by 8.5 ps at sign-off (run r39).
 proc with_hold_cells {script} {
     set cells [get_lib_cells $::asap7_hold_cells]
+    set port_buffers [lmap inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^input[0-9]+$} [$inst getName]]} continue
+        get_cells [$inst getName]
+    }]
     unset_dont_use $cells
+    if {[llength $port_buffers]} { set_dont_touch $port_buffers }
     catch {uplevel 1 $script} result options
+    if {[llength $port_buffers]} { unset_dont_touch $port_buffers }
     set_dont_use $cells
     return -options $options $result
 }
