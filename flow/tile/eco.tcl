@@ -76,11 +76,6 @@ repair_design
 set setup_margin 20
 repair_timing -setup -setup_margin $setup_margin
 
-# Repair before routing sized cells up on estimates. On extracted wires each
-# cell keeps only the size and threshold that its slack needs beyond the
-# margin, and hold is padded after that.
-repair_timing -recover_power 100 -setup_margin $setup_margin
-
 # Hold is repaired against the margin added to the hold uncertainty, and the
 # constraints are read again after it.
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
@@ -89,7 +84,7 @@ set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 # spare. In the three-unit tile that stacked two more buffers on exit paths
 # with 18 ps of hold slack at the fast corner and took 53 ps of their setup
 # slack (run r23), so only what is short of the margin is repaired.
-with_hold_cells { tile_repair_hold -hold_margin -0.1 }
+tile_repair_hold -hold_margin -0.1
 read_sdc $sdc
 
 # Hold padding on the chain inputs takes back part of the setup margin, so
