@@ -76,6 +76,24 @@ repair_design
 set setup_margin 20
 repair_timing -setup -setup_margin $setup_margin
 
+# Setup repair leaves the clock gates' enable checks as they are. The chain
+# entry gate drives about 500 registers, so its clock runs some 200 ps ahead
+# of the mean, and its enable comes from chain_in_valid. Placed mid-core in
+# RVT it missed its check by 36 ps at the slow corner (run r41), so a gate
+# short of the margin takes the SLVT cell, whose setup time at the slow
+# corner is about 34 ps against 57 ps in RVT.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICGx* $master]} continue
+    set end [lindex [sta::find_timing_paths -path_delay max -to [get_pins [$inst getName]/ENA]] 0]
+    if {$end eq "" || [get_property $end slack] >= $setup_margin} continue
+    regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster
+    if {$faster eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    puts [format "eco: %s %.1f ps short of the margin at its enable, %s -> %s" [$inst getName] \
+        [expr {$setup_margin - [get_property $end slack]}] $master $faster]
+}
+
 # Hold is repaired against the margin added to the hold uncertainty, and the
 # constraints are read again after it.
 set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
@@ -84,7 +102,7 @@ set_clock_uncertainty -hold [expr {10 + $hold_margin}] [all_clocks]
 # spare. In the three-unit tile that stacked two more buffers on exit paths
 # with 18 ps of hold slack at the fast corner and took 53 ps of their setup
 # slack (run r23), so only what is short of the margin is repaired.
-tile_repair_hold -hold_margin -0.1
+with_hold_cells { tile_repair_hold -hold_margin -0.1 }
 read_sdc $sdc
 
 # Hold padding on the chain inputs takes back part of the setup margin, so
