@@ -50,20 +50,32 @@ set_input_delay  {*}$outside -min [expr {10 - $entry_min}]      $link_inputs
 set_output_delay {*}$outside -max [expr {$period - $exit_max}]  $link_outputs
 set_output_delay {*}$outside -min [expr {10 - $exit_min}]       $link_outputs
 
-# chain_in_valid enters the chain entry clock gate in the same way, whose
-# clock runs about 130 ps ahead of the mean at the slow corner. With one
-# buffer and one AND2 on the path it is the tile's worst setup path, with
-# the 350 ps of the link split as above (run r29).
+# chain_in_valid enters the chain entry clock gate, whose clock runs ahead
+# of the mean because the gate drives about 500 registers: 130 ps at the
+# slow corner in run r29, and 220 ps once placement spread the registers
+# over the whole core (runs r41 and r42), where the path missed the gate's
+# check by 13 ps even with the SLVT gate. chain_out_valid leaves its exit
+# register through one inverter and the link driver, with 63 ps to spare of
+# its 350 ps (run r42). The valid link therefore splits its 700 ps as 390 ps at
+# chain_in_valid and 310 ps at chain_out_valid, and keeps the minimum
+# delays of the other links.
+set valid_entry_max 390
+set valid_exit_max  310
+set_input_delay  {*}$outside -max [expr {$period - $valid_entry_max}] [get_ports chain_in_valid]
+set_output_delay {*}$outside -max [expr {$period - $valid_exit_max}]  [get_ports chain_out_valid]
 #
 # The stop signal leaves a register through its link driver, but enters the
 # exit clock gate, whose clock runs about 180 ps ahead of the mean because
 # the gate drives the whole row of exit registers. Its 600 ps of tile time
-# is therefore split as 200 ps at chain_in_stop and 400 ps at
-# chain_out_stop, and the entry side, which has the time, takes 50 ps of
-# the minimum delay. The exit side cannot be padded, because its register
-# drives the link driver through one inverter (run r17).
-set stop_exit_max  200
-set stop_entry_max 400
+# is therefore split between chain_in_stop and chain_out_stop, and the
+# entry side, which has the time, takes 50 ps of the minimum delay. The
+# exit side could not be padded at first, because its register drives the
+# link driver through one inverter (run r17). The split was 200 and 400 ps
+# until hold padding on the spread-out three-unit tile left chain_in_stop
+# 1.6 ps of setup slack, against 56 ps at chain_out_stop (run r43), and is
+# 230 and 370 ps since.
+set stop_exit_max  230
+set stop_entry_max 370
 set stop_exit_min  20
 set stop_entry_min 50
 set_output_delay {*}$outside -max [expr {$period - $stop_exit_max}]  $west_outputs

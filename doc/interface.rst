@@ -164,8 +164,9 @@ facing tiles line up. The clock, reset, test and user pins lie on the south
 edge, with ``core_clk`` at its centre. For a tile port the budget is the path
 inside the tile between the pin and its boundary register, given in ps as
 the longest delay at the slow corner and the shortest at the fast corner. The
-two tiles of a link share 600 ps and 70 ps, and the wire between them
-keeps 400 ps. The ring and chain outputs are driven by ``BUFx6f`` for the
+two tiles of a ring or chain link share 700 ps and 70 ps, and the wire
+between them keeps 300 ps. The stop link shares 600 ps, and its wire keeps
+400 ps. The ring and chain outputs are driven by ``BUFx6f`` for the
 longest turn of the serpentine.
 
 3.1 Ring
@@ -176,10 +177,10 @@ The ring ports carry one ring word a cycle through the tile.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     300/20
-``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     300/20
-``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      300/50
-``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     300/50
+``ring_in_valid``         in         1      core_clk    A ring word is present                          \-     350/20
+``ring_in_data``          in         256    core_clk    Ring word (specification, section 5.1)          \-     350/20
+``ring_out_valid``        out        1      core_clk    ``ring_in_valid`` two cycles later              0      350/50
+``ring_out_data``         out        256    core_clk    ``ring_in_data`` two cycles later, with the     \-     350/50
                                                         tile's shares taken from a RESID1 word
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
@@ -192,14 +193,14 @@ handshake.
 ========================  =========  =====  ==========  ==============================================  =====  =======
 Port                      Direction  Width  Clock       Meaning                                         Reset  Budget
 ========================  =========  =====  ==========  ==============================================  =====  =======
-``chain_in_valid``        in         1      core_clk    A word is offered                               \-     300/20
-``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     300/20
-``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       0      200/20
+``chain_in_valid``        in         1      core_clk    A word is offered                               \-     390/20
+``chain_in_data``         in         256    core_clk    Chain word (specification, section 5.2)         \-     350/20
+``chain_in_stop``         out        1      core_clk    Stop to the upstream stage, driven from a       0      230/20
                                                         register
-``chain_out_valid``       out        1      core_clk    A word is offered                               0      300/50
-``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     300/50
+``chain_out_valid``       out        1      core_clk    A word is offered                               0      310/50
+``chain_out_data``        out        256    core_clk    Chain word, with the tile's values added to     \-     350/50
                                                         its own words
-``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     400/50
+``chain_out_stop``        in         1      core_clk    Stop from the downstream stage                  \-     370/50
 ========================  =========  =====  ==========  ==============================================  =====  =======
 
 A tile in reset drives ``chain_in_stop`` low and takes no word.

@@ -27,14 +27,24 @@ sdc  = ["constraints/tile_shift.sdc"]
 # functional mode. Of the 70
 # ps of minimum delay that a link owes at the fast corner, the entry side
 # takes 20 ps and the exit side 50 ps, with the 10 ps hold uncertainty in
-# the outside delay. The stop signal takes 200 ps at chain_in_stop and 400
+# the outside delay. The stop signal takes 230 ps at chain_in_stop and 370
 # ps at chain_out_stop in the functional mode, and its minimum delay on
 # the entry side.
 [[timing.port]]
 name      = ["chain_in_stop", "chain_out_stop"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.60]
-output_ns = [-0.010, 0.80]
+input_ns  = [-0.040, 0.63]
+output_ns = [-0.010, 0.77]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+# The valid bits of the chain split their 700 ps as 390 ps at chain_in_valid,
+# which enters the early chain entry gate, and 310 ps at chain_out_valid.
+[[timing.port]]
+name      = ["chain_in_valid", "chain_out_valid"]
+modes     = ["func"]
+input_ns  = [-0.010, 0.61]
+output_ns = [-0.040, 0.69]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
 

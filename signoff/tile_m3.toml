@@ -33,14 +33,24 @@ sdc  = ["constraints/tile_shift.sdc"]
 # pins (run n21) and the 5% early and late derates on the tree that two
 # tiles do not share, with the 10 ps hold uncertainty in the outside
 # delay. The entry side takes 20 ps of it and the exit side 50 ps. The
-# stop signal takes 200 ps at chain_in_stop and 400 ps at chain_out_stop
+# stop signal takes 230 ps at chain_in_stop and 370 ps at chain_out_stop
 # in the functional mode, and its minimum delay on the entry side. The
 # node's flat timing of every link on both tile netlists holds the split.
 [[timing.port]]
 name      = ["chain_in_stop", "chain_out_stop"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.60]
-output_ns = [-0.010, 0.80]
+input_ns  = [-0.040, 0.63]
+output_ns = [-0.010, 0.77]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+# The valid bits of the chain split their 700 ps as 390 ps at chain_in_valid,
+# which enters the early chain entry gate, and 310 ps at chain_out_valid.
+[[timing.port]]
+name      = ["chain_in_valid", "chain_out_valid"]
+modes     = ["func"]
+input_ns  = [-0.010, 0.61]
+output_ns = [-0.040, 0.69]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3.0
 
