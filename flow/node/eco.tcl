@@ -224,16 +224,17 @@ for {set round 0} {$round < $rounds} {incr round} {
 # --------------------------------------------------------------------------
 # Hold after the clock edits
 # --------------------------------------------------------------------------
-# Hold is repaired here, after the clock edits, to 5 ps at the fast corner:
-# sign-off found one miss of 0.4 ps on a scan hop after a repair to 0. Only
-# ends short of that margin are padded, because padding every end near it
-# added 1,479 and 2,621 buffers for one and two ends that missed (runs n34s
-# and n36). Every net is extracted exactly, since the quick pricing of most
-# nets read scan hops up to 7 ps better than sign-off (run n37), and setup
-# is kept 10 ps clear as in the route stage.
+# Hold is repaired here, after the clock edits, to 12 ps at the fast
+# corner. Only ends short of that margin are padded, because padding every
+# end near it added 1,479 and 2,621 buffers for one and two ends that
+# missed (runs n34s and n36). Every net is extracted exactly, since the
+# quick pricing of most nets read scan hops up to 7 ps better than sign-off
+# (run n37), and sign-off still read the tile reset pins and the load port
+# paths up to 8 ps worse than this stage after a repair to 5 ps (run n45).
+# Setup is kept 10 ps clear as in the route stage.
 remove_fillers
 with_hold_cells {
-  repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args {-hold_missed_only} \
+  repair_routed_timing -setup_margin 10 -hold_margin 12 -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::asap7_rcx_rules -exact]
 }
 global_connect
