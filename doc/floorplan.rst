@@ -9,7 +9,7 @@ Stilbite-DET node: floorplan
 1 Design
 ========
 
-The node is a rectangle of 583.686 x 487.350 um. Sixteen hardened tiles
+The node is a rectangle of 573.642 x 476.550 um. Sixteen hardened tiles
 fill its east part as a 4 x 4 serpentine, and the top strip on its west
 side holds the ten SRAMs and the top logic. Every signal port lies on the
 west edge. The ring and the chain enter tile 0 at the south-west corner of
@@ -18,9 +18,11 @@ west along row 4, and leave tile 15 at the north-west corner. Row 1 is the
 southern row.
 
 The scripts in ``flow/node`` find the tiles, the SRAMs and the ports by
-name and master, and derive every size from the abstracts and a few named
-parameters. The sizes below follow from the tile abstract of the tile flow
-(116.802 x 111.780 um) and the ASAP7 SRAM abstracts.
+name and master, and derive every size from the abstracts, a few named
+parameters and the top's logic area, which is measured on a routed node
+(section 11.1). The outline of section 2 is that of runs r45 and n45. It
+follows from the tile abstract of the tile flow (114.264 x 109.080 um) and
+the ASAP7 SRAM abstracts.
 
 2 Outline
 =========
@@ -37,7 +39,7 @@ Parameter                  Value       Use
 ``node_edge_margin``       5.0 um      south and north of the array
 ``node_core_inset``        0.54 um     die edge to core edge
 ``node_strip_util``        0.52        utilization of the strip
-``node_logic_area``        4,400 um2   top logic after tree, repair and routing
+``node_logic_area``        4,059 um2   top cells and taps in the routed strip
 ``node_sram_gap``          0.48 um     between stacked SRAMs
 =========================  ==========  =========================================
 
@@ -47,26 +49,30 @@ of 0.270 um and widths to whole sites of 0.054 um.
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 116.802 + 3 x 10                         497.208 um
-Array height           4 x 111.780 + 3 x 10                         477.120 um
-Die height             477.120 + 2 x 5, rounded to rows             487.350 um
+Array width            4 x 114.264 + 3 x 10                         487.056 um
+Array height           4 x 109.080 + 3 x 10                         466.320 um
+Die height             466.320 + 2 x 5 = 476.320, rounded to rows   476.550 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 4,400) / (0.52 x 487.350)          64.476 um
-Die width              64.476 + 10 + 497.208 + 12, rounded          583.686 um
-Width to height        583.686 / 487.350                            1.198
-Strip utilization      (11,938 + 4,400) / (64.476 x 487.350)        52.0 %
+Strip width            (11,938 + 4,059) / (0.52 x 476.550)          64.584 um
+                       = 64.555, rounded
+Die width              64.584 + 10 + 487.056 + 12 = 573.640,        573.642 um
+                       rounded
+Width to height        573.642 / 476.550                            1.204
+Strip utilization      (11,938 + 4,059) / (64.584 x 476.550)        52.0 %
+Die area               573.642 x 476.550                            273,369 um2
+Array origin           x 64.584 + 10, y (476.550 - 466.320) / 2     74.584, 5.115
 =====================  ===========================================  ============
 
 The height is set by the array. The strip width is the only free size,
 and it is chosen for the 52 % target, because the channels and margins
 are routing space and are not counted.
 
-The ratio comes to 1.198, because the tile floorplan chooses the tile's
+The ratio comes to 1.204, because the tile floorplan chooses the tile's
 aspect, in steps of 0.005, as the one that brings this derivation nearest
-1.2 : 1 (section 11.1). For the two-unit tile that is 1.05. The node of
-release 2.0, with the tile at 1.03, was 1.182 : 1. The die of 284,459 um2
-lies 541 um2 inside its limit. The sizes agree with
-``build/node/floorplan.rpt`` of the node floorplan stage.
+1.2 : 1 (section 11.1). For the two-unit tile that is 1.050. The die lies
+4,631 um2 inside its limit of 278,000 um2, and the routed strip of run n45
+is 51.8 % full. The sizes agree with ``build/node/floorplan.rpt`` of the
+node floorplan stage.
 
 3 Tile array
 ============
@@ -392,100 +398,140 @@ supply pin or an illegal cell.
 
 The node with three MAC units in each tile (levels ``tile_m3`` and
 ``node_m3``) is laid out by the same scripts and named parameters as the
-two-unit node. Only the tile abstract and the tile's aspect change, and
-every size below follows from them and from the measured cell areas of the
-layout of release 2.0, run r25 for the tile and n21 for the node
-(``build/tile_m3/floorplan.rpt`` and ``build/node_m3/floorplan.rpt``). The
-outline limits of the derivative are a tile die of at most 14,500 um2, a
-node die of at most 309,000 um2, a width to height of about 1.2 (1.15 to
-1.25 in the check of section 10), channels of at most 10 um and the strip
-at 52 %.
+two-unit node. Only the tile abstract, the tile's aspect and the two
+measured area figures change, and every size below follows from them
+(``build/tile_m3/floorplan.rpt`` and ``build/node_m3/floorplan.rpt`` of
+runs r45 and n45). The outline limits of the derivative are a tile die of
+at most 13,700 um2, a node die of at most 297,000 um2, a width to height
+of about 1.2 (1.15 to 1.25 in the check of section 10), channels of at
+most 10 um and the strip at 52 %.
 
 11.1 Tile outline
 -----------------
 
 The tile floorplan sizes the core for the synthesized cells and their scan
-twins at 58 % utilization, with 15 % allowed for the clock tree, repair and
-link drivers, an even number of rows of 0.270 um, sites of 0.054 um and a
-margin of 1.080 um around the core. The aspect is not a setting. The
-floorplan tries aspects from 0.950 to 1.250 in steps of 0.005, derives for
-each the node outline of section 2 from the trial tile, and takes the one
-that brings the node nearest 1.2 : 1 (design review, row 58). It gives 1.06
-for the three-unit tile, the value that release 2.0 set by hand, and 1.05
-for the two-unit tile, which was 1.03. The sizes of release 2.1 are derived
-in the next table.
+twins at 58 % utilization, with a measured growth for the clock tree,
+repair, hold padding and link drivers. The core area is (synthesized +
+swap) x (1 + growth) / 0.58, which is then rounded to sites of 0.054 um
+and an even number of rows of 0.270 um. A margin of 1.080 um surrounds the
+core. The aspect is not a setting. The floorplan tries aspects from 0.950
+to 1.250 in steps of 0.005, derives for each the node outline of section 2
+from the trial tile, and takes the one that brings the node nearest
+1.2 : 1 (design review, row 58). It gives 1.050 for the two-unit tile and
+1.055 for the three-unit tile.
+
+The growth and the strip's logic area of section 2 are measured on routed
+layouts. ``scripts/area_figures.py`` reads a routed tile and node of one
+configuration and writes both figures to ``flow/figures/mac2.tcl`` or
+``mac3.tcl``, which the tile floorplan and the node geometry read for that
+configuration. The growth is the routed cells and taps of the tile over
+its synthesized cells and scan swap, less one. The logic area is the top's
+cells and taps west of the east edge of the SRAM columns. The figures and
+the routed results of the layout that they size are listed in the next
+table.
+
+=========================  ==================  ==================
+Figure                     Two units           Three units
+=========================  ==================  ==================
+Measured on runs           r38, n40            r38_m3, n40_m3
+Tile growth                0.1024              0.1045
+Strip logic area           4,059.0 um2         4,078.9 um2
+Tile utilization, r45      58.1 %              57.9 %
+Strip utilization, n45     51.8 %              52.0 %
+=========================  ==================  ==================
+
+A fixed allowance leaves the difference between the planned and the real
+growth to decap and fill. With the measured growth the routed tile fills
+its core to the planned 58 %, which the tile's floorplan check holds
+within 3 points, and the measured logic area keeps the strip at 52 %.
+Release 2.1 allowed 15 % of growth (run r12) and 4,400 um2 of logic (run
+n13), which left its routed tiles at 56.1 % and its dies at 13,056 and
+284,459 um2 with two units and 14,115 and 303,053 um2 with three. The
+figures of runs r38 and n40 were measured before the last changes to the
+tile's link budgets and hold padding, which the routed results above
+include.
+
+The sizes of both tiles are derived in the next table.
 
 =====================  ==============================  ==============  ==============
 Size                   Derivation                      Two units       Three units
 =====================  ==============================  ==============  ==============
-Synthesized cells      netlist after synthesis         5,505.3 um2     6,014.7 um2
+Synthesized cells      netlist after synthesis         5,490.6 um2     6,050.8 um2
 Scan swap              SDFH over DFFHQN                809.1 um2       837.9 um2
-Core area              (cells + swap) x 1.15 / 0.58    12,567.1 um2    13,606.6 um2
-Aspect                 node nearest 1.2 : 1            1.050           1.060
-Core width             sqrt(area x aspect), in sites   114.642 um      119.988 um
-Core height            even rows of 0.270 um           109.620 um      113.400 um
-Die                    core + 2 x 1.080                116.802 x       122.148 x
-                                                       111.780 um      115.560 um
-Die area                                               13,056 um2      14,115 um2
-Width to height                                        1.045           1.057
+Planned core area      (cells + swap) x (1 + growth)   11,973.8 um2    13,118.2 um2
+                       / 0.58
+Aspect                 node nearest 1.2 : 1            1.050           1.055
+Core width             sqrt(area x aspect), in sites   112.104 um      117.666 um
+Core height            even rows of 0.270 um           106.920 um      111.780 um
+                                                       (396 rows)      (414 rows)
+Core area              width x height                  11,986.2 um2    13,152.7 um2
+Die                    core + 2 x 1.080                114.264 x       119.826 x
+                                                       109.080 um      113.940 um
+Die area                                               12,463.9 um2    13,653.0 um2
+Width to height                                        1.048           1.052
 =====================  ==============================  ==============  ==============
 
-Both dies lie inside their limits (13,300 and 14,500 um2). The width to
-height falls a little below the aspect, because the width is rounded down
-to whole sites, the rows are rounded up to an even count and the margin
-adds the same 2.160 um to both sides.
+Both dies lie inside their limits of 12,700 and 13,700 um2, by 236 and
+47 um2. The margin of the three-unit tile is smaller than the 64.7 um2
+that one more pair of rows adds to its die (2 x 0.270 x 119.826 um), so a
+small rise in its synthesized area or its growth can take it over the
+limit. The width to height falls a little below the aspect, because the
+width is rounded to whole sites, the rows are rounded up to an even count
+and the margin adds the same 2.160 um to both sides.
+
+The tile is placed at a target density of the cells' share of the core,
+rounded up to a whole point, plus one point. The cells cover 54.0 % of the two-unit core and 53.7 % of
+the three-unit core at placement, and both tiles are placed at 0.55. The
+cells then reach the edges and corners of the core, where the density of
+0.62 used before had left the north and south bands and the corners
+empty.
+
+The 515 ring and chain pins of each side edge are set at the largest whole
+number of M4 tracks (0.048 um, at least three) that spreads them over the
+die height less 1.5 um at each corner. Both tiles take four tracks
+(0.192 um), and the pins span 98.69 um in the middle of the edge.
 
 11.2 Node outline
 -----------------
 
-The node takes the parameters of section 2 unchanged. The channels, the gap
-and the margins keep their widths, because the ports and the 515 wires of
-each turn are the same. The top's RTL differs only in the template constants
-of the sequencer, and its routed cells (4,370 um2 against 4,416 um2 in the
-two-unit node) keep the logic area of 4,400 um2. The routed strip is 51.9 %
-full (``build/node_m3/final.def``). The SRAMs are the same ten macros. The
-derived sizes are listed below, with heights rounded up to whole rows and
-widths to whole sites.
+The node takes the parameters of section 2 with the logic area of the
+three-unit node, 4,078.9 um2. The channels, the gap and the margins keep
+their widths, because the ports and the 515 wires of each turn are the
+same. The top's RTL differs only in the template constants of the
+sequencer, and the SRAMs are the same ten macros. The derived sizes are
+listed below, with heights rounded up to whole rows and widths to whole
+sites.
 
 =====================  ===========================================  ============
 Size                   Derivation                                   Value
 =====================  ===========================================  ============
-Array width            4 x 122.148 + 3 x 10                         518.592 um
-Array height           4 x 115.560 + 3 x 10                         492.240 um
-Die height             492.240 + 2 x 5 = 502.240, rounded to rows   502.470 um
+Array width            4 x 119.826 + 3 x 10                         509.304 um
+Array height           4 x 113.940 + 3 x 10                         485.760 um
+Die height             485.760 + 2 x 5 = 495.760, rounded to rows   495.990 um
 SRAM area              7 x 16.72 x 84 + 3 x 16.72 x 42              11,938 um2
-Strip width            (11,938 + 4,400) / (0.52 x 502.470)          62.532 um
-                       = 62.530, rounded
-Die width              62.532 + 10 + 518.592 + 12 = 603.124,        603.126 um
+Strip width            (11,938 + 4,079) / (0.52 x 495.990)          62.154 um
+                       = 62.102, rounded
+Die width              62.154 + 10 + 509.304 + 12 = 593.458,        593.460 um
                        rounded
-Width to height        603.126 / 502.470                            1.200
-Strip utilization      (11,938 + 4,400) / (62.532 x 502.470)        52.0 %
-Die area               603.126 x 502.470                            303,053 um2
-Array origin           x 62.532 + 10, y (502.470 - 492.240) / 2     72.532, 5.115
+Width to height        593.460 / 495.990                            1.197
+Strip utilization      (11,938 + 4,079) / (62.154 x 495.990)        52.0 %
+Die area               593.460 x 495.990                            294,350 um2
+Array origin           x 62.154 + 10, y (495.990 - 485.760) / 2     72.154, 5.115
 =====================  ===========================================  ============
 
-The die lies 5,947 um2 inside its limit. A taller array makes the strip
-narrower for the same area and lowers the ratio. With the tile at 1.03
-(120.528 x 117.180 um) the node came to 595.890 x 508.950 um, 1.171 : 1,
-and only a strip of 76.6 um at 41.9 % would have reached 1.2. The aspect
-of 1.06 instead widens the tile by 31 sites and takes 6 rows off it, which
-made the array 6.696 um wider and 6.480 um lower in release 2.0. The ratio
-then comes to 1.200 with the strip at its target. The tile of release 2.1
-is one site narrower than that of release 2.0 (122.148 against 122.202 um),
-because its synthesized area is 7 um2 smaller.
-
-The limits leave little room for a larger tile. With the parameters above
-and the aspect of 1.06, a synthesized and scan area of 7,000 um2 (2.1 %
-above run r25) still gives a tile of 123.444 x 116.640 um and a node of
-308,039 um2. At about 7,006 um2 the tile takes two more rows
-(123.498 x 117.180 um), and the node grows to 309,325 um2, over its limit,
-while the tile alone would stay within 14,500 um2 up to about 7,033 um2.
+The die lies 2,650 um2 inside its limit, and the routed strip of run n45
+is 52.0 % full. The taller array gives a narrower strip for nearly the
+same logic area. Both ratios, 1.204 and 1.197, lie within 0.004 of
+1.2 : 1, which is as near as the aspect steps of 0.005 reach for these
+tiles.
 
 11.3 Placed node
 ----------------
 
-The placed node of run n21 (``build/node_m3/place.def``) gives the results
-listed below, as ``make VARIANT=m3 node-check-floorplan`` reports them.
+The placed three-unit node of release 2.0 (run n21,
+``build/node_m3/place.def``) is kept here as the record of the pin spans.
+Its outline is that of release 2.0, and ``make VARIANT=m3
+node-check-floorplan`` gave the results listed below.
 
 ==================  ===================================================
 Item                Placed result
@@ -528,21 +574,23 @@ Chain out      260    339.4 to 497.4
 11.4 Comparison
 ---------------
 
-The two outlines of release 2.1 are compared in the next table, from
-``build/tile/floorplan.rpt``, ``build/tile_m3/floorplan.rpt`` and the two
-nodes' ``floorplan.rpt``.
+The two configurations of runs r45 and n45 are compared in the next table,
+from ``build/tile/floorplan.rpt``, ``build/tile_m3/floorplan.rpt`` and the
+two nodes' ``floorplan.rpt``.
 
 ======================  ====================  ====================  ========
 Figure                  Two units             Three units           Change
 ======================  ====================  ====================  ========
-Synthesized cells       5,505.3 um2           6,014.7 um2           +9.3 %
+Synthesized cells       5,490.6 um2           6,050.8 um2           +10.2 %
 Scan swap               809.1 um2             837.9 um2             +3.6 %
-Tile aspect             1.050                 1.060
-Tile core               114.642 x 109.620 um  119.988 x 113.400 um
-Tile die                116.802 x 111.780 um  122.148 x 115.560 um
-Tile die area           13,056.1 um2          14,115.4 um2          +8.1 %
-Strip width             64.476 um             62.532 um             -3.0 %
-Node die                583.686 x 487.350 um  603.126 x 502.470 um
-Node die area           284,459 um2           303,053 um2           +6.5 %
-Width to height         1.198                 1.200
+Tile growth             0.1024                0.1045
+Tile aspect             1.050                 1.055
+Tile core               112.104 x 106.920 um  117.666 x 111.780 um
+Tile die                114.264 x 109.080 um  119.826 x 113.940 um
+Tile die area           12,463.9 um2          13,653.0 um2          +9.5 %
+Strip logic area        4,059.0 um2           4,078.9 um2           +0.5 %
+Strip width             64.584 um             62.154 um             -3.8 %
+Node die                573.642 x 476.550 um  593.460 x 495.990 um
+Node die area           273,369 um2           294,350 um2           +7.7 %
+Width to height         1.204                 1.197
 ======================  ====================  ====================  ========
