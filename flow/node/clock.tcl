@@ -47,6 +47,19 @@ proc node_arrival {pin scene {clock core_clk}} {
   expr {($early + $late) / 2}
 }
 
+# Earliest early and latest late arrival of each edge at a pin, in ps after
+# that edge: {rise_early rise_late fall_early fall_late}, or ""
+proc node_arrival_bounds {pin scene {clock core_clk}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  set half [expr {[get_property [get_clocks $clock] period] / 2}]
+  set number {(-?[0-9.]+)}
+  if {![regexp "\\($clock \\^\\) r $number:$number" $text -> rise_early rise_late] ||
+      ![regexp "\\($clock v\\) r \\S+ f $number:$number" $text -> fall_early fall_late]} {
+    return ""
+  }
+  list $rise_early $rise_late [expr {$fall_early - $half}] [expr {$fall_late - $half}]
+}
+
 proc node_stats {values} {
   if {![llength $values]} {
     return {0 0 0 0}
@@ -486,7 +499,13 @@ proc node_delay_top_branch {tile_latency} {
   node_clock_edit { node_set_delay_chain $trial 0 }
   node_estimate
   set step [expr {([node_top_mean slow] - $start) / ($trial - $count)}]
-  set count [expr {max(0, $trial + int(floor(($target - [node_top_mean slow]) / $step)))}]
+  # One line buffer fewer than fits, so that the later stage can take fine
+  # cells out. That stage found the top 52 to 82 ps late on extracted wires
+  # (runs n34s, n35s, n46 and n47), and fine cells move it about 25 ps at
+  # the slow corner and 11 ps at the fast one, as the corners need. Without
+  # fine cells it took a line buffer out instead (115 and 74 ps), which
+  # left the fast corner's skew at 103 and 109 ps (run n46).
+  set count [expr {max(0, $trial + int(floor(($target - [node_top_mean slow]) / $step)) - 1)}]
   node_clock_edit { node_set_delay_chain $count 0 }
   node_estimate
   set reached [node_top_mean slow]

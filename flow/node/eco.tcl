@@ -95,19 +95,36 @@ for {set round 0} {$round < $rounds} {incr round} {
   lassign [node_delay_counts] count fine
   # The fine cells move the top's registers and SRAMs by about 25 ps at the
   # slow corner and 11 ps at the fast one, and the tiles' registers stay.
-  # The count is the one that gives the smallest skew at the worse corner.
-  # The spans take mid-points of the rising edge. Spans of the earliest
-  # early and latest late arrival of both edges, as the skew check counts
-  # them, chose one fine cell fewer for the three-unit node, which the
-  # check then read at 117 and 126 ps against 99 and 103 ps (run n31).
+  # The count is the one that gives the smallest skew at the worse corner
+  # and edge. The spans are those that the skew check counts: the earliest
+  # early and the latest late arrival of each edge, without derates, with
+  # the tiles' registers at the bounds that the tile's view stage reports.
+  # Spans of the rising edge's mid-points read the skew 22 to 35 ps under
+  # the check and left the fast corner's falling edge at 103 and 109 ps
+  # (run n46). Derated arrivals, tried in run n31, read it worse than the
+  # check does.
+  unset_timing_derate
   set spans {}
   foreach scene {slow fast} {
     set top_pins [concat [node_register_pins core_clk] [lmap sram [node_srams] { get_pins [$sram getName]/clk }]]
-    lassign [node_stats [node_arrivals $top_pins $scene]] n top_low top_high
-    lassign [node_stats [node_arrivals [node_tile_clock_pins] $scene]] n pin_low pin_high
-    lassign [node_tile_latency_range $scene] latency_low latency_high
-    dict set spans $scene [list $top_low $top_high [expr {$pin_low + $latency_low}] [expr {$pin_high + $latency_high}]]
+    set top_bounds [lmap pin $top_pins { node_arrival_bounds $pin $scene }]
+    set pin_bounds [lmap pin [node_tile_clock_pins] { node_arrival_bounds $pin $scene }]
+    set inside_low [node_tile_latency_report $scene low_ps]
+    set inside_high [node_tile_latency_report $scene high_ps]
+    if {$inside_low eq "" || $inside_high eq ""} {
+      lassign [node_tile_latency_range $scene] inside_low inside_high
+    }
+    foreach {edge early_index late_index} {rise 0 1 fall 2 3} {
+      set top_early [lmap bounds $top_bounds { if {$bounds eq ""} continue; lindex $bounds $early_index }]
+      set top_late [lmap bounds $top_bounds { if {$bounds eq ""} continue; lindex $bounds $late_index }]
+      set tile_early [lmap bounds $pin_bounds { if {$bounds eq ""} continue; expr {[lindex $bounds $early_index] + $inside_low} }]
+      set tile_late [lmap bounds $pin_bounds { if {$bounds eq ""} continue; expr {[lindex $bounds $late_index] + $inside_high} }]
+      dict set spans "$scene $edge" [list [tcl::mathfunc::min {*}$top_early] [tcl::mathfunc::max {*}$top_late] \
+        [tcl::mathfunc::min {*}$tile_early] [tcl::mathfunc::max {*}$tile_late]]
+    }
   }
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
   # For a top that the clock stage left late with no fine cell to take
   # out, the line buffer next to the fine cells can go. That buffer stands
   # a hop away, so its two hops of wire go with it (115 ps at the slow
@@ -123,7 +140,8 @@ for {set round 0} {$round < $rounds} {incr round} {
   for {set out 0} {$out <= min($count, 3)} {incr out} {
     for {set trial [expr {-$fine}]} {$trial <= 6} {incr trial} {
       set worst 0.0
-      dict for {scene span} $spans {
+      dict for {key span} $spans {
+        set scene [lindex $key 0]
         lassign $span top_low top_high tile_low tile_high
         set offset [expr {$trial * [dict get $steps $scene] - $out * [dict get $line_steps $scene]}]
         set skew [expr {max($top_high + $offset, $tile_high) - min($top_low + $offset, $tile_low)}]

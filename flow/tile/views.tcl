@@ -34,9 +34,26 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
     }
 }
 if {![llength $latencies]} { error "views: no register latency measured" }
+
+# The node's skew check counts the earliest early and the latest late
+# arrival of either edge, which lie some 10 ps outside the mid-points even
+# without derates, so the report gives those bounds too.
+set half [expr {[get_property [get_clocks core_clk] period] / 2}]
+set bounds {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        lappend bounds $early $late
+    }
+    if {[regexp {\(core_clk v\) r \S+ f (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        lappend bounds [expr {$early - $half}] [expr {$late - $half}]
+    }
+}
 set report [open $build/clock_latency_$corner.rpt w]
 puts $report [format "registers     %d" [llength $latencies]]
 puts $report [format "min_ps        %.1f" [tcl::mathfunc::min {*}$latencies]]
 puts $report [format "max_ps        %.1f" [tcl::mathfunc::max {*}$latencies]]
 puts $report [format "mean_ps       %.1f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+puts $report [format "low_ps        %.1f" [tcl::mathfunc::min {*}$bounds]]
+puts $report [format "high_ps       %.1f" [tcl::mathfunc::max {*}$bounds]]
 close $report
