@@ -85,3 +85,24 @@ r35s,2026-12-25,tile,1bab2c3,signoff,2,30479,11108,7003.1,31.8,0.0,1.6,0,0,relea
 n34s,2026-12-25,node,1bab2c3,signoff,2,14237,7253,4524.4,18.8,0.0,12.6,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (30); 232.45 mW; own skew 93.7/81.8 ps; flat timing +18.8/+7.6 ps
 r35s_m3,2026-12-25,tile_m3,c1748e1,signoff,3,33927,11503,7577.9,9.9,0.0,5.2,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (28); 14.635 mW; 2269 hold buffers; own checks pass
 n35s_m3,2026-12-25,node_m3,c1748e1,signoff,3,14434,7252,4734.7,5.7,0.0,10.9,0,0,release 2.1 run from an empty build tree: SIGNOFF PASS (30); 286.64 mW; own skew 96.2/87.6 ps; flat timing +0.7/+7.2 ps; 8999 top hold buffers
+r36,2026-12-25,tile,732372f+,final,2,30479,11108,7016.2,14.9,0.0,7.1,0,,outline from the measured growth of r35s (11.7%); placement density 0.55 and pins over the edge: die 12653 um2; 58.0% routed; 2399 hold buffers; tile_m3 13665 um2 at 58.0%
+n36,2026-12-25,node,732372f+,final,2,,,,11.4,0.0,,,,nodes on the r36 tiles: 277354 and 295475 um2; about 7000 and 7900 top hold buffers from the repair on global-route estimates and at every end near the margin
+n37,2026-12-25,node,732372f+,final,2,,,,-3.9,-6.5,5.1,,,hold repaired to -20 ps on estimates and only at routed ends short of 5 ps: 2987 and 2877 top hold buffers; signoff --only: setup -0.2 ps and hold -2.0 ps at FF (3 scan hops)
+r37,2026-12-25,tile,732372f+,final,2,,,6914.5,15.2,0.0,6.7,0,,HB delay cells for hold padding and slack recovery: 1427 hold buffers (110 um2 against 207); recovery gave 5 um2
+n38,2026-12-25,node,732372f+,final,2,,,,1.6,0.0,5.0,,,HB delay cells for the nodes' hold padding: 1428 and 1865 top hold buffers
+n39,2026-12-25,node,732372f+,final,2,,,,13.5,0.0,,,,exact extraction in the routed repair and 10 ps of setup kept: 1427 and 1868 top hold buffers
+r38,2026-12-25,tile,b15cdab+,final,2,,,6914.5,,,,0,,every fix so far in the main build; source of the area figures (growth 10.2% and 10.5%)
+n40,2026-12-25,node,b15cdab+,final,2,,,4156.2,11.3,0.0,,,,route stage pads no hold and the ECO pads after the clock balance: 1418 and 1453 top hold buffers; source of the strip figures (4059 and 4079 um2)
+r39,2026-12-25,tile,6b2bfe1,signoff,2,30479,,6953.3,-8.5,-8.5,6.7,0,0,outline from the r38 and n40 figures: die 12514 um2; signoff: setup -8.5 ps through an input port buffer resized to HB1xp67; 10.994 mW
+n41,2026-12-25,node,6b2bfe1,final,2,,,,31.5,0.0,,,,nodes 274272 and 292562 um2; 1300 and 1290 top hold buffers
+r40,2026-12-25,tile,c082d35,final,2,,,,-0.4,-0.4,6.8,0,,input port buffers kept out of hold resizing; tile_m3 -36.5 ps at the chain entry gate's enable
+r41,2026-12-25,tile,eaa6200,final,2,,,,-0.4,-0.4,6.8,0,,no slack recovery (its revert also dropped the delay cells from the tile ECO); tile_m3 -36.3 ps at the entry gate (RVT from placement on)
+r42,2026-12-25,tile_m3,eaa6200+,final,3,,,,-13.0,-13.0,6.8,0,,a gate short at its enable takes the SLVT cell: -13.0 ps
+r43,2026-12-26,tile,2a0a09f-,final,2,,,,10.2,0.0,7.4,0,,chain valid link split 390/310 and delay cells back in the ECO: tile_m3 +0.6 ps at chain_in_stop
+r45,2026-12-26,tile,2a0a09f,signoff,2,30369,11108,6916.5,31.4,0.0,6.8,0,0,stop link split 230/370: dies 12464 and 13653 um2 at 58.1% and 57.9%; 1551 and 1535 hold buffers; both tiles pass sign-off but the record (+31.4/+6.8 ps and 10.945 mW; tile_m3 +38.7/+6.9 ps and 14.462 mW)
+n45,2026-12-26,node,2a0a09f,final,2,,,4181.5,19.4,0.0,,,,nodes 273369 and 294350 um2; 1564 and 1889 top hold buffers; node_m3 signoff --only: hold -2.9 ps at FF (11 ends)
+n46,2026-12-26,node,07e6c33,signoff,2,,,,19.4,0.0,4.3,,,ECO hold margin 12 ps: 1694 and 2332 top hold buffers; slack passes on both nodes (--only); own skew 84.7/103.3 and 89.4/108.9 ps (SS/FF)
+n47,2026-12-26,node,07e6c33+,cts,2,,,,,,,,,ECO spans as the skew check counts them (earliest early and latest late of both edges): node_m3 at 104.2 ps by those spans; the two-unit run was stopped
+n48,2026-12-26,node,07e6c33+,final,2,,,,,,,,,top branch aimed 60 ps early at the tree stage: node_m3 ECO took a line buffer out for six fine cells and read 122 ps; stopped
+n49,2026-12-26,node,07e6c33+,signoff,2,,,,,,,,,tree stage leaves one line buffer fewer than fits: node_m3 own skew 98.5/86.5 ps (97.7 by the ECO's spans) and slack passes (--only); two-unit node 112.4 ps by the ECO's spans
+n50,2026-12-26,node,07e6c33+,cts,2,,,,,,,,,one line buffer fewer only where four fine cells take the rest: picked the wrong count in both nodes at the tree stage; stopped

@@ -1,9 +1,9 @@
 ..  ==========================================================================
-..  area_r36_r46.rst  Area recovery, runs r36 to r45 and n36 to n46
+..  area_r36_r45_n36_n50.rst  Area recovery, runs r36 to r45, n36 to n50
 ..  ==========================================================================
 
 =======================================================
-Runs r36 to r45 and n36 to n46: area recovery
+Runs r36 to r45 and n36 to n50: area recovery
 =======================================================
 
 The runs below were made with ``make tile node`` and ``make VARIANT=m3
@@ -146,7 +146,17 @@ n45                                                     +8.4 ps; nodes 273,369 a
                                                         +16.4 ps; sign-off of tile_m3 passed but
                                                         the record (setup +38.7 ps, 14.462 mW); of
                                                         node_m3 hold -2.9 ps at FF (11 ends)
-n46    node hold repaired to 12 ps                      see the release record
+n46    node hold repaired to 12 ps                      1,694 and 2,332 top hold buffers; slack passes
+                                                        on both nodes; own skew at SS / FF 84.7 /
+                                                        103.3 and 89.4 / 108.9 ps
+n47    ECO spans as the skew check counts them          three-unit node at 104.2 ps by those spans
+n48    top branch aimed 60 ps early at the tree stage   three-unit ECO swapped a line buffer for six
+                                                        fine cells, 122 ps by the spans; stopped
+n49    the tree stage leaves one line buffer fewer      three-unit node 98.5 / 86.5 ps by the check
+       than fits                                        (97.7 by the spans), slack passes; two-unit
+                                                        node 112.4 ps by the spans
+n50    one line buffer fewer only where four fine       the wrong count in both nodes; stopped
+       cells take the rest
 =====  ===============================================  ==============================================
 
 Run r45's tiles are those of the release run. In r41 the revert of the
@@ -243,7 +253,37 @@ The tiles' repair buffers grew by 32 and 126 um2, because placement over
 the whole core lengthened the wires, and the three-unit top's clock
 buffers by 39 um2 where its ECO delayed more register pins.
 
-6 Not done or not checked
+6 Skew across the node
+======================
+
+The skew check counts the earliest early and the latest late arrival of
+each clock edge over every register, without derates. The node ECO
+balanced mid-points of the rising edge, which read the skew 22 to 35 ps
+under the check (run n46), and now balances the check's own spans, which
+read the three-unit node of run n49 at 97.7 ps where the check found
+98.5 ps. On those spans the tiles alone take most of the limit: in the
+two-unit node the tile pins and the tile's own registers, falling edge
+included, span 711 to 803 ps at SS and 439 to 514 ps at FF, and the top's
+registers span 90 ps at SS. The falling edge reaches the tile's latest
+registers 29 ps after the rising one at SS (its view stage's bounds, 262
+to 328 ps against mid-points of 272 to 299 ps). Placing the registers over
+the whole core widened the two-unit tile's tree from 19 to 27 ps between
+mid-points, while the three-unit tile's stayed at 17 ps.
+
+The top branch scales differently from the tiles' path between the
+corners. The line buffers of the branch move the top 115 ps at SS and 74
+ps at FF, the fine cells 25 and 11 ps, and the tiles' path scales as the
+line does. The ECO found the top 52 to 82 ps late on extracted wires in
+every run, and where it had no fine cells to take out it took a line
+buffer out and added fine cells, which left the top early at FF (runs n46
+and n48). With one line buffer fewer from the tree stage the three-unit
+node met the limit at both corners (run n49). In the two-unit node the
+same rule left five fine cells, and no count of fine cells or line
+buffers brings both corners under 100 ps by the spans (112.4 ps at best,
+at FF on the falling edge). Three attempts were made (runs n47, n48 and
+n49). The release run gives the figures of the committed rule.
+
+7 Not done or not checked
 =========================
 
 - No RTL was changed, so no design review was needed.
@@ -251,3 +291,5 @@ buffers by 39 um2 where its ECO delayed more register pins.
   the record), and with ``--only`` on n37 and n45's ``node_m3``. The other
   levels of these runs were judged on the flow's own figures.
 - The margin of 12 ps rests on the discrepancy of one run, n45.
+- The two-unit tile's clock tree was not rebuilt for a smaller spread, and
+  the ECO cannot add a line buffer to the top branch.
