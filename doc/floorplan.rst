@@ -280,7 +280,10 @@ five steps.
   ``BUFx2`` cells for the last step (``u_clk_delay_fine_*``). A chain of
   abutted ``BUFx2`` cells was 2.5 times slower at the slow corner than at
   the fast one, against 1.6 for the tile path, and left the top's
-  registers 65 to 80 ps ahead of the tiles' at the fast corner.
+  registers 65 to 80 ps ahead of the tiles' at the fast corner. The line
+  has one buffer fewer than fits, and fine cells take the rest, so that
+  the ECO stage can take fine cells out of a top that comes out late on
+  extracted wires (runs n46 to n49).
 * The SRAM clock pins, which were kept off the tree builder, each get a
   buffer of their own beside the nearest leaf driver of the register tree,
   fed from that driver's input. An SRAM whose pin arrives more than half a
@@ -302,7 +305,10 @@ extraction read each long stage of the top's clock line 6 to 11 ps faster
 and the two nodes of run n24 came to 114 and 145 ps of skew at sign-off
 against 87 and 61 ps in the stage. It
 sizes the H-tree leaves so that their tile pins meet the mean, sets the
-number of fine cells that gives the smallest skew at the worse corner,
+number of fine cells that gives the smallest skew at the worse corner and
+edge, on the spans that the skew check counts (the earliest early and the
+latest late arrival of either edge without derates, the tiles' registers
+at the bounds that the tile's view stage reports),
 and gives delay cells to any SRAM or register still more than 30 ps
 ahead of the mean. The extracted arrivals after it are given in the next
 table, from ``build/node/eco_clock.rpt`` of run n16.

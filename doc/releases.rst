@@ -67,8 +67,277 @@ leaves the two-unit layouts as they were. Every own check of both designs
 passed, and ``make handoff`` and ``make handoff_m3`` read back their views.
 ``signoff run --release`` passed on the tile (29 checks) and the node (31
 checks) at ``1bab2c3``, and on ``tile_m3`` (29) and ``node_m3`` (31) at
-``c1748e1``. The README gives the figures and the
-open items, and the run record is ``runs/release_2_1_signoff.rst``.
+``c1748e1``. The figures and the open items of the release are given
+below, and the run record is ``runs/release_2_1_signoff.rst``.
+
+2.1 Sign-off
+------------
+
+The verdicts of the release runs, made on 2026-12-25, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Run
+     - Verdict
+     - Checks
+   * - tile
+     - ``1bab2c3``
+     - r35s
+     - SIGNOFF PASS
+     - 28 passed
+   * - node
+     - ``1bab2c3``
+     - n34s
+     - SIGNOFF PASS
+     - 30 passed
+   * - tile_m3
+     - ``c1748e1``
+     - r35s_m3
+     - SIGNOFF PASS
+     - 28 passed
+   * - node_m3
+     - ``c1748e1``
+     - n35s_m3
+     - SIGNOFF PASS
+     - 30 passed
+   * - own checks, two units
+     - ``1bab2c3``
+     - \-
+     - 22 of 22 CHECK PASS
+     - scan shift, reset X, SLVT share, flat timing and skew in both modes at SS and FF
+   * - own checks, three units
+     - ``c1748e1``
+     - \-
+     - 22 of 22 CHECK PASS
+     - the same
+   * - ``make handoff``, ``make handoff_m3``
+     - \-
+     - \-
+     - passed
+     - every view read back by ``scripts/check_views.py``, the three-unit views under the cell names ``stilbite_tile_m3`` and ``stilbite_node_m3``
+   * - ``signoff run --release``
+     - ``1bab2c3``, ``c1748e1``
+     - \-
+     - SIGNOFF PASS
+     - tile (29 checks), node (31), tile_m3 (29) and node_m3 (31), with the record compared
+   * - landing checks (``make ci``)
+     - ``e1a461b``
+     - \-
+     - 18 of 18 passed
+     - 14.8 minutes from a clean clone
+
+The run of ``1bab2c3`` was stopped after its node's run, because run n34
+had found the three-unit node's skew at 134 ps, and the design's own
+checks then ran in the same tree. The later commits change only the node
+ECO's placement of one fine cell, which the two-unit node does not use
+(its final DEF is unchanged), documents, run records and images.
+
+2.2 Targets and results
+-----------------------
+
+The targets of the specification are listed below against the results of
+the release 2.1 runs. Setup and hold in the flat timing row are the worst
+of both modes at SS and FF, and the skew rows give SS / FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - tile
+     - node
+     - tile_m3
+     - node_m3
+   * - Power at TT, stream workload (SRAMs estimated)
+     - <= 13.0 / 260 / 15.5 / 300 mW
+     - 11.36 mW
+     - 232.4 mW
+     - 14.64 mW
+     - 286.6 mW
+   * - Setup slack at SS, 5% OCV, 30 ps uncertainty
+     - >= 0 at 1.0 GHz
+     - +31.8 ps
+     - +18.8 ps
+     - +9.9 ps
+     - +5.7 ps
+   * - Hold slack at SS and FF, 10 ps
+     - >= 0
+     - +1.6 ps
+     - +12.6 ps
+     - +5.2 ps
+     - +10.9 ps
+   * - Flat timing, both modes, SS and FF (own)
+     - >= 0
+     - +9.5 / +1.3 ps
+     - +18.8 / +7.6 ps
+     - +8.0 / +5.9 ps
+     - +0.7 / +7.2 ps
+   * - Block period
+     - 16 + 336/M
+     - \-
+     - 184 cycles (M = 2)
+     - \-
+     - 128 cycles (M = 3)
+   * - Chain latency
+     - <= 35 cycles
+     - 2 a tile
+     - 35
+     - 2 a tile
+     - 35
+   * - Cells, synthesized, buffers and ties aside
+     - tile <= 52,000 (m3 70,000), top <= 30,000
+     - 30,474
+     - 14,235 top, 501,819 all
+     - 33,927
+     - 14,434 top, 557,266 all
+   * - Hold buffers
+     - \-
+     - 2,211 (3,581 in 2.0)
+     - 6,205 top
+     - 2,269 (3,104 in 2.0)
+     - 8,999 top
+   * - Clock skew across the node, tiles included (own)
+     - <= 100 ps
+     - \-
+     - 93.7 / 81.8 ps
+     - \-
+     - 96.2 / 87.6 ps
+   * - Clock skew inside the tile, sign-off / own over every register
+     - plan 20 ps
+     - 27.3 / 49.1 ps (not met)
+     - \-
+     - 20.9 / 54.3 ps (not met)
+     - \-
+   * - Clock-pin slew, typical
+     - <= 60 ps
+     - 27.2 ps
+     - 38.2 ps
+     - 29.8 ps
+     - 34.6 ps
+   * - Utilization
+     - tile 58%, strip 52%
+     - 56.1%
+     - strip 52.0%
+     - 56.1%
+     - strip 52.5%
+   * - Die area goal
+     - tile <= 13,300 / 14,500, node <= 285,000 / 309,000 um2
+     - 13,056 um2
+     - 284,459 um2
+     - 14,115 um2
+     - 303,053 um2
+   * - Outline
+     - about 1.2 : 1 (node)
+     - 1.05 : 1
+     - 1.20 : 1
+     - 1.06 : 1
+     - 1.20 : 1
+   * - Channels between tiles
+     - <= 10 um
+     - \-
+     - 9.97 to 10.00 um
+     - \-
+     - 9.96 to 10.00 um
+   * - SLVT share (own)
+     - <= 25%
+     - 7.9%
+     - 2.8% top
+     - 8.3%
+     - 4.7% top
+   * - Static IR drop
+     - tile 0.5%, node 1.5%
+     - 0.10%
+     - 0.64%
+     - 0.13%
+     - 0.82%
+   * - Signal layers
+     - tile M1-M6, node M1-M7
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Line and branch coverage
+     - >= 90%
+     - 99.7%, 99.1%
+     - 99.6%, 99.2%
+     - 99.7%, 99.1%
+     - 99.8%, 99.4%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 100% / 95%, 1 survivor
+     - 93.3% / 100%, 2 survivors
+     - 96.7% / 90%, 3 survivors
+     - 93.3% / 100%, 2 survivors
+   * - DRC, LVS
+     - clean
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Scan shift, reset X (own)
+     - pass
+     - pass
+     - pass, 16 chains
+     - pass
+     - pass, 16 chains
+
+2.3 Changes
+-----------
+
+Release 2.1 changed the following.
+
+- Clock gating at its cause: the ring and chain data registers load only
+  with a word, the skid register only on a stop, and each MAC unit clocks
+  one accumulator an operation (specification, section 6.7; design review,
+  row 66).
+- Hold padding is repaired after the tree and on extracted wires, and only
+  where it misses, in both designs: 2,211 and 2,269 hold buffers
+  against 3,581 and 3,104.
+- One flow for both designs: the tile's aspect is derived from the node's
+  1.2 : 1, and the ECO settings of release 2.0's three-unit levels are gone.
+  The node's skew rounds read sign-off's extraction, made by the open tool.
+- The link budgets were derived again on the gated tree and stay at 20 and
+  50 ps.
+- The three-unit hand-off views carry their own cell names, and a committed
+  bench (``make unit-bench``) runs design review rows 57 and 64.
+- Scan segments are kept off synchronizers' first stages, as intended.
+
+2.4 Open items
+--------------
+
+The items below were open at release 2.1.
+
+- The tile's own clock skew is 27.3 ps in ``tile`` and 20.9 ps in ``tile_m3``
+  (sign-off's figure), 49.1 and 54.3 ps over every register,
+  against the plan's 20 ps. The tree builder leaves 12 to 15 ps and routing
+  adds about 30 ps at SS; the routed tree's own repair found no better one
+  (run r30).
+- The skew across each node stays within 100 ps with 6.3 and
+  3.8 ps to spare. The node's ECO balances mid-points of the
+  rising edge, while the check counts early and late arrivals of both edges;
+  balancing on the check's measure made the three-unit node worse (run n31).
+- The tops' hold buffers were not worked on in this release. The two-unit
+  top keeps 6,205 (1.34 mW, 6,292 in release 2.0), and the three-unit top
+  has 8,999 (1.81 mW) against 5,079, a rise whose cause was not analysed;
+  it stays inside the node's power goal.
+- Every surviving sign-off mutant (one in ``tile``, two in each node, three in
+  ``tile_m3``) is proved equivalent under the specification's input rules,
+  not killed. The share proofs of ``tile_m3`` have no cover task.
+- Two pipeline-model mutants survive, and the Murphi models are cut down
+  (specification, section 12.3).
+- Design review row 53 has no run that tells the former text from the new
+  one. Row 66's reader proved the gated ring and chain stages equal to
+  release 2.0's in scratch work outside the repository; the MAC units had no
+  proof beyond equivalence of netlist and RTL.
+- The order of ``load_tready`` and the link levels after a core reset is not
+  guaranteed (row 48).
+- Power is at TT without glitches, and the SRAMs' figures (43.3 mW in each
+  node) are estimates.
+- DRC runs on a sample of windows at every level, and LVS traces metal and
+  vias only, since ASAP7 has no LVS deck.
 
 3 Release 2.0
 =============

@@ -106,3 +106,4 @@ n47,2026-12-26,node,07e6c33+,cts,2,,,,,,,,,ECO spans as the skew check counts th
 n48,2026-12-26,node,07e6c33+,final,2,,,,,,,,,top branch aimed 60 ps early at the tree stage: node_m3 ECO took a line buffer out for six fine cells and read 122 ps; stopped
 n49,2026-12-26,node,07e6c33+,signoff,2,,,,,,,,,tree stage leaves one line buffer fewer than fits: node_m3 own skew 98.5/86.5 ps (97.7 by the ECO's spans) and slack passes (--only); two-unit node 112.4 ps by the ECO's spans
 n50,2026-12-26,node,07e6c33+,cts,2,,,,,,,,,one line buffer fewer only where four fine cells take the rest: picked the wrong count in both nodes at the tree stage; stopped
+n51,2026-12-26,node,53e7be1+,eco,2,,,,,,,,,experiment: the ECO may add a line buffer and take fine cells out: two-unit node 106.7 ps by the spans; the recreated line buffers kept their names and stayed locked in legalization (DPL-0033); not kept
