@@ -893,3 +893,32 @@ The ring and chain data outputs of a tile now hold their last word while
 their valid bit is low, where they loaded in every cycle before. The
 interface leaves that value undefined, and the node reads it only with its
 valid bit. The three-unit views carry their own cell names (section 7.4).
+
+12 Release 2.2
+==============
+
+Release 2.2 recovers area in both configurations. The ports, protocols,
+pin order, clocks, SRAMs and chain latency stay as above. Two tile link
+budgets changed: the chain valid link gives 390 ps to ``chain_in_valid``
+and 310 ps to ``chain_out_valid``, and the stop link 230 ps to
+``chain_in_stop`` and 370 ps to ``chain_out_stop`` (interface, section
+3.2). The figures of release 2.2 that differ are listed below, from runs
+r46s, n52s, r46s_m3 and n52s_m3 of commit ``53e7be1``.
+
+================================  =========================  =========================
+Figure                            Two units                  Three units
+================================  =========================  =========================
+Node outline                      573.642 x 476.550 um,      593.460 x 495.990 um,
+                                  1.204 : 1                  1.197 : 1
+Tile outline                      114.264 x 109.080 um       119.826 x 113.940 um
+Power at TT, node                 224.85 mW                  282.83 mW
+Power at TT, one tile             10.945 mW                  14.462 mW
+Setup and hold slack              +23.9 and -4.8 ps          +2.1 and +4.4 ps
+Skew across the node, SS / FF     85.9 / 119.9 ps                   98.5 / 86.5 ps
+Static drop                       0.64 %                     1.05 %
+================================  =========================  =========================
+
+The two-unit node of release 2.2 is not signed off (README, open items),
+and release 2.1 stays its signed-off layout for integration. The pins keep
+their order and edge, and their heights follow from the new outline, as
+``build/node/pin_order.txt`` of each run gives them.

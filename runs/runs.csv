@@ -107,3 +107,7 @@ n48,2026-12-26,node,07e6c33+,final,2,,,,,,,,,top branch aimed 60 ps early at the
 n49,2026-12-26,node,07e6c33+,signoff,2,,,,,,,,,tree stage leaves one line buffer fewer than fits: node_m3 own skew 98.5/86.5 ps (97.7 by the ECO's spans) and slack passes (--only); two-unit node 112.4 ps by the ECO's spans
 n50,2026-12-26,node,07e6c33+,cts,2,,,,,,,,,one line buffer fewer only where four fine cells take the rest: picked the wrong count in both nodes at the tree stage; stopped
 n51,2026-12-26,node,53e7be1+,eco,2,,,,,,,,,experiment: the ECO may add a line buffer and take fine cells out: two-unit node 106.7 ps by the spans; the recreated line buffers kept their names and stayed locked in legalization (DPL-0033); not kept
+r46s,2026-12-26,tile,53e7be1,signoff,2,30369,11099,6916.5,31.4,0.0,6.8,0,0,release 2.2 run from an empty build tree: SIGNOFF PASS (28); die 12464 um2 at 58.1%; 10.945 mW; 1551 hold buffers; own checks pass
+n52s,2026-12-26,node,53e7be1,signoff,2,14223,7247,4167.8,23.9,0.0,-4.8,0,0,release 2.2 run from an empty build tree: SIGNOFF FAIL on slack (hold -4.8 ps at FF on the tile 14 reset); die 273369 um2; 224.85 mW; 1588 top hold buffers; own skew 85.9/119.9 ps and flat hold -6.5 ps at FF fail
+r46s_m3,2026-12-26,tile_m3,53e7be1,signoff,3,34082,11494,7563.0,38.7,0.0,6.9,0,0,release 2.2 run from an empty build tree: SIGNOFF PASS (28); die 13653 um2 at 57.9%; 14.462 mW; 1535 hold buffers; own checks pass
+n52s_m3,2026-12-26,node_m3,53e7be1,signoff,3,14286,7248,4308.0,2.1,0.0,4.4,0,0,release 2.2 run from an empty build tree: SIGNOFF PASS (30); die 294350 um2; 282.83 mW; 2284 top hold buffers; own skew 98.5/86.5 ps; flat timing +1.4/+4.5 ps
