@@ -164,25 +164,26 @@ every 25 um and at both ends of each row, so every cell lies within the
 
 All 821 signal ports lie on M6 tracks of the west edge. A track is used
 only where it keeps two pitches clear of the M6 supply straps, which
-leaves 6,581 free tracks (``build/node/floorplan.log``). The ports are
-spread evenly over these tracks in the order of the chain spine, at a mean
-pitch of 0.585 um. The groups and their spans are given in the next table.
+leaves 6,415 free tracks (``build/node/floorplan.log`` of run n52s). The
+ports are spread evenly over these tracks in the order of the chain spine,
+at a mean pitch of 0.568 um. The groups and their spans are given in the
+next table.
 
 =============  =====  ===================================================  ==================
 Group          Pins   Ports                                                y (um)
 =============  =====  ===================================================  ==================
-Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 158.7
+Chain in       260    ``chain_in_valid``, ``chain_in_data[0..255]``,       5.0 to 154.4
                       ``chain_in_credit``, ``chain_in_sender_up``,
                       ``chain_in_receiver_up``
-Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     159.2 to 159.8
-Load           131    ``load_tvalid``, ``load_tready``,                    160.3 to 234.7
+Fabric         2      ``fabric_clk``, ``fabric_rst_n``                     155.0 to 155.5
+Load           131    ``load_tvalid``, ``load_tready``,                    155.9 to 228.7
                       ``load_tdata[0..127]``, ``load_tlast``
-Core           2      ``core_clk``, ``core_rst_n``                         235.2 to 235.7
-Priors         131    ``prior_tvalid``, ``prior_tready``,                  236.2 to 310.6
+Core           2      ``core_clk``, ``core_rst_n``                         229.2 to 229.7
+Priors         131    ``prior_tvalid``, ``prior_tready``,                  230.2 to 301.8
                       ``prior_tdata[0..127]``, ``prior_tlast``
-Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      311.1 to 330.8
+Test, status   35     ``scan_en``, ``test_mode``, ``scan_in[0..15]``,      302.3 to 321.5
                       ``scan_out[0..15]``, ``status_error``
-Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     331.3 to 484.5
+Chain out      260    ``chain_out_valid``, ``chain_out_data[0..255]``,     322.0 to 470.5
                       ``chain_out_credit``, ``chain_out_sender_up``,
                       ``chain_out_receiver_up``
 =============  =====  ===================================================  ==================
@@ -374,22 +375,22 @@ and r19).
 
 ``scripts/check_floorplan_node.py`` holds a node DEF to the targets in the
 next table and exits with 1 if one is missed. The results are those of
-``build/node/place.def``.
+``build/node/place.def`` of the release 2.2 run (n52s).
 
 ==============  ==============================================================  ==================
 Item            Rule                                                            Placed result
 ==============  ==============================================================  ==================
-outline         width to height from 1.15 to 1.25                               1.182
-utilization     SRAMs and cells over the strip, 52 % within 3 points            49.8 %
+outline         width to height from 1.15 to 1.25                               1.204
+utilization     SRAMs and cells over the strip, 52 % within 3 points            50.8 %
 macros          16 tiles in serpentine, MY in rows 2 and 4, priors MY on the    pass
                 west edge, channel and sample column R0 against the gap
-channels        every channel between tiles at most 10 um                       9.960 to 9.984 um
+channels        every channel between tiles at most 10 um                       9.960 um
 pins            every signal port on the west edge, in the order of section 6   pass
 layers          signal pins and wires on M7 or below, supply pins on M9         pass
 ==============  ==============================================================  ==================
 
 On the routed node (``build/node/final.def``) the same script passes every
-row, with the strip at 52.0 % (4,416 um2 of cells) and signal wires on M1
+row, with the strip at 51.8 % (3,998 um2 of cells) and signal wires on M1
 to M7.
 
 ``make ci-node-place`` runs synthesis, the floorplan and placement, then
