@@ -31,6 +31,8 @@ its commit.
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
 Release  Commit   Run date    Tile runs       Node runs       Sign-off              Release check       Checked at
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
+2.2      53e7be1  2026-12-26  r46s, r46s_m3   n52s, n52s_m3   PASS 28, FAIL (node,  3 PASS, node FAIL   53e7be1
+                                                              slack), PASS 28 30
 2.1      c1748e1  2026-12-25  r35s, r35s_m3   n34s, n35s_m3   PASS, 28 30 28 30     PASS, 29 31 29 31   1bab2c3,
                                                                                                         c1748e1
 2.0      882ad7e  2026-12-25  r21s5, r25s     n18s5, n23s     PASS, 27 29 28 30     PASS, 29 and 31     3627963
@@ -47,7 +49,27 @@ units in each tile, and rebuilds the tile and node of release 1.3 with the
 same final files. Release 2.1 recovers power in both configurations, and
 changes their RTL (clock gating), layout scripts and layouts.
 
-2 Release 2.1
+2 Release 2.2
+=============
+
+Release 2.2 is commit ``53e7be1``, with documents and records in later
+commits. It recovers area in both configurations at 1.0 GHz and meets the
+die-area and power goals that its limits add at all four levels: 12,464,
+273,369, 13,653 and 294,350 um2 against 12,700, 278,000, 13,700 and
+297,000 um2, and 10.95, 224.9, 14.46 and 282.8 mW against 11.7, 240, 15.0
+and 295 mW. One ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of that commit, with an empty ``build/`` and the locked folder
+beside it, gave ``SIGNOFF PASS`` on ``tile`` (28 checks), ``tile_m3`` (28)
+and ``node_m3`` (30), and ``SIGNOFF FAIL`` on the two-unit ``node``, whose
+slack check fails on one hold path at FF (-4.8 ps). Every own check of the
+three-unit design passed (23), and 19 of the two-unit design's 23, the
+node's flat timing and skew at FF failing. The two-unit node of release
+2.2 is therefore not signed off, and release 2.1 stays its signed-off
+layout. The README gives the figures, the release check and the open
+items, and the run records are ``runs/release_2_2_signoff.rst`` and
+``runs/area_r36_r45_n36_n50.rst``.
+
+3 Release 2.1
 =============
 
 Release 2.1 is commit ``c1748e1``, with documents and records in later
@@ -70,7 +92,7 @@ checks) at ``1bab2c3``, and on ``tile_m3`` (29) and ``node_m3`` (31) at
 ``c1748e1``. The figures and the open items of the release are given
 below, and the run record is ``runs/release_2_1_signoff.rst``.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The verdicts of the release runs, made on 2026-12-25, are listed below.
@@ -135,7 +157,7 @@ checks then ran in the same tree. The later commits change only the node
 ECO's placement of one fine cell, which the two-unit node does not use
 (its final DEF is unchanged), documents, run records and images.
 
-2.2 Targets and results
+3.2 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -284,7 +306,7 @@ of both modes at SS and FF, and the skew rows give SS / FF.
      - pass
      - pass, 16 chains
 
-2.3 Changes
+3.3 Changes
 -----------
 
 Release 2.1 changed the following.
@@ -305,7 +327,7 @@ Release 2.1 changed the following.
   bench (``make unit-bench``) runs design review rows 57 and 64.
 - Scan segments are kept off synchronizers' first stages, as intended.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below were open at release 2.1.
@@ -339,10 +361,10 @@ The items below were open at release 2.1.
 - DRC runs on a sample of windows at every level, and LVS traces metal and
   vias only, since ASAP7 has no LVS deck.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 Release 2.0 is commit ``882ad7e``. It adds the node with three MAC units
@@ -388,7 +410,7 @@ every figure of release 1.3, and their final DEF, GDS and netlists equal
 those of release 1.3 byte for byte. The run record is
 ``runs/release_2_0_signoff.rst``.
 
-3.2 Targets and results
+4.2 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -544,7 +566,7 @@ at the node. Equivalence and the RTL comparison hold ``scan_en`` at 0, so the
 scan paths rest on the project's scan shift check. The SRAM figures rest
 on a typical-only model and are estimates.
 
-3.3 Changes from release 1.3
+4.3 Changes from release 1.3
 ----------------------------
 
 The changes of release 2.0 are listed below.
@@ -563,7 +585,7 @@ The changes of release 2.0 are listed below.
 - Design review rows 57 to 65 (the three-unit sections), and mutant proofs
   for both unit counts.
 
-3.4 Open items and weaknesses
+4.4 Open items and weaknesses
 -----------------------------
 
 The open items of release 2.0 are listed below.
@@ -591,10 +613,10 @@ The open items of release 2.0 are listed below.
   ``NODE_ECO_TOP_CELLS``) are not applied to the two-unit levels, whose
   layout stays that of release 1.3.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 Release 1.3 is commit ``05681f6``, and the node and its tile are signed off
@@ -611,7 +633,7 @@ view of both levels, and its read-back passed.
 ``signoff/pending`` is empty. The weaknesses that stay listed are given in
 section 4.5, and the run has its own record in ``runs/``.
 
-4.2 Status
+5.2 Status
 ----------
 
 The figures in this section and in section 4.3 are those of release 1.3 at
@@ -646,7 +668,7 @@ The three Murphi models of the chain link and its controller pass under
 ``make model`` (specification, section 12). The run table in ``runs/``
 lists every run, and each run that decided something has a record there.
 
-4.3 Targets and results
+5.3 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -735,7 +757,7 @@ figure of the requirements counts placed cells, of which the layouts hold
 650,104 without fill, decaps and taps, mainly because of hold, repair,
 clock-tree and port buffers.
 
-4.4 Changes from release 1.2
+5.4 Changes from release 1.2
 ----------------------------
 
 The changes of release 1.3 are listed below.
@@ -763,7 +785,7 @@ The changes of release 1.3 are listed below.
 * ``load_tready`` is no longer said to rise after the link levels, because
   their synchronizers give no order (row 48).
 
-4.5 Open items and weaknesses
+5.5 Open items and weaknesses
 -----------------------------
 
 The items below stay open at release 1.3.
@@ -796,10 +818,10 @@ The items below stay open at release 1.3.
   (integration notes, section 6.2).
 * DRC runs on a sample of windows at both levels (section 4.3).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Release 1.2 is commit ``3e6c335``, judged by its own run from an empty
@@ -813,7 +835,7 @@ RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-5.2 Changes from release 1.1
+6.2 Changes from release 1.1
 ----------------------------
 
 The changes of release 1.2 are listed below.
@@ -844,7 +866,7 @@ The changes of release 1.2 are listed below.
 * The chain-link table of the interface no longer says that a credit can
   leave together with the fall of ``chain_in_receiver_up`` (row 22).
 
-5.3 Open items and weaknesses
+6.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.2.
@@ -871,10 +893,10 @@ The items below were open at release 1.2.
   (integration notes, section 6.2).
 * DRC runs on a sample of windows at both levels (section 4.3).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 Release 1.1 is commit ``3050aa4``, judged by its own run from an empty
@@ -888,7 +910,7 @@ so the RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-6.2 Changes from release 1.0
+7.2 Changes from release 1.0
 ----------------------------
 
 The changes of release 1.1 are listed below.
@@ -913,7 +935,7 @@ The changes of release 1.1 are listed below.
   The release 1.0 record gives the worst setup and hold path of each
   level.
 
-6.3 Open items and weaknesses
+7.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.1.
@@ -944,10 +966,10 @@ The items below were open at release 1.1.
   estimate (integration notes, section 6.2).
 * DRC runs on a sample of windows at both levels (section 4.3).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Sign-off
+8.1 Sign-off
 ------------
 
 Release 1.0 is the layout of commit ``03b61f3``, judged by its own run
@@ -958,7 +980,7 @@ recorded figures to ``03b61f3`` and changes no flow input. It gave
 ``SIGNOFF PASS`` on the tile (29 checks, the record compared) and on the
 node (31 checks, the record compared).
 
-7.2 Hand-off views
+8.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views below for both levels under
@@ -981,7 +1003,7 @@ that name a bit of a tile's scan bus. The script now matches such a bit by
 its bus (commit ``7eafeef``). ``make handoff`` at ``632d4b3`` in the
 release tree built every view of both levels, and its read-back passed.
 
-7.3 Open items and weaknesses
+8.3 Open items and weaknesses
 -----------------------------
 
 No item was open in ``signoff/pending``. The weaknesses below were listed
