@@ -23,32 +23,26 @@ file rename -force $build/stilbite_tile_$corner.lib.new $build/stilbite_tile_$co
 # ----------------------------------------------------------------------------
 # The view's clock tree path is the shortest one to a register. The node
 # balances its own registers against the mean, which this report gives,
-# from the clock pin to the registers, without derates.
+# from the clock pin to the registers, without derates. The node's skew
+# check counts the earliest early and the latest late arrival of either
+# edge, which lie some 10 ps outside the mid-points even without derates,
+# so the report gives those bounds too.
 unset_timing_derate
+set half [expr {[get_property [get_clocks core_clk] period] / 2}]
 set latencies {}
+set bounds {}
 foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
     with_output_to_variable text { report_arrival -digits 3 $pin }
     set at [string first "(core_clk ^) r " $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + 15}] end] %f:%f early late] == 2} {
         lappend latencies [expr {($early + $late) / 2}]
-    }
-}
-if {![llength $latencies]} { error "views: no register latency measured" }
-
-# The node's skew check counts the earliest early and the latest late
-# arrival of either edge, which lie some 10 ps outside the mid-points even
-# without derates, so the report gives those bounds too.
-set half [expr {[get_property [get_clocks core_clk] period] / 2}]
-set bounds {}
-foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         lappend bounds $early $late
     }
     if {[regexp {\(core_clk v\) r \S+ f (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         lappend bounds [expr {$early - $half}] [expr {$late - $half}]
     }
 }
+if {![llength $latencies]} { error "views: no register latency measured" }
 set report [open $build/clock_latency_$corner.rpt w]
 puts $report [format "registers     %d" [llength $latencies]]
 puts $report [format "min_ps        %.1f" [tcl::mathfunc::min {*}$latencies]]

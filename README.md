@@ -104,7 +104,9 @@ clean checkout of commit `53e7be1` (run record
 [runs/runs.csv](runs/runs.csv)). `make signoff SIGNOFF_ARGS=--record`
 rebuilt both designs from RTL to GDS, ran the whole `signoff run` of each
 level and then each design's own checks. Later commits hold documents and
-records only.
+records, and one change of the tile's view stage that reads each
+register's arrivals once; both tiles' views and latency reports rebuilt
+from it equal those of the release run.
 
 | Level | Run | Verdict | Checks |
 |---|---|---|---|
