@@ -606,7 +606,7 @@ the tags and the credits.
        sender during the abort, which drops them, so no stage stays stalled.
    * - A word that the upstream node sends in its last cycle before it sees
        a fall of ``chain_in_receiver_up``
-     - It reaches the port register three cycles after the fall, while the
+     - It reaches the port register two cycles after the fall, while the
        level is still low, and is dropped.
    * - A fall on each link, or a second fall while an abort runs
      - Both counts run, or the count is loaded again. Each level stays low

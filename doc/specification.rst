@@ -597,8 +597,9 @@ The abort length is set by the link. The first register of the tile reset
 tree clears the top and the second the tiles, which need one cycle of
 reset, so two cycles would clear every word inside the node. A word that the
 upstream node sends in the last cycle before it sees a fall of
-``chain_in_receiver_up`` reaches the port register three cycles after that
-level fell, and four cycles keep the link down until it has been dropped.
+``chain_in_receiver_up`` reaches the port register two cycles after that
+level fell, so three cycles keep the link down until it has been dropped,
+and the node keeps four (section 12.4).
 
 After the abort the link restarts with the credit reload of section 8.6,
 with the FIFO empty, and the next CONFIG opens a frame at block 0, word 0.
@@ -808,7 +809,8 @@ Load after levels     after a core reset, ``load_tready`` low until a link level
 Abort levels          the passed level low at the port 3 cycles after the
                       neighbour's fall, for exactly 4 cycles
 Credits               never above eight at either end, credits only while both
-                      levels are high, words only against a credit
+                      levels are high, words only against a credit, and no word
+                      two cycles after ``chain_out_receiver_up`` was low
 ``status_error``      set only by a cause in the stimulus
 Control outputs       never unknown after the first reset
 Block 0 watch         after power-up and after a resend, the last word of block 0
@@ -1075,6 +1077,8 @@ Credits held, in flight and pending, with words in flight   safety
 and queued, never above the FIFO entries
 No credit while ``chain_in_receiver_up`` is low, no word    safety
 while ``chain_out_sender_up`` is low
+No credit taken by a sender while its registered            safety
+``chain_out_receiver_up`` is low
 Every CONFIG finds its node with no open frame and no       safety
 other CONFIG
 The block 0 watch fires only after a reset asserted since   safety
@@ -1090,7 +1094,7 @@ is asserted, a held reset is released at once and the head node does not
 stall, so the run from there is fixed. Two resends are allowed because a
 reset asserted just before the quiet point can spoil the first.
 
-The last run passed with 706,757 states in 15 s on four threads. The model
+The last run passed with 702,291 states in 10 s on four threads. The model
 leaves out the 16 tiles, which are one register stopped by the sender's
 skid, and so the 35-cycle latency and the one-cycle-later tile reset. It
 leaves out the 80-word blocks, iterations, result slots, priors and load
@@ -1123,11 +1127,12 @@ core reset of either node reaches it after the receiver's frame reset. It
 checks that no word meets a full FIFO, that credits and words in flight,
 pending credits and occupied entries never add up to more than eight, and
 that no credit or word appears at a port while its level is low (design
-review row 22). Every abort counter must be back at zero in cycle t + 5, and
-the passed level must be low at the port in cycles t + 2 to t + 5 and high
-in cycle t + 6. From every state the link must be able to come back up with
-eight credits and an empty FIFO. The last run passed with 554,627 states in
-140 s on four threads.
+review row 22), and that the sender takes no credit while its registered
+``chain_out_receiver_up`` is low. Every abort counter must be back at zero
+in cycle t + 5, and the passed level must be low at the port in cycles t + 2
+to t + 5 and high in cycle t + 6. From every state the link must be able to
+come back up with eight credits and an empty FIFO. The last run passed with
+549,355 states in 147 s on four threads.
 
 The model leaves out the reset synchronizer, the fabric domain, scan and
 clock gates, the word data, tags and mark bit, the issue stage's positions,
@@ -1161,7 +1166,7 @@ its node with no open frame and no other CONFIG, that every transfer finds
 the node expecting it, that block 0 reaches the controller once a frame,
 that the watch fires only after a reset asserted since the resend or held
 at it, and progress from a quiet point as in section 12.1. The last run
-passed with 4,551,758 states in 38 s on four threads.
+passed with 4,551,758 states in 27 s on four threads.
 
 To stay within five minutes a reset is asserted or released only while
 every other node is steady, so one wave of falls or rises crosses the chain
@@ -1182,10 +1187,11 @@ after a resend) rest on the testbench's runs ``resets``, ``aborts`` and
 12.4 Results
 ------------
 
-No model found a fault of the RTL. Each property of the message and
-pipeline models was seen to fail on a small change of its model, for
-example an abort of three cycles, a credit granted on arrival or a sender
-count that a low ``receiver_up`` does not clear. The full-FIFO and
+The models find no fault of the RTL as it stands. Each property of the
+message and pipeline models was seen to fail on a small change of its
+model, for example an abort of two cycles, a credit granted on arrival, a
+sender that takes a credit while its registered ``receiver_up`` is low, or a
+sender count that a low ``receiver_up`` does not clear. The full-FIFO and
 ninth-credit checks failed only with the credit-sum invariant switched off,
 because that invariant fails one cycle earlier. In the pipeline model a
 reload of eight, without its free-entry terms, also passes (third point
@@ -1237,10 +1243,8 @@ was written, and the last point while that of row 18 was written.
   ``core_up`` can rise while the tiles enter reset, and a credit granted
   before the reset returns as a word after the reload. The 16 ns of
   section 9 gives far more.
-* Four abort cycles are the least that work. With three, the word that the
-  upstream node sends in the cycle in which it registers the fall enters
-  the FIFO after the level is up again and is issued as word 0 of the next
-  frame.
+* Three abort cycles are the least that work. With two, both models find
+  more credits and words on a link than the receiver has entries.
 * At every credit reload the FIFO is empty and no word arrives or leaves,
   so the reload of section 8.6 always grants eight. The free-entry terms of
   the reload have no effect on what can be reached, and no credit can be

@@ -635,6 +635,7 @@ module node_tb;
   bit     ds_extra_credit   = 1'b0;
   logic   ds_credit_next    = 1'b0;
   logic   ds_up_next        = 1'b0;
+  logic [1:0] ds_up_seen    = 2'b00;
 
   // As the controller's receiver behind the last node, the model keeps its
   // own word position, drops a partly received block when
@@ -696,6 +697,11 @@ module node_tb;
       ds_delivered = out_next;
       ds_queue.delete();
     end
+
+    // Sender's count at zero while its registered receiver level is low
+    if (checks_on && chain_out_valid === 1'b1 && ds_up_seen[1] !== 1'b1)
+      error("chain_out word sent on a credit taken while the registered chain_out_receiver_up was low");
+    ds_up_seen = {ds_up_seen[0], chain_out_receiver_up === 1'b1};
 
     // Arrival
     if (checks_on && chain_out_valid !== 1'b0) begin

@@ -307,7 +307,7 @@ begin
   skid_valid := held(n.tx.skid);
   open_to_send := sender_level & frame_up;
   accept := issue_valid & !skid_valid & open_to_send;
-  send := (skid_valid | accept) & n.tx.count != 0 & open_to_send;
+  send := (skid_valid | accept) & n.tx.count != 0 & n.tx.receiver_up & open_to_send;
   drained := accept & has_frame(n) & n.issue.position = FRAME_WORDS - 1;
 
   -- Issue side
@@ -331,6 +331,9 @@ begin
   end;
 
   -- Credit count
+  if send & !n.tx.receiver_up then
+    error "credit taken while the registered receiver level is low";
+  end;
   if n.tx.receiver_up & n.tx.credit & n.tx.count = DEPTH then
     error "credit at a sender whose count is at the limit";
   end;

@@ -338,7 +338,7 @@ begin
   open_to_send := sender_level(up_old.reset) & up_old.reset.tile_root_n;
   accept       := tile_valid & !up_old.skid_valid & open_to_send;
   send         := (up_old.skid_valid | accept) & up_old.credit_count != 0
-                  & open_to_send;
+                  & up_old.receiver_up & open_to_send;
   skid_load    := accept & !send;
   credit_kept  := up_old.credit & up_old.credit_count != CREDITS;
   if send then
@@ -364,6 +364,9 @@ begin
   -- Port rules
   if send & credits_held = 0 then
     error "word sent without a credit";
+  endif;
+  if send & !up_old.receiver_up then
+    error "credit taken while the registered receiver level is low";
   endif;
   if up_old.receiver_up & up_old.chain_out_sender_up & up_old.credit
      & credits_held = CREDITS then

@@ -79,11 +79,13 @@ module chain_sender
   // The stop to tile 15 is the skid's valid bit. A word that finds no credit
   // waits in the skid, and tile 15 holds the next one. Words stop one cycle
   // before the sender level falls, so no word goes out without it, and
-  // tile 15 is drained into nothing during an abort.
+  // tile 15 is drained into nothing during an abort. A credit is taken only
+  // while the registered receiver level is high, because the count still
+  // holds the old credits in the first cycle after that level falls.
   assign open_to_send = sender_level & frame_rst_n;
   assign tile_stop    = skid_valid;
   assign accept       = tile_valid & ~skid_valid & open_to_send;
-  assign send         = (skid_valid | accept) & (credit_count != 4'd0) & open_to_send;
+  assign send         = (skid_valid | accept) & (credit_count != 4'd0) & receiver_up & open_to_send;
   assign send_word = skid_valid ? skid_data : tile_data;
   assign skid_load = accept & ~send;
 
