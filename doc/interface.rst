@@ -326,12 +326,14 @@ ready bit is set once its CHANNEL and SAMPLES packets have both been written
 since the frame's CONFIG, in either order.
 
 A packet with an unknown type, a field out of range or a wrong length sets
-``status_error``, and its beats are discarded up to ``load_tlast``. Nothing
-that it carried is marked as written. The ranges are fixed by the packet
-format, not by the frame: N of 1 to 21, I of 1 to 15 and a SAMPLES block of
-0 to 20. Every CHANNEL block number (0 to 31) is in range. A wrong length is a
-``load_tlast`` before the last beat of the type, or none on that beat, and in
-the second case the beats are discarded up to the next ``load_tlast``.
+``status_error``, and its beats are discarded up to ``load_tlast``. A bad
+CONFIG is discarded when the parser reads it, also while a frame runs, and is
+never held. Nothing that it carried is marked as written. The ranges are fixed
+by the packet format, not by the frame: N of 1 to 21, I of 1 to 15 and a
+SAMPLES block of 0 to 20. Every CHANNEL block number (0 to 31) is in range. A
+wrong length is a ``load_tlast`` before the last beat of the type, or none on
+that beat, and in the second case the beats are discarded up to the next
+``load_tlast``.
 
 5.2 Priors port
 ---------------
@@ -524,8 +526,9 @@ frame or a result slot, or states that their order is free.
        configuration.
    * - A CONFIG of a new frame against the iterations still to come
      - Every remaining iteration of the current frame runs first, under the
-       old configuration. The load beats behind the CONFIG wait with it, and
-       ``load_tready`` falls once the load FIFO is full. When the CONFIG
+       old configuration. The load beats behind the CONFIG wait with it. The
+       held CONFIG has left the load FIFO, so the port takes eight beats
+       behind it before ``load_tready`` falls. When the CONFIG
        applies it clears every ready bit, sets N, I, the chain-head flag and
        the modulation codes, and restarts the block and iteration counts.
    * - A CONFIG after reset
@@ -549,7 +552,8 @@ frame or a result slot, or states that their order is free.
    * - A CHANNEL or SAMPLES packet that rewrites a slot of the current frame
      - The order is free. The new data take effect for blocks that start
        after the write is complete. A block that is read during the write
-       may use old and new rows or REs.
+       may use old and new data, down to single macro words of one row or
+       RE.
    * - A CHANNEL or SAMPLES packet for a block at or above N
      - The packet is written without error, and no block of the frame reads
        it.
@@ -693,14 +697,17 @@ interface. A reset of both does both.
 ===============  =========================================  =============================================
 Interface        ``fabric_rst_n`` alone                     ``core_rst_n`` alone
 ===============  =========================================  =============================================
-Load             ``load_tready`` is low from the assertion  ``load_tready`` is low from the assertion
-                 until both domains are out of reset. The   until both domains are out of reset. The
-                 load FIFO, its synchronized pointers and   load FIFO is cleared and the beats in it are
-                 the parser's packet state are cleared, so  lost. If a packet was open at the port, its
-                 queued beats and a CONFIG held at the      remaining beats are taken and discarded up to
-                 parser are lost. The first beat after the  ``load_tlast`` without setting
-                 release is taken as a packet header.       ``status_error``. The configuration and ready
-                                                            bits are cleared, so a new CONFIG and the
+Load             ``load_tready`` falls after the second     ``load_tready`` falls after the second rising
+                 rising edge of ``fabric_clk`` that         edge of ``fabric_clk`` that follows the
+                 follows the assertion and stays low until  assertion and stays low until both domains
+                 both domains are out of reset. A beat      are out of reset. A beat taken at those two
+                 taken at those two edges is lost with the  edges is lost with the FIFO. The load FIFO is
+                 FIFO. The load FIFO, its synchronized      cleared and the beats in it are lost. If a
+                 pointers and the parser's packet state     packet was open at the port, its remaining
+                 are cleared, so queued beats and a CONFIG  beats are taken and discarded up to
+                 held at the parser are lost. The first     ``load_tlast`` without setting
+                 beat after the release is taken as a       ``status_error``. The configuration and ready
+                 packet header.                             bits are cleared, so a new CONFIG and the
                                                             frame's packets must follow.
 Priors           No effect.                                 ``prior_tready`` is low. The counts restart,
                                                             so the priors start again at block 0 of
@@ -762,9 +769,11 @@ transfer that each interface can take after a release is given below.
 -------------
 
 In ``test_mode`` each synchronizer passes the level of its reset port straight
-through, so the ports assert and release the resets directly. The design has
-full scan, with 16 chains in the node and four in each tile, and every clock
-gate takes ``scan_en`` as its test enable.
+through, so the ports assert and release the resets directly, and the link
+levels rise at the ports at the fourth ``core_clk`` edge after a release of
+``core_rst_n``, instead of the eighth. The design has full scan, with 16
+chains in the node and four in each tile, and every clock gate takes
+``scan_en`` as its test enable.
 
 8 Status
 ========

@@ -425,7 +425,8 @@ stream bits [192n+191:192n], where beat i holds stream bits
 A packet with an unknown type, a field out of range or a wrong length sets
 ``status_error``. Its beats are discarded through ``load_tlast``, and nothing
 that it carried is marked as written. Rows and REs written before the fault
-stay in memory, and a ready bit set before stays set.
+stay in memory, and a ready bit set before stays set. The beat that shows
+the fault is not written.
 
 8.2 Priors
 ----------
@@ -537,7 +538,9 @@ zero, never during an abort, and never in the cycle before
 abort and the restart after it neither set nor clear it. It is set,
 within eight cycles of ``core_clk``, by a bad load packet, a bad
 ``prior_tlast``, a chain word with a wrong tag, a chain word at a full FIFO,
-and a ninth credit.
+and a ninth credit. For a load packet the cycles count from the parser's
+read of the beat that shows the fault, and for a wrong tag from the issue
+stage's take of the word.
 
 8.8 Link aborts
 ---------------
@@ -1274,15 +1277,17 @@ was written, and the last point while that of row 18 was written.
 The derivative node has three complex MAC units in every tile
 (``MAC_UNITS`` = 3) and gives 1.44 times the block rate of the two-unit
 node. A frame gains a little less, because the turnaround between frames
-(the drain of the last block and the load of block 0 of the next frame,
-about 240 cycles) does not scale with the unit count. A frame of 21 blocks
-gains about 1.40 over one iteration and 1.43 over 15. It is built from the same RTL as the levels ``tile_m3`` and
-``node_m3``, which take ``MAC_UNITS`` from the units package in
-``rtl/units/mac3`` in place of the one in ``rtl/units/mac2``, and
-``stilbite_pkg`` derives every dependent constant from it. The ports, their
-order and budgets, the clocks, the SRAMs, the word and packet formats and
-the chain latency are those of the two-unit node. The larger outlines are
-derived in Stilbite-DET node: floorplan, section 11.
+(the cycles by which block 0 of the next frame starts later than P after
+the frame's last block, when the next CONFIG waits at the parser and block
+0's packets follow it at the full load rate, about 240 cycles) does not
+scale with the unit count. A frame of 21 blocks gains about 1.40 over one
+iteration and 1.43 over 15. It is built from the same RTL as the levels
+``tile_m3`` and ``node_m3``, which take ``MAC_UNITS`` from the units
+package in ``rtl/units/mac3`` in place of the one in ``rtl/units/mac2``,
+and ``stilbite_pkg`` derives every dependent constant from it. The ports,
+their order and budgets, the clocks, the SRAMs, the word and packet formats
+and the chain latency are those of the two-unit node. The larger outlines
+are derived in Stilbite-DET node: floorplan, section 11.
 
 13.1 Schedule
 -------------
@@ -1460,7 +1465,8 @@ there. With two units the first node held back is node 7.
 The same rule binds on the downstream side. Until the downstream node
 takes its first word of block b, this node can pass on only the eight
 words of its credits and one in the skid register of tile 15, and its last
-word of block b leaves tile 15 about 75 cycles after that first take. The
+word of block b leaves tile 15 about 75 cycles after that first take. Here a
+node starts block b when its issue stage takes word 0 of the block. The
 downstream node may therefore start block b at most about 134 cycles after
 this node before block b + 3 is held back here, of which the chain latency
 takes 35. With two units the figure is about 260. A downstream node that

@@ -94,7 +94,8 @@ checks say (integration notes, section 8). DRC runs the deck on a sample
 of 10 um windows. LVS traces the GDS's metal and vias to the cell pins,
 because ASAP7 has no LVS deck, and takes the SRAMs and tiles by their pins
 at the node. Equivalence and the RTL comparison hold `scan_en` at 0, so the
-scan paths rest on the project's scan shift check.
+scan paths rest on the project's scan shift check. ASAP7 has no antenna
+rules, so sign-off's antenna check has nothing to judge at any level.
 
 ## Status
 
