@@ -47,6 +47,7 @@ SIGNOFF_LEVELS ?= tile node tile_m3 node_m3
 SIGNOFF_DESIGNS = $(sort $(if $(filter tile node,$(SIGNOFF_LEVELS)),two) $(if $(filter %_m3,$(SIGNOFF_LEVELS)),m3))
 
 signoff:
+	mkdir -p build
 	status=0; \
 	$(if $(filter two,$(SIGNOFF_DESIGNS)),$(MAKE) tile node > build/make_two.log 2>&1 & two=$$!;) \
 	$(if $(filter m3,$(SIGNOFF_DESIGNS)),$(MAKE) VARIANT=m3 tile node > build/make_m3.log 2>&1 & m3=$$!;) \
