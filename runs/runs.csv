@@ -111,3 +111,11 @@ r46s,2026-12-26,tile,53e7be1,signoff,2,30369,11099,6916.5,31.4,0.0,6.8,0,0,relea
 n52s,2026-12-26,node,53e7be1,signoff,2,14223,7247,4167.8,23.9,0.0,-4.8,0,0,release 2.2 run from an empty build tree: SIGNOFF FAIL on slack (hold -4.8 ps at FF on the tile 14 reset); die 273369 um2; 224.85 mW; 1588 top hold buffers; own skew 85.9/119.9 ps and flat hold -6.5 ps at FF fail
 r46s_m3,2026-12-26,tile_m3,53e7be1,signoff,3,34082,11494,7563.0,38.7,0.0,6.9,0,0,release 2.2 run from an empty build tree: SIGNOFF PASS (28); die 13653 um2 at 57.9%; 14.462 mW; 1535 hold buffers; own checks pass
 n52s_m3,2026-12-26,node_m3,53e7be1,signoff,3,14286,7248,4308.0,2.1,0.0,4.4,0,0,release 2.2 run from an empty build tree: SIGNOFF PASS (30); die 294350 um2; 282.83 mW; 2284 top hold buffers; own skew 98.5/86.5 ps; flat timing +1.4/+4.5 ps
+b01,2026-12-26,node,fd1a52e+,bench,2,,,,,,,,,node bench with the locked check of chain_out_valid against chain_out_receiver_up two cycles earlier: FAIL runs aborts (cycle 9740) and credits (cycle 1845); node_m3 the same (cycles 8652 and 1656); the sender took a credit while its registered receiver level was low
+b02,2026-12-26,node,39adadc,bench,2,,,,,,,,,send gated by the registered receiver level: bench 16 of 16 on node and node_m3; make model passes; copies with an abort of three cycles pass both models and of two fail
+n53p,2026-12-26,node,39adadc,eco,2,14366,7247,4171.3,22.6,0.0,5.4,0,0,layout of the mended top with the tiles of r46s; sign-off slack clocks and electrical alone: hold +5.4 ps at FF; slack fails only on the two pending hold rows; rows removed
+n53p_m3,2026-12-26,node_m3,39adadc,eco,3,14278,7248,4176.0,20.7,0.0,6.3,0,0,layout of the mended top with the tiles of r46s_m3; sign-off slack clocks and electrical alone pass
+r47s,2026-12-26,tile,743541a,signoff,2,30369,11099,6916.5,31.4,0.0,6.8,0,0,release 2.3 run from an empty build tree: SIGNOFF PASS (28); every recorded figure equal to r46s; own checks pass
+n53s,2026-12-26,node,743541a,signoff,2,14366,7247,4171.3,22.6,0.0,5.4,0,0,release 2.3 run from an empty build tree: SIGNOFF PASS (30); die 273369 um2; 224.72 mW; 1728 top hold buffers; own skew 89.6/94.4 ps; flat timing +22.4/+5.3 ps; own checks pass
+r47s_m3,2026-12-26,tile_m3,743541a,signoff,3,34082,11494,7563.0,38.7,0.0,6.9,0,0,release 2.3 run from an empty build tree: SIGNOFF PASS (28); every recorded figure equal to r46s_m3; own checks pass
+n53s_m3,2026-12-26,node_m3,743541a,signoff,3,14278,7248,4176.0,20.7,0.0,6.3,0,0,release 2.3 run from an empty build tree: SIGNOFF PASS (30); die 294350 um2; 282.36 mW; 1934 top hold buffers; own skew 76.6/78.2 ps; flat timing +20.6/+6.3 ps; own checks pass
