@@ -94,9 +94,9 @@ Facing tiles carry the same pin at the same height, because the tile
 places each ``*_out`` pin on the M4 track of its ``*_in`` pin. The
 script places each row at one height and moves every tile back onto the
 tracks of its pin layers, so a channel can only get narrower than 10 um.
-In the placed and in the routed node (``build/node/place.def`` and
-``build/node/final.def``) the channels are 9.966 to 9.984 um wide, the west
-gap is 9.954 um and the east margin 12.144 um.
+In the placed and in the routed node of the release 2.3 run (n53s,
+``build/node/place.def`` and ``build/node/final.def``) every channel is
+9.960 um wide, the west gap is 9.960 um and the east margin 12.162 um.
 
 The east turns (tile 3 to 4 and tile 11 to 12) run in the east margin,
 and the west turn (tile 7 to 8) runs in the gap. Each turn carries 515
@@ -375,13 +375,13 @@ and r19).
 
 ``scripts/check_floorplan_node.py`` holds a node DEF to the targets in the
 next table and exits with 1 if one is missed. The results are those of
-``build/node/place.def`` of the release 2.2 run (n52s).
+``build/node/place.def`` of the release 2.3 run (n53s).
 
 ==============  ==============================================================  ==================
 Item            Rule                                                            Placed result
 ==============  ==============================================================  ==================
 outline         width to height from 1.15 to 1.25                               1.204
-utilization     SRAMs and cells over the strip, 52 % within 3 points            50.8 %
+utilization     SRAMs and cells over the strip, 52 % within 3 points            50.7 %
 macros          16 tiles in serpentine, MY in rows 2 and 4, priors MY on the    pass
                 west edge, channel and sample column R0 against the gap
 channels        every channel between tiles at most 10 um                       9.960 um
@@ -390,7 +390,7 @@ layers          signal pins and wires on M7 or below, supply pins on M9         
 ==============  ==============================================================  ==================
 
 On the routed node (``build/node/final.def``) the same script passes every
-row, with the strip at 51.8 % (3,998 um2 of cells) and signal wires on M1
+row, with the strip at 51.8 % (4,007 um2 of cells) and signal wires on M1
 to M7.
 
 ``make ci-node-place`` runs synthesis, the floorplan and placement, then

@@ -918,7 +918,32 @@ Skew across the node, SS / FF     85.9 / 119.9 ps                   98.5 / 86.5 
 Static drop                       0.64 %                     1.05 %
 ================================  =========================  =========================
 
-The two-unit node of release 2.2 is not signed off (README, open items),
-and release 2.1 stays its signed-off layout for integration. The pins keep
-their order and edge, and their heights follow from the new outline, as
-``build/node/pin_order.txt`` of each run gives them.
+The two-unit node of release 2.2 is not signed off (release history,
+section 3.4), and release 2.1 stays its signed-off layout for integration
+until release 2.3 (section 13). The pins keep their order and edge, and
+their heights follow from the new outline, as ``build/node/pin_order.txt``
+of each run gives them.
+
+13 Release 2.3
+==============
+
+Release 2.3 changes the node as a sender on ``chain_out``. It takes no
+credit in the first cycle in which its registered ``chain_out_receiver_up``
+reads low, so no word follows that cycle until the downstream node grants
+credits again, and the last word before a fall reaches the downstream port
+register two cycles after the fall (interface, sections 5.3 and 6.2). The
+ports, pin order, clocks, budgets, SRAMs, tiles and outlines are those of
+release 2.2. The figures of release 2.3 that differ are listed below, from
+runs n53s and n53s_m3 of commit ``743541a``.
+
+================================  =========================  =========================
+Figure                            Two units                  Three units
+================================  =========================  =========================
+Power at TT, node                 224.72 mW                  282.36 mW
+Setup and hold slack              +22.6 and +5.4 ps          +20.7 and +6.3 ps
+Skew across the node, SS / FF     89.6 / 94.4 ps             76.6 / 78.2 ps
+Static drop                       0.64 %                     0.75 %
+================================  =========================  =========================
+
+Both nodes of release 2.3 are signed off, and the two-unit node of this
+release replaces that of release 2.1 for integration.

@@ -31,6 +31,7 @@ its commit.
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
 Release  Commit   Run date    Tile runs       Node runs       Sign-off              Release check       Checked at
 =======  =======  ==========  ==============  ==============  ====================  ==================  ==========
+2.3      743541a  2026-12-26  r47s, r47s_m3   n53s, n53s_m3   PASS, 28 30 28 30     PASS, 29 31 29 31   743541a
 2.2      53e7be1  2026-12-26  r46s, r46s_m3   n52s, n52s_m3   PASS 28, FAIL (node,  3 PASS, node FAIL   53e7be1
                                                               slack), PASS 28 30
 2.1      c1748e1  2026-12-25  r35s, r35s_m3   n34s, n35s_m3   PASS, 28 30 28 30     PASS, 29 31 29 31   1bab2c3,
@@ -47,9 +48,30 @@ Releases 1.1 to 1.3 have no ECO, and their RTL, layout scripts and layout
 are those of release 1.0. Release 2.0 adds the derivative with three MAC
 units in each tile, and rebuilds the tile and node of release 1.3 with the
 same final files. Release 2.1 recovers power in both configurations, and
-changes their RTL (clock gating), layout scripts and layouts.
+changes their RTL (clock gating), layout scripts and layouts. Release 2.2
+recovers area with new outlines and layouts. Release 2.3 mends the chain
+sender in the RTL of both tops and lays out both nodes again, with the
+tiles and layout scripts of release 2.2.
 
-2 Release 2.2
+2 Release 2.3
+=============
+
+Release 2.3 is commit ``743541a``, with documents and records in later
+commits. It mends the chain sender of the node, which took a credit in the
+first cycle in which its registered ``chain_out_receiver_up`` read low and
+so sent one word more after every fall of that level (specification,
+section 8.6). The send condition now also needs the registered level. The
+tops of both nodes were synthesized and laid out again by the scripts of
+release 2.2, and the tiles are unchanged. One ``make signoff
+SIGNOFF_ARGS=--record`` from a clean checkout of that commit, with an
+empty ``build/`` and the locked folder beside it, gave ``SIGNOFF PASS`` at
+all four levels, and every own check of both designs passed (46). The
+two-unit node, which release 2.2 did not sign off, is signed off again,
+and ``signoff/pending`` is empty. The README gives the figures, the
+release check and the open items, and the run records are
+``runs/release_2_3_signoff.rst`` and ``runs/node_b01_sender_credit.rst``.
+
+3 Release 2.2
 =============
 
 Release 2.2 is commit ``53e7be1``, with documents and records in later
@@ -65,11 +87,293 @@ slack check fails on one hold path at FF (-4.8 ps). Every own check of the
 three-unit design passed (23), and 19 of the two-unit design's 23, the
 node's flat timing and skew at FF failing. The two-unit node of release
 2.2 is therefore not signed off, and release 2.1 stays its signed-off
-layout. The README gives the figures, the release check and the open
-items, and the run records are ``runs/release_2_2_signoff.rst`` and
+layout. The figures and the open items of the release are given below,
+and the run records are ``runs/release_2_2_signoff.rst`` and
 ``runs/area_r36_r45_n36_n50.rst``.
 
-3 Release 2.1
+3.1 Sign-off
+------------
+
+The verdicts of the release run, made on 2026-12-26 from one clean
+checkout of commit ``53e7be1``, are listed below. The later commits of the
+release hold documents and records, and one change of the tile's view
+stage that reads each register's arrivals once. Both tiles' views and
+latency reports rebuilt from it equal those of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Checks
+   * - tile
+     - r46s
+     - SIGNOFF PASS
+     - 28 passed
+   * - node
+     - n52s
+     - SIGNOFF FAIL
+     - 29 passed; slack fails (hold -4.8 ps at FF, one path)
+   * - tile_m3
+     - r46s_m3
+     - SIGNOFF PASS
+     - 28 passed
+   * - node_m3
+     - n52s_m3
+     - SIGNOFF PASS
+     - 30 passed
+   * - own checks, two units
+     - \-
+     - 19 of 23 CHECK PASS; flat timing and skew of the node at FF fail in both modes (hold -6.5 ps, skew 119.9 ps)
+     - \-
+   * - own checks, three units
+     - \-
+     - 23 of 23 CHECK PASS
+     - \-
+   * - ``signoff run --release``
+     - \-
+     - SIGNOFF PASS on tile (29 checks), tile_m3 (29) and node_m3 (31); node: SIGNOFF FAIL, 30 passed, slack fails on the same path
+     - in the same checkout, with the record compared
+   * - ``make handoff``, ``make handoff_m3``
+     - \-
+     - passed
+     - every view read back by ``scripts/check_views.py``, the three-unit views under the cell names ``stilbite_tile_m3`` and ``stilbite_node_m3``
+   * - landing checks (``make ci``)
+     - \-
+     - 18 of 18 passed
+     - at ``e73ac8a``, 17.8 minutes from a clean clone beside a sign-off run
+
+3.2 Targets and results
+-----------------------
+
+The targets of the specification are listed below against the results of
+the release 2.2 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - tile
+     - node
+     - tile_m3
+     - node_m3
+   * - Die area goal
+     - <= 12,700 / 278,000 / 13,700 / 297,000 um2
+     - 12,464 um2
+     - 273,369 um2
+     - 13,653 um2
+     - 294,350 um2
+   * - Power at TT, stream workload (SRAMs estimated)
+     - <= 11.7 / 240 / 15.0 / 295 mW
+     - 10.95 mW
+     - 224.9 mW
+     - 14.46 mW
+     - 282.8 mW
+   * - Setup slack at SS, 5% OCV, 30 ps uncertainty
+     - >= 0 at 1.0 GHz
+     - +31.4 ps
+     - +23.9 ps
+     - +38.7 ps
+     - +2.1 ps
+   * - Hold slack at SS and FF, 10 ps
+     - >= 0
+     - +6.8 ps
+     - **-4.8 ps**
+     - +6.9 ps
+     - +4.4 ps
+   * - Flat timing, both modes, SS and FF (own)
+     - >= 0
+     - +3.7 / +6.8 ps
+     - +23.5 / **-6.5** ps
+     - +15.8 / +6.6 ps
+     - +1.4 / +4.5 ps
+   * - Block period
+     - 16 + 336/M
+     - \-
+     - 184 cycles (M = 2)
+     - \-
+     - 128 cycles (M = 3)
+   * - Chain latency
+     - <= 35 cycles
+     - 2 a tile
+     - 35
+     - 2 a tile
+     - 35
+   * - Cells, synthesized, buffers and ties aside
+     - tile <= 52,000 (m3 70,000), top <= 30,000
+     - 30,364
+     - 14,221 top
+     - 34,077
+     - 14,284 top
+   * - Hold buffers
+     - \-
+     - 1,551 (2,211 in 2.1)
+     - 1,588 top (6,205)
+     - 1,535 (2,269)
+     - 2,284 top (8,999)
+   * - Clock skew across the node, tiles included (own)
+     - <= 100 ps
+     - \-
+     - 85.9 / **119.9** ps
+     - \-
+     - 98.5 / 86.5 ps
+   * - Clock skew inside the tile, sign-off / own over every register
+     - plan 20 ps
+     - 43.4 / 55.2 ps (not met)
+     - \-
+     - 25.5 / 46.5 ps (not met)
+     - \-
+   * - Clock-pin slew, typical
+     - <= 60 ps
+     - 28.1 ps
+     - 31.9 ps
+     - 28.8 ps
+     - 33.1 ps
+   * - Utilization
+     - tile 58%, strip 52% (3 points)
+     - 58.1%
+     - strip 51.8%
+     - 57.9%
+     - strip 52.2%
+   * - Outline
+     - about 1.2 : 1 (node)
+     - 1.05 : 1
+     - 1.20 : 1
+     - 1.05 : 1
+     - 1.20 : 1
+   * - Channels between tiles
+     - <= 10 um
+     - \-
+     - 9.96 um
+     - \-
+     - 9.97 to 10.00 um
+   * - SLVT share (own)
+     - <= 25%
+     - 7.1%
+     - 2.7% top
+     - 8.1%
+     - 2.0% top
+   * - Static IR drop
+     - tile 0.5%, node 1.5%
+     - 0.14%
+     - 0.64%
+     - 0.12%
+     - 1.05%
+   * - Signal layers
+     - tile M1-M6, node M1-M7
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Line and branch coverage
+     - >= 90%
+     - 99.7%, 99.1%
+     - 99.6%, 99.2%
+     - 99.7%, 99.1%
+     - 99.8%, 99.4%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 100% / 95%, 1 survivor
+     - 93.3% / 100%, 2 survivors
+     - 96.7% / 90%, 3 survivors
+     - 93.3% / 100%, 2 survivors
+   * - DRC, LVS
+     - clean
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Scan shift, reset X (own)
+     - pass
+     - pass
+     - pass, 16 chains
+     - pass
+     - pass, 16 chains
+
+Setup and hold in the flat timing row are the worst of both modes at SS
+and FF. The skew rows give SS / FF. Every surviving mutant is the one of
+release 2.0 and is proved equivalent under the specification's input rules
+(specification, section 11.3). Power is sign-off's figure at the typical
+corner on the workloads of release 2.0, whose vector files are unchanged
+(release record, section 4); the node's figure holds its 16 tiles at their
+own run's power and the ten SRAMs at their Liberty power plus the 1.5 mW
+each that the limits assume, both estimates.
+
+Several passes judge less than the whole design, as the notes of their
+checks say (integration notes, section 8). DRC runs the deck on a sample
+of 10 um windows. LVS traces the GDS's metal and vias to the cell pins,
+because ASAP7 has no LVS deck, and takes the SRAMs and tiles by their pins
+at the node. Equivalence and the RTL comparison hold ``scan_en`` at 0, so the
+scan paths rest on the project's scan shift check. ASAP7 has no antenna
+rules, so sign-off's antenna check has nothing to judge at any level.
+
+3.3 Changes
+-----------
+
+The changes of release 2.2 are listed below (run record
+``runs/area_r36_r45_n36_n50.rst``).
+
+* Outlines from measured figures: ``scripts/area_figures.py`` writes the
+  tile's growth from synthesis to routing and the strip's routed logic area
+  into ``flow/figures/mac2.tcl`` and ``mac3.tcl``, which the same floorplan
+  scripts read for both designs.
+* Placement over the whole tile core (density from the cells' share of the
+  core) and ring and chain pins spread over the edge.
+* The tops' hold padding at its cause: no repair on global-route estimates
+  beyond 20 ps short, none before the clock balance on extracted wires,
+  and only at the ends short of the margin after it. Hold padding uses the
+  HB delay cells in both designs.
+* The chain valid and stop links split their budgets by their clock gates
+  (390/310 and 230/370 ps), and a gate short at its enable takes the SLVT
+  cell.
+* The node's clock balance works on the spans that the skew check counts,
+  and the tree stage leaves fine cells for it to trim.
+* ``make area-report`` gives the area by part and the tops' hold buffers by
+  path class; ``make proof-gating`` proves the gated ring and chain stages
+  equal to release 2.0's (design review, row 66); the share proofs of
+  ``tile_m3`` have cover tasks.
+
+3.4 Open items
+--------------
+
+The items below were open at release 2.2.
+
+* The two-unit node is not signed off. Its sign-off run fails hold at FF
+  by 4.8 ps on one path, from ``u_reset.tile_row_n[3]`` to the reset pin of
+  tile 14, which the node ECO had padded to 12 ps on its own extraction.
+  Its own skew check reads 85.9 ps at SS and 119.9 ps at FF against
+  100 ps. Placing the two-unit tile's cells over its whole core widened
+  its clock tree's spread, and the tiles alone, falling edge included,
+  span 92 ps at SS.
+  Three ways of balancing the top branch (runs n47 to n49) did not bring
+  both corners under 100 ps. Release 2.1 stays the signed-off two-unit
+  layout.
+* The tile's own clock skew is 43.4 ps in ``tile`` and 25.5 ps in ``tile_m3``
+  (sign-off's figure; 27.3 and 20.9 ps in release 2.1) against the plan's
+  20 ps.
+* The three-unit node meets setup by 2.1 ps (5.7 ps in release 2.1) on
+  the prior port path, and its ECO gave 1,727 early registers a delay cell
+  at the clock pin each, which doubled the top's clock buffer area.
+* Every surviving sign-off mutant (one in ``tile``, two in each node, three in
+  ``tile_m3``) is proved equivalent under the specification's input rules,
+  not killed.
+* Two pipeline-model mutants survive, and the Murphi models are cut down
+  (specification, section 12.3).
+* Design review row 53 has no run that tells the former text from the new
+  one. The gated ring and chain stages are proved equal to release 2.0's
+  with ``scan_en`` low (``make proof-gating``), but the MAC units have no proof
+  beyond equivalence of netlist and RTL.
+* The order of ``load_tready`` and the link levels after a core reset is not
+  guaranteed (row 48).
+* Power is at TT without glitches, and the SRAMs' figures are estimates.
+* DRC runs on a sample of windows at every level, and LVS traces metal and
+  vias only, since ASAP7 has no LVS deck.
+* The margin of the node's hold padding (12 ps) rests on the discrepancy
+  that one run showed between the flow's extraction and sign-off's.
+
+4 Release 2.1
 =============
 
 Release 2.1 is commit ``c1748e1``, with documents and records in later
@@ -92,7 +396,7 @@ checks) at ``1bab2c3``, and on ``tile_m3`` (29) and ``node_m3`` (31) at
 ``c1748e1``. The figures and the open items of the release are given
 below, and the run record is ``runs/release_2_1_signoff.rst``.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The verdicts of the release runs, made on 2026-12-25, are listed below.
@@ -157,7 +461,7 @@ checks then ran in the same tree. The later commits change only the node
 ECO's placement of one fine cell, which the two-unit node does not use
 (its final DEF is unchanged), documents, run records and images.
 
-3.2 Targets and results
+4.2 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -306,7 +610,7 @@ of both modes at SS and FF, and the skew rows give SS / FF.
      - pass
      - pass, 16 chains
 
-3.3 Changes
+4.3 Changes
 -----------
 
 Release 2.1 changed the following.
@@ -327,7 +631,7 @@ Release 2.1 changed the following.
   bench (``make unit-bench``) runs design review rows 57 and 64.
 - Scan segments are kept off synchronizers' first stages, as intended.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below were open at release 2.1.
@@ -361,10 +665,10 @@ The items below were open at release 2.1.
 - DRC runs on a sample of windows at every level, and LVS traces metal and
   vias only, since ASAP7 has no LVS deck.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 Release 2.0 is commit ``882ad7e``. It adds the node with three MAC units
@@ -410,7 +714,7 @@ every figure of release 1.3, and their final DEF, GDS and netlists equal
 those of release 1.3 byte for byte. The run record is
 ``runs/release_2_0_signoff.rst``.
 
-4.2 Targets and results
+5.2 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -566,7 +870,7 @@ at the node. Equivalence and the RTL comparison hold ``scan_en`` at 0, so the
 scan paths rest on the project's scan shift check. The SRAM figures rest
 on a typical-only model and are estimates.
 
-4.3 Changes from release 1.3
+5.3 Changes from release 1.3
 ----------------------------
 
 The changes of release 2.0 are listed below.
@@ -585,7 +889,7 @@ The changes of release 2.0 are listed below.
 - Design review rows 57 to 65 (the three-unit sections), and mutant proofs
   for both unit counts.
 
-4.4 Open items and weaknesses
+5.4 Open items and weaknesses
 -----------------------------
 
 The open items of release 2.0 are listed below.
@@ -613,10 +917,10 @@ The open items of release 2.0 are listed below.
   ``NODE_ECO_TOP_CELLS``) are not applied to the two-unit levels, whose
   layout stays that of release 1.3.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Release 1.3 is commit ``05681f6``, and the node and its tile are signed off
@@ -631,12 +935,12 @@ are those of release 1.0. ``make handoff`` in the same tree built every
 view of both levels, and its read-back passed.
 
 ``signoff/pending`` is empty. The weaknesses that stay listed are given in
-section 4.5, and the run has its own record in ``runs/``.
+section 6.5, and the run has its own record in ``runs/``.
 
-5.2 Status
+6.2 Status
 ----------
 
-The figures in this section and in section 4.3 are those of release 1.3 at
+The figures in this section and in section 6.3 are those of release 1.3 at
 its commit ``05681f6``. They come from one ``make signoff
 SIGNOFF_ARGS=--record`` in a clean checkout of that commit with an empty
 ``build/``, made on 2026-12-25. The run rebuilt both levels from RTL to
@@ -668,7 +972,7 @@ The three Murphi models of the chain link and its controller pass under
 ``make model`` (specification, section 12). The run table in ``runs/``
 lists every run, and each run that decided something has a record there.
 
-5.3 Targets and results
+6.3 Targets and results
 -----------------------
 
 The targets of the specification are listed below against the results of
@@ -757,7 +1061,7 @@ figure of the requirements counts placed cells, of which the layouts hold
 650,104 without fill, decaps and taps, mainly because of hold, repair,
 clock-tree and port buffers.
 
-5.4 Changes from release 1.2
+6.4 Changes from release 1.2
 ----------------------------
 
 The changes of release 1.3 are listed below.
@@ -785,7 +1089,7 @@ The changes of release 1.3 are listed below.
 * ``load_tready`` is no longer said to rise after the link levels, because
   their synchronizers give no order (row 48).
 
-5.5 Open items and weaknesses
+6.5 Open items and weaknesses
 -----------------------------
 
 The items below stay open at release 1.3.
@@ -809,19 +1113,19 @@ The items below stay open at release 1.3.
 * Rows 51, 53 and 54 have no run that tells the former rule from the new
   one, because the testbench's receiver has eight entries and the RTL
   already opened its link as row 53 now says. A later commit adds the runs
-  of rows 51 and 54 (section 4.2), and row 53 still has none.
+  of rows 51 and 54 (section 6.2), and row 53 still has none.
 * The order of ``load_tready`` and the link levels after a core reset is
   not guaranteed, and no RTL simulation can show a late resolving
   synchronizer (row 48).
 * The node's power rests on the tiles' stream run and the node's workload
   at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
   (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 4.3).
+* DRC runs on a sample of windows at both levels (section 6.3).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 Release 1.2 is commit ``3e6c335``, judged by its own run from an empty
@@ -835,7 +1139,7 @@ RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-6.2 Changes from release 1.1
+7.2 Changes from release 1.1
 ----------------------------
 
 The changes of release 1.2 are listed below.
@@ -866,7 +1170,7 @@ The changes of release 1.2 are listed below.
 * The chain-link table of the interface no longer says that a credit can
   leave together with the fall of ``chain_in_receiver_up`` (row 22).
 
-6.3 Open items and weaknesses
+7.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.2.
@@ -887,16 +1191,16 @@ The items below were open at release 1.2.
   minutes (specification, section 12.3).
 * Row 34 (the first frame after power-up) and row 37 (a presented next
   CONFIG) have no testbench run of their own (design review). Both have
-  runs in release 1.3 (section 4.4).
+  runs in release 1.3 (section 6.4).
 * The node's power rests on the tiles' stream run and the node's workload
   at TT, without glitches, and the SRAMs' 43.3 mW are an estimate
   (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 4.3).
+* DRC runs on a sample of windows at both levels (section 6.3).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Sign-off
+8.1 Sign-off
 ------------
 
 Release 1.1 is commit ``3050aa4``, judged by its own run from an empty
@@ -910,7 +1214,7 @@ so the RTL, the layout scripts and the layout are those of release 1.0.
 ``make handoff`` in the same tree built every view of both levels, and its
 read-back passed.
 
-7.2 Changes from release 1.0
+8.2 Changes from release 1.0
 ----------------------------
 
 The changes of release 1.1 are listed below.
@@ -935,13 +1239,13 @@ The changes of release 1.1 are listed below.
   The release 1.0 record gives the worst setup and hold path of each
   level.
 
-7.3 Open items and weaknesses
+8.3 Open items and weaknesses
 -----------------------------
 
 The items below were open at release 1.1.
 
 * Row 32 of the design review was open at release 1.1 and was fixed in
-  release 1.2 (section 5.2). A node reset after it has accepted its CONFIG but before
+  release 1.2 (section 7.2). A node reset after it has accepted its CONFIG but before
   it has accepted the prior beats of block 0, while both of its neighbours
   are held in reset, comes up without a frame. The controller's watch on
   block 0 then never starts and the chain stalls. The cause is the
@@ -964,12 +1268,12 @@ The items below were open at release 1.1.
 * The tiles' 205.6 mW of the node's 256.3 mW come from the first run of the
   tile testbench, not from a workload, and the SRAMs' 43.3 mW are an
   estimate (integration notes, section 6.2).
-* DRC runs on a sample of windows at both levels (section 4.3).
+* DRC runs on a sample of windows at both levels (section 6.3).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Sign-off
+9.1 Sign-off
 ------------
 
 Release 1.0 is the layout of commit ``03b61f3``, judged by its own run
@@ -980,7 +1284,7 @@ recorded figures to ``03b61f3`` and changes no flow input. It gave
 ``SIGNOFF PASS`` on the tile (29 checks, the record compared) and on the
 node (31 checks, the record compared).
 
-8.2 Hand-off views
+9.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views below for both levels under
@@ -1003,7 +1307,7 @@ that name a bit of a tile's scan bus. The script now matches such a bit by
 its bus (commit ``7eafeef``). ``make handoff`` at ``632d4b3`` in the
 release tree built every view of both levels, and its read-back passed.
 
-8.3 Open items and weaknesses
+9.3 Open items and weaknesses
 -----------------------------
 
 No item was open in ``signoff/pending``. The weaknesses below were listed

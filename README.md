@@ -13,67 +13,61 @@ and selected by the units package that a design names:
 
 | Configuration | Levels | MAC units a tile | Block period | Node outline | Release |
 |---|---|---|---|---|---|
-| Two units | `tile`, `node` | 2 | 184 cycles | 573.6 x 476.6 um | 2.2 (node not signed off, see below) |
-| Three units | `tile_m3`, `node_m3` | 3 | 128 cycles | 593.5 x 496.0 um | 2.2 |
+| Two units | `tile`, `node` | 2 | 184 cycles | 573.6 x 476.6 um | 2.3 |
+| Three units | `tile_m3`, `node_m3` | 3 | 128 cycles | 593.5 x 496.0 um | 2.3 |
 
 Both have the same ports, pin order, clocks, port budgets, SRAMs and chain
 latency of 35 cycles. The three-unit node has 1.44 times the block rate.
 
-Release 2.2 recovers area in both configurations at 1.0 GHz. The tile's
-outline and the strip now follow from the layouts' own measured figures,
-so that the routed tiles come to 58 % and the strips to 52 %, placement
-spreads the tile's cells over the whole core, and the tops' hold buffers
-are padded once, after the clock is balanced on extracted wires, with
-delay cells. The dies shrink from 13,056 to 12,464 um2 and from 14,115 to
-13,653 um2 (tiles), and from 284,459 to 273,369 um2 and from 303,053 to
-294,350 um2 (nodes), inside the specification's goals of 12,700, 13,700,
-278,000 and 297,000 um2. The tops' hold buffers fall from 6,205 to 1,588
-and from 8,999 to 2,284, and power at TT from 11.36 to 10.95 mW and
-from 14.64 to 14.46 mW a tile, and from 232.4 to 224.9 mW and from 286.6 to
-282.8 mW a node.
+Release 2.3 mends the node's chain sender, which took a credit in the
+first cycle in which its registered `chain_out_receiver_up` read low, so
+that one more word left after every fall of that level. The tops of both
+nodes were laid out again. The tiles and outlines are those of release
+2.2, so the dies stay at 12,464, 273,369, 13,653 and 294,350 um2 against
+the specification's goals of 12,700, 278,000, 13,700 and 297,000 um2.
+Power at TT is 10.95, 224.7, 14.46 and 282.4 mW against 11.7, 240, 15.0
+and 295 mW.
 
-**Signed off in release 2.2:** `tile`, `tile_m3` and `node_m3`.
-**Not signed off:** the two-unit `node`. Its sign-off run fails on one
-hold path at FF (-4.8 ps, the reset of tile 14), its own skew check reads
-119.9 ps at FF against the specification's 100 ps, and its flat timing
-fails at FF on the same hold path (-6.5 ps). Release 2.1 stays the
-signed-off layout of the two-unit node. One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit `53e7be1`, with an
-empty `build/` and the locked folder beside it, gave the verdicts in
-section Status. The misses stand in [signoff/pending](signoff/pending).
+**Signed off in release 2.3:** all four levels, `tile`, `node`, `tile_m3`
+and `node_m3`. One `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit `743541a`, with an empty `build/` and the locked folder
+beside it, gave `SIGNOFF PASS` at every level, and every own check of
+both designs passed (section Status). [signoff/pending](signoff/pending)
+is empty. The two-unit node, which release 2.2 did not sign off, now
+meets hold at FF by 5.4 ps and its skew by 5.6 ps.
 
 ![Routed three-unit node](doc/images/node_m3.png)
 
 *The routed three-unit node, 593.5 x 496.0 um, with the top strip and its
 SRAM columns on the west edge and the 16 tiles in their serpentine
-(release run n52s_m3, drawn as `make images` draws it).*
+(release run n53s_m3, drawn as `make images` draws it).*
 
 ## Targets and results
 
 The targets of the specification are listed below against the results of
-the release 2.2 run (section Status). Sign-off figures come from the whole
+the release 2.3 run (section Status). Sign-off figures come from the whole
 `signoff run` of each level, and "own" figures from the project's checks
 that follow it.
 
 | Target | Limit | tile | node | tile_m3 | node_m3 |
 |---|---|---|---|---|---|
 | Die area goal | <= 12,700 / 278,000 / 13,700 / 297,000 um2 | 12,464 um2 | 273,369 um2 | 13,653 um2 | 294,350 um2 |
-| Power at TT, stream workload (SRAMs estimated) | <= 11.7 / 240 / 15.0 / 295 mW | 10.95 mW | 224.9 mW | 14.46 mW | 282.8 mW |
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +31.4 ps | +23.9 ps | +38.7 ps | +2.1 ps |
-| Hold slack at SS and FF, 10 ps | >= 0 | +6.8 ps | **-4.8 ps** | +6.9 ps | +4.4 ps |
-| Flat timing, both modes, SS and FF (own) | >= 0 | +3.7 / +6.8 ps | +23.5 / **-6.5** ps | +15.8 / +6.6 ps | +1.4 / +4.5 ps |
+| Power at TT, stream workload (SRAMs estimated) | <= 11.7 / 240 / 15.0 / 295 mW | 10.95 mW | 224.7 mW | 14.46 mW | 282.4 mW |
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 at 1.0 GHz | +31.4 ps | +22.6 ps | +38.7 ps | +20.7 ps |
+| Hold slack at SS and FF, 10 ps | >= 0 | +6.8 ps | +5.4 ps | +6.9 ps | +6.3 ps |
+| Flat timing, both modes, SS and FF (own) | >= 0 | +3.7 / +6.8 ps | +22.4 / +5.3 ps | +15.8 / +6.6 ps | +20.6 / +6.3 ps |
 | Block period | 16 + 336/M | | 184 cycles (M = 2) | | 128 cycles (M = 3) |
 | Chain latency | <= 35 cycles | 2 a tile | 35 | 2 a tile | 35 |
-| Cells, synthesized, buffers and ties aside | tile <= 52,000 (m3 70,000), top <= 30,000 | 30,364 | 14,221 top | 34,077 | 14,284 top |
-| Hold buffers | | 1,551 (2,211 in 2.1) | 1,588 top (6,205) | 1,535 (2,269) | 2,284 top (8,999) |
-| Clock skew across the node, tiles included (own) | <= 100 ps | | 85.9 / **119.9** ps | | 98.5 / 86.5 ps |
+| Cells, synthesized, buffers and ties aside | tile <= 52,000 (m3 70,000), top <= 30,000 | 30,364 | 14,364 top | 34,077 | 14,276 top |
+| Hold buffers | | 1,551 | 1,728 top | 1,535 | 1,934 top |
+| Clock skew across the node, tiles included (own) | <= 100 ps | | 89.6 / 94.4 ps | | 76.6 / 78.2 ps |
 | Clock skew inside the tile, sign-off / own over every register | plan 20 ps | 43.4 / 55.2 ps (not met) | | 25.5 / 46.5 ps (not met) | |
-| Clock-pin slew, typical | <= 60 ps | 28.1 ps | 31.9 ps | 28.8 ps | 33.1 ps |
-| Utilization | tile 58%, strip 52% (3 points) | 58.1% | strip 51.8% | 57.9% | strip 52.2% |
+| Clock-pin slew, typical | <= 60 ps | 28.1 ps | 32.9 ps | 28.8 ps | 36.5 ps |
+| Utilization | tile 58%, strip 52% (3 points) | 58.1% | strip 51.8% | 57.9% | strip 51.8% |
 | Outline | about 1.2 : 1 (node) | 1.05 : 1 | 1.20 : 1 | 1.05 : 1 | 1.20 : 1 |
 | Channels between tiles | <= 10 um | | 9.96 um | | 9.97 to 10.00 um |
-| SLVT share (own) | <= 25% | 7.1% | 2.7% top | 8.1% | 2.0% top |
-| Static IR drop | tile 0.5%, node 1.5% | 0.14% | 0.64% | 0.12% | 1.05% |
+| SLVT share (own) | <= 25% | 7.1% | 1.5% top | 8.1% | 2.0% top |
+| Static IR drop | tile 0.5%, node 1.5% | 0.14% | 0.64% | 0.12% | 0.75% |
 | Signal layers | tile M1-M6, node M1-M7 | pass | pass | pass | pass |
 | Line and branch coverage | >= 90% | 99.7%, 99.1% | 99.6%, 99.2% | 99.7%, 99.1% | 99.8%, 99.4% |
 | Mutants caught, all / control | 85% / 70% | 100% / 95%, 1 survivor | 93.3% / 100%, 2 survivors | 96.7% / 90%, 3 survivors | 93.3% / 100%, 2 survivors |
@@ -84,10 +78,10 @@ Setup and hold in the flat timing row are the worst of both modes at SS
 and FF. The skew rows give SS / FF. Every surviving mutant is the one of
 release 2.0 and is proved equivalent under the specification's input rules
 (specification, section 11.3). Power is sign-off's figure at the typical
-corner on the workloads of release 2.0, whose vector files are unchanged
-(release record, section 4); the node's figure holds its 16 tiles at their
-own run's power and the ten SRAMs at their Liberty power plus the 1.5 mW
-each that the limits assume, both estimates.
+corner on the workloads of release 2.0, whose vector files are unchanged.
+The node's figure holds its 16 tiles at their own run's power and the ten
+SRAMs at their Liberty power plus the 1.5 mW each that the limits assume,
+both estimates.
 
 Several passes judge less than the whole design, as the notes of their
 checks say (integration notes, section 8). DRC runs the deck on a sample
@@ -100,70 +94,54 @@ rules, so sign-off's antenna check has nothing to judge at any level.
 ## Status
 
 The figures above come from the runs below, made on 2026-12-26 from one
-clean checkout of commit `53e7be1` (run record
-[runs/release_2_2_signoff.rst](runs/release_2_2_signoff.rst); every run is in
+clean checkout of commit `743541a` (run record
+[runs/release_2_3_signoff.rst](runs/release_2_3_signoff.rst); every run is in
 [runs/runs.csv](runs/runs.csv)). `make signoff SIGNOFF_ARGS=--record`
 rebuilt both designs from RTL to GDS, ran the whole `signoff run` of each
-level and then each design's own checks. Later commits hold documents and
-records, and one change of the tile's view stage that reads each
-register's arrivals once; both tiles' views and latency reports rebuilt
-from it equal those of the release run.
+level and then each design's own checks. Later commits hold documents,
+records and pictures.
 
 | Level | Run | Verdict | Checks |
 |---|---|---|---|
-| tile | r46s | SIGNOFF PASS | 28 passed |
-| node | n52s | SIGNOFF FAIL | 29 passed; slack fails (hold -4.8 ps at FF, one path) |
-| tile_m3 | r46s_m3 | SIGNOFF PASS | 28 passed |
-| node_m3 | n52s_m3 | SIGNOFF PASS | 30 passed |
-| own checks, two units | | 19 of 23 CHECK PASS; flat timing and skew of the node at FF fail in both modes (hold -6.5 ps, skew 119.9 ps) | |
-| own checks, three units | | 23 of 23 CHECK PASS | |
-| `signoff run --release` | | SIGNOFF PASS on tile (29 checks), tile_m3 (29) and node_m3 (31); node: SIGNOFF FAIL, 30 passed, slack fails on the same path | in the same checkout, with the record compared |
+| tile | r47s | SIGNOFF PASS | 28 passed |
+| node | n53s | SIGNOFF PASS | 30 passed |
+| tile_m3 | r47s_m3 | SIGNOFF PASS | 28 passed |
+| node_m3 | n53s_m3 | SIGNOFF PASS | 30 passed |
+| own checks, two units | | 23 of 23 CHECK PASS | scan shift, reset X, SLVT share, flat timing and skew in both modes at SS and FF, gating proof |
+| own checks, three units | | 23 of 23 CHECK PASS | the same |
+| `signoff run --release` | | SIGNOFF PASS on tile (29 checks), node (31), tile_m3 (29) and node_m3 (31) | in the same checkout, with the record compared |
 | `make handoff`, `make handoff_m3` | | passed | every view read back by `scripts/check_views.py`, the three-unit views under the cell names `stilbite_tile_m3` and `stilbite_node_m3` |
-| landing checks (`make ci`) | | 18 of 18 passed | at `e73ac8a`, 17.8 minutes from a clean clone beside a sign-off run |
+| landing checks (`make ci`) | | 18 of 18 passed | at `743541a`, 17.9 minutes from a clean clone beside the sign-off run |
 
-What release 2.2 changes (run record
-[runs/area_r36_r45_n36_n50.rst](runs/area_r36_r45_n36_n50.rst)):
+What release 2.3 changes (run record
+[runs/node_b01_sender_credit.rst](runs/node_b01_sender_credit.rst)):
 
-- Outlines from measured figures: `scripts/area_figures.py` writes the
-  tile's growth from synthesis to routing and the strip's routed logic area
-  into `flow/figures/mac2.tcl` and `mac3.tcl`, which the same floorplan
-  scripts read for both designs.
-- Placement over the whole tile core (density from the cells' share of the
-  core) and ring and chain pins spread over the edge.
-- The tops' hold padding at its cause: no repair on global-route estimates
-  beyond 20 ps short, none before the clock balance on extracted wires,
-  and only at the ends short of the margin after it. Hold padding uses the
-  HB delay cells in both designs.
-- The chain valid and stop links split their budgets by their clock gates
-  (390/310 and 230/370 ps), and a gate short at its enable takes the SLVT
-  cell.
-- The node's clock balance works on the spans that the skew check counts,
-  and the tree stage leaves fine cells for it to trim.
-- `make area-report` gives the area by part and the tops' hold buffers by
-  path class; `make proof-gating` proves the gated ring and chain stages
-  equal to release 2.0's (design review, row 66); the share proofs of
-  `tile_m3` have cover tasks.
+- The chain sender takes a credit only while its registered
+  `chain_out_receiver_up` is high. The node testbench checks every
+  `chain_out_valid` against that level two cycles earlier, and the message
+  and pipeline models check the same rule. Three abort cycles are now the
+  least that work, and the node keeps four.
+- The interface and the specification give `load_tready` at a reset's
+  assertion, the faulty beat of a load packet, the beats behind a held
+  CONFIG, a bad CONFIG during a frame, the start of the eight cycles of
+  `status_error`, the frame turnaround, the link levels in test mode, the
+  start of a block in the downstream slack and a read during a rewrite.
+- `make signoff` creates its build tree in a clean checkout.
 
-The history of releases 1.0 to 2.1 is in [doc/releases.rst](doc/releases.rst).
+The history of releases 1.0 to 2.2 is in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
-- The two-unit node is not signed off. Its sign-off run fails hold at FF
-  by 4.8 ps on one path, from `u_reset.tile_row_n[3]` to the reset pin of
-  tile 14, which the node ECO had padded to 12 ps on its own extraction.
-  Its own skew check reads 85.9 ps at SS and 119.9 ps at FF against
-  100 ps. Placing the two-unit tile's cells over its whole core widened
-  its clock tree's spread, and the tiles alone, falling edge included,
-  span 92 ps at SS.
-  Three ways of balancing the top branch (runs n47 to n49) did not bring
-  both corners under 100 ps. Release 2.1 stays the signed-off two-unit
-  layout.
+- The two-unit node's skew across the node is 94.4 ps at FF against
+  100 ps, and its hold slack at FF 5.4 ps. In release 2.2 the same flow
+  gave 119.9 ps and -4.8 ps, and why the changed top brought them under
+  the limits was not analysed.
 - The tile's own clock skew is 43.4 ps in `tile` and 25.5 ps in `tile_m3`
   (sign-off's figure; 27.3 and 20.9 ps in release 2.1) against the plan's
   20 ps.
-- The three-unit node meets setup by 2.1 ps (5.7 ps in release 2.1) on
-  the prior port path, and its ECO gave 1,727 early registers a delay cell
-  at the clock pin each, which doubled the top's clock buffer area.
+- The node ECO delays early top registers with a delay cell at each clock
+  pin (260 in the three-unit node, one in the two-unit node), not at their
+  clock gates.
 - Every surviving sign-off mutant (one in `tile`, two in each node, three in
   `tile_m3`) is proved equivalent under the specification's input rules,
   not killed.
@@ -222,6 +200,6 @@ check of `tile_m3` and `node_m3` run only in `make signoff`.
 `build/` is the build tree and is never committed. The documents are in
 `doc/`: the specification, the interface, the design review, the
 floorplan, the integration notes, the project's own checks and the release
-history of releases 1.0 to 2.1 ([doc/releases.rst](doc/releases.rst)).
+history of releases 1.0 to 2.2 ([doc/releases.rst](doc/releases.rst)).
 `runs/` holds the run table and a record of every run that decided
 something. The mutant proofs are in `formal/`.
