@@ -297,7 +297,7 @@ and FF. The skew rows give SS / FF. Every surviving mutant is the one of
 release 2.0 and is proved equivalent under the specification's input rules
 (specification, section 11.3). Power is sign-off's figure at the typical
 corner on the workloads of release 2.0, whose vector files are unchanged
-(release record, section 4); the node's figure holds its 16 tiles at their
+(release 2.2 record, section 4); the node's figure holds its 16 tiles at their
 own run's power and the ten SRAMs at their Liberty power plus the 1.5 mW
 each that the limits assume, both estimates.
 

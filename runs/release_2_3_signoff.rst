@@ -124,8 +124,8 @@ and n53p_m3 had read the slack, clocks and electrical checks alone on the
 same layouts before the release run. There the two-unit node met hold at
 FF by 5.4 ps, and its slack check failed only on the two pending rows of
 release 2.2 under which nothing failed any more, so the rows were removed
-(commit ``743541a``). The skew
-across each node (own check over every register, SS / FF) is given below.
+(commit ``743541a``). The skew across each node (own check over every
+register, SS / FF) is given below.
 
 ==========================  ================  ================
 Figure                      2.2               2.3
